@@ -37,7 +37,7 @@ block ``f-1`` (the overlap) followed by its own 96. Block 0's overlap is zero.
 Each block is transformed, multiplied bin by bin with the dwell's phase ramp,
 rotated by the beam's Doppler shift, and transformed back. Positions 32 to
 127 of the result are the block's output samples. The egress repeats the
-ingress pattern exactly ``L`` cycles later, with ``L = 841`` for every beam,
+ingress pattern exactly ``L`` cycles later, with ``L = 842`` for every beam,
 every pattern and every sample.
 
 Fixed-point format
@@ -211,3 +211,242 @@ host starts the block again, which begins again at entry 0 with the first
 valid sample after arming. A restart within a dwell would leave every later
 block misaligned with the source's dwell edges, and nothing on the ingress
 marks a dwell, so the block never restarts by itself.
+
+Frame schedule and memories
+---------------------------
+
+Each partition has four two-port 256x32 SRAMs. Every SRAM sits behind a
+wrapper that registers address, data and enables on the way in and the data
+on the way out, so a read requested in cycle ``t`` is usable in cycle
+``t + 3`` and a read requested after a write's request cycle sees the new
+word. No logic sits between the macro's output and its register, because
+the clock-to-output takes about 5.4 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Words 0 to 127
+     - Words 128 to 255
+   * - ``u_in_ram``
+     - input ring, sample index mod 128
+     - mid buffer of odd blocks
+   * - ``u_delay_ram``
+     - FFT first delay (64 words used)
+     - unused
+   * - ``u_coef_ram``
+     - ramp coefficients, bank 0
+     - bank 1
+   * - ``u_reorder_ram``
+     - mid buffer of even blocks
+     - output reorder buffer
+
+The FFT pipeline is busy every cycle. Each 256-cycle frame carries one
+128-cycle forward slot and one 128-cycle inverse slot. Cycles below count
+from the partition pins, where the frame's first sample and ``ctl_frame``
+arrive at frame position 0, and the constants are those of ``dpc_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of block ``f``
+     - First cycle, from ``F = 256f + 162``
+     - Length
+   * - Forward reads of the input ring, natural order
+     - ``F``
+     - 128
+   * - FFT input, forward slot
+     - ``F + 3``
+     - 128
+   * - Ramp product written to the mid buffer, bit-reversed order
+     - ``F + 157``
+     - 128
+   * - Inverse reads of the mid buffer, natural order
+     - ``F + 384``
+     - 128
+   * - FFT input, inverse slot
+     - ``F + 387``
+     - 128
+   * - Output written to the reorder buffer (positions 32 to 127)
+     - ``F + 539``
+     - 128
+   * - Egress reads of the reorder buffer, send order
+     - from ``F + 667``
+     - as the pattern allows
+   * - Sample 0 at the partition's ``res`` pins
+     - ``F + 672``
+     -
+
+Block ``f``'s forward pass starts 162 cycles into frame ``f``. A sample at
+position ``t`` of the frame with index ``s`` in it has at most 160 idle
+cycles before it, so ``t - s`` is at most 160, and its forward read comes
+``162 + 32 + s - t`` cycles after it arrives. The ingress holding buffer
+delays a write by at most 30 cycles, so every read follows its write. Its
+overwrite by sample ``n + 128`` comes in the next frame, after the read.
+
+Mid buffers alternate by block parity, so block ``f + 1``'s products, which
+arrive while block ``f`` is read, never land in block ``f``'s buffer. The
+last mid write of a block (``F + 284``) precedes its first inverse read by
+100 cycles.
+
+The output reorder buffer alternates its addressing by block parity: even
+blocks write the ``p``-th output at address ``p`` (the bit-reversed slot
+order), odd blocks at ``bitrev7(p)`` (the natural position). Reads follow
+the other map. Block ``f + 1``'s ``p``-th write then always lands on the
+word that holds block ``f``'s position ``p``, exactly 256 cycles after that
+word was written and more than 128 cycles after block ``f`` may first read
+it. Sample ``s`` of block ``f`` must therefore be read before cycle
+``F + 539 + 256 + 32 + s``, while it is sent at ``F + 672 + t`` with
+``t - s`` at most 160. A read ahead of at most a few samples meets that
+bound for every ingress pattern. A circular buffer by send order does not:
+with a burst entered 20 samples in, block ``f + 1``'s position 112 is
+written before block ``f``'s sample 48 is due, and no egress offset serves
+both that sample and sample 7.
+
+Port schedule over two frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles count from ``F`` of an even block ``f``. The pattern repeats every
+512 cycles.
+
+.. list-table:: ``u_in_ram``
+   :header-rows: 1
+
+   * - Cycles
+     - Port A
+     - Port B
+   * - 0 to 28
+     - mid writes of block ``f - 1``
+     - forward reads of block ``f``
+   * - 29 to 127
+     - ingress writes
+     - forward reads of block ``f``
+   * - 128 to 255
+     - ingress writes
+     - inverse reads of block ``f - 1``
+   * - 256 to 383
+     - ingress writes
+     - forward reads of block ``f + 1``
+   * - 384 to 412
+     - ingress writes
+     - ingress writes
+   * - 413 to 511
+     - mid writes of block ``f + 1``
+     - ingress writes
+
+.. list-table:: ``u_reorder_ram``
+   :header-rows: 1
+
+   * - Cycles
+     - Port A
+     - Port B
+   * - 27 to 154
+     - egress reads
+     - output writes of block ``f - 2``
+   * - 157 to 282
+     - mid writes of block ``f``
+     - egress reads
+   * - 283 to 284
+     - mid writes of block ``f``
+     - output writes of block ``f - 1``
+   * - 285 to 383
+     - egress reads
+     - output writes of block ``f - 1``
+   * - 384 to 410
+     - output writes of block ``f - 1``
+     - inverse reads of block ``f``
+   * - 411 to 511
+     - egress reads
+     - inverse reads of block ``f``
+
+Ingress writes take port A when it is free and port B otherwise, one a
+cycle. The output writes skip positions 0 to 31, which leaves those cycles
+free for egress reads too. ``u_delay_ram`` is written on port A and read on
+port B in every cycle. ``u_coef_ram`` is read on port B during the
+multiplier's 128 cycles of each frame and written on port A by
+configuration messages.
+
+Holding buffers
+~~~~~~~~~~~~~~~
+
+Two windows carry two fixed accesses on one SRAM: cycles 0 to 28 on
+``u_in_ram``, where ingress writes wait, and cycles 283 to 284 and 384 to
+410 on ``u_reorder_ram``, where egress reads wait. The ingress holding
+buffer and the egress buffer are 32 entries of 24 bits each. The egress
+reader requests the next sample in send order whenever a port is free and
+the buffer, counting reads in flight, holds fewer than 32.
+
+``model/schedule.py`` replays this schedule cycle by cycle for every 3-in-8
+strobe at every phase, the 16-cycle pattern at every phase, a 96-cycle
+burst entered at every sample, runs of two bursts with every split, and
+random patterns. It checks at most two accesses per SRAM and cycle, every
+read after its write and before its overwrite, and the send of every
+sample. Over 3,343 patterns the ingress buffer peaked at 30 entries and
+every egress depth of 28 or more passed, while 24 failed.
+
+Departure from the customer's allocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The customer's plan puts both reorders in the fourth SRAM. We keep the odd
+blocks' mid buffer in the spare upper half of ``u_in_ram`` instead. One
+in-place mid buffer with rotation would fit in ``u_reorder_ram``, but it
+needs the bin-to-address map stored (two 128 x 7-bit tables) and an egress
+prefetch of about 39 samples, because mid traffic would then hold both
+ports of ``u_reorder_ram`` for about 98 cycles a frame. That is about 2,700
+flip-flops per partition. The upper half of ``u_in_ram`` costs nothing.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - ``in_*`` pins to partition pins (input register and three stages)
+     - 4
+   * - Sample 0 at the partition pins to its forward slot
+     - 162
+   * - Forward slot start to first output write (3 + 150 + 231 + 3 + 150 + 2)
+     - 539
+   * - First output write to sample 0 at the ``res`` pins
+     - 133
+   * - Partition pins to ``out_*`` pins (three stages and output register)
+     - 4
+   * - ``L``
+     - 842
+
+``L`` is the same for every sample because each step is a fixed count of
+cycles. Extra pipeline stages may go only before the input ring or after
+the egress read, where they add to ``L`` without moving the schedule.
+
+Top level
+---------
+
+The top holds the framer and the cadence check, the dwell sequencer with the
+1P 256x64 schedule memory ``u_sched_ram``, the twiddle table in the 1P
+256x32 ``u_twiddle_ram``, the broadcast of ``tw_data`` and ``ctl_*``, the
+ingress and egress pipelines, the register port with its clock crossing,
+and the reset synchronizers.
+
+The framer counts frame positions at the partition pins. It captures the
+256-bit pattern in frame 0 and compares every later cycle with it.
+``out_valid`` is read from the captured pattern at the frame position ``L``
+cycles back, gated by a count of cycles since the start.
+
+The twiddle read address runs ahead of the frame counter by the broadcast
+depth, so the broadcast adds no latency to the samples. ``tw_data`` and
+``ctl_*`` reach the four copies through the same number of registers, so
+all four see each word in the same cycle. Each copy also receives a
+registered copy of the core reset, equal in depth, so the copies leave reset
+together.
+
+The sequencer fetches the next entry in the first frame of each dwell,
+decides the next bank at frame position 224 of the dwell's last frame, and
+sends each copy its staged settings. It raises ``ctl_swap`` with the first
+``ctl_frame`` of every dwell and sets ``STATUS.dwell`` at the old bank's
+release (frame position 192). Register accesses enter ``clk`` through a
+synchronized request level and leave through a synchronized completion
+level. Address and data are held by the host while the request is high and
+are sampled after the request's synchronizer, so they need no synchronizer
+of their own.

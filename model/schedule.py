@@ -19,7 +19,7 @@ MID_WRITE = 157          # forward slot start to first mid write request
 INVERSE_READ = 384       # forward slot start to first inverse read request
 OUTPUT_WRITE = 539       # forward slot start to first output write request
 EGRESS_START = 128       # first output write to first egress read request
-EGRESS_SEND = 132        # first output write to the send cycle of sample 0
+EGRESS_SEND = 133        # first output write to sample 0 at the partition pins
 INGRESS_DEPTH = 32
 EGRESS_DEPTH = 32
 
@@ -111,7 +111,7 @@ def simulate(pattern, frames=6):
     for block in range(frames):
         first_write = block * FRAME + FORWARD_START + OUTPUT_WRITE
         for index, position in enumerate(pattern):
-            sends.append((block, index, first_write + EGRESS_SEND + position))
+            sends.append((block, index, first_write + EGRESS_SEND - 1 + position))
     reader_block, reader_index = 0, 0
     in_flight = []
     fifo = []

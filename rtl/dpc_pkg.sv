@@ -21,21 +21,21 @@ package dpc_pkg;
   parameter int READ_LATENCY = 3;               // SRAM request cycle to registered data
   parameter int FFT_LATENCY = 150;              // FFT input to output at the same slot position
   parameter int RAMP_LATENCY = 4;               // FFT output to mid write request
-  parameter int MID_WRITE = FORWARD_START + READ_LATENCY + FFT_LATENCY + RAMP_LATENCY - FORWARD_START;
+  parameter int MID_WRITE = READ_LATENCY + FFT_LATENCY + RAMP_LATENCY;    // forward slot start to first mid write request
   parameter int INVERSE_READ = 384;             // forward slot start to first inverse read request
   parameter int OUTPUT_LATENCY = 2;             // FFT output to output write request
   parameter int OUTPUT_WRITE = INVERSE_READ + READ_LATENCY + FFT_LATENCY + OUTPUT_LATENCY;
   parameter int EGRESS_START = 128;             // first output write to first egress read
-  parameter int EGRESS_SEND = 132;              // first output write to the send of sample 0
+  parameter int EGRESS_SEND = 133;              // first output write to sample 0 at the partition pins
   parameter int INGRESS_DEPTH = 32;
   parameter int EGRESS_DEPTH = 32;
   parameter int PARTITION_LATENCY = FORWARD_START + OUTPUT_WRITE + EGRESS_SEND;
 
   // TOP PIPELINES
-  parameter int INGRESS_STAGES = 3;             // in_* pin register to partition pins
-  parameter int EGRESS_STAGES = 3;              // partition pins to out_* pins
-  parameter int BROADCAST_STAGES = 3;           // equal for tw_data and ctl_*
-  parameter int LATENCY = 841;                  // in_valid to out_valid
+  parameter int INGRESS_STAGES = 4;             // registers from in_* pins to partition pins
+  parameter int EGRESS_STAGES = 4;              // registers from partition pins to out_* pins
+  parameter int COMMIT_POSITION = 224;          // frame position where the next dwell's bank is decided
+  parameter int LATENCY = 842;                  // in_valid to out_valid
   parameter int RELEASE_POSITION = 192;         // frame position of the old bank's release
 
   // TWIDDLE TIMING
