@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import sys
 from dataclasses import dataclass, field
 
@@ -234,8 +235,9 @@ class Dwell:
 
 @dataclass
 class PlanEvents:
-    no_commit: list = field(default_factory=list)      # dwell numbers
-    bank_indices: list = field(default_factory=list)   # per dwell
+    no_commit: list = field(default_factory=list)      # dwells that started without a commit
+    refused: list = field(default_factory=list)        # (dwell, index) of refused writes
+    bank_indices: list = field(default_factory=list)   # bank of each dwell
 
 
 def decode_entry(word):
@@ -267,15 +269,16 @@ def schedule_dwells(entries, blocks):
     return dwells
 
 
-def build_plan(entries, blocks, commits, banks, reloads=None):
-    """Dwell plan from the schedule.
+def build_plan(entries, blocks, commits, banks, writes=None):
+    """Dwell plan from the schedule and the host's actions.
 
-    commits[n - 1] tells whether a commit is pending when dwell n starts.
-    banks holds the initial contents of banks 0 and 1, each [beam][bin].
-    reloads maps a dwell number to the contents written, during that dwell
-    and after its release, into the bank that the dwell does not use.
+    commits[m] is true when the host commits during dwell m, so that dwell
+    m + 1 takes the other bank. banks holds the contents of banks 0 and 1 at
+    the start, each [beam][bin]. writes maps a dwell m to the coefficient
+    writes (index, word) made during it after its release, with index
+    beam * 256 + bank * 128 + bin as in the register map.
     """
-    reloads = reloads or {}
+    writes = writes or {}
     contents = [banks[0], banks[1]]
     plan = []
     events = PlanEvents()
@@ -288,8 +291,18 @@ def build_plan(entries, blocks, commits, banks, reloads=None):
                 events.no_commit.append(number)
         plan.append(Dwell(fields["length"], fields["doppler"], contents[active], entry, active))
         events.bank_indices.append(active)
-        if number in reloads:
-            contents[active ^ 1] = reloads[number]
+
+        # copy before writing so that earlier dwells keep what they read
+        copied = set()
+        for index, word in writes.get(number, []):
+            beam, bank, bin_index = index >> 8 & 3, index >> 7 & 1, index & 0x7F
+            if bank == active:
+                events.refused.append((number, index))
+                continue
+            if bank not in copied:
+                contents[bank] = [list(bins) for bins in contents[bank]]
+                copied.add(bank)
+            contents[bank][beam][bin_index] = unpack_coefficient(word)
     return plan, events
 
 
@@ -357,44 +370,27 @@ def banks_from_words(words):
               for bin_index in range(BLOCK)] for beam in range(BEAMS)] for bank in range(2)]
 
 
-def reloads_from_words(writes, banks, plan_entries, blocks, commits):
-    """Apply writes ({dwell, index, word}) to the banks as build_plan would see them."""
-    by_dwell = {}
-    for write in writes:
-        by_dwell.setdefault(write >> 48 & 0xFFFF, []).append(write)
-    reloads = {}
-    memory = [[[list(bins) for bins in bank] for bank in banks]][0]
-    plan, events = build_plan(plan_entries, blocks, commits, banks)
-    active = events.bank_indices
-    for number in sorted(by_dwell):
-        idle = active[number] ^ 1 if number < len(active) else None
-        for write in by_dwell[number]:
-            index = write >> 32 & 0x3FF
-            beam, bank, bin_index = index >> 8, index >> 7 & 1, index & 0x7F
-            if bank != idle:
-                raise ValueError(f"write {write:016x} addresses the bank of dwell {number}")
-            memory[bank][beam][bin_index] = unpack_coefficient(write & 0xFFFFFFFF)
-        reloads[number] = [list(bins) for bins in memory[idle]]
-    return reloads
+def writes_from_words(words):
+    writes = {}
+    for word in words:
+        writes.setdefault(word >> 48 & 0xFFFF, []).append((word >> 32 & 0x3FF, word & 0xFFFFFFFF))
+    return writes
 
 
 def check_case(directory, width):
-    import os
-    path = lambda name: os.path.join(directory, name)
-    lanes = lanes_from_words(read_hex(path("in_data.hex")))
-    expected = read_hex(path("expected.hex"))
-    saturation = read_hex(path("sat.hex"))
-    entries = read_hex(path("sched.hex"))
-    banks = banks_from_words(read_hex(path("coef.hex")))
-    twiddles = read_hex(path("twiddle.hex"))[:BLOCK]
-    commits = [bool(flag) for flag in read_hex(path("commit.hex"))[1:]]
-    writes = read_hex(path("writes.hex")) if os.path.exists(path("writes.hex")) else []
+    def load(name):
+        return read_hex(os.path.join(directory, name))
+
+    lanes = lanes_from_words(load("in_data.hex"))
     blocks = len(lanes[0]) // KEPT
-    reloads = reloads_from_words(writes, banks, entries, blocks, commits)
-    plan, _ = build_plan(entries, blocks, commits, banks, reloads)
-    outputs, clips = run(plan, lanes, width, twiddles)
+    commits = [bool(word >> 1 & 1) for word in load("dwell.hex")]
+    plan, events = build_plan(load("sched.hex"), blocks, commits, banks_from_words(load("coef.hex")),
+                              writes_from_words(load("writes.hex")))
+    outputs, clips = run(plan, lanes, width, load("twiddle.hex")[:BLOCK])
     words = words_from_lanes(outputs)
     masks = [sum(clips[beam][block] << beam for beam in range(BEAMS)) for block in range(blocks)]
+
+    expected = load("expected.hex")
     errors = 0
     for index, (got, want) in enumerate(zip(words, expected)):
         if got != want:
@@ -404,7 +400,7 @@ def check_case(directory, width):
     if len(words) != len(expected):
         errors += 1
         print(f"model gives {len(words)} samples, file has {len(expected)}")
-    if masks != saturation:
+    if masks != load("sat.hex"):
         errors += 1
         print("saturation masks differ")
     print(f"{directory}: {blocks} blocks, {len(words)} samples, {errors} mismatches")

@@ -203,6 +203,161 @@ def test_forward_clip_flag():
     assert clipped
 
 
+# BLOCK MODEL
+
+def unity_bank():
+    return [[dpc.ONE] * BLOCK for _ in range(dpc.BEAMS)]
+
+
+def ramp(delay):
+    signed_bins = [b if b < 64 else b - BLOCK for b in range(BLOCK)]
+    return [dpc.coefficient(-2 * math.pi * f * delay / BLOCK) for f in signed_bins]
+
+
+def random_lane(generator, count, amplitude):
+    return [(generator.randint(-amplitude - 1, amplitude), generator.randint(-amplitude - 1, amplitude))
+            for _ in range(count)]
+
+
+def output_error(words, reference):
+    errors = []
+    for word, want in zip(words, reference):
+        i, q = dpc.unpack_sample(word)
+        errors.append(max(abs(i - want.real), abs(q - want.imag)))
+    return errors
+
+
+def test_unity():
+    generator = random.Random(5)
+    for width in WIDTHS:
+        lanes = [random_lane(generator, 96 * 12, 1000) for _ in range(dpc.BEAMS)]
+        plan = [dpc.Dwell(12, (0, 0, 0, 0), unity_bank())]
+        outputs, clips = dpc.run(plan, lanes, width)
+        assert not any(any(flags) for flags in clips)
+        errors = [e for beam in range(dpc.BEAMS)
+                  for e in output_error(outputs[beam], [complex(*x) for x in lanes[beam]])]
+        exact = sum(e == 0 for e in errors) / len(errors)
+        note(f"unity, white input, W={width}: worst error (LSB)", max(errors))
+        note(f"unity, white input, W={width}: exact samples (%)", round(100 * exact, 1))
+        assert max(errors) <= {12: 24, 13: 12, 14: 6, 15: 3, 16: 1}[width], (width, max(errors))
+
+        tone = [(round(1400 * math.cos(2 * math.pi * 0.0713 * n)),
+                 round(1400 * math.sin(2 * math.pi * 0.0713 * n))) for n in range(96 * 12)]
+        outputs, clips = dpc.run(plan, [tone] * dpc.BEAMS, width)
+        errors = output_error(outputs[0], [complex(*x) for x in tone])
+        note(f"unity, off-bin tone, W={width}: worst error (LSB)", max(errors))
+        assert max(errors) <= {12: 24, 13: 12, 14: 6, 15: 3, 16: 1}[width], (width, max(errors))
+
+    assert dpc.run(plan, [[(0, 0)] * 192] * dpc.BEAMS)[0][0] == [0] * 192
+
+
+def test_integer_delay():
+    generator = random.Random(6)
+    for delay in (1, 5, 20, 32):
+        lanes = [random_lane(generator, 96 * 8, 1000) for _ in range(dpc.BEAMS)]
+        bank = [ramp(delay)] * dpc.BEAMS
+        outputs, clips = dpc.run([dpc.Dwell(8, (0, 0, 0, 0), bank)], lanes)
+        for beam in range(dpc.BEAMS):
+            reference = [complex(0, 0)] * delay + [complex(*x) for x in lanes[beam]]
+            errors = output_error(outputs[beam], reference)
+            if delay < 32:
+                note("integer delay up to 20, white input, W=14: worst error (LSB)", max(errors))
+                assert max(errors) <= 8
+            else:
+                # The forward rounding bias gathers at time 0 of the block and
+                # the ramp moves it to the first kept position.
+                head = [e for n, e in enumerate(errors) if n % 96 < 4]
+                tail = [e for n, e in enumerate(errors) if n % 96 >= 4]
+                note("integer delay 32, W=14: worst error at block positions 32 to 35 (LSB)", max(head))
+                note("integer delay 32, W=14: worst error elsewhere (LSB)", max(tail))
+                assert max(head) <= 24 and max(tail) <= 8
+
+
+def tone_reference(amplitude, k, doppler, delay, count, start=0):
+    omega = 2 * math.pi / BLOCK
+    return [amplitude * cmath.exp(-1j * omega * k * delay) * cmath.exp(1j * omega * doppler * (OVERLAP - start))
+            * cmath.exp(1j * omega * (k + doppler) * t) for t in range(count)]
+
+
+OVERLAP = 32
+
+
+def test_doppler_and_fractional_delay():
+    amplitude = 1400
+    count = 96 * 10
+    for k, doppler, delay in ((9, 5, 3.37), (40, 1, -7.6), (3, 127, 12.25), (20, 64, 0.5), (60, 2, 30.9)):
+        tone = [(round(amplitude * math.cos(2 * math.pi * k * n / BLOCK)),
+                 round(amplitude * math.sin(2 * math.pi * k * n / BLOCK))) for n in range(count)]
+        bank = [ramp(delay)] * dpc.BEAMS
+        plan = [dpc.Dwell(10, (doppler,) * dpc.BEAMS, bank)]
+        outputs, clips = dpc.run(plan, [tone] * dpc.BEAMS)
+        reference = tone_reference(amplitude, k, doppler, delay, count)
+        # block 0 starts on zero overlap, so its first samples see the step
+        errors = output_error(outputs[0][96:], reference[96:])
+        note("tone, Doppler shift and fractional delay, W=14: worst error (LSB)", max(errors))
+        assert max(errors) <= 6, (k, doppler, delay, max(errors))
+
+
+def test_doppler_white():
+    generator = random.Random(7)
+    lanes = [random_lane(generator, 96 * 9, 1000) for _ in range(dpc.BEAMS)]
+    shifts = (0, 1, 37, 126)
+    plan = [dpc.Dwell(4, shifts, unity_bank()), dpc.Dwell(5, (3, 2, 1, 64), unity_bank())]
+    outputs, clips = dpc.run(plan, lanes)
+    omega = 2 * math.pi / BLOCK
+    for beam in range(dpc.BEAMS):
+        reference = []
+        for t, x in enumerate(lanes[beam]):
+            block = t // 96
+            dwell = plan[0] if block < 4 else plan[1]
+            start = 0 if block < 4 else 4
+            turn = cmath.exp(1j * omega * dwell.doppler[beam] * (t + OVERLAP - 96 * start))
+            reference.append(complex(*x) * turn)
+        errors = output_error(outputs[beam], reference)
+        # the first 32 outputs of a new dwell hold the transient of the change
+        errors = errors[:4 * 96] + errors[4 * 96 + 32:]
+        note("Doppler shift, white input, W=14: worst error (LSB)", max(errors))
+        assert max(errors) <= 6, (beam, max(errors))
+
+
+def test_saturation_flags():
+    count = 96 * 6
+    square = [(2047 if n // 8 % 2 else -2048, 2047 if n // 8 % 2 else -2048) for n in range(count)]
+    small = [(i // 4, q // 4) for i, q in square]
+    gain = [[(31000, 0)] * BLOCK for _ in range(dpc.BEAMS)]
+    plan = [dpc.Dwell(6, (0, 0, 0, 0), gain)]
+    outputs, clips = dpc.run(plan, [square, small, small, [(0, 0)] * count])
+    assert all(clips[0]) and not any(clips[1]) and not any(clips[3])
+    words = [dpc.unpack_sample(word) for word in outputs[0][96:]]
+    assert max(i for i, q in words) == 2047 and min(i for i, q in words) == -2048
+    outputs, clips = dpc.run([dpc.Dwell(6, (0, 0, 0, 0), unity_bank())], [square] * 4)
+    note("full-scale square wave at unity, blocks with a clip (of 6)", sum(clips[0]))
+
+
+# SCHEDULE
+
+def test_schedule_plan():
+    entries = [0] * dpc.SCHEDULE_ENTRIES
+    entries[0] = dpc.encode_entry((1, 2, 3, 4), 3)
+    entries[1] = dpc.encode_entry((5, 6, 7, 127), 0)
+    entries[2] = dpc.encode_entry((9, 9, 9, 9), 2, last=True)
+    assert dpc.decode_entry(entries[1]) == {"doppler": (5, 6, 7, 127), "length": 1, "last": False}
+    banks = [[[(1, 0)] * BLOCK] * dpc.BEAMS, [[(2, 0)] * BLOCK] * dpc.BEAMS]
+    writes = {1: [(beam * 256 + bin_index, dpc.pack_coefficient((3, 0)))
+                  for beam in range(dpc.BEAMS) for bin_index in range(BLOCK)] + [(256 + 128, 5)]}
+    plan, events = dpc.build_plan(entries, 12, [True, False, True, True], banks, writes)
+    assert [d.entry for d in plan] == [0, 1, 2, 0, 1, 2]
+    assert [d.length for d in plan] == [3, 1, 2, 3, 1, 2]
+    assert events.bank_indices == [0, 1, 1, 0, 1, 1]
+    assert events.no_commit == [2, 5]
+    assert [d.bank[0][0][0] for d in plan] == [1, 2, 2, 3, 2, 2]
+    assert [d.bank[3][127][0] for d in plan] == [1, 2, 2, 3, 2, 2]
+    assert events.refused == [(1, 256 + 128)]
+    settings = dpc.block_settings(plan, 9)
+    assert [index for _, index in settings] == [0, 1, 2, 0, 0, 1, 0, 1, 2]
+    assert [dpc.quarter_turns(3, j) for j in range(5)] == [0, 1, 2, 3, 0]
+
+
 def main():
     tests = [(name, function) for name, function in sorted(globals().items())
              if name.startswith("test_") and callable(function)]
