@@ -9,7 +9,7 @@ from collections import deque
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dpc_model as dpc
-from dpc_model import BLOCK, bitrev7
+from dpc_model import BLOCK, OVERLAP, bitrev7
 
 WIDTHS = (12, 13, 14, 15, 16)
 FIGURES = {}
@@ -277,9 +277,6 @@ def tone_reference(amplitude, k, doppler, delay, count, start=0):
     omega = 2 * math.pi / BLOCK
     return [amplitude * cmath.exp(-1j * omega * k * delay) * cmath.exp(1j * omega * doppler * (OVERLAP - start))
             * cmath.exp(1j * omega * (k + doppler) * t) for t in range(count)]
-
-
-OVERLAP = 32
 
 
 def test_doppler_and_fractional_delay():
