@@ -91,9 +91,12 @@ over ``M`` does the same on each half of the enclosing BF2I block, except
 that in the second half ``b`` is first replaced by ``mj(b)``. The final
 butterfly does the same with ``M = 2``.
 
-In the forward pass every butterfly output is ``half(a + b)`` or
-``half(a - b)``. This cannot overflow, so the forward transform is the DFT
-divided by 128. In the inverse pass every butterfly output is ``sat(a + b)``
+In the forward pass every butterfly output is ``sat(half(a + b))`` or
+``sat(half(a - b))``. Only ``a - b`` with ``a`` at the top of the range and
+``b`` at the bottom can clip, so the forward transform is the DFT divided by
+128 for every input whose complex magnitude stays below ``2^(W-1)``.
+Larger inputs can also clip in multiplier 1, where a rotation by 45 degrees
+moves magnitude from one component into the other. In the inverse pass every butterfly output is ``sat(a + b)``
 or ``sat(a - b)``, and the transform is unscaled. The inverse DFT is taken
 as ``swap(FFT(swap(x)))``, where ``swap`` exchanges ``re`` and ``im``, so the
 pipeline itself never changes direction. Multipliers 1 to 3 use ``cmul`` in
@@ -131,13 +134,19 @@ a clip is a saturation event. Positions 0 to 31 are dropped. The lane is
 ``{round12(re), round12(im)}``.
 
 With ``|C| = 1`` the path has unity gain: the forward scaling by 1/128 is
-undone by the unscaled inverse.
+undone by the unscaled inverse. The rounding of seven forward stages, three
+multipliers and the ramp leaves a small error: on white input at ``W = 14``
+the model's output differs from the input by at most 5 LSB of the 12-bit
+output (about 1.2 LSB rms), and by at most 1 LSB at ``W = 16``. The
+round-half-up bias of ``half`` collects at time 0 of each block, so a ramp
+that delays by close to 32 samples moves it into the first kept positions.
 
 Saturation events
 ~~~~~~~~~~~~~~~~~
 
-A saturation event is any clip in a valid slot: an inverse butterfly, a
-multiplier, an ``mj``, the ramp product or its turn, or the output rounding.
+A saturation event is any clip in a valid slot: a butterfly of either
+pass, a multiplier, an ``mj``, the ramp product or its turn, or the output
+rounding of positions 32 to 127.
 Each partition gives one ``evt_saturation`` pulse in the frame after a block
 whose processing clipped, and the top sets the beam's sticky status bit.
 Slots before block 0 never raise an event.

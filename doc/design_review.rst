@@ -1,0 +1,156 @@
+Talus-DPC design review
+=======================
+
+The plan was reviewed before any design work by reading the requirements and
+the plan alone and working concrete cases through it: pin and track counts
+against the floorplan, timing budgets, clock and power plans, and the
+design's own hazards. A second reading added R11 to R13. Each row gives the
+failing case, its severity, the fix now in the design, and the test or run
+that covers it. Where the cover is not yet in place the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 8 27 26 20
+
+   * - #
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - Two copies' pin fields shared one channel mouth
+     - high
+     - With ``u_beam3`` mirrored, its pins and ``u_beam0``'s left through the
+       same 40 um channel: about 300 nets against 166 to 190 tracks.
+     - All copies R0 with one pin field on the east edge at the north end
+       of the logic band. Each copy reaches top-owned area through its own
+       mouth. Partition pins cut to about 100 by the serial configuration
+       link.
+     - Floorplan check of nets per mouth against tracks (under 60%); top
+       global route with the partition abstracts and no overflow at the
+       mouths.
+   * - R2
+     - Output reorder overwrote unsent samples
+     - high
+     - Egress starting when a block is complete, pattern {0,3,5}: block
+       ``k+1``'s position 120 overwrote block ``k``'s position 88 six cycles
+       before it was sent.
+     - Output buffer addressing alternates between bit-reversed and natural
+       order by block parity, so each word is overwritten exactly 256 cycles
+       after its write (see R11). Egress reads start 128 cycles after the
+       block's first write.
+     - ``model/schedule.py`` over every pattern family; assertions in
+       ``dpc_reorder_ram``; bench run ``patterns`` with latency spread 0.
+   * - R3
+     - A twiddle-table access while running hung the port or corrupted every
+       beam
+     - medium
+     - ``run = 1``, host reads word 5: the table is read every cycle.
+     - Reads use the 32 cycles of each 128 in which multiplier 1's
+       coefficient is 1.0 and the broadcast sends a constant. Writes while
+       running are acknowledged, refused and flagged.
+     - Bench run ``regport``: all 256 words read while running, output
+       still matching the model; a refused write.
+   * - R4
+     - A 64-bit schedule entry written as two words could be fetched half
+       old
+     - medium
+     - Doppler word written at ``t``, length word at ``t + 32``, fetch at
+       ``t + 10``: the dwell runs with new shifts and the old length.
+     - Staging register for the low word; the high word commits both in one
+       SRAM write; ``SEQUENCE`` shows the fetched entry; a write after the
+       fetch takes effect on the next pass.
+     - Bench run ``sched_sweep``: dwell change swept across a two-word write
+       at every offset over 40 cycles.
+   * - R5
+     - First blocks after a start read unwritten SRAM words and were sent
+     - medium
+     - Block 0's overlap read ring words never written: X in four-state
+       simulation.
+     - Block 0's overlap reads as zero; every slot carries a valid bit;
+       outputs and events are gated by it; a stop and restart clears the
+       overlap.
+     - Four-state Icarus run with X-filled SRAM models; gate simulation from
+       random starts.
+   * - R6
+     - The partition's sticky error had no clear
+     - medium
+     - A second saturation after the host cleared the first was never seen.
+     - ``evt_saturation`` pulses once a frame; sticky write-one-to-clear bits
+       live at the top.
+     - Bench run ``saturation``: two events with a clear between.
+   * - R7
+     - A strobe phase slip kept 96 samples a frame and broke the latency
+       silently
+     - medium
+     - {0,3,6} slips to {1,4,7}: every later sample leaves one cycle early.
+     - Every ``in_valid`` is compared with the captured pattern; a mismatch
+       sets ``cadence_err`` and stops the block (see R13).
+     - Bench run ``cadence``: one-cycle slip, and a missing plus an extra
+       valid in one frame.
+   * - R8
+     - The 0.35 ns clock transition and the Metal4 trunk rule could slip
+     - medium
+     - A 0.5 ns SRAM clock net at the slow aged corner passed every limit;
+       default pin layers put trunk ends below Metal4.
+     - ``set_max_transition 0.35 -clock_path`` in every SDC; tree built to it
+       at the slow aged corner; ``clk`` pins on Metal5 (top) and Metal4
+       (partition).
+     - Clock-path slew and trunk report scripts on every routed database.
+       Not yet run: no routed database exists.
+   * - R9
+     - The odd blocks' mid buffer departs from the customer's allocation
+     - medium
+     - One in-place mid buffer does fit the fourth SRAM, but costs about
+       2,700 flip-flops per partition.
+     - Odd mid buffer in the spare half of ``u_in_ram``, stated as a
+       departure with its reason in the specification.
+     - ``model/schedule.py`` port use over two frames; holding-buffer peaks
+       printed by the model.
+   * - R10
+     - A period-8 ingress contract narrowed the customer's interface
+     - medium
+     - The 16-cycle pattern or a burst gives 96 a frame, but an 8-cycle
+       captured pattern sends 128, 64 or 256.
+     - Any 96-of-256 pattern is accepted; ``out_valid`` comes from a 256-bit
+       captured pattern; holding buffers sized over every pattern family.
+     - Bench run ``patterns``: 16-cycle pattern and bursts at several
+       phases.
+   * - R11
+     - No egress offset served a burst entered mid-way with a send-order
+       circular buffer
+     - high
+     - A burst entered 20 samples in: sample 7 needs the egress offset above
+       107 and sample 48 needs it below 75, because block ``k+1``'s position
+       112 lands on sample 48's word at 263.
+     - Alternating bit-reversed and natural addressing (R2) makes the
+       overwrite of every position come exactly 256 cycles after its write,
+       which serves every pattern with one offset and a 32-entry egress
+       buffer.
+     - ``model/schedule.py`` family "burst entered N samples in" for every
+       N; bench run ``patterns`` with a burst entered mid-way.
+   * - R12
+     - The bank swap at the frame strobe let the host overwrite coefficients
+       that the old dwell's last block still read
+     - high
+     - The last block of a dwell reads bin 127 about 408 cycles after its
+       first sample; a reload started at the swap lands near 306.
+     - Each block carries its bank and shift from its forward pass. The old
+       bank is released, and ``reg_irq`` raised, at frame position 192 of
+       the new dwell's first frame, after the last read in all four copies.
+       Writes to a bank still in use are refused and flagged.
+     - Bench run ``dwell``: a reload written at the interrupt, and a write
+       before it refused.
+   * - R13
+     - An automatic restart after a cadence error left blocks misaligned
+       with the dwells
+     - high
+     - A slip at sample 40 of a block restarts framing 40 samples off the
+       source's block boundary; every later dwell edge lands 40 samples
+       late.
+     - A cadence error stops the block and clears ``run``. The egress stays
+       silent until the host starts again, which begins at entry 0 with the
+       first valid sample after arming.
+     - Bench run ``cadence``: silent egress after the error, restart from
+       entry 0.
