@@ -73,6 +73,7 @@ class Case:
     inputs: list                     # per beam, (blocks, signal) segments
     commits: list = field(default_factory=list)   # per dwell: the host commits during it
     reloads: dict = field(default_factory=dict)   # dwell: new contents of the bank it does not use
+    reload_bins: tuple = ()                        # bins that a reload writes, all when empty
 
 
 CASES = [
@@ -146,6 +147,68 @@ CASES = [
         commits=[True, False, True, True, False, True, True],
         inputs=[[(12, mix(tone(0.02 * (beam + 1), 700), noise(300)))] for beam in range(BEAMS)],
     ),
+    Case(
+        name="reload",
+        seed=5,
+        blocks=26,
+        entries=[
+            ((3, 1, 126, 64), 6),
+            ((7, 0, 2, 33), 2),
+            ((1, 5, 9, 127), 6),
+            ((64, 32, 96, 0), 3),
+        ],
+        banks=(ramps(1.5, 4.0, 9.25, 20.0), ramps(6.0, 0.5, 12.0, 3.3)),
+        commits=[True, False, True, True, False, True, True],
+        reloads={
+            0: ramps(14.0, 2.2, 0.75, 31.0),
+            2: ramps(3.6, 27.0, 5.5, 1.0),
+            4: ramps(0.0, 8.8, 17.1, 12.4),
+        },
+        reload_bins=(0, 17, 64, 101),
+        inputs=[
+            [(26, mix(tone(0.031, 700), noise(250)))],
+            [(26, mix(tone(-0.18, 800), tone(0.4, 300)))],
+            [(26, noise(800))],
+            [(13, tone(0.0625, 1200)), (13, mix(tone(-0.011, 600), noise(400)))],
+        ],
+    ),
+    Case(
+        name="port",
+        seed=6,
+        blocks=100,
+        entries=[
+            ((9, 40, 77, 2), 2),
+            ((0, 100, 5, 63), 1),
+            ((21, 21, 21, 21), 3),
+            ((3, 90, 45, 126), 2),
+        ],
+        banks=(ramps(2.0, 5.5, 0.25, 9.0), ramps(7.75, 1.0, 3.0, 15.5)),
+        commits=[True, False, True, True] * 13,
+        inputs=[
+            [(100, mix(tone(0.0417, 900), noise(200)))],
+            [(100, noise(700))],
+            [(100, mix(tone(0.29, 500), tone(-0.33, 500)))],
+            [(100, mix(tone(-0.07, 1000), noise(100)))],
+        ],
+    ),
+    Case(
+        name="saturation_clear",
+        seed=7,
+        blocks=20,
+        entries=[
+            ((0, 3, 5, 0), 4),
+            ((2, 0, 9, 1), 4),
+        ],
+        banks=(ramps(0, 0, 0, 0), ramps(0, 0, 0, 0)),
+        commits=[True] * 5,
+        inputs=[
+            [(20, noise(500))],
+            [(20, tone(0.05, 800))],
+            [(2, noise(300)), (1, square(2047, 16)), (8, noise(300)), (1, square(2047, 16)),
+             (8, noise(300))],
+            [(20, tone(-0.2, 900))],
+        ],
+    ),
 ]
 
 
@@ -194,7 +257,8 @@ def build(case, width):
     for number, contents in sorted(case.reloads.items()):
         idle = events.bank_indices[number] ^ 1
         writes[number] = [(beam * 256 + idle * 128 + bin_index, dpc.pack_coefficient(pair))
-                          for beam in range(BEAMS) for bin_index, pair in enumerate(contents[beam])]
+                          for beam in range(BEAMS) for bin_index, pair in enumerate(contents[beam])
+                          if not case.reload_bins or bin_index in case.reload_bins]
     plan, events = dpc.build_plan(entries, case.blocks, case.commits, case.banks, writes)
     if events.refused:
         raise ValueError(f"{case.name}: refused writes {events.refused[:3]}")
