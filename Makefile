@@ -1,19 +1,88 @@
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
 PYTHON ?= python3
+NUM_CORES ?= 4
 BUILD := build
 KIT := $(BUILD)/kit
+BEAM := $(BUILD)/dpc_beam
+TOP := $(BUILD)/talus_dpc
 
 export TMPDIR ?= /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export KIT_DIR := $(KIT)
+export BUILD_DIR := $(BUILD)
 
-.PHONY: help kit
+YOSYS := yosys -q
+
+# openroad SCRIPT LOG
+define openroad
+openroad -exit -no_init -threads $(NUM_CORES) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+endef
+
+.PHONY: help
 help:
-	@echo "kit                 aged, typical and fast views of the kit, clock rule"
+	@echo "kit              aged, typical and fast views of the kit, clock rule"
+	@echo "synth            netlists of dpc_beam and talus_dpc"
+	@echo "beam-place       dpc_beam floorplan, scan replacement, grid and global placement"
+	@echo "beam-abstract    dpc_beam LEF and timing views for the top"
+	@echo "top-route        talus_dpc floorplan, placement and global route"
+	@echo "check-floorplan  floorplan checks of both levels"
+	@echo "ci-flow          dpc_beam through global placement with its checks"
+	@echo "clean-flow       remove the flow's build folders"
 
 # KIT
 
+KIT_LIBS := $(foreach corner,slow_1p08V_125C_aged typ_1p20V_25C fast_1p32V_m40C,$(KIT)/lib/sg13g2_stdcell_$(corner).lib)
+
 # The script compares content hashes and rewrites nothing that is current,
 # so it runs every time and leaves later stages alone when the kit is unchanged.
+.PHONY: kit
 kit:
 	$(PYTHON) scripts/derive_kit.py --out $(KIT)
+
+$(KIT_LIBS) $(KIT)/clock_ndr.tcl: kit ;
+
+# SYNTHESIS
+
+RTL := $(sort $(wildcard rtl/*.sv))
+BEAM_RTL ?= $(filter-out rtl/talus_dpc.sv,$(RTL))
+TOP_RTL ?= $(filter-out rtl/dpc_beam.sv,$(RTL))
+BEAM_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+.PHONY: synth
+synth: $(BEAM)/synth.v $(TOP)/synth.v
+
+$(BEAM)/synth.v: $(BEAM_RTL) flow/synth.tcl flow/synth.abc $(KIT_LIBS)
+	@mkdir -p $(BEAM)/logs
+	DESIGN=dpc_beam OUT_DIR=$(BEAM) MACROS="$(BEAM_MACROS)" RTL_FILES="$(BEAM_RTL)" CLOCK_PERIOD_NS=7.5 \
+	  $(YOSYS) -l $(BEAM)/logs/synth.log -c flow/synth.tcl >/dev/null
+	@cat $(BEAM)/synth_cells.txt
+
+$(TOP)/synth.v: $(TOP_RTL) $(BEAM)/synth.v flow/synth.tcl flow/synth.abc $(KIT_LIBS)
+	@mkdir -p $(TOP)/logs
+	DESIGN=talus_dpc OUT_DIR=$(TOP) MACROS="$(TOP_MACROS)" RTL_FILES="$(TOP_RTL)" CLOCK_PERIOD_NS=7.5 \
+	  PARTITION_NETLISTS=$(BEAM)/synth.v $(YOSYS) -l $(TOP)/logs/synth.log -c flow/synth.tcl >/dev/null
+	@cat $(TOP)/synth_cells.txt
+
+# PARTITION FLOW
+
+CORE_UTILIZATION ?= 0.52
+export CORE_UTILIZATION
+
+.PHONY: beam-floorplan beam-place
+beam-floorplan: $(BEAM)/floorplan.odb
+beam-place: $(BEAM)/placed.odb
+
+$(BEAM)/floorplan.odb: $(BEAM)/synth.v flow/setup.tcl flow/scan.tcl flow/dpc_beam/floorplan.tcl flow/dpc_beam/pdn.tcl constraints/dpc_beam/func.sdc
+	$(call openroad,flow/dpc_beam/floorplan.tcl,$(BEAM)/logs/floorplan.log)
+
+$(BEAM)/placed.odb: $(BEAM)/floorplan.odb flow/dpc_beam/place.tcl flow/report_floorplan.tcl
+	$(call openroad,flow/dpc_beam/place.tcl,$(BEAM)/logs/place.log)
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BEAM) $(TOP)
