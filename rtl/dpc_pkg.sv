@@ -41,7 +41,7 @@ package dpc_pkg;
   // TWIDDLE TIMING
   // tw_data at the FFT's port in cycle c holds multiplier 1's coefficient
   // for the point that entered the FFT in cycle c - FFT_TWIDDLE_DELAY.
-  parameter int FFT_TWIDDLE_DELAY = 100;
+  parameter int FFT_TWIDDLE_DELAY = 99;
   // tw_data at the partition pins in frame position c carries the
   // coefficient for slot position (c - TWIDDLE_PHASE) mod 128; the
   // partition registers tw_data once before the FFT port.
