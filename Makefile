@@ -80,8 +80,44 @@ beam-place: $(BEAM)/placed.odb
 $(BEAM)/floorplan.odb: $(BEAM)/synth.v flow/setup.tcl flow/scan.tcl flow/dpc_beam/floorplan.tcl flow/dpc_beam/pdn.tcl constraints/dpc_beam/func.sdc
 	$(call openroad,flow/dpc_beam/floorplan.tcl,$(BEAM)/logs/floorplan.log)
 
-$(BEAM)/placed.odb: $(BEAM)/floorplan.odb flow/dpc_beam/place.tcl flow/report_floorplan.tcl
+$(BEAM)/placed.odb: $(BEAM)/floorplan.odb flow/scan.tcl flow/dpc_beam/place.tcl flow/report_floorplan.tcl
 	$(call openroad,flow/dpc_beam/place.tcl,$(BEAM)/logs/place.log)
+
+# FLOW CHECKS
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# open supply pins, in each mode on the placed partition.
+.PHONY: beam-check-placed
+beam-check-placed: $(BEAM)/placed.odb
+	for mode in func shift; do \
+	  DESIGN=dpc_beam MODE=$$mode openroad -exit -no_init -threads $(NUM_CORES) flow/check_ci.tcl \
+	    > $(BEAM)/logs/check_$$mode.log 2>&1 || { tail -n 20 $(BEAM)/logs/check_$$mode.log; exit 1; }; \
+	  grep "^check_ci:" $(BEAM)/logs/check_$$mode.log; \
+	done
+
+.PHONY: check-floorplan beam-check-floorplan
+check-floorplan: beam-check-floorplan
+beam-check-floorplan: $(BEAM)/placed.odb
+	$(PYTHON) scripts/check_floorplan.py $(BEAM)/floorplan_report.json
+	$(PYTHON) scripts/check_floorplan.py $(BEAM)/place_report.json
+
+# The checker must pass the good case and fail the bad one on each planted fault.
+.PHONY: check-floorplan-cases
+check-floorplan-cases:
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/check_floorplan.py tests/cases/floorplan/good.json
+	$(PYTHON) scripts/check_floorplan.py tests/cases/floorplan/bad.json > $(BUILD)/floorplan_bad.txt; \
+	  status=$$?; cat $(BUILD)/floorplan_bad.txt; \
+	  if [ $$status -ne 1 ]; then echo "check-floorplan-cases: bad case exited $$status, expected 1"; exit 1; fi
+	while read -r line; do \
+	  grep -qF -- "$$line" $(BUILD)/floorplan_bad.txt || { echo "check-floorplan-cases: missing '$$line'"; exit 1; }; \
+	done < tests/cases/floorplan/bad.expected
+	@echo "check-floorplan-cases: bad case failed as expected"
+
+# CI
+
+.PHONY: ci-flow
+ci-flow: check-floorplan-cases beam-check-placed beam-check-floorplan
 
 .PHONY: clean-flow
 clean-flow:

@@ -1,0 +1,154 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set build_dir $::env(BUILD_DIR)/dpc_beam
+set design dpc_beam
+set netlist $build_dir/synth.v
+source $flow_dir/setup.tcl
+source $flow_dir/scan.tcl
+
+# NETLIST CLEANUP
+remove_buffers
+
+# SCAN REPLACEMENT
+# scan_replace crashes on IHP once the power grid exists, so it runs first.
+set_dft_config -max_chains 4 -clock_mixing no_mix
+scan_replace
+connect_scan_enable
+
+# OUTLINE
+# The two SRAMs side by side set the width. The height is chosen for the
+# target utilization of cells and macros over the core.
+set utilization $::env(CORE_UTILIZATION)
+set die_width 1480.0
+set margin 10.0
+set row_height 3.78
+set site_width 0.48
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_width [expr {$die_width - 2 * $margin}]
+set rows [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height))}]
+if {[info exists ::env(DIE_HEIGHT)]} {
+  set rows [expr {int(floor(($::env(DIE_HEIGHT) - 2 * $margin) / $row_height))}]
+}
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" \
+  $cell_area $macro_area $die_width $die_height]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# ROUTING TRACKS
+# Metal1 to Metal5 tracks follow the cell grid (0.48 um sites, 0.42 um pitch rows).
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# MACROS
+# Two SRAMs on the north edge face south, two on the south edge are mirrored
+# to face north, so all their pins open onto the logic band between them.
+# The FFT input and delay memories sit at the west, coefficients and reorder at the east.
+set core [[ord::get_db_block] getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+set core_ux [ord::dbu_to_microns [$core xMax]]
+set core_uy [ord::dbu_to_microns [$core yMax]]
+set sram_places {
+  u_in_ram      west north
+  u_delay_ram   west south
+  u_coef_ram    east north
+  u_reorder_ram east south
+}
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    lappend srams $inst
+  }
+}
+if {[llength $srams] != 4} {
+  error "floorplan: expected 4 RM_IHPSG13_2P_256x32_c2_bm_bist, found [llength $srams]"
+}
+foreach {pattern side edge} $sram_places {
+  set found [lsearch -all -inline -glob [lmap inst $srams {$inst getName}] "*$pattern*"]
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] SRAMs match $pattern"
+  }
+  set inst [[ord::get_db_block] findInst [lindex $found 0]]
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  set x [expr {$side eq "west" ? $core_lx : $core_ux - $width}]
+  set y [expr {$edge eq "south" ? $core_ly : $core_uy - $height}]
+  set orient [expr {$edge eq "south" ? "MX" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set sram_height $height
+}
+
+# KEEP-OUTS
+# Each SRAM row, the gap between its two macros and a 12 um halo on the pin
+# side lose their cell rows: the halo keeps room for pin access.
+set halo 12.0
+set band_ly [expr {$core_ly + $sram_height + $halo}]
+set band_uy [expr {$core_uy - $sram_height - $halo}]
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[ord::dbu_to_microns [$box yMin]] < $band_ly || [ord::dbu_to_microns [$box yMax]] > $band_uy} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# PINS
+# One field on the east edge at the north end of the logic band. The clock
+# enters on Metal4 for the double-width trunk; data pins use Metal3.
+set field_top [expr {$band_uy - 10.0}]
+set field_bottom [expr {$field_top - 140.0}]
+set clock_y [expr {($field_top + $field_bottom) / 2.0}]
+
+# The pin placer keeps a vertical layer off a vertical edge, so the Metal4
+# clock pin is drawn directly, 0.8 um tall, from the last Metal4 track to the edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_x [expr {int(floor(($die_width - 0.5) / 0.48)) * 0.48}]
+set clock_pin [odb::dbBPin_create [$block findBTerm clk]]
+odb::dbBox_create $clock_pin [[ord::get_db_tech] findLayer Metal4] \
+  [expr {int(round(($clock_x - 0.5) * $dbu))}] [expr {int(round(($clock_y - 0.4) * $dbu))}] \
+  [expr {int(round($die_width * $dbu))}] [expr {int(round(($clock_y + 0.4) * $dbu))}]
+$clock_pin setPlacementStatus FIRM
+
+set field_pins {
+  res_valid res_data[*] evt_saturation
+  smp_valid smp_data[*]
+  tw_data[*]
+  ctl_frame ctl_run ctl_swap cfg_valid cfg_data[*]
+  rst_n scan_en test_mode scan_in[*] scan_out[*]
+}
+set names {}
+foreach pattern $field_pins {
+  set group {}
+  foreach port [get_ports $pattern] {
+    lappend group [get_full_name $port]
+  }
+  lappend names {*}[lsort -dictionary $group]
+}
+set_io_pin_constraint -pin_names $names -region right:$field_bottom-$field_top -group -order
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# POWER GRID
+source $flow_dir/dpc_beam/pdn.tcl
+
+# ROUTING LAYERS
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+write_db $build_dir/floorplan.odb
+source $flow_dir/report_floorplan.tcl
+write_floorplan_report $build_dir/floorplan_report.json floorplan

@@ -1,0 +1,52 @@
+set kit_dir $::env(KIT_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {![info exists partitions]} {
+  set partitions {}
+}
+
+# LAYOUT VIEWS
+if {[info exists odb]} {
+  read_db $odb
+} else {
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  foreach macro $macros {
+    read_lef $sram_dir/lef/$macro.lef
+  }
+  foreach partition $partitions {
+    read_lef $::env(BUILD_DIR)/$partition/$partition.lef
+  }
+}
+
+# TIMING VIEWS
+# The flow times setup at the aged slow corner and hold at the fast one.
+define_corners slow fast
+read_liberty -corner slow $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C_aged.lib
+read_liberty -corner fast $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $macros {
+  read_liberty -corner slow $kit_dir/lib/${macro}_slow_1p08V_125C_aged.lib
+  read_liberty -corner fast $kit_dir/lib/${macro}_fast_1p32V_m55C.lib
+}
+foreach partition $partitions {
+  read_liberty -corner slow $::env(BUILD_DIR)/$partition/${partition}_slow.lib
+  read_liberty -corner fast $::env(BUILD_DIR)/$partition/${partition}_fast.lib
+}
+
+# NETLIST
+if {![info exists odb]} {
+  read_verilog $netlist
+  link_design $design
+}
+
+# PARASITIC ESTIMATES
+source $platform_dir/setRC.tcl
+
+# CONSTRAINTS
+# The flow reads the functional constraints with scan_en and test_mode free,
+# so that shift paths get hold repair too. A check session reads its own.
+if {![info exists skip_constraints]} {
+  read_sdc constraints/$design/func.sdc
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
