@@ -20,24 +20,26 @@ module dpc_top_cfg_tx (
   localparam logic [4:0] SETTINGS_CYCLES = 5'd5;
 
   // PENDING SETTINGS
-  // Settings wait for the end of a coefficient message and go ahead of the
-  // next one. A later load replaces a pending one.
+  // Settings that find the link busy wait for the end of its message and go
+  // ahead of the next coefficient write. A later load replaces them.
   logic       pending;
   logic       pending_bank;
   logic [6:0] pending_shift;
   logic       send_settings;
+  logic       send_bank;
+  logic [6:0] send_shift;
 
-  assign send_settings = pending & ~cfg_valid;
+  assign send_settings = ~cfg_valid & (pending | settings_load);
+  assign send_bank = settings_load ? settings_bank : pending_bank;
+  assign send_shift = settings_load ? settings_shift : pending_shift;
   assign coef_ready = ~cfg_valid & ~pending & ~settings_load;
   assign idle = ~cfg_valid & ~pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-    end else if (settings_load) begin
-      pending <= 1'b1;
-    end else if (send_settings) begin
-      pending <= 1'b0;
+    end else begin
+      pending <= ~send_settings & (pending | settings_load);
     end
   end
 
@@ -78,7 +80,7 @@ module dpc_top_cfg_tx (
 
   always_ff @(posedge clk) begin
     if (send_settings) begin
-      payload <= {pending_bank, pending_shift, 32'd0};
+      payload <= {send_bank, send_shift, 32'd0};
     end else if (coef_load) begin
       payload <= {coef_address, coef_word};
     end else begin

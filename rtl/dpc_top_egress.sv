@@ -1,32 +1,20 @@
-// Egress pipeline from the partition result pins to the out_* pins.
+// Egress pipeline from the partition branches to the out_* pins.
 module dpc_top_egress (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             egress_valid,      // out_valid of the next cycle
-  input  logic [3:0][23:0] res_data,
-  input  logic [3:0]       evt_saturation,
+  input  logic [3:0][23:0] result_data,       // after the branch pin registers
   output logic             out_valid,
-  output logic [95:0]      out_data,
-  output logic [3:0]       saturation
+  output logic [95:0]      out_data
 );
 
-  // PARTITION PIN REGISTERS AND STAGES
-  logic [3:0][23:0] data_q1;
+  // STAGES TWO AND THREE
   logic [3:0][23:0] data_q2;
   logic [3:0][23:0] data_q3;
 
   always_ff @(posedge clk) begin
-    data_q1 <= res_data;
-    data_q2 <= data_q1;
+    data_q2 <= result_data;
     data_q3 <= data_q2;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      saturation <= '0;
-    end else begin
-      saturation <= evt_saturation;
-    end
   end
 
   // OUTPUT REGISTER

@@ -12,7 +12,6 @@ module dpc_top_framer
   input  logic       dwell_last_frame,
   output logic       active,            // arming, armed or running
   output logic       arming,
-  output logic       armed,
   output logic       running,
   output logic       first_sample,
   output logic       frame_event,       // ctl_frame is loaded for the partition pins
@@ -55,7 +54,6 @@ module dpc_top_framer
 
   assign active = state != STOPPED;
   assign arming = state == ARMING;
-  assign armed = state == ARMED;
   assign running = state == RUNNING;
 
   // The check compares the in_valid pin itself, so that out_valid can fall
@@ -63,7 +61,7 @@ module dpc_top_framer
   // egress valid use it; everything else follows the run state a cycle later.
   assign mismatch = running & checking & (in_valid ^ pattern[CHECK_TAP]);
   assign halt = stop | mismatch;
-  assign first_sample = armed & sample_valid & ~stop;
+  assign first_sample = (state == ARMED) & sample_valid & ~stop;
 
   always_comb begin
     state_next = state;

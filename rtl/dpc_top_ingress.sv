@@ -1,4 +1,4 @@
-// Ingress pipeline from the in_* pins to the partition pins.
+// Ingress pipeline from the in_* pins to the partition branches.
 module dpc_top_ingress (
   input  logic             clk,
   input  logic             rst_n,
@@ -6,8 +6,8 @@ module dpc_top_ingress (
   input  logic [95:0]      in_data,
   input  logic             sample_accept,
   output logic             sample_valid,      // in_valid after the input register
-  output logic [3:0]       smp_valid,
-  output logic [3:0][23:0] smp_data
+  output logic             lane_valid,        // stage two, for the branches
+  output logic [3:0][23:0] lane_data
 );
 
   // INPUT REGISTER
@@ -25,43 +25,19 @@ module dpc_top_ingress (
     data_q1 <= in_data;
   end
 
-  // STAGES TWO AND THREE
+  // STAGE TWO
   // The valid bit leaves the input register only for samples of a running
   // block, so that the partitions never see a sample taken before arming.
-  // From stage three on every partition has its own valid register.
-  logic             valid_q2;
-  logic [3:0]       valid_q3;
-  logic [3:0][23:0] data_q2;
-  logic [3:0][23:0] data_q3;
-
-  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_q2 <= 1'b0;
-      valid_q3 <= '0;
+      lane_valid <= 1'b0;
     end else begin
-      valid_q2 <= sample_accept;
-      valid_q3 <= {4{valid_q2}};
+      lane_valid <= sample_accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    data_q2 <= data_q1;
-    data_q3 <= data_q2;
-  end
-
-  // PARTITION PIN REGISTERS
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      smp_valid <= '0;
-    end else begin
-      smp_valid <= valid_q3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    smp_data <= data_q3;
+    lane_data <= data_q1;
   end
 
 endmodule

@@ -52,46 +52,30 @@ module dpc_top_sequencer
   localparam logic [7:0] FREE_POSITION = 8'(RELEASE_POSITION);
 
   // ARMING STEPS
+  // Entry 0 is fetched in the start cycle itself; the framer is armed once
+  // every link has sent its settings.
   localparam logic [1:0] ARM_IDLE = 2'd0;
-  localparam logic [1:0] ARM_FETCH = 2'd1;
-  localparam logic [1:0] ARM_READ = 2'd2;
-  localparam logic [1:0] ARM_DRAIN = 2'd3;
+  localparam logic [1:0] ARM_READ = 2'd1;
+  localparam logic [1:0] ARM_DRAIN = 2'd2;
 
   logic [1:0] arm_step;
   logic       arm_fetch;
   logic       arm_load;
   logic [2:0] fetch_pipe;
 
-  assign arm_fetch = arm_step == ARM_FETCH;
+  assign arm_fetch = start;
   assign arm_load = (arm_step == ARM_READ) & fetch_pipe[2];
+  assign settings_sent = (arm_step == ARM_DRAIN) & (&link_idle);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arm_step <= ARM_IDLE;
-      settings_sent <= 1'b0;
-    end else begin
-      settings_sent <= 1'b0;
-      case (arm_step)
-        ARM_IDLE: begin
-          if (start) begin
-            arm_step <= ARM_FETCH;
-          end
-        end
-        ARM_FETCH: begin
-          arm_step <= ARM_READ;
-        end
-        ARM_READ: begin
-          if (fetch_pipe[2]) begin
-            arm_step <= ARM_DRAIN;
-          end
-        end
-        default: begin
-          if (&link_idle) begin
-            arm_step <= ARM_IDLE;
-            settings_sent <= 1'b1;
-          end
-        end
-      endcase
+    end else if (start) begin
+      arm_step <= ARM_READ;
+    end else if (arm_load) begin
+      arm_step <= ARM_DRAIN;
+    end else if (settings_sent) begin
+      arm_step <= ARM_IDLE;
     end
   end
 

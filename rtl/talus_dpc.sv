@@ -152,11 +152,10 @@ module talus_dpc
   // INGRESS AND FRAMER
   logic             sample_valid;
   logic             sample_accept;
-  logic [3:0]       smp_valid;
-  logic [3:0][23:0] smp_data;
+  logic             lane_valid;
+  logic [3:0][23:0] lane_data;
   logic             settings_sent;
   logic             dwell_last_frame;
-  logic             armed;
   logic             running;
   logic             first_sample;
   logic             frame_event;
@@ -173,8 +172,8 @@ module talus_dpc
     .in_data(in_data),
     .sample_accept(sample_accept),
     .sample_valid(sample_valid),
-    .smp_valid(smp_valid),
-    .smp_data(smp_data)
+    .lane_valid(lane_valid),
+    .lane_data(lane_data)
   );
 
   dpc_top_framer u_framer (
@@ -188,7 +187,6 @@ module talus_dpc
     .dwell_last_frame(dwell_last_frame),
     .active(active),
     .arming(arming),
-    .armed(armed),
     .running(running),
     .first_sample(first_sample),
     .frame_event(frame_event),
@@ -318,42 +316,133 @@ module talus_dpc
     );
   end
 
-  // BROADCAST
-  logic [3:0][31:0] beam_tw_data;
+  // PARTITION BRANCHES
+  logic [3:0][23:0] result_data;
+  logic [3:0]       beam_rst_n;
+  logic [3:0]       smp_valid;
+  logic [3:0][23:0] smp_data;
+  logic [3:0][31:0] tw_data;
   logic [3:0]       beam_ctl_frame;
   logic [3:0]       beam_ctl_run;
   logic [3:0]       beam_ctl_swap;
   logic [3:0]       beam_cfg_valid;
   logic [3:0][1:0]  beam_cfg_data;
-  logic [3:0]       beam_rst_n;
+  logic [3:0]       res_valid;         // out_valid comes from the captured pattern
+  logic [3:0][23:0] res_data;
+  logic [3:0]       evt_saturation;
+  logic [3:0][3:0]  beam_scan_out;
 
-  dpc_top_broadcast u_broadcast (
+  dpc_top_branch u_branch0 (
     .clk(clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
+    .sample_valid(lane_valid),
+    .sample_data(lane_data[0]),
     .tw_word(tw_word),
-    .ctl_frame(ctl_frame),
-    .ctl_run(ctl_run),
-    .ctl_swap(ctl_swap),
-    .cfg_valid(cfg_valid),
-    .cfg_data(cfg_data),
-    .beam_tw_data(beam_tw_data),
-    .beam_ctl_frame(beam_ctl_frame),
-    .beam_ctl_run(beam_ctl_run),
-    .beam_ctl_swap(beam_ctl_swap),
-    .beam_cfg_valid(beam_cfg_valid),
-    .beam_cfg_data(beam_cfg_data),
-    .beam_rst_n(beam_rst_n)
+    .frame(ctl_frame),
+    .run(ctl_run),
+    .swap(ctl_swap),
+    .link_valid(cfg_valid[0]),
+    .link_data(cfg_data[0]),
+    .result_data(result_data[0]),
+    .saturation(saturation[0]),
+    .beam_rst_n(beam_rst_n[0]),
+    .smp_valid(smp_valid[0]),
+    .smp_data(smp_data[0]),
+    .tw_data(tw_data[0]),
+    .ctl_frame(beam_ctl_frame[0]),
+    .ctl_run(beam_ctl_run[0]),
+    .ctl_swap(beam_ctl_swap[0]),
+    .cfg_valid(beam_cfg_valid[0]),
+    .cfg_data(beam_cfg_data[0]),
+    .res_data(res_data[0]),
+    .evt_saturation(evt_saturation[0])
+  );
+
+  dpc_top_branch u_branch1 (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .sample_valid(lane_valid),
+    .sample_data(lane_data[1]),
+    .tw_word(tw_word),
+    .frame(ctl_frame),
+    .run(ctl_run),
+    .swap(ctl_swap),
+    .link_valid(cfg_valid[1]),
+    .link_data(cfg_data[1]),
+    .result_data(result_data[1]),
+    .saturation(saturation[1]),
+    .beam_rst_n(beam_rst_n[1]),
+    .smp_valid(smp_valid[1]),
+    .smp_data(smp_data[1]),
+    .tw_data(tw_data[1]),
+    .ctl_frame(beam_ctl_frame[1]),
+    .ctl_run(beam_ctl_run[1]),
+    .ctl_swap(beam_ctl_swap[1]),
+    .cfg_valid(beam_cfg_valid[1]),
+    .cfg_data(beam_cfg_data[1]),
+    .res_data(res_data[1]),
+    .evt_saturation(evt_saturation[1])
+  );
+
+  dpc_top_branch u_branch2 (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .sample_valid(lane_valid),
+    .sample_data(lane_data[2]),
+    .tw_word(tw_word),
+    .frame(ctl_frame),
+    .run(ctl_run),
+    .swap(ctl_swap),
+    .link_valid(cfg_valid[2]),
+    .link_data(cfg_data[2]),
+    .result_data(result_data[2]),
+    .saturation(saturation[2]),
+    .beam_rst_n(beam_rst_n[2]),
+    .smp_valid(smp_valid[2]),
+    .smp_data(smp_data[2]),
+    .tw_data(tw_data[2]),
+    .ctl_frame(beam_ctl_frame[2]),
+    .ctl_run(beam_ctl_run[2]),
+    .ctl_swap(beam_ctl_swap[2]),
+    .cfg_valid(beam_cfg_valid[2]),
+    .cfg_data(beam_cfg_data[2]),
+    .res_data(res_data[2]),
+    .evt_saturation(evt_saturation[2])
+  );
+
+  dpc_top_branch u_branch3 (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .sample_valid(lane_valid),
+    .sample_data(lane_data[3]),
+    .tw_word(tw_word),
+    .frame(ctl_frame),
+    .run(ctl_run),
+    .swap(ctl_swap),
+    .link_valid(cfg_valid[3]),
+    .link_data(cfg_data[3]),
+    .result_data(result_data[3]),
+    .saturation(saturation[3]),
+    .beam_rst_n(beam_rst_n[3]),
+    .smp_valid(smp_valid[3]),
+    .smp_data(smp_data[3]),
+    .tw_data(tw_data[3]),
+    .ctl_frame(beam_ctl_frame[3]),
+    .ctl_run(beam_ctl_run[3]),
+    .ctl_swap(beam_ctl_swap[3]),
+    .cfg_valid(beam_cfg_valid[3]),
+    .cfg_data(beam_cfg_data[3]),
+    .res_data(res_data[3]),
+    .evt_saturation(evt_saturation[3])
   );
 
   // PARTITIONS
   // The partitions' scan chains are joined to the top's chains at scan
   // insertion; until then their inputs are tied low.
-  logic [3:0]       res_valid;
-  logic [3:0][23:0] res_data;
-  logic [3:0]       evt_saturation;
-  logic [3:0][3:0]  beam_scan_out;
-
   dpc_beam u_beam0 (
     .clk(clk),
     .rst_n(beam_rst_n[0]),
@@ -361,7 +450,7 @@ module talus_dpc
     .smp_data(smp_data[0]),
     .res_valid(res_valid[0]),
     .res_data(res_data[0]),
-    .tw_data(beam_tw_data[0]),
+    .tw_data(tw_data[0]),
     .ctl_frame(beam_ctl_frame[0]),
     .ctl_run(beam_ctl_run[0]),
     .ctl_swap(beam_ctl_swap[0]),
@@ -381,7 +470,7 @@ module talus_dpc
     .smp_data(smp_data[1]),
     .res_valid(res_valid[1]),
     .res_data(res_data[1]),
-    .tw_data(beam_tw_data[1]),
+    .tw_data(tw_data[1]),
     .ctl_frame(beam_ctl_frame[1]),
     .ctl_run(beam_ctl_run[1]),
     .ctl_swap(beam_ctl_swap[1]),
@@ -401,7 +490,7 @@ module talus_dpc
     .smp_data(smp_data[2]),
     .res_valid(res_valid[2]),
     .res_data(res_data[2]),
-    .tw_data(beam_tw_data[2]),
+    .tw_data(tw_data[2]),
     .ctl_frame(beam_ctl_frame[2]),
     .ctl_run(beam_ctl_run[2]),
     .ctl_swap(beam_ctl_swap[2]),
@@ -421,7 +510,7 @@ module talus_dpc
     .smp_data(smp_data[3]),
     .res_valid(res_valid[3]),
     .res_data(res_data[3]),
-    .tw_data(beam_tw_data[3]),
+    .tw_data(tw_data[3]),
     .ctl_frame(beam_ctl_frame[3]),
     .ctl_run(beam_ctl_run[3]),
     .ctl_swap(beam_ctl_swap[3]),
@@ -439,11 +528,9 @@ module talus_dpc
     .clk(clk),
     .rst_n(core_rst_n),
     .egress_valid(egress_valid),
-    .res_data(res_data),
-    .evt_saturation(evt_saturation),
+    .result_data(result_data),
     .out_valid(out_valid),
-    .out_data(out_data),
-    .saturation(saturation)
+    .out_data(out_data)
   );
 
   // SCAN

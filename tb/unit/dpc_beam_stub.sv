@@ -54,38 +54,44 @@ module dpc_beam
   assign res_data = res_valid ? data_line[PARTITION_LATENCY-1] : '0;
 
   // STATE SEEN BY THE CHECKS
-  int unsigned errors;
+  int unsigned errors = 0;
   logic [41:0] message;
-  int unsigned symbols;
+  int unsigned symbols = 0;
   int unsigned link_cycle;
   logic [31:0] coef [256];
-  int unsigned coef_writes;
-  logic        staged;
+  int unsigned coef_writes = 0;
+  logic        reset_seen = 1'b0;
+  logic        staged = 1'b0;
   logic        staged_bank;
   logic [6:0]  staged_shift;
   int unsigned staged_cycle;
   int unsigned frame;
   int unsigned frame_position;
-  logic        framing;
+  logic        framing = 1'b0;
   int          swap_frame [$];
   logic        swap_bank [$];
   logic [6:0]  swap_shift [$];
-  logic        saturate_request;
-  logic        twiddle_loaded;
-  int unsigned twiddle_checks;
+  logic        saturate_request = 1'b0;
+  logic        twiddle_loaded = 1'b0;
+  int unsigned twiddle_checks = 0;
 
   function automatic logic [31:0] twiddle_word(int unsigned word);
     return {16'(word * 517 + 3), 16'(word ^ 16'h5a5a)};
   endfunction
 
   // CHECKS
-  // One block, so that the link, frame and twiddle checks of an edge run in order
+  // One block, so that the link, frame and twiddle checks of an edge run in
+  // order. Nothing is checked before the first reset has been seen.
   always @(posedge clk) begin
     int unsigned slot;
     logic [31:0] expected;
 
+    if (!rst_n) begin
+      reset_seen = 1'b1;
+    end
+
     // link messages
-    if (rst_n && cfg_valid) begin
+    if (reset_seen && rst_n && cfg_valid) begin
       message = {message[39:0], cfg_data};
       symbols = symbols + 1;
       link_cycle = cycle;
@@ -107,7 +113,7 @@ module dpc_beam
 
     // frames and swaps
     evt_saturation <= 1'b0;
-    if (!rst_n || !ctl_run) begin
+    if (!reset_seen || !rst_n || !ctl_run) begin
       framing = 1'b0;
     end else begin
       if (ctl_swap && !ctl_frame) begin

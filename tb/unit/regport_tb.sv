@@ -7,13 +7,26 @@ module regport_tb;
   // CLOCKS AND RESETS
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+
+  // Both resets fall just after time zero, so that registers that start
+  // from random values see an asynchronous reset edge
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
 
   always #3750 clk = ~clk;
 
+  // +reg_phase_ps moves reg_clk against clk
   initial begin
-    #1300;
+    int unsigned phase;
+    if (!$value$plusargs("reg_phase_ps=%d", phase)) begin
+      phase = 1300;
+    end
+    #(phase);
     forever #20000 reg_clk = ~reg_clk;
   end
 

@@ -21,6 +21,18 @@ verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style -
 "$BUILD/regport/Vregport_tb" | tee "$BUILD/regport.log"
 grep -q "^PASS regport_tb" "$BUILD/regport.log"
 
+# RANDOM START
+# Every register and variable starts from a random value before the resets.
+verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --x-assign unique --x-initial unique \
+  --top-module regport_tb --Mdir "$BUILD/regport_random" "${FILES[@]}" > "$BUILD/regport_random_build.log" 2>&1 \
+  || { tail -30 "$BUILD/regport_random_build.log"; exit 1; }
+for seed in 1 2 3 4 5 6 7 8; do
+  "$BUILD/regport_random/Vregport_tb" +verilator+rand+reset+2 +verilator+seed+$seed > "$BUILD/regport_random.log"
+  grep -q "^PASS regport_tb" "$BUILD/regport_random.log" || { cat "$BUILD/regport_random.log"; exit 1; }
+done
+echo "PASS regport_tb from 8 random starts"
+
 # ICARUS
 # Four-state run: the SRAM models start X, so an X reaching a control
 # output or the egress shows here and not under Verilator.
