@@ -175,7 +175,7 @@ CASES = [
     Case(
         name="port",
         seed=6,
-        blocks=100,
+        blocks=160,
         entries=[
             ((9, 40, 77, 2), 2),
             ((0, 100, 5, 63), 1),
@@ -183,12 +183,12 @@ CASES = [
             ((3, 90, 45, 126), 2),
         ],
         banks=(ramps(2.0, 5.5, 0.25, 9.0), ramps(7.75, 1.0, 3.0, 15.5)),
-        commits=[True, False, True, True] * 13,
+        commits=[True, False, True, True] * 21,
         inputs=[
-            [(100, mix(tone(0.0417, 900), noise(200)))],
-            [(100, noise(700))],
-            [(100, mix(tone(0.29, 500), tone(-0.33, 500)))],
-            [(100, mix(tone(-0.07, 1000), noise(100)))],
+            [(160, mix(tone(0.0417, 900), noise(200)))],
+            [(160, noise(700))],
+            [(160, mix(tone(0.29, 500), tone(-0.33, 500)))],
+            [(160, mix(tone(-0.07, 1000), noise(100)))],
         ],
     ),
     Case(

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=build/bench
+THREADS=${THREADS:-4}
+mkdir -p "$BUILD"
+
+# RTL FILES
+# BENCH_RTL replaces the list from design.json, for example with a single stand-in file.
+if [ -n "${BENCH_RTL:-}" ]; then
+  rtl=($BENCH_RTL)
+elif [ -f design.json ]; then
+  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+else
+  rtl=(rtl/dpc_pkg.sv $(ls rtl/*.sv | grep -v dpc_pkg.sv))
+fi
+
+# BUILD
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$THREADS" \
+  --top-module talus_dpc_tb --Mdir "$BUILD/obj" -o talus_dpc_tb \
+  "${rtl[@]}" tb/talus_dpc_tb.sv > "$BUILD/build.log" 2>&1
+if [ $? -ne 0 ]; then
+  tail -30 "$BUILD/build.log"
+  echo "bench build failed, see $BUILD/build.log"
+  exit 1
+fi
+
+# RUNS
+# Names given on the command line select runs from tb/runs.txt; none runs them all.
+failed=0
+total_start=$(date +%s.%N)
+while read -r name plusargs; do
+  case "$name" in ''|\#*) continue ;; esac
+  if [ $# -gt 0 ] && [[ ! " $* " =~ " $name " ]]; then
+    continue
+  fi
+  log="$BUILD/$name.log"
+  start=$(date +%s.%N)
+  timeout 300 "$BUILD/obj/talus_dpc_tb" $plusargs +period_ns=7.5 > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v -e '^- ' -e '^FIGURE ' "$log" | grep -v '^[[:space:]]*$' | tail -1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
+    printf "%-12s pass  %6.2f s\n" "$name" "$seconds"
+  else
+    printf "%-12s FAIL  %6.2f s  (%s)\n" "$name" "$seconds" "$log"
+    grep -m 5 -e "BENCH FAIL" -e "%Error" "$log"
+    failed=$((failed + 1))
+  fi
+  grep "^FIGURE" "$log" | sed 's/^/             /'
+done < tb/runs.txt
+printf "total %.2f s\n" "$(echo "$(date +%s.%N) - $total_start" | bc)"
+[ $failed -eq 0 ]
