@@ -83,6 +83,30 @@ $(BEAM)/floorplan.odb: $(BEAM)/synth.v flow/setup.tcl flow/scan.tcl flow/dpc_bea
 $(BEAM)/placed.odb: $(BEAM)/floorplan.odb flow/scan.tcl flow/dpc_beam/place.tcl flow/report_floorplan.tcl
 	$(call openroad,flow/dpc_beam/place.tcl,$(BEAM)/logs/place.log)
 
+# PARTITION VIEWS
+
+BEAM_VIEWS := $(BEAM)/dpc_beam.lef $(foreach corner,slow typ fast,$(BEAM)/dpc_beam_$(corner).lib)
+
+.PHONY: beam-abstract
+beam-abstract: $(BEAM_VIEWS)
+
+# One session a corner; the slow one also writes the LEF.
+$(BEAM)/dpc_beam.lef: $(BEAM)/dpc_beam_slow.lib
+$(BEAM)/dpc_beam_%.lib: $(BEAM)/placed.odb flow/abstract.tcl
+	DESIGN=dpc_beam CORNER=$* $(call openroad,flow/abstract.tcl,$(BEAM)/logs/abstract_$*.log)
+
+# TOP FLOW
+
+.PHONY: top-floorplan top-route
+top-floorplan: $(TOP)/floorplan.odb
+top-route: $(TOP)/routed_global.odb
+
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(BEAM_VIEWS) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/talus_dpc/floorplan.tcl flow/talus_dpc/pdn.tcl constraints/talus_dpc/func.sdc
+	$(call openroad,flow/talus_dpc/floorplan.tcl,$(TOP)/logs/floorplan.log)
+
+$(TOP)/routed_global.odb: $(TOP)/floorplan.odb flow/talus_dpc/place.tcl flow/report_floorplan.tcl
+	$(call openroad,flow/talus_dpc/place.tcl,$(TOP)/logs/place.log)
+
 # FLOW CHECKS
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
@@ -95,11 +119,15 @@ beam-check-placed: $(BEAM)/placed.odb
 	  grep "^check_ci:" $(BEAM)/logs/check_$$mode.log; \
 	done
 
-.PHONY: check-floorplan beam-check-floorplan
-check-floorplan: beam-check-floorplan
+.PHONY: check-floorplan beam-check-floorplan top-check-floorplan
+check-floorplan: beam-check-floorplan top-check-floorplan
 beam-check-floorplan: $(BEAM)/placed.odb
 	$(PYTHON) scripts/check_floorplan.py $(BEAM)/floorplan_report.json
 	$(PYTHON) scripts/check_floorplan.py $(BEAM)/place_report.json
+
+# The top's chains are not stitched yet.
+top-check-floorplan: $(TOP)/routed_global.odb
+	$(PYTHON) scripts/check_floorplan.py --allow-unstitched $(TOP)/route_report.json
 
 # The checker must pass the good case and fail the bad one on each planted fault.
 .PHONY: check-floorplan-cases

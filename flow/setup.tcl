@@ -22,16 +22,25 @@ if {[info exists odb]} {
 
 # TIMING VIEWS
 # The flow times setup at the aged slow corner and hold at the fast one.
-define_corners slow fast
-read_liberty -corner slow $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C_aged.lib
-read_liberty -corner fast $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro $macros {
-  read_liberty -corner slow $kit_dir/lib/${macro}_slow_1p08V_125C_aged.lib
-  read_liberty -corner fast $kit_dir/lib/${macro}_fast_1p32V_m55C.lib
+# The SRAMs' fast view is their -55 C one, the only fast view in the kit.
+set corner_names {
+  slow {slow_1p08V_125C_aged slow_1p08V_125C_aged}
+  typ  {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
-foreach partition $partitions {
-  read_liberty -corner slow $::env(BUILD_DIR)/$partition/${partition}_slow.lib
-  read_liberty -corner fast $::env(BUILD_DIR)/$partition/${partition}_fast.lib
+if {![info exists corners]} {
+  set corners {slow fast}
+}
+define_corners {*}$corners
+foreach view_corner $corners {
+  lassign [dict get $corner_names $view_corner] cell_corner macro_corner
+  read_liberty -corner $view_corner $kit_dir/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach macro $macros {
+    read_liberty -corner $view_corner $kit_dir/lib/${macro}_$macro_corner.lib
+  }
+  foreach partition $partitions {
+    read_liberty -corner $view_corner $::env(BUILD_DIR)/$partition/${partition}_$view_corner.lib
+  }
 }
 
 # NETLIST

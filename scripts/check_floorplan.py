@@ -328,12 +328,37 @@ def check_mouths(report, check, args):
         if not check.expect(guides.is_file(), "mouths", f"route guides {guides} not found"):
             return
         counts = count_guides(guides, mouths)
+    overflow = congestion_boxes(report, check)
     for mouth in mouths:
+        crowded = [box for box in overflow if crosses(box, mouth) or overlaps(box, mouth_area(mouth))]
+        check.expect(not crowded, "mouths", f"{mouth['name']} has {len(crowded)} global route overflow markers")
         nets = counts.get(mouth["name"], mouth.get("estimate", 0)) if guides else mouth.get("estimate", 0)
         use = nets / mouth["tracks"]
         source = "global route" if guides else "pin estimate"
         check.note("mouths", f"{mouth['name']}: {nets} nets on {mouth['tracks']} tracks ({use:.0%}, {source})")
         check.expect(use < MOUTH_USE_MAX, "mouths", f"{mouth['name']} carries {nets} nets on {mouth['tracks']} tracks ({use:.0%})")
+
+
+BBOX = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)")
+
+
+def congestion_boxes(report, check):
+    """Overflow markers of the global route; a congestion report that was asked for must exist."""
+    if not report.get("congestion"):
+        return []
+    path = Path(report["congestion"])
+    if not check.expect(path.is_file(), "mouths", f"congestion report {path} not found"):
+        return []
+    boxes = [[float(value) for value in match.groups()] for match in BBOX.finditer(path.read_text())]
+    check.note("mouths", f"{len(boxes)} global route overflow markers in {path}")
+    return boxes
+
+
+def mouth_area(mouth):
+    x0, y0, x1, y1 = mouth["box"]
+    if mouth["axis"] == "horizontal":
+        return [x0, y0 - 1.0, x1, y1 + 1.0]
+    return [x0 - 1.0, y0, x1 + 1.0, y1]
 
 
 def count_guides(path, mouths):

@@ -4,6 +4,7 @@ set design dpc_beam
 set netlist $build_dir/synth.v
 source $flow_dir/setup.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/pins.tcl
 
 # NETLIST CLEANUP
 remove_buffers
@@ -115,31 +116,17 @@ set field_bottom [expr {$field_top - 140.0}]
 set clock_y [expr {($field_top + $field_bottom) / 2.0}]
 
 # The pin placer keeps a vertical layer off a vertical edge, so the Metal4
-# clock pin is drawn directly, 0.8 um tall, from the last Metal4 track to the edge.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# clock pin is drawn, 0.8 um tall, from the last Metal4 track to the edge.
 set clock_x [expr {int(floor(($die_width - 0.5) / 0.48)) * 0.48}]
-set clock_pin [odb::dbBPin_create [$block findBTerm clk]]
-odb::dbBox_create $clock_pin [[ord::get_db_tech] findLayer Metal4] \
-  [expr {int(round(($clock_x - 0.5) * $dbu))}] [expr {int(round(($clock_y - 0.4) * $dbu))}] \
-  [expr {int(round($die_width * $dbu))}] [expr {int(round(($clock_y + 0.4) * $dbu))}]
-$clock_pin setPlacementStatus FIRM
+draw_pin clk Metal4 [expr {$clock_x - 0.5}] [expr {$clock_y - 0.4}] $die_width [expr {$clock_y + 0.4}]
 
-set field_pins {
+set names [port_names {
   res_valid res_data[*] evt_saturation
   smp_valid smp_data[*]
   tw_data[*]
   ctl_frame ctl_run ctl_swap cfg_valid cfg_data[*]
   rst_n scan_en test_mode scan_in[*] scan_out[*]
-}
-set names {}
-foreach pattern $field_pins {
-  set group {}
-  foreach port [get_ports $pattern] {
-    lappend group [get_full_name $port]
-  }
-  lappend names {*}[lsort -dictionary $group]
-}
+}]
 set_io_pin_constraint -pin_names $names -region right:$field_bottom-$field_top -group -order
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
