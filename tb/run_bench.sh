@@ -7,7 +7,7 @@ THREADS=${THREADS:-4}
 mkdir -p "$BUILD"
 
 # RTL FILES
-# BENCH_RTL replaces the list from design.json, for example with a single stand-in file.
+# BENCH_RTL replaces the list from design.json; BENCH_MODELS=0 leaves the kit's SRAM models out.
 if [ -n "${BENCH_RTL:-}" ]; then
   rtl=($BENCH_RTL)
 elif [ -f design.json ]; then
@@ -16,10 +16,17 @@ else
   rtl=(rtl/dpc_pkg.sv $(ls rtl/*.sv | grep -v dpc_pkg.sv))
 fi
 
+# SRAM MODELS
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models=("$SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+        "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+        "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+[ "${BENCH_MODELS:-1}" = 0 ] && models=()
+
 # BUILD
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$THREADS" \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j "$THREADS" \
   --top-module talus_dpc_tb --Mdir "$BUILD/obj" -o talus_dpc_tb \
-  "${rtl[@]}" tb/talus_dpc_tb.sv > "$BUILD/build.log" 2>&1
+  "${models[@]}" "${rtl[@]}" tb/talus_dpc_tb.sv > "$BUILD/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -30 "$BUILD/build.log"
   echo "bench build failed, see $BUILD/build.log"

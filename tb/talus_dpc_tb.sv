@@ -11,7 +11,7 @@ module talus_dpc_tb;
   localparam int DECISION_POSITION = 224;
   localparam int SATURATION_FRAMES = 5;         // block start to its status bit, with margin
   localparam int CADENCE_STOP = 5;              // deviant in_valid to the first silent out_valid
-  localparam int MAX_SAMPLES = 16384;
+  localparam int MAX_SAMPLES = 32768;
   localparam int MAX_BLOCKS = 1024;
   localparam int MAX_DWELLS = 1024;
   localparam int MAX_WRITES = 2048;
@@ -522,6 +522,8 @@ module talus_dpc_tb;
       // START INFERRED FROM THE FIRST OUTPUT
       if (infer_start && epoch_live && out_valid) begin
         longint first;
+        bit bad_start;
+        bad_start = 1'b0;
         first = now - LATENCY;
         infer_start = 1'b0;
         t0_seen = 1'b1;
@@ -529,9 +531,13 @@ module talus_dpc_tb;
         epoch_first = first;
         while (inflight_head < inflight_tail && inflight[inflight_head % HISTORY] < first)
           inflight_head++;
-        if (first < arm_window_from || first > arm_window_to)
-          fail($sformatf("first output belongs to the sample of cycle %0d, outside the start access (%0d to %0d)",
-                         first, arm_window_from, arm_window_to));
+        // armed between request and acknowledgement, so frame 0 is the first valid after some point in it
+        for (longint c = arm_window_to + 1; c < first; c++)
+          if (raw_hist[c % HISTORY])
+            bad_start = 1'b1;
+        if (first < arm_window_from || bad_start)
+          fail($sformatf("first output belongs to the sample of cycle %0d; the start was acknowledged at %0d",
+                         first, arm_window_to));
         if (!raw_hist[first % HISTORY])
           fail($sformatf("first output %0d cycles after a cycle without in_valid", LATENCY));
         for (int i = 0; i < FRAME; i++)
@@ -694,6 +700,8 @@ module talus_dpc_tb;
       host_edge_time = $realtime;
     end
     limit = bound_edges(extra_clk_cycles(write, addr) + extra_allowed);
+    if (port_reset_release >= 0 && $realtime - port_reset_release < 3.0 * reg_period)
+      limit += bound_edges(0);
     host_write_current = write;
     reg_req <= 1'b1;
     reg_write <= write;
@@ -911,8 +919,12 @@ module talus_dpc_tb;
     reg_req = 1'b0;
   endtask
 
+  // The first access after a port reset may wait for the core to finish the interrupted one.
+  realtime port_reset_release = -1.0;
+
   task automatic port_reset_end();
     reg_rst_n = 1'b1;
+    port_reset_release = $realtime;
   endtask
 
   task automatic port_reset_pulse(real offset_ns);
@@ -1135,17 +1147,41 @@ module talus_dpc_tb;
     reg_access(1'b1, CTRL, 32'h1, 1'b0, 0, result);
     running_known = 1'b1;
     running_expected = 1'b1;
+    commit_decision = -1;
+    commit_change = -1;
     epoch_begin(1'b0, check_data);
   endtask
+
+  longint last_stop_req = -1;
+  longint last_stop_ack = -1;
 
   task automatic stop_block(bit urgent = 1'b0);
     access_t result;
     stop_window_open();
     reg_access(1'b1, CTRL, 32'h0, urgent, 0, result);
     stop_window_close(result.ack_cycle);
+    last_stop_req = result.req_cycle;
+    last_stop_ack = result.ack_cycle;
     block_running = 1'b0;
     running_known = 1'b1;
     running_expected = 1'b0;
+  endtask
+
+  // A stop leaves a commit pending; it reads 1 until a dwell change takes it.
+  task automatic check_ctrl_after_stop(string what);
+    logic [31:0] word;
+    bit known = 1'b1;
+    bit pending = 1'b0;
+    if (commit_decision >= 0 && last_stop_ack >= 0) begin
+      if (last_stop_ack < commit_decision - 2)
+        pending = 1'b1;
+      else if (last_stop_req <= commit_change + 2)
+        known = 1'b0;
+    end
+    reg_read_word(CTRL, word);
+    if (word[31:2] != 0 || word[0] || (known && word[1] != pending))
+      fail($sformatf("%s: CTRL reads %08h, expected run 0 and commit %0s", what, word,
+                     known ? (pending ? "1" : "0") : "either"));
   endtask
 
   // DWELL AGENT
@@ -1155,6 +1191,8 @@ module talus_dpc_tb;
   bit agent_done = 1'b1;
   bit agent_sequence_check = 1'b1;
   int agent_last_commit = -1;
+  longint commit_decision = -1;
+  longint commit_change = -1;
   int agent_status_reads = 0;
 
   task automatic agent_wait(longint target);
@@ -1169,6 +1207,8 @@ module talus_dpc_tb;
       fail($sformatf("commit for dwell %0d acknowledged at cycle %0d, after the decision at %0d",
                      n, result.ack_cycle, decision));
     agent_last_commit = n;
+    commit_decision = decision;
+    commit_change = decision - DECISION_POSITION + FRAME;
   endtask
 
   task automatic agent_status(int n, longint start, longint next_start);
@@ -1314,7 +1354,7 @@ module talus_dpc_tb;
     wait_cycles(FRAME);
     stream_end();
     read_and_clear_status("after the stop");
-    expect_read(CTRL, 32'h0, "CTRL after the stop");
+    check_ctrl_after_stop("after the stop");
   endtask
 
   task automatic finish_epoch_figures();
@@ -1484,7 +1524,7 @@ module talus_dpc_tb;
     stream_end();
     for (int i = 0; i < 256; i++)
       expect_read(TWIDDLE + 12'(i), twiddle_mem[i], "twiddle table after the run");
-    expect_read(CTRL, 32'h0, "CTRL after the stop");
+    check_ctrl_after_stop("after the stop");
     read_and_clear_status("after the stop");
     if (out_count < 20 * KEPT)
       fail($sformatf("only %0d samples came out during the register traffic", out_count));
@@ -1684,8 +1724,9 @@ module talus_dpc_tb;
         begin
           reg_access(1'b0, TWIDDLE + 12'(index), '0, 1'b0, 0, result);
           if (result.data != twiddle_mem[index])
-            fail($sformatf("read under a core reset at cycle %0d gives %08h, expected %08h",
-                           k, result.data, twiddle_mem[index]));
+            fail($sformatf("read under a core reset at cycle %0d gives %08h, expected %08h (request %0d, acknowledgement %0d, reset %0d to %0d)",
+                           k, result.data, twiddle_mem[index], result.req_cycle, result.ack_cycle,
+                           core_reset_from, core_reset_to));
         end
         begin
           wait (reg_req);
