@@ -1,7 +1,8 @@
 // Host side of the register port on reg_clk.
 module dpc_top_reg_port (
   input  logic        reg_clk,
-  input  logic        rst_n,            // synchronized reg_rst_n
+  input  logic        rst_n,            // reg_rst_n, synchronized to reg_clk
+  input  logic        core_rst_n,       // rst_n, synchronized to reg_clk
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
@@ -22,11 +23,18 @@ module dpc_top_reg_port (
 );
 
   // SYNCHRONIZERS
-  // Busy comes up as set after a reset of this side, so that a request is
-  // presented only once the core is seen idle. An access that the core had
-  // begun before the reset then finishes without an acknowledgement.
+  // The completion synchronizer is also cleared by the core reset, so that
+  // reg_ack falls as soon as the core is reset and an access that the reset
+  // undid is acknowledged only after its second performance. Busy comes up
+  // as set after a reset of this side, so that a request is presented only
+  // once the core is seen idle; an access that the core had begun before
+  // that reset then finishes without an acknowledgement.
+  logic completion_rst_n;
   logic busy_seen;
   logic done_seen;
+  logic dwell_seen;
+
+  assign completion_rst_n = rst_n & core_rst_n;
 
   dpc_sync #(
     .RESET_VALUE(1'b1)
@@ -39,26 +47,28 @@ module dpc_top_reg_port (
 
   dpc_sync u_done_sync (
     .clk(reg_clk),
-    .rst_n(rst_n),
+    .rst_n(completion_rst_n),
     .async_in(core_done),
     .sync_out(done_seen)
   );
 
+  // The dwell level is followed through a reset of this side and only
+  // masked, so that reg_irq returns as soon as that reset is released.
   dpc_sync u_dwell_sync (
     .clk(reg_clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .async_in(core_dwell),
-    .sync_out(reg_irq)
+    .sync_out(dwell_seen)
   );
+
+  assign reg_irq = dwell_seen & rst_n;
 
   // REQUEST
   // The request and its fields are held here until the host drops reg_req,
   // and the core samples the fields only after it has seen the request.
   logic accept;
-  logic acknowledge;
 
   assign accept = reg_req & ~request & ~busy_seen & ~done_seen;
-  assign acknowledge = request & reg_req & done_seen;
 
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,13 +89,22 @@ module dpc_top_reg_port (
   end
 
   // ACKNOWLEDGE
+  // reg_ack is the AND of two registers, so that it rises in the cycle in
+  // which the completion is seen; a registered copy would cost one cycle of
+  // every access and the full reload of a bank would no longer fit in 64
+  // blocks. The read data is sampled in every cycle of a request and is
+  // stable from the cycle before the completion is seen, so it is valid
+  // whenever reg_ack is high.
+  logic [31:0] read_data;
+
+  assign reg_ack = request & done_seen;
+  assign reg_rdata = read_data & {32{reg_ack & ~host_write}};
+
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_ack <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_ack <= acknowledge;
-      reg_rdata <= (acknowledge & ~host_write) ? core_rdata : '0;
+      read_data <= '0;
+    end else if (request & ~host_write) begin
+      read_data <= core_rdata;
     end
   end
 

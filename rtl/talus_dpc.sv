@@ -24,8 +24,11 @@ module talus_dpc
 );
 
   // RESETS
+  // The core reset is also synchronized to reg_clk, where it clears the
+  // completion and dwell synchronizers of the register port.
   logic core_rst_n;
   logic port_rst_n;
+  logic core_port_rst_n;
 
   dpc_reset_sync u_core_reset (
     .clk(clk),
@@ -41,6 +44,13 @@ module talus_dpc
     .sync_rst_n(port_rst_n)
   );
 
+  dpc_reset_sync u_core_port_reset (
+    .clk(reg_clk),
+    .async_rst_n(rst_n),
+    .test_mode(test_mode),
+    .sync_rst_n(core_port_rst_n)
+  );
+
   // REGISTER PORT
   logic        request;
   logic        host_write;
@@ -54,6 +64,7 @@ module talus_dpc
   dpc_top_reg_port u_reg_port (
     .reg_clk(reg_clk),
     .rst_n(port_rst_n),
+    .core_rst_n(core_port_rst_n),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

@@ -316,6 +316,7 @@ module regport_tb;
   // SEQUENCE OF CHECKS
   logic [31:0] value;
   logic [63:0] word;
+  realtime     begin_time;
   int unsigned writes_before;
 
   initial begin
@@ -342,9 +343,14 @@ module regport_tb;
       fail("ordinary access slower than 8 reg_clk cycles");
     end
 
-    // twiddle table while stopped
+    // twiddle table while stopped, at the rate of back-to-back accesses
+    begin_time = $realtime;
     for (int m = 0; m < 256; m++) begin
       write_register(12'h100 + 12'(m), twiddle_word(m));
+    end
+    $display("back-to-back writes take %.2f reg_clk cycles each", ($realtime - begin_time) / 40000.0 / 256);
+    if ($realtime - begin_time > 256 * 6 * 40000.0) begin
+      fail("back-to-back writes slower than six reg_clk cycles each");
     end
     expect_register(12'h100 + 12'd77, twiddle_word(77));
     expect_register(12'h100 + 12'd200, twiddle_word(200));

@@ -41,3 +41,12 @@ for case in unity short_dwells saturation saturation_clear; do
   done
 done
 [ $failed -eq 0 ]
+
+# FOUR-STATE RUN
+# With --four-state the unity case also runs in Icarus from X-filled SRAMs,
+# which takes several minutes.
+if [ "${1:-}" = "--four-state" ]; then
+  iverilog -g2012 -DFUNCTIONAL -s smoke_tb -o "$BUILD/smoke.vvp" "${FILES[@]}"
+  vvp -n "$BUILD/smoke.vvp" +case=unity | tee "$BUILD/smoke_4state.log"
+  grep -q "^PASS smoke_tb" "$BUILD/smoke_4state.log"
+fi
