@@ -1109,10 +1109,11 @@ module talus_dpc_tb;
     end
   endtask
 
+  // Beams alternate so that each write finds its beam's link free.
   task automatic load_coefficients(bit both_banks);
-    for (int beam = 0; beam < 4; beam++)
-      for (int bank = 0; bank < (both_banks ? 2 : 1); bank++)
-        for (int bin = 0; bin < 128; bin++) begin
+    for (int bank = 0; bank < (both_banks ? 2 : 1); bank++)
+      for (int bin = 0; bin < 128; bin++)
+        for (int beam = 0; beam < 4; beam++) begin
           int index = 256 * beam + 128 * bank + bin;
           reg_write_word(COEF + 12'(index), coef_mem[index]);
         end

@@ -155,8 +155,8 @@ module talus_dpc_x_tb;
       write_word(12'h100 + i, twiddle_word(i));
     write_word(12'h200, 32'h0000_0000);
     write_word(12'h201, 32'h0001_0002);
-    for (integer beam = 0; beam < 4; beam = beam + 1)
-      for (integer bin = 0; bin < 128; bin = bin + 1)
+    for (integer bin = 0; bin < 128; bin = bin + 1)
+      for (integer beam = 0; beam < 4; beam = beam + 1)
         write_word(12'h400 + 256 * beam + bin, 32'h4000_0000);
     access(1'b0, 12'h001, 32'h0, status);
 
