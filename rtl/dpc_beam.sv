@@ -26,6 +26,23 @@ module dpc_beam
   // SCAN
   assign scan_out = '0;
 
+  // RESET
+  // The pin clears one register, which releases the partition's reset a
+  // cycle later. The reset tree then has a whole cycle instead of the
+  // pin's input budget. Scan holds it inactive, as at the top.
+  logic reset_q;
+  logic core_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_q <= 1'b0;
+    end else begin
+      reset_q <= 1'b1;
+    end
+  end
+
+  assign core_rst_n = reset_q | test_mode;
+
   // CONFIGURATION LINK
   logic        coef_write;
   logic [7:0]  coef_write_address;
@@ -35,7 +52,7 @@ module dpc_beam
 
   dpc_config_rx u_config_rx (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .cfg_valid(cfg_valid),
     .cfg_data(cfg_data),
     .coef_write(coef_write),
@@ -69,7 +86,7 @@ module dpc_beam
 
   dpc_block_control u_block_control (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .ctl_frame(ctl_frame),
     .ctl_run(ctl_run),
     .ctl_swap(ctl_swap),
@@ -124,7 +141,7 @@ module dpc_beam
 
   dpc_framer u_framer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .run(run),
     .ingress_enable(ingress_enable),
     .smp_valid(smp_valid),
@@ -158,7 +175,7 @@ module dpc_beam
 
   dpc_sram_2p u_in_ram (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .a_enable(in_a_enable),
     .a_write(in_a_write),
     .a_address(in_a_address),
@@ -190,7 +207,7 @@ module dpc_beam
 
   dpc_fft u_fft (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .in_start(fft_in_start),
     .in_inverse(fft_in_inverse),
     .in_valid(fft_in_valid),
@@ -213,7 +230,7 @@ module dpc_beam
 
   dpc_sram_2p u_delay_ram (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .a_enable(delay_write),
     .a_write(1'b1),
     .a_address(delay_write_address),
@@ -234,7 +251,7 @@ module dpc_beam
 
   dpc_ramp u_ramp (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .position(position),
     .ramp_valid(ramp_valid),
     .ramp_bank(ramp_bank),
@@ -253,7 +270,7 @@ module dpc_beam
 
   dpc_sram_2p u_coef_ram (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .a_enable(coef_write),
     .a_write(1'b1),
     .a_address(coef_write_address),
@@ -278,7 +295,7 @@ module dpc_beam
 
   dpc_reorder u_reorder (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .run(run),
     .position(position),
     .mid_write(mid_write),
@@ -309,7 +326,7 @@ module dpc_beam
 
   dpc_reorder_ram u_reorder_ram (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .run(run),
     .a_enable(reorder_a_enable),
     .a_write(reorder_a_write),

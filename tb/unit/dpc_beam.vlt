@@ -2,7 +2,6 @@
 
 // Write-only SRAM ports, dropped fraction bits and scan pins before insertion
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/dpc_beam.sv" -match "*'scan_en'*"
-lint_off -rule UNUSEDSIGNAL -file "*/rtl/dpc_beam.sv" -match "*'test_mode'*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/dpc_beam.sv" -match "*'scan_in'*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/dpc_beam.sv" -match "*_a_rdata'*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/dpc_framer.sv" -match "*_rdata'*"

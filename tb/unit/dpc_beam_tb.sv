@@ -17,7 +17,7 @@ module dpc_beam_tb;
 
   // PINS
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        smp_valid = 1'b0;
   logic [23:0] smp_data = '0;
   logic        res_valid;
@@ -374,6 +374,12 @@ module dpc_beam_tb;
         $finish;
       end
     endcase
+  end
+
+  // Reset falls before the first clock edge, so that every asynchronous
+  // clear acts at once in a four-state simulator.
+  initial begin
+    #1 rst_n = 1'b0;
   end
 
   initial begin
