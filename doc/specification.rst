@@ -147,9 +147,14 @@ Saturation events
 A saturation event is any clip in a valid slot: a butterfly of either
 pass, a multiplier, an ``mj``, the ramp product or its turn, or the output
 rounding of positions 32 to 127.
-Each partition gives one ``evt_saturation`` pulse in the frame after a block
-whose processing clipped, and the top sets the beam's sticky status bit.
-Slots before block 0 never raise an event.
+Two or three slots share the FFT pipeline at any time, so a clip is not
+tied to one block. Each partition collects every clip of a valid slot over
+a frame and gives one ``evt_saturation`` pulse at position 0 of the next
+frame, and the top sets the beam's sticky status bit. A block whose passes
+clip in several frames therefore gives several pulses. Slots before block 0
+never raise an event. Clips of slots still in flight when the block stops
+are dropped once the new block 0 starts, so a restart sooner than about 120
+cycles after a stop can report a clip of the old stream.
 
 Reference model
 ~~~~~~~~~~~~~~~

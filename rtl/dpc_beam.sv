@@ -173,7 +173,9 @@ module dpc_beam
     .fft_in_im(fft_in_im)
   );
 
-  dpc_sram_2p u_in_ram (
+  dpc_sram_2p #(
+    .A_READS(1'b0)
+  ) u_in_ram (
     .clk(clk),
     .rst_n(core_rst_n),
     .a_enable(in_a_enable),
@@ -228,7 +230,10 @@ module dpc_beam
     .sat_event(fft_saturation)
   );
 
-  dpc_sram_2p u_delay_ram (
+  dpc_sram_2p #(
+    .A_READS(1'b0),
+    .B_WRITES(1'b0)
+  ) u_delay_ram (
     .clk(clk),
     .rst_n(core_rst_n),
     .a_enable(delay_write),
@@ -268,7 +273,10 @@ module dpc_beam
     .ramp_clip(ramp_clip)
   );
 
-  dpc_sram_2p u_coef_ram (
+  dpc_sram_2p #(
+    .A_READS(1'b0),
+    .B_WRITES(1'b0)
+  ) u_coef_ram (
     .clk(clk),
     .rst_n(core_rst_n),
     .a_enable(coef_write),

@@ -1,5 +1,8 @@
 // Two-port 256x32 SRAM behind input and output registers.
-module dpc_sram_2p (
+module dpc_sram_2p #(
+  parameter bit A_READS = 1'b1,                 // port A has a read user
+  parameter bit B_WRITES = 1'b1                 // port B has a write user
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        a_enable,
@@ -32,9 +35,9 @@ module dpc_sram_2p (
       b_write_q <= 1'b0;
     end else begin
       a_enable_q <= a_enable;
-      a_write_q <= a_enable & a_write;
+      a_write_q <= a_enable & (a_write | ~A_READS);
       b_enable_q <= b_enable;
-      b_write_q <= b_enable & b_write;
+      b_write_q <= b_enable & b_write & B_WRITES;
     end
   end
 
@@ -42,8 +45,17 @@ module dpc_sram_2p (
     a_address_q <= a_address;
     a_wdata_q <= a_wdata;
     b_address_q <= b_address;
-    b_wdata_q <= b_wdata;
   end
+
+  generate
+    if (B_WRITES) begin : g_b_wdata
+      always_ff @(posedge clk) begin
+        b_wdata_q <= b_wdata;
+      end
+    end else begin : g_b_no_wdata
+      assign b_wdata_q = '0;
+    end
+  endgenerate
 
   // MACRO
   logic [31:0] a_dout;
@@ -89,25 +101,38 @@ module dpc_sram_2p (
   // OUTPUT REGISTERS
   // Nothing may sit between DOUT and these registers: the macro's
   // clock-to-output takes most of the cycle at the slow corner.
-  logic a_read_q;
   logic b_read_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_read_q <= 1'b0;
       b_read_q <= 1'b0;
-      a_rdata <= '0;
       b_rdata <= '0;
     end else begin
-      a_read_q <= a_enable_q & ~a_write_q;
       b_read_q <= b_enable_q & ~b_write_q;
-      if (a_read_q) begin
-        a_rdata <= a_dout;
-      end
       if (b_read_q) begin
         b_rdata <= b_dout;
       end
     end
   end
+
+  generate
+    if (A_READS) begin : g_a_rdata
+      logic a_read_q;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          a_read_q <= 1'b0;
+          a_rdata <= '0;
+        end else begin
+          a_read_q <= a_enable_q & ~a_write_q;
+          if (a_read_q) begin
+            a_rdata <= a_dout;
+          end
+        end
+      end
+    end else begin : g_a_no_rdata
+      assign a_rdata = '0;
+    end
+  endgenerate
 
 endmodule
