@@ -1458,6 +1458,8 @@ module talus_dpc_tb;
     reg_access(1'b1, TWIDDLE + 12'd77, ~twiddle_mem[77], 1'b0, 0, result);
     add_event(TWIDDLE_REFUSED, result.req_cycle, result.ack_cycle);
     expect_read(TWIDDLE + 12'd77, twiddle_mem[77], "twiddle word after a refused write");
+    reg_write_word(STATUS, 32'h0);
+    read_status(word, "STATUS after writing zeros");
 
     // COEFFICIENT WRITE TO THE RUNNING BANK
     target = next_dwell(2, 0);
@@ -1693,7 +1695,8 @@ module talus_dpc_tb;
     read_and_clear_status("after the full run");
 
     // CORE RESET IN EACH CYCLE OF A WRITE
-    for (int k = 0; k < 48; k++) begin
+    // 72 clk cycles span the whole four-phase transfer at 40 ns, request and return to zero.
+    for (int k = 0; k < 72; k++) begin
       logic [31:0] value = 32'hc0de_0000 | (k << 8) | 32'h55;
       int index = 128 + k;
       trace_note($sformatf("core reset %0d cycles into a write", k));
@@ -1719,8 +1722,8 @@ module talus_dpc_tb;
     end
 
     // CORE RESET IN EACH CYCLE OF A READ
-    for (int k = 0; k < 48; k++) begin
-      int index = 128 + (k * 7) % 48;
+    for (int k = 0; k < 72; k++) begin
+      int index = 128 + (k * 7) % 72;
       fork
         begin
           reg_access(1'b0, TWIDDLE + 12'(index), '0, 1'b0, 0, result);
@@ -1738,7 +1741,7 @@ module talus_dpc_tb;
     end
 
     // CORE RESET IN EACH CYCLE OF A START
-    for (int k = 0; k < 48; k += 3) begin
+    for (int k = 0; k < 72; k += 3) begin
       access_t start_access;
       fork
         begin
@@ -1761,7 +1764,7 @@ module talus_dpc_tb;
     end
 
     // PORT RESET IN EACH CYCLE OF A WRITE AND A READ
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 14; k++) begin
       logic [31:0] value = 32'hbeef_0000 | k;
       int index = 200 + k;
       logic [31:0] first;
@@ -1788,7 +1791,7 @@ module talus_dpc_tb;
                        k, first, twiddle_mem[index], value));
       twiddle_mem[index] = first;
       expect_read(TWIDDLE + 12'(index), first, "second read after a port reset");
-      pick = 128 + (k * 5) % 40;
+      pick = 128 + (k * 5) % 72;
       fork
         begin
           reg_access(1'b0, TWIDDLE + 12'(index), '0, 1'b0, 0, result);
@@ -1809,7 +1812,7 @@ module talus_dpc_tb;
     end
 
     // BOTH TOGETHER IN EACH CYCLE OF A WRITE
-    for (int k = 0; k < 48; k += 2) begin
+    for (int k = 0; k < 72; k += 2) begin
       logic [31:0] value = 32'hf00d_0000 | k;
       int index = 240 + k % 16;
       logic [31:0] first;

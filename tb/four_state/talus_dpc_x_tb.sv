@@ -60,7 +60,7 @@ module talus_dpc_x_tb;
       if ($isunknown(out_valid) || $isunknown(out_data)) begin
         unknowns = unknowns + 1;
         if (unknowns <= 20)
-          $display("X at %0t ns: out_valid %b out_data %h", $time, out_valid, out_data);
+          $display("X at %t: out_valid %b out_data %h", $realtime, out_valid, out_data);
       end
       if (out_valid === 1'b1)
         outputs = outputs + 1;
@@ -70,7 +70,7 @@ module talus_dpc_x_tb;
     if (watching && ($isunknown(reg_ack) || $isunknown(reg_rdata) || $isunknown(reg_irq))) begin
       unknowns = unknowns + 1;
       if (unknowns <= 20)
-        $display("X at %0t ns: reg_ack %b reg_rdata %h reg_irq %b", $time, reg_ack, reg_rdata, reg_irq);
+        $display("X at %t: reg_ack %b reg_rdata %h reg_irq %b", $realtime, reg_ack, reg_rdata, reg_irq);
     end
 
   // REGISTER ACCESS
@@ -145,6 +145,7 @@ module talus_dpc_x_tb;
   logic [31:0] status;
 
   initial begin
+    $timeformat(-9, 1, " ns", 10);
     inject_x = $test$plusargs("inject_x");
     repeat (6) @(posedge reg_clk);
     #2.1 rst_n = 1'b1;
