@@ -1,0 +1,55 @@
+include = "signoff/dpc_beam.limits.toml"
+design = "designs/dpc_beam.json"
+
+[files]
+synth = "build/dpc_beam/synth.v"
+odb = "build/dpc_beam/final.odb"
+gds = "build/dpc_beam/final.gds"
+
+[[corner]]
+name = "slow_1p08V_125C_aged"
+lib = "build/kit/lib/sg13g2_stdcell_slow_1p08V_125C_aged.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib = { slow = "build/kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C_aged.lib", typical = "build/kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpc_beam/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpc_beam/shift.sdc"]
+
+# Partition pins are registered on both sides, so each side keeps 4.5 ns of
+# the period for the channel route between them.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"

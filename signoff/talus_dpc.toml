@@ -1,0 +1,57 @@
+include = "signoff/talus_dpc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/talus_dpc/synth.v"
+odb = "build/talus_dpc/final.odb"
+gds = "build/talus_dpc/final.gds"
+
+[[corner]]
+name = "slow_1p08V_125C_aged"
+lib = "build/kit/lib/sg13g2_stdcell_slow_1p08V_125C_aged.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "build/kit/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C_aged.lib", typical = "build/kit/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/kit/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib = { slow = "build/kit/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C_aged.lib", typical = "build/kit/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/kit/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib = { slow = "build/kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C_aged.lib", typical = "build/kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "dpc_beam"
+lef = "build/dpc_beam/dpc_beam.lef"
+gds = "build/dpc_beam/final.gds"
+lib = { slow = "build/dpc_beam/dpc_beam_slow.lib", typical = "build/dpc_beam/dpc_beam_typ.lib", fast = "build/dpc_beam/dpc_beam_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/talus_dpc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/talus_dpc/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "reg_rst_n"]
+reason = "both resets assert asynchronously and are released through two-stage synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"
