@@ -64,22 +64,39 @@ module dpc_top_reg_port (
   assign reg_irq = dwell_seen & rst_n;
 
   // REQUEST
-  // The request and its fields are held here until the host drops reg_req,
-  // and the core samples the fields only after it has seen the request.
+  // The transaction with the host stays open from the accepted request
+  // until the host drops reg_req. The request to the core is withdrawn as
+  // soon as its completion is seen, so that the core returns to idle while
+  // the host is still reacting to reg_ack. This keeps back-to-back accesses
+  // at six reg_clk cycles, and a full reload of a bank within 64 blocks.
   logic accept;
+  logic pending;
+  logic acked;
 
-  assign accept = reg_req & ~request & ~busy_seen & ~done_seen;
+  assign accept = reg_req & ~pending & ~busy_seen & ~done_seen;
 
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
+      pending <= 1'b0;
       request <= 1'b0;
-    end else if (accept) begin
-      request <= 1'b1;
-    end else if (!reg_req) begin
-      request <= 1'b0;
+      acked <= 1'b0;
+    end else begin
+      if (accept) begin
+        pending <= 1'b1;
+      end else if (!reg_req) begin
+        pending <= 1'b0;
+      end
+      if (accept) begin
+        request <= 1'b1;
+      end else if (done_seen) begin
+        request <= 1'b0;
+      end
+      acked <= pending & (acked | done_seen);
     end
   end
 
+  // The fields are held here from the accepted request on, and the core
+  // samples them only after it has seen the request.
   always_ff @(posedge reg_clk) begin
     if (accept) begin
       host_write <= reg_write;
@@ -89,21 +106,20 @@ module dpc_top_reg_port (
   end
 
   // ACKNOWLEDGE
-  // reg_ack is the AND of two registers, so that it rises in the cycle in
-  // which the completion is seen; a registered copy would cost one cycle of
-  // every access and the full reload of a bank would no longer fit in 64
-  // blocks. The read data is sampled in every cycle of a request and is
-  // stable from the cycle before the completion is seen, so it is valid
-  // whenever reg_ack is high.
+  // reg_ack rises in the cycle in which the completion is seen and is then
+  // held by acked until the host drops reg_req. A core reset before that
+  // cycle clears the completion, and the request stays with the core for a
+  // second performance. The read data is sampled until the acknowledgement
+  // is held and is stable from the cycle before the completion is seen.
   logic [31:0] read_data;
 
-  assign reg_ack = request & done_seen;
+  assign reg_ack = pending & (done_seen | acked);
   assign reg_rdata = read_data & {32{reg_ack & ~host_write}};
 
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (request & ~host_write) begin
+    end else if (pending & ~acked & ~host_write) begin
       read_data <= core_rdata;
     end
   end

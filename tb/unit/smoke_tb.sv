@@ -93,11 +93,17 @@ module smoke_tb;
   // HOST
   int unsigned ack_cycles;
 
+  // A new request goes out in the cycle in which the previous reg_ack is
+  // seen low, as a host at full rate would present it
+  realtime host_edge = -1.0;
+
   task automatic access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata);
     int unsigned count;
     count = 0;
-    @(posedge reg_clk);
+    if ($realtime != host_edge) begin
+      @(posedge reg_clk);
+    end
     reg_req <= 1'b1;
     reg_write <= write;
     reg_addr <= address;
@@ -115,6 +121,7 @@ module smoke_tb;
     do begin
       @(posedge reg_clk);
     end while (reg_ack !== 1'b0);
+    host_edge = $realtime;
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] wdata);
