@@ -51,8 +51,8 @@ module talus_dpc_tb;
   // CLOCKS AND PINS
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
   logic in_valid = 1'b0;
   logic [95:0] in_data = '0;
   logic out_valid;
@@ -953,7 +953,9 @@ module talus_dpc_tb;
     join
   endtask
 
+  // Both resets fall shortly after time 0, so that asynchronous resets see an edge.
   task automatic power_on_reset();
+    #0.5;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     core_reset_from = now;
