@@ -26,11 +26,14 @@ endef
 help:
 	@echo "kit              aged, typical and fast views of the kit, clock rule"
 	@echo "synth            netlists of dpc_beam and talus_dpc"
-	@echo "beam-place       dpc_beam floorplan, scan replacement, grid and global placement"
+	@echo "beam-place       dpc_beam floorplan, scan, grid, global placement, chains, legalization"
 	@echo "beam-abstract    dpc_beam LEF and timing views for the top"
-	@echo "top-route        talus_dpc floorplan, placement and global route"
-	@echo "check-floorplan  floorplan checks of both levels"
-	@echo "ci-flow          dpc_beam through global placement with its checks"
+	@echo "top-route        talus_dpc floorplan, grid, placement and global route"
+	@echo "beam-check-placed      constraints, endpoints, macros and supply pins of the placed dpc_beam"
+	@echo "check-floorplan        floorplan and scan targets of both levels"
+	@echo "check-floorplan-cases  the floorplan check on its good and bad cases"
+	@echo "check-ci-cases         the placed-design check on planted faults"
+	@echo "ci-flow          dpc_beam through global placement with all its checks"
 	@echo "clean-flow       remove the flow's build folders"
 
 # KIT
@@ -119,6 +122,18 @@ beam-check-placed: $(BEAM)/placed.odb
 	  grep "^check_ci:" $(BEAM)/logs/check_$$mode.log; \
 	done
 
+# The same check on the placed partition with planted faults must fail on each.
+.PHONY: check-ci-cases
+check-ci-cases: $(BEAM)/placed.odb
+	DESIGN=dpc_beam MODE=func FAULT_TCL=tests/cases/check_ci/faults.tcl FAULT_SDC=tests/cases/check_ci/faults.sdc \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/check_ci.tcl > $(BEAM)/logs/check_faults.log 2>&1; \
+	  status=$$?; sed -n '/^check_ci:/,$$p' $(BEAM)/logs/check_faults.log; \
+	  if [ $$status -ne 1 ]; then echo "check-ci-cases: faults case exited $$status, expected 1"; exit 1; fi
+	while read -r line; do \
+	  grep -qF -- "$$line" $(BEAM)/logs/check_faults.log || { echo "check-ci-cases: missing '$$line'"; exit 1; }; \
+	done < tests/cases/check_ci/faults.expected
+	@echo "check-ci-cases: planted faults failed as expected"
+
 .PHONY: check-floorplan beam-check-floorplan top-check-floorplan
 check-floorplan: beam-check-floorplan top-check-floorplan
 beam-check-floorplan: $(BEAM)/placed.odb
@@ -145,7 +160,7 @@ check-floorplan-cases:
 # CI
 
 .PHONY: ci-flow
-ci-flow: check-floorplan-cases beam-check-placed beam-check-floorplan
+ci-flow: check-floorplan-cases beam-check-placed beam-check-floorplan check-ci-cases
 
 .PHONY: clean-flow
 clean-flow:

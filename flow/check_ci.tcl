@@ -7,9 +7,19 @@ source $flow_dir/setup.tcl
 
 set failures {}
 
+# FAULT CASES
+# A test case may plant faults: a Tcl script that edits the database in this
+# session, and constraints read after the mode's own.
+if {[info exists ::env(FAULT_TCL)]} {
+  source $::env(FAULT_TCL)
+}
+
 # CONSTRAINTS THAT MATCH NOTHING
 sta::redirect_string_begin
 read_sdc constraints/$design/$mode.sdc
+if {[info exists ::env(FAULT_SDC)]} {
+  read_sdc $::env(FAULT_SDC)
+}
 set messages [sta::redirect_string_end]
 puts $messages
 foreach line [split $messages "\n"] {
@@ -21,10 +31,15 @@ foreach line [split $messages "\n"] {
 # UNCONSTRAINED ENDPOINTS
 estimate_parasitics -placement
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+check_setup -verbose
 set messages [string trim [sta::redirect_string_end]]
 puts $messages
-if {$messages ne ""} {
+foreach line [split $messages "\n"] {
+  if {[string match "Warning:*" $line]} {
+    lappend failures "check_setup: $line"
+  }
+}
+if {$messages ne "" && ![string match "*Warning:*" $messages]} {
   lappend failures "check_setup: [lindex [split $messages "\n"] 0]"
 }
 

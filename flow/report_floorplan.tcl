@@ -1,6 +1,5 @@
 # FLOORPLAN REPORT
-# Dumps what scripts/check_floorplan.py checks, as JSON. The caller sets
-# report_path and report_stage, and for the top its channel mouths.
+# Written as JSON for scripts/check_floorplan.py.
 
 proc json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\"} $text]\""

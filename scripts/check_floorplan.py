@@ -269,7 +269,8 @@ def check_top(report, check, args):
     check.expect(b0[1] == b1[1] == b2[1] and b3[1] > b0[3], "macros", "u_beam0 to u_beam2 do not form the south row under u_beam3")
     check.expect(abs(b3[0] - b0[0]) < EPSILON, "macros", "u_beam3 is not above u_beam0")
     for label, gap in (("u_beam0 to u_beam1", b1[0] - b0[2]), ("u_beam1 to u_beam2", b2[0] - b1[2]), ("u_beam0 to u_beam3", b3[1] - b0[3])):
-        check.expect(abs(gap - TOP_CHANNEL_UM) <= 0.5, "channels", f"{label} channel is {gap:.2f} um, not {TOP_CHANNEL_UM}")
+        check.expect(TOP_CHANNEL_UM - 0.5 <= gap <= TOP_CHANNEL_UM + EPSILON, "channels",
+                     f"{label} channel is {gap:.2f} um, not at most {TOP_CHANNEL_UM} and within 0.5 um of it")
     check.expect(abs(ux - b2[2] - TOP_EAST_MARGIN_UM) <= 5.0, "channels", f"east margin is {ux - b2[2]:.1f} um")
     if notch:
         strip = notch[1] - b2[3]

@@ -17,12 +17,14 @@ connect_scan_enable
 
 # OUTLINE
 # The two SRAMs side by side set the width. The height is chosen for the
-# target utilization of cells and macros over the core.
+# target utilization of cells and macros over the core. The width and the
+# margins are whole sites (0.48 um) and rows (3.78 um), so that the
+# partition's tracks continue the top's.
 set utilization $::env(CORE_UTILIZATION)
-set die_width 1480.0
-set margin 10.0
+set die_width 1479.84
+set margin_x 10.08
+set margin_y 11.34
 set row_height 3.78
-set site_width 0.48
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -34,18 +36,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_width [expr {$die_width - 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin_x}]
 set rows [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_width / $row_height))}]
-if {[info exists ::env(DIE_HEIGHT)]} {
-  set rows [expr {int(floor(($::env(DIE_HEIGHT) - 2 * $margin) / $row_height))}]
-}
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" \
   $cell_area $macro_area $die_width $die_height]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 # ROUTING TRACKS
 # Metal1 to Metal5 tracks follow the cell grid (0.48 um sites, 0.42 um pitch rows).

@@ -20,20 +20,23 @@ connect_scan_enable
 # Three columns and two rows of partition-sized cells with 40 um channels.
 # The north-east cell is the notch, less a strip above u_beam2 for the
 # ingress stage; a margin along the east edge carries egress and u_beam2's wires.
+# Partition origins fall on the 0.48 um x and 0.42 um y track grid, so the
+# channels are 39.84 um and 39.90 um wide.
 set block [ord::get_db_block]
 set partition [[ord::get_db] findMaster dpc_beam]
 set partition_width [ord::dbu_to_microns [$partition getWidth]]
 set partition_height [ord::dbu_to_microns [$partition getHeight]]
-set channel 40.0
-set west_margin 20.0
-set south_margin 20.0
+set channel_x 39.84
+set channel_y 39.9
+set west_margin 20.16
+set south_margin 20.16
 set north_margin 20.0
 set east_margin 100.0
 set strip 200.0
 set columns [list $west_margin \
-  [expr {$west_margin + $partition_width + $channel}] \
-  [expr {$west_margin + 2 * ($partition_width + $channel)}]]
-set rows [list $south_margin [expr {$south_margin + $partition_height + $channel}]]
+  [expr {$west_margin + $partition_width + $channel_x}] \
+  [expr {$west_margin + 2 * ($partition_width + $channel_x)}]]
+set rows [list $south_margin [expr {$south_margin + $partition_height + $channel_y}]]
 set die_width [expr {[lindex $columns 2] + $partition_width + $east_margin}]
 set die_height [expr {[lindex $rows 1] + $partition_height + $north_margin}]
 set notch_x [lindex $columns 2]

@@ -73,7 +73,7 @@ proc tracks {length layers} {
   set total 0
   foreach layer $layers {
     set pitch [dict get {Metal2 0.48 Metal3 0.42 Metal4 0.48 Metal5 0.42 TopMetal1 2.28} $layer]
-    incr total [expr {int(floor($length / $pitch))}]
+    incr total [expr {int(floor($length / $pitch + 1e-6))}]
   }
   return $total
 }
