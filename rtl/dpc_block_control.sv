@@ -193,7 +193,7 @@ module dpc_block_control
 
   always_ff @(posedge clk) begin
     if (fft_output_slot[6:0] == 7'd0 && (fft_output_slot[7] ? output_valid : ramp_valid)) begin
-      assert (fft_out_start && fft_out_valid && fft_out_inverse == fft_output_slot[7]);
+      assert (reset_mark != 16'hC3A5 || (fft_out_start && fft_out_valid && fft_out_inverse == fft_output_slot[7]));
     end
   end
 
@@ -221,6 +221,17 @@ module dpc_block_control
     end else begin
       clip_seen <= clip_seen | clip;
       evt_saturation <= 1'b0;
+    end
+  end
+
+  // CHECK ARMING
+  // The assertions hold from the first reset on. The mark takes its value
+  // only from a reset, so a random power-up state leaves them off.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_mark <= 16'hC3A5;
     end
   end
 

@@ -103,7 +103,7 @@ module dpc_framer
         buffer_head <= buffer_head + 5'd1;
       end
       buffer_count <= buffer_count + 6'(push) - 6'(pop);
-      assert (!(push && !pop && buffer_count == 6'(INGRESS_DEPTH)));
+      assert (reset_mark != 16'hC3A5 || !(push && !pop && buffer_count == 6'(INGRESS_DEPTH)));
     end
   end
 
@@ -179,5 +179,16 @@ module dpc_framer
   assign fft_word = (fft_slot[7] && !inverse_parity) ? reorder_rdata[2*W-1:0] : ram_b_rdata[2*W-1:0];
   assign fft_in_re = overlap_zero ? '0 : fft_word[2*W-1:W];
   assign fft_in_im = overlap_zero ? '0 : fft_word[W-1:0];
+
+  // CHECK ARMING
+  // The assertions hold from the first reset on. The mark takes its value
+  // only from a reset, so a random power-up state leaves them off.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_mark <= 16'hC3A5;
+    end
+  end
 
 endmodule

@@ -147,7 +147,7 @@ module dpc_reorder
     end else if (!run) begin
       reading <= 1'b0;
     end else if (position == EGRESS_LOAD) begin
-      assert (!(reading && output_valid));
+      assert (reset_mark != 16'hC3A5 || !(reading && output_valid));
       reading <= output_valid;
       reader_parity <= output_parity;
       reader_index <= '0;
@@ -229,7 +229,7 @@ module dpc_reorder
         buffer_tail <= buffer_tail + 5'd1;
       end
       if (send) begin
-        assert (egress_count != '0 && (buffer_head != buffer_tail || egress_count == 6'(EGRESS_DEPTH)));
+        assert (reset_mark != 16'hC3A5 || (egress_count != '0 && (buffer_head != buffer_tail || egress_count == 6'(EGRESS_DEPTH))));
         buffer_head <= buffer_head + 5'd1;
       end
       egress_count <= egress_count + 6'(egress_read) - 6'(send);
@@ -276,6 +276,17 @@ module dpc_reorder
     end else begin
       res_valid <= send;
       res_data <= send ? buffer[buffer_head] : '0;
+    end
+  end
+
+  // CHECK ARMING
+  // The assertions hold from the first reset on. The mark takes its value
+  // only from a reset, so a random power-up state leaves them off.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_mark <= 16'hC3A5;
     end
   end
 

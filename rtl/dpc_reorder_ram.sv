@@ -46,15 +46,26 @@ module dpc_reorder_ram (
     end else if (!run) begin
       unsent <= '0;
     end else begin
-      assert (!(a_enable && b_enable && (a_write || b_write) && a_address == b_address));
+      assert (reset_mark != 16'hC3A5 || !(a_enable && b_enable && (a_write || b_write) && a_address == b_address));
       if (a_output) begin
-        assert (a_write ? !unsent[a_address[6:0]] : unsent[a_address[6:0]]);
+        assert (reset_mark != 16'hC3A5 || (a_write ? !unsent[a_address[6:0]] : unsent[a_address[6:0]]));
         unsent[a_address[6:0]] <= a_write;
       end
       if (b_output) begin
-        assert (b_write ? !unsent[b_address[6:0]] : unsent[b_address[6:0]]);
+        assert (reset_mark != 16'hC3A5 || (b_write ? !unsent[b_address[6:0]] : unsent[b_address[6:0]]));
         unsent[b_address[6:0]] <= b_write;
       end
+    end
+  end
+
+  // CHECK ARMING
+  // The assertions hold from the first reset on. The mark takes its value
+  // only from a reset, so a random power-up state leaves them off.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_mark <= 16'hC3A5;
     end
   end
 
