@@ -2,7 +2,7 @@
 package dpc_pkg;
 
   // DATAPATH
-  parameter int DATAPATH_WIDTH = 14;            // bits of I and of Q inside a partition
+  parameter int DATAPATH_WIDTH = 12;            // bits of I and of Q inside a partition
   parameter int SAMPLE_WIDTH = 12;
   parameter int COEF_WIDTH = 16;                // Q2.14
   parameter int COEF_FRACTION = 14;
