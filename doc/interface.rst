@@ -195,7 +195,9 @@ writes to them do nothing.
   it on a cadence error. Writing 1 while running does nothing.
 - ``commit`` (bit 1). Writing 1 marks the bank that the running dwell does
   not use as loaded for the next dwell. It reads 1 until a dwell change
-  takes it. Writing 0 does nothing. A start clears it.
+  takes it. Writing 0 does nothing. A start clears it, so a write of
+  ``run = 1`` and ``commit = 1`` together starts the block with a commit
+  pending. A stop leaves a pending commit in place.
 
 ``STATUS`` bits 0 to 11 are sticky, set by hardware and cleared by writing
 1. Where hardware sets a bit in the cycle that a write clears it, the bit
@@ -293,7 +295,7 @@ Requests that meet
    * - ``commit`` and a dwell change
      - A commit performed before frame position 224 of the dwell's last frame takes effect at that change; a later one at the following change
    * - Coefficient write and the release of its bank
-     - A write performed in or after the release cycle is carried out; an earlier one is refused
+     - A write is judged when its message is handed to the beam's link: in or after the release cycle it is carried out, earlier it is refused
    * - Coefficient write and the multiplier's read of the other bank
      - Independent, on separate SRAM ports
    * - Sticky bit set and cleared in one cycle
@@ -322,13 +324,16 @@ synchronizers. ``test_mode`` holds both inactive.
      - 4 ``reg_clk`` cycles
      - the register port's ``reg_clk`` side: ``reg_ack``, ``reg_rdata``, ``reg_irq`` and the synchronizers on ``reg_clk``
 
-The lengths cover the two synchronizer stages and the registered copy of
-the core reset that each partition receives, with one cycle to spare.
-Memory contents survive both resets.
+Assertion is asynchronous at every level, down to each partition's own
+reset register, so the lengths only have to outlast the release: two
+synchronizer stages, the registered copy of the core reset that each
+partition receives and the partition's own register. Memory contents
+survive both resets.
 
 A core reset alone stops the block as a write of ``run = 0`` does and
 clears every register on ``clk``, including ``CTRL``, ``STATUS`` and the
-schedule staging register. An access in flight is performed again after the
+schedule staging register. It also clears the completion synchronizers on
+``reg_clk`` through a synchronizer of its own, so ``reg_ack`` falls at once. An access in flight is performed again after the
 reset if ``reg_req`` is still high; its first performance was undone by the
 reset, so a write lands once. While the core is in reset ``reg_ack`` stays
 low and no access is performed.
