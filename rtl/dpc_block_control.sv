@@ -232,6 +232,8 @@ module dpc_block_control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_mark <= 16'hC3A5;
+    end else begin
+      reset_mark <= reset_mark;
     end
   end
 
