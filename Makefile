@@ -30,6 +30,7 @@ help:
 	@echo "beam-abstract    dpc_beam LEF and timing views for the top"
 	@echo "top-route        talus_dpc floorplan, grid, placement and global route"
 	@echo "beam-check-placed      constraints, endpoints, macros and supply pins of the placed dpc_beam"
+	@echo "top-check-placed       the same for talus_dpc after its global route"
 	@echo "check-floorplan        floorplan and scan targets of both levels"
 	@echo "check-floorplan-cases  the floorplan check on its good and bad cases"
 	@echo "check-ci-cases         the placed-design check on planted faults"
@@ -51,7 +52,7 @@ $(KIT_LIBS) $(KIT)/clock_ndr.tcl: kit ;
 # SYNTHESIS
 
 RTL := $(sort $(wildcard rtl/*.sv))
-BEAM_RTL ?= $(filter-out rtl/talus_dpc.sv,$(RTL))
+BEAM_RTL ?= $(filter-out rtl/talus_dpc.sv rtl/dpc_top_%.sv,$(RTL))
 TOP_RTL ?= $(filter-out rtl/dpc_beam.sv,$(RTL))
 BEAM_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -120,6 +121,14 @@ beam-check-placed: $(BEAM)/placed.odb
 	  DESIGN=dpc_beam MODE=$$mode openroad -exit -no_init -threads $(NUM_CORES) flow/check_ci.tcl \
 	    > $(BEAM)/logs/check_$$mode.log 2>&1 || { tail -n 20 $(BEAM)/logs/check_$$mode.log; exit 1; }; \
 	  grep "^check_ci:" $(BEAM)/logs/check_$$mode.log; \
+	done
+
+.PHONY: top-check-placed
+top-check-placed: $(TOP)/routed_global.odb
+	for mode in func shift; do \
+	  DESIGN=talus_dpc MODE=$$mode ODB=$(TOP)/routed_global.odb openroad -exit -no_init -threads $(NUM_CORES) flow/check_ci.tcl \
+	    > $(TOP)/logs/check_$$mode.log 2>&1 || { tail -n 20 $(TOP)/logs/check_$$mode.log; exit 1; }; \
+	  grep "^check_ci:" $(TOP)/logs/check_$$mode.log; \
 	done
 
 # The same check on the placed partition with planted faults must fail on each.

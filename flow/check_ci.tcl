@@ -1,8 +1,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set design $::env(DESIGN)
 set mode $::env(MODE)
-set odb $::env(BUILD_DIR)/$design/placed.odb
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$::env(BUILD_DIR)/$design/placed.odb"}]
 set skip_constraints 1
+if {$design eq "talus_dpc"} {
+  set partitions {dpc_beam}
+}
 source $flow_dir/setup.tcl
 
 set failures {}

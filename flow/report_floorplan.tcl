@@ -157,7 +157,22 @@ proc write_floorplan_report {path stage {extra {}}} {
         [json_string [net_name [[$inst findITerm X] getNet]]]]]
     }
   }
-  lappend report scan_cells [json_list $scan] buffers [json_list $buffers] clock_gates [json_list $gates]
+  # hardened partitions, with the nets on their own chain pins
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst findITerm "scan_in\[0\]"] eq "NULL"} {
+      continue
+    }
+    set chains {}
+    for {set chain 0} {[$inst findITerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+      lappend chains [json_list [list \
+        [json_string [net_name [[$inst findITerm "scan_in\[$chain\]"] getNet]]] \
+        [json_string [net_name [[$inst findITerm "scan_out\[$chain\]"] getNet]]]]]
+    }
+    lappend blocks [json_object [list name [json_string [$inst getName]] chains [json_list $chains]]]
+  }
+  lappend report scan_cells [json_list $scan] scan_blocks [json_list $blocks] \
+    buffers [json_list $buffers] clock_gates [json_list $gates]
 
   lappend report {*}$extra
   set channel [open $path w]

@@ -39,8 +39,7 @@ proc connect_scan_enable {} {
 # into equal horizontal slices, one a chain; each chain runs west through the
 # upper half of its slice and back east through the lower half, in 20 um
 # columns, so that it starts and ends near the pin field on the east edge.
-proc stitch_scan_chains {count flops {never_last {}}} {
-  set block [ord::get_db_block]
+proc scan_orders {count flops {never_last {}}} {
   set located {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
@@ -48,6 +47,7 @@ proc stitch_scan_chains {count flops {never_last {}}} {
   }
   set located [lsort -real -index 2 $located]
   set total [llength $located]
+  set orders {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
@@ -56,9 +56,65 @@ proc stitch_scan_chains {count flops {never_last {}}} {
     set order [concat \
       [serpentine [lrange $slice $middle end] west] \
       [serpentine [lrange $slice 0 [expr {$middle - 1}]] east]]
-    set order [move_to_front $order $never_last]
-    connect_chain $chain $order
+    lappend orders [move_to_front $order $never_last]
   }
+  return $orders
+}
+
+proc stitch_scan_chains {count flops {never_last {}}} {
+  set chain 0
+  foreach order [scan_orders $count $flops $never_last] {
+    connect_chain $chain [flop_links $order]
+    incr chain
+  }
+}
+
+# Each link of a chain is the pin that takes scan data and the pin that
+# passes it on: SCD and Q of a flop, or a partition's own chain pins.
+proc flop_links {order} {
+  set links {}
+  foreach inst $order {
+    lappend links [list [$inst findITerm SCD] [$inst findITerm Q]]
+  }
+  return $links
+}
+
+proc partition_links {chain partitions} {
+  set links {}
+  foreach inst $partitions {
+    lappend links [list [$inst findITerm "scan_in\[$chain\]"] [$inst findITerm "scan_out\[$chain\]"]]
+  }
+  return $links
+}
+
+# The port that a clock pin traces back to through buffers, inverters and
+# clock gates.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
 }
 
 proc serpentine {located direction} {
@@ -108,7 +164,7 @@ proc move_to_front {order patterns} {
   return [concat $front $rest]
 }
 
-proc connect_chain {chain order} {
+proc connect_chain {chain links} {
   set block [ord::get_db_block]
   set input [$block findBTerm "scan_in\[$chain\]"]
   set output [$block findBTerm "scan_out\[$chain\]"]
@@ -120,16 +176,21 @@ proc connect_chain {chain order} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $input connect $net
   }
-  foreach inst $order {
-    set pin [$inst findITerm SCD]
-    if {[$pin getNet] ne "NULL"} {
-      $pin disconnect
+  foreach link $links {
+    lassign $link scan_in scan_out
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan: chain $chain has a link without scan pins"
     }
-    $pin connect $net
-    set net [[$inst findITerm Q] getNet]
+    set old [$scan_in getNet]
+    if {$old ne "NULL"} {
+      $scan_in disconnect
+      release_tie_net $old
+    }
+    $scan_in connect $net
+    set net [$scan_out getNet]
     if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$inst getName]_scan"]
-      [$inst findITerm Q] connect $net
+      set net [odb::dbNet_create $block "[[$scan_out getInst] getName]_[[$scan_out getMTerm] getName]"]
+      $scan_out connect $net
     }
   }
   set old [$output getNet]
@@ -138,7 +199,7 @@ proc connect_chain {chain order} {
     release_tie_net $old
   }
   $output connect $net
-  puts "scan: chain $chain stitched through [llength $order] flops"
+  puts "scan: chain $chain stitched through [llength $links] links"
 }
 
 # Destroy a tie cell's net, and the cell, once nothing else reads it.

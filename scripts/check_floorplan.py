@@ -125,25 +125,31 @@ def port_nets(report):
     return nets
 
 
-def trace_chains(report, check, chains, clock_port):
+def trace_chains(report, check, clocks):
+    """clocks gives each chain's clock port; partitions' own chains count as links."""
+    chains = len(clocks)
     resolve = resolver(report)
     ports = port_nets(report)
     cells = report.get("scan_cells", [])
     if not check.expect(len(cells) > 0, "chains", "no scan cells"):
         return
+    links = list(cells)
+    for block in report.get("scan_blocks", []):
+        for index, (scan_in, scan_out) in enumerate(block["chains"]):
+            links.append({"name": f"{block['name']}/chain{index}", "scan_in": scan_in, "out": scan_out, "block_chain": index})
     by_input = {}
-    for cell in cells:
-        by_input.setdefault(resolve(cell["scan_in"]), []).append(cell)
+    for link in links:
+        by_input.setdefault(resolve(link["scan_in"]), []).append(link)
     enable = ports.get("scan_en")
-    clock = ports.get(clock_port)
     bad_enable = [cell["name"] for cell in cells if resolve(cell["scan_enable"]) != enable]
     check.expect(not bad_enable, "chains", f"{len(bad_enable)} scan cells not enabled by scan_en (first {bad_enable[:3]})")
-    bad_clock = [cell["name"] for cell in cells if resolve(cell["clock"]) != clock]
-    check.expect(not bad_clock, "chains", f"{len(bad_clock)} scan cells not clocked from {clock_port} (first {bad_clock[:3]})")
+    clock_nets = {ports.get(clock): clock for clock in set(clocks)}
+    bad_clock = [cell["name"] for cell in cells if resolve(cell["clock"]) not in clock_nets]
+    check.expect(not bad_clock, "chains", f"{len(bad_clock)} scan cells not clocked from {sorted(set(clocks))} (first {bad_clock[:3]})")
 
     visited = set()
     lengths = []
-    for chain in range(chains):
+    for chain, clock_port in enumerate(clocks):
         start = ports.get(f"scan_in[{chain}]")
         end = ports.get(f"scan_out[{chain}]")
         if not check.expect(start is not None and end is not None, "chains", f"no scan_in[{chain}] or scan_out[{chain}] port"):
@@ -161,16 +167,23 @@ def trace_chains(report, check, chains, clock_port):
                 check.expect(False, "chains", f"chain {chain} loops at {cell['name']}")
                 break
             visited.add(cell["name"])
-            length += 1
+            if "block_chain" in cell:
+                check.expect(cell["block_chain"] == chain, "chains", f"chain {chain} runs through {cell['name']}")
+            else:
+                length += 1
+                check.expect(clock_nets.get(resolve(cell["clock"])) == clock_port, "chains",
+                             f"chain {chain} takes {cell['name']}, which is not clocked from {clock_port}")
             current = resolve(cell["out"])
             if current == end:
                 lengths.append(length)
                 break
-    check.expect(len(visited) == len(cells), "chains", f"{len(cells) - len(visited)} scan cells on no chain")
+    missing = len(links) - len(visited)
+    check.expect(missing == 0, "chains", f"{missing} scan cells or partition chains on no chain")
     if len(lengths) == chains:
-        spread = max(lengths) - min(lengths)
-        check.expect(spread <= max(2, 0.02 * max(lengths)), "chains", f"chain lengths {lengths} are unbalanced")
-        check.note("chains", f"{chains} chains of {lengths} cells")
+        same_clock = [lengths[index] for index, clock in enumerate(clocks) if clock == clocks[0]]
+        spread = max(same_clock) - min(same_clock)
+        check.expect(spread <= max(2, 0.02 * max(same_clock)), "chains", f"chain lengths {lengths} are unbalanced")
+        check.note("chains", f"{chains} chains of {lengths} own cells")
 
 
 # PARTITION
@@ -233,7 +246,7 @@ def check_beam(report, check, args):
     check_layers(report, check, BEAM_SIGNAL_LAYERS, BEAM_SUPPLY_LAYER, BEAM_GRID_LAYERS)
     check_supply(report, check)
     if report["stage"] != "floorplan":
-        trace_chains(report, check, BEAM_CHAINS, "clk")
+        trace_chains(report, check, ["clk"] * BEAM_CHAINS)
 
 
 # TOP
@@ -314,7 +327,7 @@ def check_top(report, check, args):
     check_supply(report, check)
     check_mouths(report, check, args)
     if report.get("scan_stitched"):
-        trace_chains(report, check, 5, "clk")
+        trace_chains(report, check, ["clk"] * 4 + ["reg_clk"])
     else:
         check.expect(args.allow_unstitched, "chains", "the top's chains are not stitched")
 

@@ -6,6 +6,7 @@ source $flow_dir/setup.tcl
 source $flow_dir/scan.tcl
 
 # GLOBAL PLACEMENT
+# Repair keeps to the platform's usable cells.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -4,10 +4,46 @@ set design talus_dpc
 set odb $build_dir/floorplan.odb
 set partitions {dpc_beam}
 source $flow_dir/setup.tcl
+source $flow_dir/scan.tcl
 
 # GLOBAL PLACEMENT
+# Repair keeps to the platform's usable cells.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 global_placement -density 0.50 -timing_driven -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# Chains 0 to 3 run through the top's clk flops and then through the same
+# chain of u_beam0 to u_beam3 in turn; chain 4 holds the reg_clk flops.
+# Synchronizer first stages go to the front so that no chain ends on one.
+set block [ord::get_db_block]
+set core_flops {}
+set port_flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  switch [clock_port [$inst findITerm CLK]] {
+    clk {
+      lappend core_flops $inst
+    }
+    reg_clk {
+      lappend port_flops $inst
+    }
+    default {
+      error "scan: [$inst getName] is clocked from no clock port"
+    }
+  }
+}
+set beams [lmap name {u_beam0 u_beam1 u_beam2 u_beam3} {$block findInst $name}]
+set first_stages {*sync_stage* *release_stage*}
+set chain 0
+foreach order [scan_orders 4 $core_flops $first_stages] {
+  connect_chain $chain [concat [flop_links $order] [partition_links $chain $beams]]
+  incr chain
+}
+connect_chain 4 [flop_links [lindex [scan_orders 1 $port_flops $first_stages] 0]]
+
+# LEGALIZATION
 detailed_placement
 check_placement -verbose
 global_connect
@@ -17,8 +53,8 @@ report_wns
 report_tns
 
 # GLOBAL ROUTE
-# The partitions are routed by their abstracts, so the mouths between them
-# are judged here from the top's own wires.
+# The partitions enter as their abstracts, so what crosses each mouth is the
+# top's own wiring.
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
@@ -41,7 +77,6 @@ write_db $build_dir/routed_global.odb
 # the channels east of u_beam0 and u_beam1 and of the east margin, and for
 # u_beam3 the edge of the top logic facing its field.
 source $flow_dir/report_floorplan.tcl
-set block [ord::get_db_block]
 proc box_of {name} {
   set box [[[ord::get_db_block] findInst $name] getBBox]
   return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
@@ -104,4 +139,4 @@ write_floorplan_report $build_dir/route_report.json global_route [list \
   mouths [json_list $mouths] \
   guides [json_string $build_dir/route.guide] \
   congestion [json_string $build_dir/congestion.rpt] \
-  scan_stitched false]
+  scan_stitched true]
