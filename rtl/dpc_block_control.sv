@@ -32,6 +32,19 @@ module dpc_block_control
   output logic       evt_saturation
 );
 
+  // CHECK ARMING
+  // The assertions hold from the first reset on. The mark takes its value
+  // only from a reset, so a random power-up state leaves them off.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_mark <= 16'hC3A5;
+    end else begin
+      reset_mark <= reset_mark;
+    end
+  end
+
   // Each stage register takes its block in the cycle before the stage's
   // first access, which lies after the previous stage's last one.
   localparam int FORWARD_POSITION = FORWARD_START % FRAME_CYCLES;
@@ -221,19 +234,6 @@ module dpc_block_control
     end else begin
       clip_seen <= clip_seen | clip;
       evt_saturation <= 1'b0;
-    end
-  end
-
-  // CHECK ARMING
-  // The assertions hold from the first reset on. The mark takes its value
-  // only from a reset, so a random power-up state leaves them off.
-  logic [15:0] reset_mark;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_mark <= 16'hC3A5;
-    end else begin
-      reset_mark <= reset_mark;
     end
   end
 

@@ -35,6 +35,19 @@ module dpc_framer
   output logic signed [DATAPATH_WIDTH-1:0] fft_in_im
 );
 
+  // CHECK ARMING
+  // The assertions hold from the first reset on. The mark takes its value
+  // only from a reset, so a random power-up state leaves them off.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_mark <= 16'hC3A5;
+    end else begin
+      reset_mark <= reset_mark;
+    end
+  end
+
   localparam int W = DATAPATH_WIDTH;
   localparam int FORWARD_POSITION = FORWARD_START % FRAME_CYCLES;
   localparam int FFT_INPUT_POSITION = (FORWARD_START + READ_LATENCY) % FRAME_CYCLES;
@@ -179,18 +192,5 @@ module dpc_framer
   assign fft_word = (fft_slot[7] && !inverse_parity) ? reorder_rdata[2*W-1:0] : ram_b_rdata[2*W-1:0];
   assign fft_in_re = overlap_zero ? '0 : fft_word[2*W-1:W];
   assign fft_in_im = overlap_zero ? '0 : fft_word[W-1:0];
-
-  // CHECK ARMING
-  // The assertions hold from the first reset on. The mark takes its value
-  // only from a reset, so a random power-up state leaves them off.
-  logic [15:0] reset_mark;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_mark <= 16'hC3A5;
-    end else begin
-      reset_mark <= reset_mark;
-    end
-  end
 
 endmodule

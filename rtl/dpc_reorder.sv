@@ -32,6 +32,19 @@ module dpc_reorder
   output logic [23:0]                      res_data
 );
 
+  // CHECK ARMING
+  // The assertions hold from the first reset on. The mark takes its value
+  // only from a reset, so a random power-up state leaves them off.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_mark <= 16'hC3A5;
+    end else begin
+      reset_mark <= reset_mark;
+    end
+  end
+
   localparam int W = DATAPATH_WIDTH;
   localparam int SHIFT = W - SAMPLE_WIDTH;
   localparam int FORWARD_POSITION = FORWARD_START % FRAME_CYCLES;
@@ -276,19 +289,6 @@ module dpc_reorder
     end else begin
       res_valid <= send;
       res_data <= send ? buffer[buffer_head] : '0;
-    end
-  end
-
-  // CHECK ARMING
-  // The assertions hold from the first reset on. The mark takes its value
-  // only from a reset, so a random power-up state leaves them off.
-  logic [15:0] reset_mark;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_mark <= 16'hC3A5;
-    end else begin
-      reset_mark <= reset_mark;
     end
   end
 

@@ -15,6 +15,19 @@ module dpc_reorder_ram (
   output logic [31:0] b_rdata
 );
 
+  // CHECK ARMING
+  // The assertions hold from the first reset on. The mark takes its value
+  // only from a reset, so a random power-up state leaves them off.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_mark <= 16'hC3A5;
+    end else begin
+      reset_mark <= reset_mark;
+    end
+  end
+
   dpc_sram_2p u_sram (
     .clk(clk),
     .rst_n(rst_n),
@@ -55,19 +68,6 @@ module dpc_reorder_ram (
         assert (reset_mark != 16'hC3A5 || (b_write ? !unsent[b_address[6:0]] : unsent[b_address[6:0]]));
         unsent[b_address[6:0]] <= b_write;
       end
-    end
-  end
-
-  // CHECK ARMING
-  // The assertions hold from the first reset on. The mark takes its value
-  // only from a reset, so a random power-up state leaves them off.
-  logic [15:0] reset_mark;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_mark <= 16'hC3A5;
-    end else begin
-      reset_mark <= reset_mark;
     end
   end
 
