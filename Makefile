@@ -174,3 +174,4 @@ ci-flow: check-floorplan-cases beam-check-placed beam-check-floorplan check-ci-c
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BEAM) $(TOP)
+include mk/verify.mk

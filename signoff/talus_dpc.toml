@@ -55,3 +55,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# The core clock and reset pins come from the same kind of driver as the
+# other pins; the reset has no port budget of its own because it is bounded
+# by its set_max_delay.
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 20
