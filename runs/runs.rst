@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Figures are the tool's own; a dash
+means the stage did not produce the figure. Records of the runs that
+changed the design are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - synth-w14
+     - 6fc1fe9
+     - dpc_beam
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 36,112 logic cells, 5,576 flip-flops
+   * - synth-w12
+     - 6fc1fe9 with width 12
+     - dpc_beam
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 31,532 logic cells, 5,190 flip-flops
+   * - synth-w12-final
+     - 158b3b6
+     - dpc_beam
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 30,808 logic cells, 5,022 flip-flops
+   * - synth-top
+     - 158b3b6
+     - talus_dpc
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,783 logic cells, 2,165 flip-flops
