@@ -135,9 +135,10 @@ a clip is a saturation event. Positions 0 to 31 are dropped. The lane is
 
 With ``|C| = 1`` the path has unity gain: the forward scaling by 1/128 is
 undone by the unscaled inverse. The rounding of seven forward stages, three
-multipliers and the ramp leaves a small error: on white input at ``W = 14``
-the model's output differs from the input by at most 5 LSB of the 12-bit
-output (about 1.2 LSB rms), and by at most 1 LSB at ``W = 16``. The
+multipliers and the ramp leaves a small error: on white input the model's output
+differs from the input by at most 24 LSB of the 12-bit output at ``W = 12``,
+the width built, 5 LSB (about 1.2 LSB rms) at ``W = 14`` and 1 LSB at
+``W = 16``. The
 round-half-up bias of ``half`` collects at time 0 of each block, so a ramp
 that delays by close to 32 samples moves it into the first kept positions.
 
@@ -464,3 +465,96 @@ synchronized request level and leave through a synchronized completion
 level. Address and data are held by the host while the request is high and
 are sampled after the request's synchronizer, so they need no synchronizer
 of their own.
+
+Floorplan
+---------
+
+The block is an L: the bounding box less a notch at the north-east corner
+that holds the pulse-shaping filter bank. The partitions are rectangles
+that route Metal1 to Metal5, with their power grid on Metal5 and TopMetal1
+and supply pins on TopMetal1. The top routes signals up to TopMetal1 and
+adds TopMetal2 for power, with its supply pins as TopMetal2 segments on the
+outline.
+
+Partition
+~~~~~~~~~
+
+Two SRAMs sit along the north edge (R0, pins facing south) and two along
+the south edge (MX, pins facing north), so every SRAM pin faces the central
+logic band. The FFT runs west to east along the band: ``u_in_ram`` and
+``u_delay_ram`` at the west end, ``u_coef_ram`` and ``u_reorder_ram`` at
+the east. The partition's pins, clock included, form one field on the east
+edge at the north end of the band.
+
+The width follows from two 702.83 um SRAMs side by side with a 54 um gap
+and the core margins, which gives 1479.84 um. The height follows from
+52% utilization, counted as cells and macros over the core. At 12 bits the
+placed cells cover about 593,000 um2 and the four SRAMs 385,000 um2, so the
+core needs about 1.88 mm2 and the die is 1479.84 x 1277.64 um. This is 25%
+taller than the first plan's 1020 um, because the partition synthesized to
+1.8 times its planned cell count.
+
+Top
+~~~
+
+Three columns and two rows of cells are separated by channels of 39.84 um,
+the largest multiple of the track pitch under the 40 um limit. All four
+copies are placed R0: ``u_beam0`` south-west, ``u_beam1`` south-middle,
+``u_beam2`` south-east and ``u_beam3`` north-west. The north-middle cell
+holds the top logic with its two SRAMs. The north-east cell is the notch,
+less a strip above ``u_beam2`` that holds the ingress stage and collects
+wires into the top logic, and a margin of 100 um runs along the east edge.
+From the partition's size the bounding box is 4639.36 x 2635.34 um and the
+notch 1579.84 x 1137.54 um (34% of the width and 43% of the height).
+
+Each copy's pin field reaches top-owned area through one channel mouth, and
+no mouth carries two copies. ``u_beam3``'s field faces the top logic,
+``u_beam0``'s rises through the channel between ``u_beam0`` and
+``u_beam1``, ``u_beam1``'s through the channel between ``u_beam1`` and
+``u_beam2``, and ``u_beam2``'s through the east margin. A 39.84 um mouth
+has 183 tracks on Metal2, Metal4 and TopMetal1, so about 110 nets fit
+under 60%. Each copy needs about 100 nets there: samples in and out,
+``tw_data``, the controls and the link, and scan.
+
+The ingress pins are on the notch's south-facing inner edge, into the
+strip. The egress leaves the top logic through the strip and the east
+margin to pins on the south edge at the south-east corner. The register
+port, clocks, resets and scan pins are on the west edge, in the channel
+between ``u_beam0`` and ``u_beam3``, which carries nothing else but the
+clock trunk.
+
+Clocking
+--------
+
+``clk`` (7.5 ns) drives the datapath, the sequencer and the core side of
+the register port. ``reg_clk`` (40 ns) drives the host side of the register
+port and is asynchronous to ``clk``. In scan shift both run at 40 ns.
+Registers with an enable are gated with ``sg13g2_slgcp_1``, which passes
+the clock while ``scan_en`` is high.
+
+``clk`` enters on the west edge on Metal5 and runs east on Metal4 and above
+at double width to the root in the top logic, then to each partition's
+clock pin on Metal4 and to the top's leaf buffers. ``u_beam2`` is the
+farthest copy, about 3 mm from the pin. Inside a partition the trunk runs
+on Metal4 and Metal5 at double width above the leaf buffers. The fanout
+limit of 8 in the kit's Liberty applies to the clock tree too, so leaf
+clusters hold at most 8 sinks. Every SDC sets a 0.35 ns transition limit on
+clock paths, and the tree is built to meet it at the slow aged corner.
+
+The only crossings between the clocks are the register port's request and
+completion levels, each through a two-stage synchronizer, and the address,
+data and read data that the handshake holds stable while they are sampled.
+Both resets assert asynchronously and release through two-stage
+synchronizers; each partition receives a registered copy of the core reset
+of equal depth, so the copies leave reset in the same cycle.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flop (``sg13g2_sdfrbpq``). Each partition has four
+chains on ``clk``. At the top, chain ``c`` (0 to 3) runs through the top's
+own ``clk`` flops and then through chain ``c`` of ``u_beam0`` to
+``u_beam3`` in series, and chain 4 holds the ``reg_clk`` flops. In shift
+``scan_en`` and ``test_mode`` are 1, the clock gates pass the clock and
+``test_mode`` holds the resets inactive. No chain ends on a synchronizer's
+first stage.
