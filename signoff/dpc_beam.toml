@@ -22,6 +22,14 @@ lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 lib = { slow = "build/kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C_aged.lib", typical = "build/kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/kit/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# The partition is tested inside the top's bench, whose schedule and twiddle
+# memories need their models here.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpc_beam/func.sdc"]
