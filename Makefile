@@ -175,3 +175,5 @@ ci-flow: check-floorplan-cases beam-check-placed beam-check-floorplan check-ci-c
 clean-flow:
 	rm -rf $(BEAM) $(TOP)
 include mk/verify.mk
+
+include mk/checks.mk

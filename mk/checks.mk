@@ -1,0 +1,106 @@
+# PROJECT CHECKS
+# What signoff does not measure: scan flush, clock-path slew, clock trunk
+# layers and width, and flat timing across the partitions. Each check reads
+# the final database or netlist of a level; a missing input fails the check.
+
+CHECKS := $(BUILD)/checks
+BEAM_FINAL_ODB ?= $(BEAM)/final.odb
+TOP_FINAL_ODB ?= $(TOP)/final.odb
+BEAM_FINAL_V ?= $(BEAM)/final.v
+TOP_FINAL_V ?= $(TOP)/final.v
+CHECK_THREADS ?= 4
+OPENROAD_PYTHON := openroad -python -exit -no_init
+CASES := tests/cases
+
+LIB_DIR := $(KIT)/lib
+TYP_LIB := $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
+BEAM_MACRO_LIBS := $(foreach macro,$(BEAM_MACROS),--macro-liberty $(LIB_DIR)/$(macro)_typ_1p20V_25C.lib)
+TOP_MACRO_LIBS := $(foreach macro,$(BEAM_MACROS) $(TOP_MACROS),--macro-liberty $(LIB_DIR)/$(macro)_typ_1p20V_25C.lib)
+
+# $(call expect_failure,NAME,COMMAND): the command must exit 1 and print every line of the case's expected file.
+define expect_failure
+@mkdir -p $(CHECKS)/cases
+$(2) > $(CHECKS)/cases/$(1).txt 2>&1; status=$$?; tail -n 15 $(CHECKS)/cases/$(1).txt; \
+  if [ $$status -ne 1 ]; then echo "$(1): exited $$status, expected 1"; exit 1; fi
+@while read -r line; do \
+  grep -qF -- "$$line" $(CHECKS)/cases/$(1).txt || { echo "$(1): missing '$$line'"; exit 1; }; \
+done < $(CASES)/$(1)/expected
+@echo "$(1): the bad case failed as expected"
+endef
+
+.PHONY: project-checks check-scan check-clock-slew check-trunks check-flat-timing
+project-checks: check-scan check-clock-slew check-trunks check-flat-timing \
+  check-scan-bad check-clock-slew-bad check-trunks-bad check-flat-timing-bad
+
+# SCAN FLUSH
+check-scan:
+	$(PYTHON) scripts/check_scan_flush.py --top dpc_beam --netlist $(BEAM_FINAL_V) \
+	  --liberty $(TYP_LIB) $(BEAM_MACRO_LIBS) --work $(CHECKS)/scan/dpc_beam --jobs $(CHECK_THREADS)
+	$(PYTHON) scripts/check_scan_flush.py --top talus_dpc --netlist $(TOP_FINAL_V) --netlist $(BEAM_FINAL_V) \
+	  --liberty $(TYP_LIB) $(TOP_MACRO_LIBS) --work $(CHECKS)/scan/talus_dpc --jobs $(CHECK_THREADS)
+
+# One chain of a copy of the partition's netlist is cut in its middle.
+.PHONY: check-scan-bad
+check-scan-bad:
+	@mkdir -p $(CHECKS)/cases
+	$(PYTHON) $(CASES)/check_scan_flush/cut_chain.py --top dpc_beam --chain 1 --liberty $(TYP_LIB) \
+	  --work $(CHECKS)/cases/cut_chain $(BEAM_FINAL_V) $(CHECKS)/cases/cut_chain.v
+	$(call expect_failure,check_scan_flush,$(PYTHON) scripts/check_scan_flush.py --top dpc_beam \
+	  --netlist $(CHECKS)/cases/cut_chain.v --liberty $(TYP_LIB) $(BEAM_MACRO_LIBS) \
+	  --work $(CHECKS)/cases/scan --jobs $(CHECK_THREADS))
+
+# CLOCK-PATH SLEW
+check-clock-slew:
+	$(PYTHON) scripts/check_clock_slew.py --level dpc_beam --odb $(BEAM_FINAL_ODB) --work $(CHECKS)/slew/dpc_beam --jobs $(CHECK_THREADS)
+	$(PYTHON) scripts/check_clock_slew.py --level talus_dpc --odb $(TOP_FINAL_ODB) --work $(CHECKS)/slew/talus_dpc --jobs $(CHECK_THREADS)
+
+# The strongest buffer of the partition's clock tree is swapped for the
+# weakest; the copy keeps its nets, so the original's parasitics serve.
+.PHONY: check-clock-slew-bad
+check-clock-slew-bad:
+	@mkdir -p $(CHECKS)/cases
+	IN=$(BEAM_FINAL_ODB) OUT=$(CHECKS)/cases/weak_clock.odb openroad -exit -no_init $(CASES)/check_clock_slew/weaken.tcl \
+	  > $(CHECKS)/cases/weaken.log 2>&1 || { tail -n 5 $(CHECKS)/cases/weaken.log; exit 1; }
+	$(call expect_failure,check_clock_slew,$(PYTHON) scripts/check_clock_slew.py --level dpc_beam \
+	  --odb $(CHECKS)/cases/weak_clock.odb --parasitics-of $(BEAM_FINAL_ODB) --modes func --corners typ_1p20V_25C \
+	  --work $(CHECKS)/cases/slew --jobs $(CHECK_THREADS))
+
+# CLOCK TRUNKS
+check-trunks:
+	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py --odb $(BEAM_FINAL_ODB) --clocks clk --report $(CHECKS)/trunks/dpc_beam.txt
+	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py --odb $(TOP_FINAL_ODB) --clocks clk reg_clk --report $(CHECKS)/trunks/talus_dpc.txt
+
+# A small routed block whose trunk keeps to Metal2 and Metal3 at default width.
+.PHONY: check-trunks-bad
+check-trunks-bad:
+	@mkdir -p $(CHECKS)/cases
+	OUT=$(CHECKS)/cases/trunk_case.odb openroad -exit -no_init -threads $(CHECK_THREADS) $(CASES)/check_clock_trunks/make_layout.tcl \
+	  > $(CHECKS)/cases/trunk_case.log 2>&1 || { tail -n 5 $(CHECKS)/cases/trunk_case.log; exit 1; }
+	$(call expect_failure,check_clock_trunks,$(OPENROAD_PYTHON) scripts/check_clock_trunks.py \
+	  --odb $(CHECKS)/cases/trunk_case.odb --clocks clk --report $(CHECKS)/cases/trunk_case.txt)
+
+# FLAT TIMING
+check-flat-timing:
+	$(PYTHON) scripts/check_flat_timing.py --top-netlist $(TOP_FINAL_V) --partition-netlist $(BEAM_FINAL_V) \
+	  --top-odb $(TOP_FINAL_ODB) --partition-odb $(BEAM_FINAL_ODB) --work $(CHECKS)/flat --jobs $(CHECK_THREADS)
+
+# The functional constraints with 7 ns of the 7.5 ns cycle taken as setup uncertainty.
+.PHONY: check-flat-timing-bad
+check-flat-timing-bad:
+	$(call expect_failure,check_flat_timing,$(PYTHON) scripts/check_flat_timing.py --top-netlist $(TOP_FINAL_V) \
+	  --partition-netlist $(BEAM_FINAL_V) --top-odb $(TOP_FINAL_ODB) --partition-odb $(BEAM_FINAL_ODB) \
+	  --modes func --corners typ_1p20V_25C --sdc func=$(CASES)/check_flat_timing/tight.sdc \
+	  --work $(CHECKS)/cases/flat --jobs $(CHECK_THREADS))
+
+# FLOORPLAN OF THE FINAL DATABASES
+# The floorplan check on reports written from the final databases.
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	@mkdir -p $(CHECKS)/floorplan
+	ODB=$(BEAM_FINAL_ODB) OUT=$(CHECKS)/floorplan/dpc_beam.json openroad -exit -no_init scripts/report_final.tcl \
+	  > $(CHECKS)/floorplan/dpc_beam.log 2>&1 || { tail -n 5 $(CHECKS)/floorplan/dpc_beam.log; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py $(CHECKS)/floorplan/dpc_beam.json
+	MOUTHS="$$($(PYTHON) -c 'import json, sys; print(json.dumps(json.load(open(sys.argv[1]))["mouths"]))' $(TOP)/route_report.json)" \
+	  ODB=$(TOP_FINAL_ODB) OUT=$(CHECKS)/floorplan/talus_dpc.json openroad -exit -no_init scripts/report_final.tcl \
+	  > $(CHECKS)/floorplan/talus_dpc.log 2>&1 || { tail -n 5 $(CHECKS)/floorplan/talus_dpc.log; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py $(CHECKS)/floorplan/talus_dpc.json
