@@ -3,7 +3,7 @@
 SIGNOFF_CORES ?= 8
 LEVELS := dpc_beam talus_dpc
 
-.PHONY: model-check schedule-check bench unit-tests function-signoff early-signoff ci ci-model ci-parallel
+.PHONY: model-check schedule-check bench unit-tests four-state four-state-bad function-signoff early-signoff ci ci-model ci-parallel
 
 model-check:
 	$(PYTHON) model/test_dpc_model.py
@@ -18,6 +18,19 @@ bench:
 unit-tests:
 	bash tb/unit/run_fft.sh --simulator verilator 12
 	bash tb/unit/run_beam.sh --simulator verilator 12
+
+# No control output and no data output may be unknown after reset, with
+# X-filled SRAM models in a four-state simulator.
+four-state:
+	bash tb/four_state/run.sh
+
+# The same run with one X driven into the ingress must fail.
+four-state-bad:
+	@if bash tb/four_state/run.sh --inject-x > $(BUILD)/four_state_bad.txt 2>&1; then \
+	  cat $(BUILD)/four_state_bad.txt; echo "four-state-bad: the injected X was not caught"; exit 1; \
+	fi
+	@grep -m1 "^X at" $(BUILD)/four_state/run_inject_x.log || { echo "four-state-bad: the run failed for another reason"; exit 1; }
+	@echo "four-state-bad: the injected X failed the run as expected"
 
 # Each sign-off run gets its own folder, since a run empties its folder first.
 function-signoff:
@@ -34,7 +47,7 @@ early-signoff: $(BEAM)/placed.odb $(TOP)/synth.v
 
 ci-model: model-check schedule-check
 
-ci-parallel: function-signoff ci-flow
+ci-parallel: function-signoff ci-flow four-state
 
 ci: kit ci-model
 	$(MAKE) -j2 ci-parallel
