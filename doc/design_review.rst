@@ -41,7 +41,8 @@ that covers it. Where the cover is not yet in place the row says so.
        after its write (see R11). Egress reads start 128 cycles after the
        block's first write.
      - ``model/schedule.py`` over every pattern family; assertions in
-       ``dpc_reorder_ram``; bench run ``patterns`` with latency spread 0.
+       ``dpc_reorder_ram``; bench runs ``strobes`` and ``bursts`` with
+       latency spread 0.
    * - R3
      - A twiddle-table access while running hung the port or corrupted every
        beam
@@ -50,7 +51,7 @@ that covers it. Where the cover is not yet in place the row says so.
      - Reads use the 32 cycles of each 128 in which multiplier 1's
        coefficient is 1.0 and the broadcast sends a constant. Writes while
        running are acknowledged, refused and flagged.
-     - Bench run ``regport``: all 256 words read while running, output
+     - Bench run ``register``: all 256 words read while running, output
        still matching the model; a refused write.
    * - R4
      - A 64-bit schedule entry written as two words could be fetched half
@@ -61,8 +62,8 @@ that covers it. Where the cover is not yet in place the row says so.
      - Staging register for the low word; the high word commits both in one
        SRAM write; ``SEQUENCE`` shows the fetched entry; a write after the
        fetch takes effect on the next pass.
-     - Bench run ``sched_sweep``: dwell change swept across a two-word write
-       at every offset over 40 cycles.
+     - Bench run ``sweep``: dwell change swept across a two-word write at
+       every offset over 44 cycles.
    * - R5
      - First blocks after a start read unwritten SRAM words and were sent
      - medium
@@ -71,8 +72,8 @@ that covers it. Where the cover is not yet in place the row says so.
      - Block 0's overlap reads as zero; every slot carries a valid bit;
        outputs and events are gated by it; a stop and restart clears the
        overlap.
-     - Four-state Icarus run with X-filled SRAM models; gate simulation from
-       random starts.
+     - Four-state Icarus run with X-filled SRAM models (``make
+       four-state``). Gate simulation from random starts is not run yet.
    * - R6
      - The partition's sticky error had no clear
      - medium
@@ -115,8 +116,8 @@ that covers it. Where the cover is not yet in place the row says so.
        captured pattern sends 128, 64 or 256.
      - Any 96-of-256 pattern is accepted; ``out_valid`` comes from a 256-bit
        captured pattern; holding buffers sized over every pattern family.
-     - Bench run ``patterns``: 16-cycle pattern and bursts at several
-       phases.
+     - Bench runs ``strobes`` (with the 16-cycle pattern), ``reload`` and
+       ``bursts`` (entered at samples 0, 1, 20, 48 and 95).
    * - R11
      - No egress offset served a burst entered mid-way with a send-order
        circular buffer
@@ -129,7 +130,7 @@ that covers it. Where the cover is not yet in place the row says so.
        which serves every pattern with one offset and a 32-entry egress
        buffer.
      - ``model/schedule.py`` family "burst entered N samples in" for every
-       N; bench run ``patterns`` with a burst entered mid-way.
+       N; bench run ``bursts`` with bursts entered at samples 20 and 48.
    * - R12
      - The bank swap at the frame strobe let the host overwrite coefficients
        that the old dwell's last block still read
@@ -140,8 +141,8 @@ that covers it. Where the cover is not yet in place the row says so.
        bank is released, and ``reg_irq`` raised, at frame position 192 of
        the new dwell's first frame, after the last read in all four copies.
        Writes to a bank still in use are refused and flagged.
-     - Bench run ``dwell``: a reload written at the interrupt, and a write
-       before it refused.
+     - Bench runs ``workload`` and ``reload``: reloads written at the
+       interrupt; ``register``: writes to a bank in use refused.
    * - R13
      - An automatic restart after a cadence error left blocks misaligned
        with the dwells
