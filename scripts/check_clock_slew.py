@@ -108,7 +108,7 @@ def main():
             sources = {corner: (args.spef, "given") for corner in args.corners}
         else:
             source = args.parasitics_of or args.odb
-            sources = {corner: parasitics.spef(args.level, source, corner, args.work) for corner in args.corners}
+            sources = {corner: parasitics.spef(args.level, source, corner) for corner in args.corners}
         runs = [(mode, corner) for mode in args.modes for corner in args.corners]
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             results = list(pool.map(lambda run: session(args.level, args.odb, *run, sources[run[1]][0], args.work), runs))

@@ -112,9 +112,9 @@ def main():
         (args.work / "flat.tcl").write_text(SESSION)
         spefs = {}
         for corner in args.corners:
-            top = (args.top_spef, "given") if args.top_spef else parasitics.spef(TOP, args.top_odb, corner, args.work / TOP)
+            top = (args.top_spef, "given") if args.top_spef else parasitics.spef(TOP, args.top_odb, corner)
             partition = (args.partition_spef, "given") if args.partition_spef else \
-                parasitics.spef(PARTITION, args.partition_odb, corner, args.work / PARTITION)
+                parasitics.spef(PARTITION, args.partition_odb, corner)
             spefs[corner] = (top, partition)
         runs = [(mode, corner) for mode in args.modes for corner in args.corners]
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:

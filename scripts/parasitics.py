@@ -4,6 +4,7 @@ import subprocess
 from pathlib import Path
 
 SIGNOFF = Path("build/signoff")
+EXTRACTED = Path("build/checks/parasitics")
 RULES = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/IHP_rcx_patterns.rules"
 
 
@@ -22,26 +23,28 @@ def signoff_spef(level, odb, corner):
     return max(found, key=lambda path: path.stat().st_mtime, default=None)
 
 
-def spef(level, odb, corner, work):
+def spef(level, odb, corner):
     """(path, source) of the parasitics of a database at a corner. Without a current
     signoff SPEF the database is extracted once with the kit's nominal rules."""
     if found := signoff_spef(level, odb, corner):
         return found, "signoff"
-    work = Path(work)
+    work = EXTRACTED / level
     work.mkdir(parents=True, exist_ok=True)
     extracted = work / f"{Path(odb).stem}.spef"
     if extracted.is_file() and extracted.stat().st_mtime >= Path(odb).stat().st_mtime:
         return extracted, "nominal extraction"
     log = extracted.with_suffix(".log")
+    partial = extracted.with_suffix(".part")
     script = Path(__file__).resolve().parent / "extract_spef.tcl"
-    environment = dict(os.environ, ODB=str(odb), RULES=str(RULES), SPEF=str(extracted))
+    environment = dict(os.environ, ODB=str(odb), RULES=str(RULES), SPEF=str(partial))
     with open(log, "w") as output:
         result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "4", str(script)],
                                 stdout=output, stderr=subprocess.STDOUT, env=environment)
-    text = extracted.read_text(errors="replace")[:10 ** 6] if extracted.is_file() else ""
+    text = partial.read_text(errors="replace")[:10 ** 6] if partial.is_file() else ""
     if result.returncode != 0 or "*D_NET" not in text:
-        extracted.unlink(missing_ok=True)
+        partial.unlink(missing_ok=True)
         raise RuntimeError(f"extraction of {odb} found no routed net, see {log}")
+    partial.rename(extracted)
     return extracted, "nominal extraction"
 
 
