@@ -29,7 +29,7 @@ done < $(CASES)/$(1)/expected
 endef
 
 .PHONY: project-checks check-scan check-clock-slew check-trunks check-flat-timing
-project-checks: check-scan check-clock-slew check-trunks check-flat-timing \
+project-checks: check-scan check-clock-slew check-trunks check-flat-timing check-floorplan-final \
   check-scan-bad check-clock-slew-bad check-trunks-bad check-flat-timing-bad
 
 # SCAN FLUSH
