@@ -40,12 +40,16 @@ def spef(level, odb, corner):
     with open(log, "w") as output:
         result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "4", str(script)],
                                 stdout=output, stderr=subprocess.STDOUT, env=environment)
-    text = partial.read_text(errors="replace")[:10 ** 6] if partial.is_file() else ""
-    if result.returncode != 0 or "*D_NET" not in text:
+    if result.returncode != 0 or not partial.is_file() or not has_nets(partial):
         partial.unlink(missing_ok=True)
         raise RuntimeError(f"extraction of {odb} found no routed net, see {log}")
     partial.rename(extracted)
     return extracted, "nominal extraction"
+
+
+def has_nets(path):
+    with open(path, errors="replace") as spef:
+        return any(line.startswith("*D_NET") for line in spef)
 
 
 def divider(path):
