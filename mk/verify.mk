@@ -52,3 +52,10 @@ ci-parallel: function-signoff ci-flow four-state
 ci: kit ci-model
 	$(MAKE) -j2 ci-parallel
 	$(MAKE) early-signoff
+
+# DOCUMENT PICTURES
+# The committed pictures under doc/images are made by this target.
+.PHONY: pictures
+pictures: $(BEAM)/final.gds
+	GDS=$(BEAM)/final.gds PNG=doc/images/dpc_beam.png WIDTH=600 LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  klayout -zz -r scripts/layout_picture.py
