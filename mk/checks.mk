@@ -104,3 +104,22 @@ check-floorplan-final:
 	  ODB=$(TOP_FINAL_ODB) OUT=$(CHECKS)/floorplan/talus_dpc.json openroad -exit -no_init scripts/report_final.tcl \
 	  > $(CHECKS)/floorplan/talus_dpc.log 2>&1 || { tail -n 5 $(CHECKS)/floorplan/talus_dpc.log; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py $(CHECKS)/floorplan/talus_dpc.json
+
+# TOPMETAL2 SPACING
+# Lines wider than 5 um keep 5 um to their neighbours where they run side by
+# side for over 50 um, power straps and rings included. Only the top has
+# TopMetal2.
+TOP_FINAL_GDS ?= $(TOP)/final.gds
+
+.PHONY: check-tm2 check-tm2-bad
+check-tm2:
+	$(PYTHON) scripts/check_tm2_spacing.py $(TOP_FINAL_GDS)
+
+# Two 10 um straps 4 um apart over 80 um must fail; the same 6 um apart passes.
+check-tm2-bad:
+	@mkdir -p $(CHECKS)/tm2
+	$(PYTHON) $(CASES)/tm2_spacing/make_cases.py $(CHECKS)/tm2
+	$(PYTHON) scripts/check_tm2_spacing.py $(CHECKS)/tm2/good.gds
+	$(call expect_failure,tm2_spacing,$(PYTHON) scripts/check_tm2_spacing.py $(CHECKS)/tm2/bad.gds)
+
+project-checks: check-tm2 check-tm2-bad
