@@ -685,6 +685,13 @@ module talus_dpc_tb;
     return edges;
   endfunction
 
+  // The host may change its fields whenever reg_req is low.
+  task automatic host_fields_free();
+    reg_write <= 1'($urandom);
+    reg_addr <= 12'($urandom);
+    reg_wdata <= $urandom;
+  endtask
+
   task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             input bit urgent, input int extra_allowed, output access_t result);
     int edges = 0;
@@ -739,6 +746,7 @@ module talus_dpc_tb;
                        write ? "write" : "read", addr, edges, limit));
     end
     reg_req <= 1'b0;
+    host_fields_free();
     if (!result.aborted) begin
       edges = 0;
       while (reg_ack && reg_rst_n) begin
@@ -917,6 +925,9 @@ module talus_dpc_tb;
   task automatic port_reset_begin();
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
+    reg_write = 1'($urandom);
+    reg_addr = 12'($urandom);
+    reg_wdata = $urandom;
   endtask
 
   // The first access after a port reset may wait for the core to finish the interrupted one.
@@ -1252,6 +1263,24 @@ module talus_dpc_tb;
                        n, result.data[15:0], plan_entry[n + 1], plan_entry[n]));
   endtask
 
+  // Rewrites one word of the bank that the dwell does not read, with its own value, just after the
+  // decision. Its message follows the staged settings on that beam's link, before the swap takes them.
+  // It is left out when the port comes free too late for the write to be performed before the change,
+  // where a swap would lock that bank.
+  task automatic agent_echo(int n, longint decision);
+    int index = 256 * (n % 4) + 128 * int'(!plan_bank[n]) + (37 * n) % 128;
+    longint latest = decision + FRAME - DECISION_POSITION - longint'($ceil(4.0 * reg_period / clk_period)) - 4;
+    bit late;
+    agent_wait(decision + 2);
+    if (agent_quit)
+      return;
+    port_acquire(1'b1);
+    late = now > latest;
+    port_lock = 1'b0;
+    if (!late)
+      reg_write_word(COEF + 12'(index), coef_mem[index], 1'b1);
+  endtask
+
   task automatic dwell_agent();
     agent_done = 1'b0;
     while (!t0_seen && !agent_quit)
@@ -1290,6 +1319,8 @@ module talus_dpc_tb;
         agent_status(n, start, next_start);
       if (agent_sequence_check && !agent_quit)
         agent_late_sequence(n, start, next_start);
+      if (!agent_quit)
+        agent_echo(n, decision);
     end
     agent_done = 1'b1;
   endtask
@@ -2159,6 +2190,134 @@ module talus_dpc_tb;
     note($sformatf("%0d output blocks classified", class_count));
   endtask
 
+  // HAND-OVER BETWEEN THE REGISTER PORT AND THE CORE
+  localparam logic [63:0] ENTRY_FIRST = {15'h0, 1'b0, 16'd1, 8'd32, 8'd32, 8'd32, 8'd32};
+  localparam logic [63:0] ENTRY_LONG = {15'h0, 1'b0, 16'd64, 8'd0, 8'd0, 8'd0, 8'd0};
+  localparam logic [63:0] ENTRY_LAST = {15'h0, 1'b1, 16'd1, 8'd96, 8'd96, 8'd96, 8'd96};
+
+  int start_delays = 12;
+  int start_repeats = 6;
+  int reset_steps = 60;
+  int reset_clip_steps = 24;
+
+  task automatic test_handover();
+    access_t result;
+    longint deadline;
+    power_on_reset();
+    load_case(case_name);
+    load_memories();
+    irq_checking = 1'b0;
+    if (((sat_file[5] | sat_file[6] | sat_file[7]) & 5'h03) != 5'h03)
+      fail("the hand-over test needs a case in which beams 0 and 1 clip in blocks 5 to 7");
+
+    // CORE RESET IN A CLIPPING STREAM
+    // Beams 0 and 1 clip in blocks 5 to 7. The start right after the reset carries zeros, so a
+    // saturation bit after it can only come from slots that the reset should have cleared.
+    for (int k = 0; k < reset_clip_steps; k++) begin
+      logic [31:0] word;
+      start_block(1'b0);
+      stream_begin(strobe_pattern(8, 0, 3, 5), 0);
+      while (!t0_seen)
+        @(posedge clk);
+      wait_cycle(t0 + 5 * FRAME + (FRAME * k) / reset_clip_steps);
+      core_reset_pulse(0.3 * clk_period);
+      stream_end();
+      constant_data = 1'b1;
+      constant_word = '0;
+      start_block(1'b0);
+      stream_begin(strobe_pattern(8, 0, 3, 5), 0);
+      wait_cycles(4 * FRAME);
+      reg_read_word(STATUS, word);
+      if (word[SATURATION +: 4] != 0)
+        fail($sformatf("saturation bits %04b after a core reset %0d cycles into frame 5 and a start with zeros",
+                       word[SATURATION +: 4], (FRAME * k) / reset_clip_steps));
+      stop_block();
+      stream_end();
+      constant_data = 1'b0;
+      reg_write_word(STATUS, 32'h0000_0fff);
+    end
+
+    // UNIT COEFFICIENTS AND THREE ENTRIES
+    for (int beam = 0; beam < 4; beam++)
+      for (int bin = 0; bin < 128; bin++) begin
+        coef_mem[256 * beam + bin] = 32'h4000_0000;
+        reg_write_word(COEF + 12'(256 * beam + bin), 32'h4000_0000);
+      end
+    sched_mem[0] = ENTRY_FIRST;
+    sched_mem[1] = ENTRY_LONG;
+    sched_mem[2] = ENTRY_LAST;
+    load_schedule(3);
+    constant_data = 1'b1;
+    constant_word = {4{12'sd700, 12'sd400}};
+    classify = 1'b1;
+    class_count = 0;
+    status_events.delete();
+    for (int b = 0; b < 12; b++)
+      add_event(b, 0, NEVER);
+
+    // START RIGHT AFTER A COEFFICIENT WRITE
+    // Every run stops in entry 1, once entry 2 (Doppler 96) has been fetched, and the next start
+    // sends entry 0 (Doppler 32) while beam 0's link still carries the write. The delays walk the
+    // start across the message, and each repeat shifts the write against clk by one more reg_clk cycle.
+    for (int k = 0; k < start_delays * start_repeats; k++) begin
+      int index = 128 + (5 * k) % 128;
+      int block_zero = class_count;
+      repeat (k / start_delays) @(posedge reg_clk);
+      host_edge_time = $realtime;
+      reg_access(1'b1, COEF + 12'(index), coef_mem[index], 1'b0, 0, result);
+      repeat (k % start_delays) @(posedge reg_clk);
+      host_edge_time = $realtime;
+      trace_note($sformatf("coefficient write requested at cycle %0d, start at %0d", result.req_cycle, now));
+      start_block(1'b0);
+      stream_begin(strobe_pattern(8, 0, 3, 5), 0);
+      deadline = now + LATENCY + 4 * FRAME;
+      while (out_count < KEPT + 8 && now < deadline)
+        @(posedge clk);
+      if (class_count <= block_zero)
+        fail($sformatf("start %0d reg_clk cycles after a coefficient write gave no first block", k % start_delays));
+      else if (block_class[block_zero] != 32)
+        fail($sformatf("start %0d reg_clk cycles after a coefficient write to beam 0: block 0 shows %0d, entry 0 has Doppler 32",
+                       k % start_delays, block_class[block_zero]));
+      stop_block();
+      stream_end();
+      wait_cycles(8);
+    end
+    constant_data = 1'b0;
+    classify = 1'b0;
+
+    // PORT RESET IN THE FIRST CYCLES OF A WRITE
+    // With reg_clk shorter than two clk cycles, the core can take a request after the next reg_clk
+    // edge, when the host has already moved its fields. The write must keep the data it was accepted with.
+    // The port is left idle first, so that the write is accepted at the first reg_clk edge.
+    for (int k = 0; k < reset_steps; k++) begin
+      logic [31:0] value = 32'h5eed_0000 | k;
+      int index = 160 + k % 32;
+      repeat (4) @(posedge reg_clk);
+      host_edge_time = $realtime;
+      fork
+        reg_access(1'b1, TWIDDLE + 12'(index), value, 1'b0, 0, result);
+        begin
+          wait (reg_req);
+          @(posedge reg_clk);
+          #(reg_period * (0.013 + 3.0 * k / reset_steps));
+          port_reset_begin();
+          repeat (4) @(posedge reg_clk);
+          #(reg_period * 0.3);
+          port_reset_end();
+        end
+      join
+      @(posedge reg_clk);
+      host_edge_time = $realtime;
+      reg_access(1'b0, TWIDDLE + 12'(index), '0, 1'b0, 0, result);
+      if (result.data != value && result.data != twiddle_mem[index])
+        fail($sformatf("write under a port reset %0.2f reg_clk cycles into it left %08h, neither old %08h nor new %08h",
+                       3.0 * k / reset_steps, result.data, twiddle_mem[index], value));
+      twiddle_mem[index] = result.data;
+    end
+    for (int i = 128; i < 256; i++)
+      expect_read(TWIDDLE + 12'(i), twiddle_mem[i], "twiddle table after the port resets");
+  endtask
+
   // INGRESS PATTERNS
   task automatic test_patterns(string family);
     bit [255:0] patterns [$];
@@ -2218,6 +2377,7 @@ module talus_dpc_tb;
       "sweep": test_schedule_sweep();
       "strobes": test_patterns("strobes");
       "bursts": test_patterns("bursts");
+      "handover": test_handover();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();

@@ -45,7 +45,7 @@ needs and does not contain.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model checks, function sign-off (lock, design, bench, coverage, mutants) of both levels, the partition flow through global placement with its checks, and the early sign-off of both levels |
-| `make bench` | The eleven top-level testbench runs on the RTL with Verilator |
+| `make bench` | The twelve top-level testbench runs on the RTL with Verilator |
 | `make unit-tests` | The FFT and partition unit benches |
 | `make synth` | Netlists of both levels |
 | `make beam-place`, `make top-route` | Partition placement; top placement and global route |
