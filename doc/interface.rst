@@ -338,6 +338,11 @@ reset if ``reg_req`` is still high; its first performance was undone by the
 reset, so a write lands once. While the core is in reset ``reg_ack`` stays
 low and no access is performed.
 
+A coefficient write is acknowledged when its message is handed to the
+beam's configuration link, and its SRAM write follows up to 27 ``clk``
+cycles later. A core reset in between drops the message, so after a core
+reset the host reloads the coefficients it wrote in the last microsecond.
+
 A register-port reset alone forces ``reg_ack``, ``reg_rdata`` and
 ``reg_irq`` low. The core finishes an access that it had begun and then
 waits for the request to fall. After the reset, the port accepts a new
