@@ -27,7 +27,9 @@ help:
 	@echo "kit              aged, typical and fast views of the kit, clock rule"
 	@echo "synth            netlists of dpc_beam and talus_dpc"
 	@echo "beam-place       dpc_beam floorplan, scan, grid, global placement, chains, legalization"
-	@echo "beam-abstract    dpc_beam LEF and timing views for the top"
+	@echo "beam-final       dpc_beam repair, clock tree, routing, fill, final database and netlist"
+	@echo "beam-gds         dpc_beam GDS"
+	@echo "beam-abstract    dpc_beam LEF and timing views for the top, from the routed database"
 	@echo "top-route        talus_dpc floorplan, grid, placement and global route"
 	@echo "beam-check-placed      constraints, endpoints, macros and supply pins of the placed dpc_beam"
 	@echo "top-check-placed       the same for talus_dpc after its global route"
@@ -36,6 +38,24 @@ help:
 	@echo "check-ci-cases         the placed-design check on planted faults"
 	@echo "ci-flow          dpc_beam through global placement with all its checks"
 	@echo "clean-flow       remove the flow's build folders"
+
+# STAGES
+# A stage runs only when the content of its inputs or its command changed
+# since its stamp was written, or an output is missing or was changed, so a
+# fresh checkout rebuilds nothing that is current.
+STAGE := $(PYTHON) scripts/stage.py
+
+# $(call stage,STAMP,INPUTS,OUTPUTS,LOG,COMMAND)
+define stage
+@mkdir -p $(dir $(1)) $(dir $(4))
+$(STAGE) --stamp $(1) --inputs $(2) --outputs $(3) --log $(4) -- '$(5)'
+endef
+
+# $(call openroad_stage,BLOCK_DIR,NAME,SCRIPT,INPUTS,OUTPUTS[,ENV])
+define openroad_stage
+$(call stage,$(1)/stamps/$(2).json,$(3) $(4),$(5),$(1)/logs/$(2).log,$(6) openroad -exit -no_init -threads $$NUM_CORES $(3) > $(1)/logs/$(2).log 2>&1)
+endef
+export NUM_CORES
 
 # KIT
 
@@ -49,6 +69,13 @@ kit:
 
 $(KIT_LIBS) $(KIT)/clock_ndr.tcl: kit ;
 
+# LAYOUT VIEWS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+BEAM_LEFS := $(CELL_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
 # SYNTHESIS
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -56,60 +83,134 @@ BEAM_RTL ?= $(filter-out rtl/talus_dpc.sv rtl/dpc_top_%.sv,$(RTL))
 TOP_RTL ?= $(filter-out rtl/dpc_beam.sv,$(RTL))
 BEAM_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+KIT_STAMP := $(KIT)/kit.stamp
+SYNTH_INPUTS := flow/synth.tcl flow/synth.abc $(KIT_STAMP)
 
-.PHONY: synth
-synth: $(BEAM)/synth.v $(TOP)/synth.v
+.PHONY: synth beam-synth top-synth
+synth: beam-synth top-synth
 
-$(BEAM)/synth.v: $(BEAM_RTL) flow/synth.tcl flow/synth.abc $(KIT_LIBS)
-	@mkdir -p $(BEAM)/logs
-	DESIGN=dpc_beam OUT_DIR=$(BEAM) MACROS="$(BEAM_MACROS)" RTL_FILES="$(BEAM_RTL)" CLOCK_PERIOD_NS=7.5 \
-	  $(YOSYS) -l $(BEAM)/logs/synth.log -c flow/synth.tcl >/dev/null
+beam-synth: kit
+	$(call stage,$(BEAM)/stamps/synth.json,$(BEAM_RTL) $(SYNTH_INPUTS),$(BEAM)/synth.v $(BEAM)/synth_cells.txt,$(BEAM)/logs/synth.log,\
+	  DESIGN=dpc_beam OUT_DIR=$(BEAM) MACROS="$(BEAM_MACROS)" RTL_FILES="$(BEAM_RTL)" CLOCK_PERIOD_NS=7.5 \
+	  $(YOSYS) -l $(BEAM)/logs/synth.log -c flow/synth.tcl >/dev/null)
 	@cat $(BEAM)/synth_cells.txt
 
-$(TOP)/synth.v: $(TOP_RTL) $(BEAM)/synth.v flow/synth.tcl flow/synth.abc $(KIT_LIBS)
-	@mkdir -p $(TOP)/logs
-	DESIGN=talus_dpc OUT_DIR=$(TOP) MACROS="$(TOP_MACROS)" RTL_FILES="$(TOP_RTL)" CLOCK_PERIOD_NS=7.5 \
-	  PARTITION_NETLISTS=$(BEAM)/synth.v $(YOSYS) -l $(TOP)/logs/synth.log -c flow/synth.tcl >/dev/null
+top-synth: beam-synth
+	$(call stage,$(TOP)/stamps/synth.json,$(TOP_RTL) $(BEAM)/synth.v $(SYNTH_INPUTS),$(TOP)/synth.v $(TOP)/synth_cells.txt,$(TOP)/logs/synth.log,\
+	  DESIGN=talus_dpc OUT_DIR=$(TOP) MACROS="$(TOP_MACROS)" RTL_FILES="$(TOP_RTL)" CLOCK_PERIOD_NS=7.5 \
+	  PARTITION_NETLISTS=$(BEAM)/synth.v $(YOSYS) -l $(TOP)/logs/synth.log -c flow/synth.tcl >/dev/null)
 	@cat $(TOP)/synth_cells.txt
 
+$(BEAM)/synth.v: beam-synth ;
+$(TOP)/synth.v: top-synth ;
+
 # PARTITION FLOW
+# Each stage writes a database that the next one reads.
 
 CORE_UTILIZATION ?= 0.52
 export CORE_UTILIZATION
+BEAM_SETUP := flow/setup.tcl constraints/dpc_beam/func.sdc $(KIT_STAMP)
 
-.PHONY: beam-floorplan beam-place
-beam-floorplan: $(BEAM)/floorplan.odb
-beam-place: $(BEAM)/placed.odb
+.PHONY: beam-floorplan beam-place beam-repair beam-clock beam-groute beam-droute beam-final beam-gds
+beam-floorplan: beam-synth
+	$(call openroad_stage,$(BEAM),floorplan,flow/dpc_beam/floorplan.tcl,\
+	  $(BEAM)/synth.v $(BEAM_SETUP) flow/scan.tcl flow/pins.tcl flow/dpc_beam/pdn.tcl flow/report_floorplan.tcl,\
+	  $(BEAM)/floorplan.odb $(BEAM)/floorplan_report.json,CORE_UTILIZATION=$(CORE_UTILIZATION))
 
-$(BEAM)/floorplan.odb: $(BEAM)/synth.v flow/setup.tcl flow/scan.tcl flow/dpc_beam/floorplan.tcl flow/dpc_beam/pdn.tcl constraints/dpc_beam/func.sdc
-	$(call openroad,flow/dpc_beam/floorplan.tcl,$(BEAM)/logs/floorplan.log)
+beam-place: beam-floorplan
+	$(call openroad_stage,$(BEAM),place,flow/dpc_beam/place.tcl,\
+	  $(BEAM)/floorplan.odb $(BEAM_SETUP) flow/scan.tcl flow/report_floorplan.tcl,\
+	  $(BEAM)/placed.odb $(BEAM)/place_report.json)
 
-$(BEAM)/placed.odb: $(BEAM)/floorplan.odb flow/scan.tcl flow/dpc_beam/place.tcl flow/report_floorplan.tcl
-	$(call openroad,flow/dpc_beam/place.tcl,$(BEAM)/logs/place.log)
+beam-repair: beam-place
+	$(call openroad_stage,$(BEAM),repair,flow/dpc_beam/repair.tcl,$(BEAM)/placed.odb $(BEAM_SETUP),$(BEAM)/repaired.odb)
+
+beam-clock: beam-repair
+	$(call openroad_stage,$(BEAM),clock,flow/dpc_beam/clock.tcl,\
+	  $(BEAM)/repaired.odb $(BEAM_SETUP) flow/clock.tcl $(KIT)/clock_ndr.tcl,$(BEAM)/clocked.odb)
+
+beam-groute: beam-clock
+	$(call openroad_stage,$(BEAM),route,flow/dpc_beam/route.tcl,\
+	  $(BEAM)/clocked.odb $(BEAM_SETUP) flow/report_timing.tcl,$(BEAM)/routed_global.odb $(BEAM)/route.guide)
+
+beam-droute: beam-groute
+	$(call openroad_stage,$(BEAM),detail,flow/dpc_beam/detail.tcl,\
+	  $(BEAM)/routed_global.odb $(BEAM)/route.guide $(BEAM_SETUP),$(BEAM)/routed.odb)
+
+beam-final: beam-droute
+	$(call openroad_stage,$(BEAM),finish,flow/dpc_beam/finish.tcl,\
+	  $(BEAM)/routed.odb $(BEAM_SETUP) flow/extract.tcl flow/report_timing.tcl,$(BEAM)/final.odb $(BEAM)/final.def $(BEAM)/final.v)
+
+BEAM_GDS := $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+beam-gds: beam-final
+	$(call stage,$(BEAM)/stamps/gds.json,$(BEAM)/final.def flow/stream.py,$(BEAM)/final.gds,$(BEAM)/logs/gds.log,\
+	  klayout -zz -r flow/stream.py -rd design=dpc_beam -rd def_file=$(BEAM)/final.def -rd out=$(BEAM)/final.gds \
+	  -rd lefs="$(BEAM_LEFS)" -rd gds="$(CELL_GDS) $(BEAM_GDS)" > $(BEAM)/logs/gds.log 2>&1)
+
+$(BEAM)/placed.odb: beam-place ;
 
 # PARTITION VIEWS
+# Each corner's view is written in a session with that corner alone; the
+# slow session also writes the LEF.
 
 BEAM_VIEWS := $(BEAM)/dpc_beam.lef $(foreach corner,slow typ fast,$(BEAM)/dpc_beam_$(corner).lib)
 
-.PHONY: beam-abstract
-beam-abstract: $(BEAM_VIEWS)
+# $(call beam_view,CORNER,EXTRA_OUTPUT)
+define beam_view
+$(call openroad_stage,$(BEAM),abstract_$(1),flow/abstract.tcl,$(BEAM)/final.odb $(BEAM_SETUP) flow/extract.tcl,$(BEAM)/dpc_beam_$(1).lib $(2),DESIGN=dpc_beam CORNER=$(1))
+endef
 
-# One session a corner; the slow one also writes the LEF.
-$(BEAM)/dpc_beam.lef: $(BEAM)/dpc_beam_slow.lib
-$(BEAM)/dpc_beam_%.lib: $(BEAM)/placed.odb flow/abstract.tcl
-	DESIGN=dpc_beam CORNER=$* $(call openroad,flow/abstract.tcl,$(BEAM)/logs/abstract_$*.log)
+.PHONY: beam-abstract
+beam-abstract: beam-final
+	$(call beam_view,slow,$(BEAM)/dpc_beam.lef)
+	$(call beam_view,typ)
+	$(call beam_view,fast)
+
+$(BEAM_VIEWS): beam-abstract ;
 
 # TOP FLOW
 
-.PHONY: top-floorplan top-route
-top-floorplan: $(TOP)/floorplan.odb
-top-route: $(TOP)/routed_global.odb
+TOP_SETUP := flow/setup.tcl constraints/talus_dpc/func.sdc $(KIT_STAMP) $(BEAM_VIEWS)
 
-$(TOP)/floorplan.odb: $(TOP)/synth.v $(BEAM_VIEWS) flow/setup.tcl flow/scan.tcl flow/pins.tcl flow/talus_dpc/floorplan.tcl flow/talus_dpc/pdn.tcl constraints/talus_dpc/func.sdc
-	$(call openroad,flow/talus_dpc/floorplan.tcl,$(TOP)/logs/floorplan.log)
+.PHONY: top-floorplan top-place top-repair top-clock top-route top-droute top-final top-gds
+top-floorplan: top-synth beam-abstract
+	$(call openroad_stage,$(TOP),floorplan,flow/talus_dpc/floorplan.tcl,\
+	  $(TOP)/synth.v $(TOP_SETUP) flow/scan.tcl flow/pins.tcl flow/talus_dpc/pdn.tcl,\
+	  $(TOP)/floorplan.odb)
 
-$(TOP)/routed_global.odb: $(TOP)/floorplan.odb flow/talus_dpc/place.tcl flow/report_floorplan.tcl
-	$(call openroad,flow/talus_dpc/place.tcl,$(TOP)/logs/place.log)
+top-place: top-floorplan
+	$(call openroad_stage,$(TOP),place,flow/talus_dpc/place.tcl,\
+	  $(TOP)/floorplan.odb $(TOP_SETUP) flow/scan.tcl,$(TOP)/placed.odb)
+
+top-repair: top-place
+	$(call openroad_stage,$(TOP),repair,flow/talus_dpc/repair.tcl,$(TOP)/placed.odb $(TOP_SETUP),$(TOP)/repaired.odb)
+
+top-clock: top-repair
+	$(call openroad_stage,$(TOP),clock,flow/talus_dpc/clock.tcl,\
+	  $(TOP)/repaired.odb $(TOP_SETUP) flow/clock.tcl $(KIT)/clock_ndr.tcl,$(TOP)/clocked.odb)
+
+top-route: top-clock
+	$(call openroad_stage,$(TOP),route,flow/talus_dpc/route.tcl,\
+	  $(TOP)/clocked.odb $(TOP_SETUP) flow/report_timing.tcl flow/report_floorplan.tcl,\
+	  $(TOP)/routed_global.odb $(TOP)/route_report.json $(TOP)/route.guide $(TOP)/congestion.rpt)
+
+top-droute: top-route
+	$(call openroad_stage,$(TOP),detail,flow/talus_dpc/detail.tcl,\
+	  $(TOP)/routed_global.odb $(TOP_SETUP),$(TOP)/routed.odb)
+
+top-final: top-droute
+	$(call openroad_stage,$(TOP),finish,flow/talus_dpc/finish.tcl,\
+	  $(TOP)/routed.odb $(TOP_SETUP) flow/extract.tcl flow/report_timing.tcl,\
+	  $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v)
+
+TOP_LEFS := $(CELL_LEFS) $(BEAM)/dpc_beam.lef $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+TOP_GDS := $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+top-gds: top-final beam-gds
+	$(call stage,$(TOP)/stamps/gds.json,$(TOP)/final.def $(BEAM)/final.gds flow/stream.py,$(TOP)/final.gds,$(TOP)/logs/gds.log,\
+	  klayout -zz -r flow/stream.py -rd design=talus_dpc -rd def_file=$(TOP)/final.def -rd out=$(TOP)/final.gds \
+	  -rd lefs="$(TOP_LEFS)" -rd gds="$(CELL_GDS) $(BEAM_GDS) $(TOP_GDS) $(BEAM)/final.gds" > $(TOP)/logs/gds.log 2>&1)
+
+$(TOP)/routed_global.odb: top-route ;
 
 # FLOW CHECKS
 
@@ -177,3 +278,5 @@ clean-flow:
 include mk/verify.mk
 
 include mk/checks.mk
+
+include mk/signoff.mk

@@ -2,17 +2,40 @@ set flow_dir [file dirname [file normalize [info script]]]
 set design $::env(DESIGN)
 set corner $::env(CORNER)
 set build_dir $::env(BUILD_DIR)/$design
-set odb $build_dir/placed.odb
+set odb $build_dir/final.odb
 
 # Each timing view is written in a session with its corner alone: with
 # several loaded, every view gets the slow clock-to-output.
 set corners [list $corner]
+set skip_constraints 1
 source $flow_dir/setup.tcl
+source $flow_dir/extract.tcl
 
-# The views carry no port driver, because write_timing_model would count
-# the clock port's driving cell into every arc.
-set_drive 0 [all_inputs]
-estimate_parasitics -placement
+# CONSTRAINTS
+# The views are written from a copy of the functional constraints without
+# set_driving_cell, because write_timing_model would count the clock port's
+# driving cell into every arc. scan_en and test_mode are left free so that
+# the view keeps the scan and test arcs that the top's shift mode times.
+set sdc $build_dir/abstract_$corner.sdc
+set channel [open constraints/$design/func.sdc]
+set lines [split [read $channel] "\n"]
+close $channel
+set channel [open $sdc w]
+foreach line $lines {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $channel $line
+  }
+}
+close $channel
+set ::clock_tree_built 1
+read_sdc $sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+# VIEWS
+file mkdir $build_dir/spef_$corner
+read_extracted $build_dir/spef_$corner
+report_clock_latency
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 
 if {$corner eq "slow"} {

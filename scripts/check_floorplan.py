@@ -20,8 +20,11 @@ BEAM_SRAMS = {
     "u_coef_ram": ("east", "north", "R0"),
     "u_reorder_ram": ("east", "south", "MX"),
 }
-TOP_SIZE_UM = (4660.0, 2120.0)
-TOP_SIZE_TOLERANCE = 0.10
+# The L's size follows from the partition's: three columns and two rows of
+# partitions, two channels across and one up, the east margin and an edge
+# margin on the other three sides.
+TOP_EDGE_MARGIN_UM = 20.0
+TOP_SIZE_TOLERANCE = 0.02
 TOP_NOTCH_FRACTION = ((0.30, 0.40), (0.35, 0.45))
 TOP_CHANNEL_UM = 40.0
 TOP_EAST_MARGIN_UM = 100.0
@@ -256,20 +259,6 @@ def check_top(report, check, args):
     lx, ly, ux, uy = bounds(die)
     width, height = ux - lx, uy - ly
     check.note("outline", f"{width:.1f} x {height:.1f} um, {len(die)} corners")
-    for value, target, label in ((width, TOP_SIZE_UM[0], "width"), (height, TOP_SIZE_UM[1], "height")):
-        check.expect(abs(value - target) <= TOP_SIZE_TOLERANCE * target, "outline", f"{label} {value:.1f} um is not about {target:.0f} um")
-    notch = None
-    if check.expect(len(die) == 6, "outline", f"the die has {len(die)} corners, not the 6 of an L"):
-        inner = [point for point in die if lx < point[0] < ux and ly < point[1] < uy]
-        if check.expect(len(inner) == 1, "outline", "no single inner corner"):
-            notch = inner[0]
-            notch_width = (ux - notch[0]) / width
-            notch_height = (uy - notch[1]) / height
-            check.note("outline", f"notch {ux - notch[0]:.1f} x {uy - notch[1]:.1f} um at the north-east")
-            check.expect(not any(abs(x - ux) < EPSILON and abs(y - uy) < EPSILON for x, y in die), "outline", "the notch is not at the north-east")
-            (low_w, high_w), (low_h, high_h) = TOP_NOTCH_FRACTION
-            check.expect(low_w <= notch_width <= high_w, "outline", f"notch width is {notch_width:.0%} of the block")
-            check.expect(low_h <= notch_height <= high_h, "outline", f"notch height is {notch_height:.0%} of the block")
 
     # partitions
     blocks = {macro["name"]: macro for macro in report["macros"] if macro["master"] == "dpc_beam"}
@@ -279,6 +268,38 @@ def check_top(report, check, args):
     for name, block in blocks.items():
         check.expect(block["orient"] == "R0", "orientation", f"{name} is {block['orient']}, expected R0")
     b0, b1, b2, b3 = (blocks[name]["box"] for name in expected)
+    partition_width, partition_height = b0[2] - b0[0], b0[3] - b0[1]
+    for name, block in blocks.items():
+        box = block["box"]
+        check.expect(abs(box[2] - box[0] - partition_width) < EPSILON and abs(box[3] - box[1] - partition_height) < EPSILON,
+                     "macros", f"{name} is not the size of u_beam0")
+
+    # outline, from the partition's size
+    target_width = 3 * partition_width + 2 * TOP_CHANNEL_UM + TOP_EDGE_MARGIN_UM + TOP_EAST_MARGIN_UM
+    target_height = 2 * partition_height + TOP_CHANNEL_UM + 2 * TOP_EDGE_MARGIN_UM
+    target_notch = (partition_width + TOP_EAST_MARGIN_UM, partition_height + TOP_CHANNEL_UM + TOP_EDGE_MARGIN_UM - TOP_STRIP_UM)
+    check.note("outline", f"partition {partition_width:.2f} x {partition_height:.2f} um gives "
+               f"{target_width:.1f} x {target_height:.1f} um, notch {target_notch[0]:.1f} x {target_notch[1]:.1f} um")
+    for value, target, label in ((width, target_width, "width"), (height, target_height, "height")):
+        check.expect(abs(value - target) <= TOP_SIZE_TOLERANCE * target, "outline",
+                     f"{label} {value:.1f} um is not within {TOP_SIZE_TOLERANCE:.0%} of {target:.1f} um")
+    notch = None
+    if check.expect(len(die) == 6, "outline", f"the die has {len(die)} corners, not the 6 of an L"):
+        inner = [point for point in die if lx < point[0] < ux and ly < point[1] < uy]
+        if check.expect(len(inner) == 1, "outline", "no single inner corner"):
+            notch = inner[0]
+            notch_width = (ux - notch[0]) / width
+            notch_height = (uy - notch[1]) / height
+            check.note("outline", f"notch {ux - notch[0]:.1f} x {uy - notch[1]:.1f} um at the north-east")
+            check.expect(not any(abs(x - ux) < EPSILON and abs(y - uy) < EPSILON for x, y in die), "outline", "the notch is not at the north-east")
+            for value, target, label in ((ux - notch[0], target_notch[0], "width"), (uy - notch[1], target_notch[1], "height")):
+                check.expect(abs(value - target) <= TOP_SIZE_TOLERANCE * target, "outline",
+                             f"notch {label} {value:.1f} um is not within {TOP_SIZE_TOLERANCE:.0%} of {target:.1f} um")
+            (low_w, high_w), (low_h, high_h) = TOP_NOTCH_FRACTION
+            check.expect(low_w <= notch_width <= high_w, "outline", f"notch width is {notch_width:.0%} of the block")
+            check.expect(low_h <= notch_height <= high_h, "outline", f"notch height is {notch_height:.0%} of the block")
+
+    # channels
     check.expect(b0[1] == b1[1] == b2[1] and b3[1] > b0[3], "macros", "u_beam0 to u_beam2 do not form the south row under u_beam3")
     check.expect(abs(b3[0] - b0[0]) < EPSILON, "macros", "u_beam3 is not above u_beam0")
     for label, gap in (("u_beam0 to u_beam1", b1[0] - b0[2]), ("u_beam1 to u_beam2", b2[0] - b1[2]), ("u_beam0 to u_beam3", b3[1] - b0[3])):

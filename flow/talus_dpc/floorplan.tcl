@@ -117,6 +117,32 @@ set regions [list \
   [list $cell_x $north_bottom [expr {$cell_x + $partition_width}] $core_top] \
   [list $notch_x $south_top $core_right [expr {$notch_y - $core_margin}]] \
   [list [expr {$notch_x + $partition_width}] $core_margin $core_right $south_top]]
+
+# The abstracts carry no antenna figures, so every partition input gets a
+# diode beside its pin. u_beam0's and u_beam1's pins face channels, which get
+# a 12 um strip of rows beside each pin field for them, 4 um off the edge.
+foreach name {u_beam0 u_beam1} {
+  set inst [$block findInst $name]
+  set low 1e9
+  set high -1e9
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set low [expr {min($low, [ord::dbu_to_microns [$box yMin]])}]
+    set high [expr {max($high, [ord::dbu_to_microns [$box yMax]])}]
+  }
+  set edge [ord::dbu_to_microns [[$inst getBBox] xMax]]
+  lappend regions [list [expr {$edge + 4.0}] [expr {$low - 8.0}] [expr {$edge + 16.0}] [expr {$high + 8.0}]]
+}
+
+# The west channel runs some 1.5 mm from the west pins to the top logic, too
+# far for one driver, so it gets rows for the repeaters of the clock trunks
+# and of the register port and scan pins. A soft blockage keeps the placer's
+# logic out of it; repair and the trees may still use it.
+set west_channel [list [expr {$core_margin + 1.0}] $south_top $cell_x $north_bottom]
+lappend regions $west_channel
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set site_height [ord::dbu_to_microns [$site getHeight]]
@@ -144,6 +170,10 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
 }
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+lassign $west_channel x0 y0 x1 y1
+set blockage [odb::dbBlockage_create $block [expr {int($x0 * $dbu)}] [expr {int($y0 * $dbu)}] \
+  [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}]]
+$blockage setSoft
 
 # PINS
 # Every pin is drawn on a track: the pin placer does not handle the notch's

@@ -1,0 +1,296 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set build_dir $::env(BUILD_DIR)/talus_dpc
+set design talus_dpc
+set odb $build_dir/repaired.odb
+set partitions {dpc_beam}
+source $flow_dir/setup.tcl
+
+# Rows cover only the top's own regions, so a repeater that repair puts
+# over a partition can lie far from a legal site.
+set legal_reach {2000 1000}
+source $flow_dir/clock.tcl
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# FLOORPLAN FACTS
+proc box_of {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+proc point_of {object} {
+  set box [$object getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+lassign [box_of u_beam0] b0x0 b0y0 b0x1 b0y1
+lassign [box_of u_beam1] b1x0 b1y0 b1x1 b1y1
+lassign [box_of u_beam2] b2x0 b2y0 b2x1 b2y1
+lassign [box_of u_beam3] b3x0 b3y0 b3x1 b3y1
+set channel_y [expr {($b0y1 + $b3y0) / 2.0}]
+set north_row_y [expr {$b3y0 + 6.0}]
+set cell_x [expr {$b1x0 + 6.0}]
+
+# The top's logic has rows in three regions: the north-middle cell, the
+# strip above u_beam2 and the east margin.
+proc region_of {x y} {
+  global b2x0 b2x1 b2y1 b3y0
+  if {$y >= $b3y0} {
+    return north
+  } elseif {$x >= $b2x1} {
+    return east
+  } elseif {$x >= $b2x0 && $y >= $b2y1} {
+    return strip
+  }
+  return ""
+}
+
+# Sinks of a clock port by region, and each partition's clock pin.
+proc clock_sinks {port} {
+  set sinks {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "dpc_beam"} {
+      dict lappend sinks [$inst getName] $iterm
+      continue
+    }
+    set region [region_of {*}[point_of $iterm]]
+    if {$region eq ""} {
+      error "clock: [$inst getName] on $port lies in no region with rows"
+    }
+    if {[string match u_egress.* [$inst getName]]} {
+      set region egress
+    }
+    dict lappend sinks $region $iterm
+  }
+  return $sinks
+}
+
+proc centroid {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [point_of $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+# Repeaters along a path of waypoints, each leg first along x and then along
+# y, at most 500 um apart and one at each waypoint. Returns the last net.
+proc add_branch {name input waypoints} {
+  set points {}
+  foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    foreach {ax ay bx by} [list $x0 $y0 $x1 $y0 $x1 $y0 $x1 $y1] {
+      set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+      set steps [expr {int(ceil($length / 500.0))}]
+      for {set step 1} {$step <= $steps} {incr step} {
+        set t [expr {double($step) / $steps}]
+        lappend points [list [expr {$ax + $t * ($bx - $ax)}] [expr {$ay + $t * ($by - $ay)}]]
+      }
+    }
+  }
+  if {[llength $points] == 0} {
+    set points [list [lindex $waypoints end]]
+  }
+  return [add_clock_chain $name sg13g2_buf_16 $points $input]
+}
+
+# CLK TRUNK
+# The tree builder spans the whole L with one H-tree and places buffers over
+# partitions and the notch, where there are no rows; legalized, they spread
+# the top's registers over 7.6 ns. The trunk is laid by hand instead: along
+# the west channel to the crossing west of the north-middle cell, then to
+# each partition's clock pin and to a tap for each region of top logic, with
+# repeaters at most 500 um apart. The builder then grows a tree below each
+# region's tap. The first repeater sits at the pin, for the port's driver.
+set clk_sinks [clock_sinks clk]
+lassign [point_of [lindex [[$block findBTerm clk] getBPins] 0]] pin_x pin_y
+set crossing [list [expr {$b0x1 + 20.0}] $channel_y]
+set corner [list $cell_x $north_row_y]
+set west [add_branch clk_west [[$block findBTerm clk] getNet] \
+  [list [list $pin_x $channel_y] [list [expr {$pin_x + 8.0}] $channel_y] $crossing]]
+
+proc pin_y {name} {
+  global clk_sinks
+  return [lindex [point_of [lindex [dict get $clk_sinks $name] 0]] 1]
+}
+proc finish_branch {name net} {
+  global clk_sinks taps
+  move_sinks [dict get $clk_sinks $name] $net
+  dict set taps $name $net
+}
+set taps {}
+finish_branch u_beam0 [add_branch clk_u_beam0 $west \
+  [list $crossing [list [expr {$b0x1 + 10.0}] [pin_y u_beam0]]]]
+finish_branch u_beam3 [add_branch clk_u_beam3 $west [list $crossing $corner [list $cell_x [pin_y u_beam3]]]]
+finish_branch north [add_branch clk_north $west [list $crossing $corner [centroid [dict get $clk_sinks north]]]]
+
+# The east trunk runs along the bottom rows of the north-middle cell and the
+# strip to the east margin.
+set junction [list [expr {$b1x1 - 10.0}] $north_row_y]
+set east [add_branch clk_trunk_east $west [list $crossing $corner $junction]]
+finish_branch egress [add_branch clk_egress $east [list $junction [centroid [dict get $clk_sinks egress]]]]
+finish_branch u_beam1 [add_branch clk_u_beam1 $east \
+  [list $junction [list [expr {$b1x1 + 10.0}] $north_row_y] [list [expr {$b1x1 + 10.0}] [pin_y u_beam1]]]]
+set far_junction [list [expr {$b2x1 + 20.0}] $north_row_y]
+set far [add_branch clk_trunk_far $east [list $junction $far_junction]]
+finish_branch u_beam2 [add_branch clk_u_beam2 $far [list $far_junction [list [expr {$b2x1 + 20.0}] [pin_y u_beam2]]]]
+foreach region {strip east} {
+  if {[dict exists $clk_sinks $region]} {
+    finish_branch $region [add_branch clk_$region $far [list $far_junction [centroid [dict get $clk_sinks $region]]]]
+  }
+}
+
+# REG_CLK TRUNK
+# reg_clk's registers all sit in the north-middle cell.
+set reg_sinks [clock_sinks reg_clk]
+if {[dict keys $reg_sinks] ne "north"} {
+  error "clock: reg_clk reaches [dict keys $reg_sinks], expected the north-middle cell only"
+}
+lassign [point_of [lindex [[$block findBTerm reg_clk] getBPins] 0]] reg_x reg_y
+set reg_tap [add_branch reg_clk_west [[$block findBTerm reg_clk] getNet] \
+  [list [list $reg_x $reg_y] [list [expr {$reg_x + 8.0}] $reg_y] [list $cell_x $reg_y] \
+    [centroid [dict get $reg_sinks north]]]]
+move_sinks [dict get $reg_sinks north] $reg_tap
+
+# TREES BELOW THE TAPS
+# Given the tap nets and every gated clock below them, the builder leaves
+# the trunks alone. Leaf clusters hold at most 8 sinks for the fanout limit.
+global_connect
+detailed_placement -max_displacement $::legal_reach
+estimate_parasitics -placement
+set tree_nets [list $reg_tap]
+foreach region {north strip east egress} {
+  if {[dict exists $taps $region]} {
+    lappend tree_nets [dict get $taps $region]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
+  -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load
+report_clock_fanout clk 8
+report_clock_fanout reg_clk 8
+detailed_placement -max_displacement $::legal_reach
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BALANCE
+# Each region's registers, and each partition's own (its clock pin plus the
+# midpoint of its view's clock tree paths), are brought to the latest of
+# them at the slow corner by buffers in front of the early branches. The
+# output registers are clocked 0.3 ns after the others, within the port
+# skew that sign-off allows, because the framer's in_valid check reaches
+# them in the same cycle.
+set insertion [view_insertion $::env(BUILD_DIR)/dpc_beam/dpc_beam_slow.lib]
+proc branch_latencies {} {
+  global insertion block
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set region [region_of [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {[string match u_egress.* [$inst getName]]} {
+      set region egress
+    }
+    if {$region ne ""} {
+      dict lappend pins $region $pin
+    }
+  }
+  set latencies {}
+  foreach region {north strip east egress} {
+    if {[dict exists $pins $region]} {
+      dict set latencies $region [mean_arrival [dict get $pins $region]]
+    }
+  }
+  foreach name {u_beam0 u_beam1 u_beam2 u_beam3} {
+    dict set latencies $name [expr {[mean_arrival [get_pins $name/clk]] + $insertion}]
+  }
+  return $latencies
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set latencies [branch_latencies]
+  set offsets [dict map {name value} $latencies {expr {$name eq "egress" ? 0.3 : 0.0}}]
+  set target [tcl::mathfunc::max {*}[dict values [dict map {name value} $latencies {expr {$value - [dict get $offsets $name]}}]]]
+  puts "clock: round $round, target [format %.3f $target] ns, [dict map {name value} $latencies {format %.3f $value}]"
+  set added 0
+  dict for {name latency} $latencies {
+    set count [expr {int(($target + [dict get $offsets $name] - $latency) / 0.12)}]
+    if {$count < 1} {
+      continue
+    }
+    set head [$block findInst clk_${name}_1]
+    lassign [$head getLocation] x y
+    set input [[$head findITerm A] getNet]
+    [$head findITerm A] disconnect
+    set points [lrepeat $count [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    [$head findITerm A] connect [add_clock_chain clk_${name}_delay$round sg13g2_buf_4 $points $input]
+    incr added $count
+  }
+  if {$added == 0} {
+    break
+  }
+  global_connect
+  detailed_placement -max_displacement $::legal_reach
+  estimate_parasitics -placement
+}
+
+# TRUNKS
+# Nets above the leaf buffers run on Metal4 and above at double width.
+source $kit_dir/clock_ndr.tcl
+assign_trunk_rule clk clock_double
+assign_trunk_rule reg_clk clock_double
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+
+# LEGALIZATION
+global_connect
+detailed_placement -max_displacement $::legal_reach
+check_placement -verbose
+
+# POST-TREE REPAIR
+set ::clock_tree_built 1
+read_constraints $design
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+report_clock_latency
+
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement -max_displacement $::legal_reach
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# REPORTS
+report_design_area
+report_tns
+report_wns
+report_worst_slack -min
+report_clock_latency
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -fields {slew cap fanout} -digits 3
+
+write_db $build_dir/clocked.odb

@@ -1,0 +1,23 @@
+# SIGN-OFF
+# Both levels from synthesis to GDS and views, the sign-off command on each,
+# and the project's own checks. Stages that are current are not rebuilt.
+# Each project check must exist: a missing script fails the target.
+
+SIGNOFF_CHECK_SCRIPTS := scripts/check_scan_flush.py scripts/check_clock_slew.py scripts/check_clock_trunks.py \
+  scripts/check_flat_timing.py scripts/check_topmetal2_spacing.py
+
+.PHONY: signoff signoff-beam signoff-top signoff-scripts
+signoff: signoff-beam signoff-top signoff-scripts
+	$(MAKE) project-checks
+
+signoff-scripts:
+	@for script in $(SIGNOFF_CHECK_SCRIPTS); do \
+	  test -f $$script || { echo "signoff: $$script is missing"; exit 1; }; \
+	done
+
+# The top's run reads the partition's, so the partition is judged first.
+signoff-beam: beam-gds beam-abstract
+	signoff run signoff/dpc_beam.toml --out $(BUILD)/signoff/dpc_beam.full -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-beam top-gds
+	signoff run signoff/talus_dpc.toml --out $(BUILD)/signoff/talus_dpc.full -j $(SIGNOFF_CORES)
