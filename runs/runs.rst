@@ -58,3 +58,23 @@ changed the design are beside this table.
      - -
      - -
      - 3,783 logic cells, 2,165 flip-flops
+   * - dpc_beam.record
+     - 845447d (flow 7bf7c79)
+     - dpc_beam
+     - routed, GDS, full sign-off
+     - +0.114
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - die 1.885 mm2, 59.9% utilization, 42,098 placed cells
+   * - top-groute
+     - 7bf7c79
+     - talus_dpc
+     - global route with routed partition views
+     - -1.053
+     - -28.85
+     - +0.027 (fast)
+     - 0
+     - -
+     - bounding box 4639.36 x 2635.34 um

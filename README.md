@@ -12,27 +12,45 @@ The design is described in `doc/specification.rst`, the ports and
 registers in `doc/interface.rst`, and the review of the plan in
 `doc/design_review.rst`.
 
+![Routed dpc_beam partition](doc/images/dpc_beam.png)
+
+The routed `dpc_beam` partition: two SRAMs along each long edge with their
+pins facing the logic band, drawn from its GDS by `make pictures`.
+
 ## Status
 
-The design is not signed off. The RTL, the reference model and the
-testbench are complete, both levels are placed, and the top is globally
-routed. Clock trees, routing, GDS and the full sign-off runs are the open
-work; `signoff/pending` lists every item not yet met.
+The design is not signed off. The partition is routed to GDS and its full
+sign-off run fails one item (11 output ports without a buffer). The top is
+placed and globally routed with the partition's views, but has no clock
+tree, detailed routing or GDS yet. `signoff/pending` lists every item not
+yet met with its figure. The RTL is frozen at commit 158b3b6: a later RTL
+change needs a reason from a report, a review or a failing test.
 
-| Target | Specification | Measured | Run, commit |
+Figures below come from the partition's full sign-off run `dpc_beam.record`
+(commit 845447d, flow of 7bf7c79; figures in `runs/signoff.csv`), the bench
+at a361c87, and the flow runs listed in `runs/runs.rst`.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Samples per beam per 256 cycles | 96 | 96 | bench `workload`, 158b3b6 |
-| Ingress-to-egress latency | constant, at most 900 cycles | 842 for every sample (spread 0) | bench `workload`, 158b3b6 |
-| Partition size | 17,500 instances planned | 30,808 logic cells at 12 bits | synth-w12-final, 158b3b6 |
-| Top's own size | 10,000 instances planned | 3,783 logic cells | synth-top, 158b3b6 |
-| Partition utilization at placement | 52% | 51.9% at floorplan | `runs/runs.rst` |
+| Samples per beam per 256 cycles | 96 | 96 | bench `workload` |
+| Ingress-to-egress latency | constant, at most 900 cycles | 842 for every sample (spread 0) | bench `workload` |
+| Partition size | 17,500 instances planned | 30,807 logic cells at 12 bits | `dpc_beam.record` |
+| Top's own size | 10,000 instances planned | 3,783 logic cells | synth-top |
+| Partition utilization | 52% at the first placement | 51.9% at floorplan, 59.9% routed | floorplan run, `dpc_beam.record` |
+| Partition setup, slow aged corner, 7.5 ns | no negative slack | +0.114 ns | `dpc_beam.record` |
+| Partition hold, every corner | no negative slack | +0.008 ns (fast corner) | `dpc_beam.record` |
+| Partition clock slew at the registers, typical | 150 ps | 65 ps | `dpc_beam.record` |
+| Partition clock-path slew, every corner and mode | 0.35 ns | 0.160 ns worst (slow aged) | `make check-clock-slew` on 7bf7c79's database |
+| Partition static IR drop | 1.5% per rail | 0.05% VDD, 0.05% VSS | `dpc_beam.record` |
+| Partition power, workload | none | 69.3 mW | `dpc_beam.record` |
+| Partition DRC, LVS, antennas | clean | clean | `dpc_beam.record` |
+| Partition scan flush | every chain shifts | 4 chains of 1255 and 1256 flops pass | `make check-scan` |
+| Partition clock trunks | none below Metal4 or at default width | 303 of 679 trunk nets have wire below Metal4 | `make check-trunks` |
 | Channel width | at most 40 um | 39.84 um | top global route |
 | Channel mouth use | under 60% of tracks | 11% to 44% | top global route |
 | Top global-route overflow | 0 at the mouths | 0 | top global route |
-| Setup at the slow aged corner, 7.5 ns | no negative slack | not measured after the clock tree | open |
-| Clock transition | 0.35 ns | not measured | open |
-| Static IR drop | 1.5% per rail per level | not measured | open |
-| DRC, LVS | clean | not run | open |
+| Top setup at global route | no negative slack | -1.053 ns, TNS -28.85 ns | top route stage, in progress |
+| Top clock trees, routing, GDS, sign-off | | not reached | open |
 
 ## Building and testing
 
@@ -49,6 +67,9 @@ needs and does not contain.
 | `make unit-tests` | The FFT and partition unit benches |
 | `make synth` | Netlists of both levels |
 | `make beam-place`, `make top-route` | Partition placement; top placement and global route |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on both levels and the project's own checks; hours, outside CI |
+| `make project-checks` | Scan flush, clock-path slew, clock trunks, TopMetal2 spacing and flat timing on the final databases, each with a bad case that must fail |
+| `make four-state` | The four-state reset simulation with X-filled SRAM models |
 | `make help` | The flow's other targets |
 
 `build/` holds every result and is rebuilt by `make` from the committed
