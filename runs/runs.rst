@@ -68,6 +68,16 @@ changed the design are beside this table.
      - 0
      - 0
      - die 1.885 mm2, 59.9% utilization, 42,098 placed cells
+   * - top-placed
+     - 7bf7c79, top placement script being revised
+     - talus_dpc
+     - placed and repaired, ideal clocks, routed partition views
+     - +0.300
+     - 0
+     - -
+     - -
+     - -
+     - worst path into the configuration link registers of beam 2
    * - top-groute
      - 7bf7c79
      - talus_dpc

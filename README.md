@@ -49,7 +49,8 @@ at a361c87, and the flow runs listed in `runs/runs.rst`.
 | Channel width | at most 40 um | 39.84 um | top global route |
 | Channel mouth use | under 60% of tracks | 11% to 44% | top global route |
 | Top global-route overflow | 0 at the mouths | 0 | top global route |
-| Top setup at global route | no negative slack | -1.053 ns, TNS -28.85 ns | top route stage, in progress |
+| Top setup after placement, ideal clocks | about -0.375 ns or better | +0.300 ns | top-placed |
+| Top setup at global route, with the clock tree | no negative slack | -1.053 ns, TNS -28.85 ns | top-groute, in progress |
 | Top clock trees, routing, GDS, sign-off | | not reached | open |
 
 ## Building and testing
