@@ -88,3 +88,53 @@ changed the design are beside this table.
      - 0
      - -
      - bounding box 4639.36 x 2635.34 um
+   * - beam-repair-1
+     - 7bf7c79 (working tree)
+     - dpc_beam
+     - repair after placement
+     - -0.03
+     - -5.81
+     - +0.05
+     - -
+     - -
+     - 989,895 um2 cells and SRAMs, 54%; tie net at 38.98 ns transition
+   * - beam-repair-2
+     - 7bf7c79 (working tree)
+     - dpc_beam
+     - repair after placement, one tie a pin, scan ports cut for setup
+     - 0 at 0.3 ns margin
+     - 0
+     - +0.05
+     - -
+     - -
+     - 1,023,830 um2, 56%
+   * - beam-clock-3
+     - 7bf7c79 (working tree)
+     - dpc_beam
+     - clock tree with pin buffer and repeaters, repaired
+     - 0 at 0.3 ns margin
+     - 0
+     - +0.05
+     - -
+     - -
+     - 1,092,209 um2, 60%; clock slew 0.160 ns
+   * - beam-route-1
+     - 7bf7c79 (working tree)
+     - dpc_beam
+     - detailed route, fill, GDS, full sign-off
+     - +0.114
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - sign-off failed only port_buffers (11 outputs)
+   * - beam-make-2
+     - 7bf7c79
+     - dpc_beam
+     - rebuilt by make from synthesis, port buffers, full sign-off
+     - +0.594
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 1,092,926 um2, 60%; 69.55 mW; sign-off failed only a stale pending row
