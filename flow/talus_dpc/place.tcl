@@ -15,9 +15,11 @@ source $flow_dir/scan.tcl
 # placement and held there through it, so that their logic gathers round
 # them. The placer's own regions diverged on boxes this small (GPL-0304).
 #
-# Each branch's registers go to its partition's channel mouth. Placed
-# freely they sat up to 1.2 mm from the pins, and the wires down the
-# channels, which have no rows for repeaters, reached 8.9 ns of transition.
+# Each branch's registers go to its partition's channel mouth, u_beam2's
+# to the strip's east end above the east margin, which the egress wires
+# already crowd. Placed freely they sat up to 1.2 mm from the pins, and the
+# wires down the channels, which have no rows for repeaters, reached 8.9 ns
+# of transition.
 #
 # The framer compares the in_valid pin itself, and its result gates all 97
 # output registers in the same cycle, within the 4.5 ns that the input
@@ -96,12 +98,11 @@ lassign [box_um u_beam1] b1x0 b1y0 b1x1 b1y1
 lassign [box_um u_beam2] b2x0 b2y0 b2x1 b2y1
 lassign [box_um u_beam3] b3x0 b3y0 b3x1 b3y1
 set die_x [ord::dbu_to_microns [[$block getDieArea] xMax]]
-lassign [pin_span u_beam2] low2 high2
 lassign [pin_span u_beam3] low3 high3
 set anchored [concat \
   [anchor_registers u_branch0/* $b1x0 $b3y0 [expr {$b1x0 + 500.0}] [expr {$b3y0 + 60.0}]] \
   [anchor_registers u_branch1/* [expr {$b1x1 - 500.0}] $b3y0 $b1x1 [expr {$b3y0 + 60.0}]] \
-  [anchor_registers u_branch2/* $b2x1 [expr {$low2 - 150.0}] $die_x $b2y1] \
+  [anchor_registers u_branch2/* [expr {$b2x0 + 1100.0}] $b2y1 $die_x [expr {$b2y1 + 60.0}]] \
   [anchor_registers u_branch3/* $b1x0 [expr {$low3 - 40.0}] [expr {$b1x0 + 300.0}] [expr {$high3 + 40.0}]] \
   [anchor_registers u_framer.* $b2x0 $b2y1 [expr {$b2x0 + 600.0}] [expr {$b2y1 + 60.0}]] \
   [anchor_registers u_egress.* [expr {$b2x0 + 600.0}] $b2y1 [expr {$b2x0 + 1100.0}] [expr {$b2y1 + 60.0}]]]
