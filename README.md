@@ -19,16 +19,17 @@ pins facing the logic band, drawn from its GDS by `make pictures`.
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS and its full
-sign-off run fails one item (11 output ports without a buffer). The top is
-placed and globally routed with the partition's views, but has no clock
-tree, detailed routing or GDS yet. `signoff/pending` lists every item not
+The design is not signed off. The partition is routed to GDS and its last
+full sign-off run (`dpc_beam.full`, flow of commit 6200c71) failed nothing
+but a stale pending row, which is now removed. The top has its clock tree
+and detailed routing, but no GDS or sign-off run yet. `signoff/pending` lists every item not
 yet met with its figure. The RTL is frozen at commit 158b3b6: a later RTL
 change needs a reason from a report, a review or a failing test.
 
-Figures below come from the partition's full sign-off run `dpc_beam.record`
-(commit 845447d, flow of 7bf7c79; figures in `runs/signoff.csv`), the bench
-at a361c87, and the flow runs listed in `runs/runs.rst`.
+Figures below come from the partition's full sign-off runs `dpc_beam.record`
+(commit 845447d, flow of 7bf7c79) and `dpc_beam.full` (6200c71, with
+buffered ports; its figures are in `runs/signoff.csv`), the bench at
+a361c87, and the flow runs listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,12 +38,12 @@ at a361c87, and the flow runs listed in `runs/runs.rst`.
 | Partition size | 17,500 instances planned | 30,807 logic cells at 12 bits | `dpc_beam.record` |
 | Top's own size | 10,000 instances planned | 3,783 logic cells | synth-top |
 | Partition utilization | 52% at the first placement | 51.9% at floorplan, 59.9% routed | floorplan run, `dpc_beam.record` |
-| Partition setup, slow aged corner, 7.5 ns | no negative slack | +0.114 ns | `dpc_beam.record` |
-| Partition hold, every corner | no negative slack | +0.008 ns (fast corner) | `dpc_beam.record` |
+| Partition setup, slow aged corner, 7.5 ns | no negative slack | +0.594 ns | `dpc_beam.full` |
+| Partition hold, every corner | no negative slack | +0.014 ns (fast corner) | `dpc_beam.full` |
 | Partition clock slew at the registers, typical | 150 ps | 65 ps | `dpc_beam.record` |
 | Partition clock-path slew, every corner and mode | 0.35 ns | 0.160 ns worst (slow aged) | `make check-clock-slew` on 7bf7c79's database |
 | Partition static IR drop | 1.5% per rail | 0.05% VDD, 0.05% VSS | `dpc_beam.record` |
-| Partition power, workload | none | 69.3 mW | `dpc_beam.record` |
+| Partition power, workload | none | 69.6 mW | `dpc_beam.full` |
 | Partition DRC, LVS, antennas | clean | clean | `dpc_beam.record` |
 | Partition scan flush | every chain shifts | 4 chains of 1255 and 1256 flops pass | `make check-scan` |
 | Partition clock trunks | none below Metal4 or at default width | 303 of 679 trunk nets have wire below Metal4 | `make check-trunks` |
@@ -50,8 +51,9 @@ at a361c87, and the flow runs listed in `runs/runs.rst`.
 | Channel mouth use | under 60% of tracks | 11% to 44% | top global route |
 | Top global-route overflow | 0 at the mouths | 0 | top global route |
 | Top setup after placement, ideal clocks | about -0.375 ns or better | +0.300 ns | top-placed |
-| Top setup at global route, with the clock tree | no negative slack | -1.053 ns, TNS -28.85 ns | top-groute, in progress |
-| Top clock trees, routing, GDS, sign-off | | not reached | open |
+| Top setup at global route, with the clock tree | no negative slack | +0.143 ns; hold +0.050 ns | top route stage, aea37ff |
+| Top after detailed route, before its ECO | no negative slack | setup -0.094 ns (slow aged), hold -0.128 ns (fast) | top finish stage, aea37ff |
+| Top GDS and sign-off | | not reached | open |
 
 ## Building and testing
 
