@@ -172,7 +172,7 @@ $(BEAM_VIEWS): beam-abstract ;
 
 TOP_SETUP := flow/setup.tcl constraints/talus_dpc/func.sdc $(KIT_STAMP) $(BEAM_VIEWS)
 
-.PHONY: top-floorplan top-place top-repair top-clock top-route top-droute top-eco top-final top-gds
+.PHONY: top-floorplan top-place top-repair top-clock top-route top-droute top-final top-gds
 top-floorplan: top-synth beam-abstract
 	$(call openroad_stage,$(TOP),floorplan,flow/talus_dpc/floorplan.tcl,\
 	  $(TOP)/synth.v $(TOP_SETUP) flow/scan.tcl flow/pins.tcl flow/talus_dpc/pdn.tcl,\
@@ -187,7 +187,7 @@ top-repair: top-place
 
 top-clock: top-repair
 	$(call openroad_stage,$(TOP),clock,flow/talus_dpc/clock.tcl,\
-	  $(TOP)/repaired.odb $(TOP_SETUP) flow/clock.tcl $(KIT)/clock_ndr.tcl,$(TOP)/clocked.odb)
+	  $(TOP)/repaired.odb $(TOP_SETUP) flow/clock.tcl flow/scan.tcl $(KIT)/clock_ndr.tcl,$(TOP)/clocked.odb)
 
 top-route: top-clock
 	$(call openroad_stage,$(TOP),route,flow/talus_dpc/route.tcl,\
@@ -198,14 +198,9 @@ top-droute: top-route
 	$(call openroad_stage,$(TOP),detail,flow/talus_dpc/detail.tcl,\
 	  $(TOP)/routed_global.odb $(TOP_SETUP),$(TOP)/routed.odb)
 
-# The extracted routes get one more round of repair.
-top-eco: top-droute
-	$(call openroad_stage,$(TOP),eco,flow/talus_dpc/eco.tcl,\
-	  $(TOP)/routed.odb $(TOP_SETUP) flow/extract.tcl flow/report_timing.tcl flow/eco.tcl,$(TOP)/routed_eco.odb)
-
-top-final: top-eco
+top-final: top-droute
 	$(call openroad_stage,$(TOP),finish,flow/talus_dpc/finish.tcl,\
-	  $(TOP)/routed_eco.odb $(TOP_SETUP) flow/extract.tcl flow/report_timing.tcl,\
+	  $(TOP)/routed.odb $(TOP_SETUP) flow/extract.tcl flow/report_timing.tcl,\
 	  $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v)
 
 TOP_LEFS := $(CELL_LEFS) $(BEAM)/dpc_beam.lef $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)

@@ -56,15 +56,15 @@ source $platform_dir/setRC.tcl
 # The flow reads the functional constraints with scan_en and test_mode free,
 # so that shift paths get hold repair too. A check session reads its own.
 # Sign-off holds the two ports by case analysis in both modes' setup checks,
-# and times scan data only in shift, at 40 ns, so the flow times only the
-# hold of the test and scan ports. Once the tree is built, stages set
-# ::clock_tree_built first, and port budgets then count from the registers'
-# mean clock arrival.
+# and times scan input data only in shift, at 40 ns, so the flow times only
+# the hold of the test ports and the scan inputs. The scan outputs keep
+# their functional budget, which sign-off times in both modes. Once the tree
+# is built, stages set ::clock_tree_built first, and port budgets then count
+# from the registers' mean clock arrival.
 proc read_constraints {design} {
   read_sdc constraints/$design/func.sdc
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_false_path -setup -from [get_ports {scan_en test_mode scan_in*}]
-  set_false_path -setup -to [get_ports scan_out*]
 }
 if {![info exists skip_constraints]} {
   read_constraints $design

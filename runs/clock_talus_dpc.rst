@@ -40,6 +40,19 @@ adding ``sg13g2_buf_4`` stages in front of the early branches.
    clock: round 1, target 5.641 ns, north 3.963 strip 4.205 east 3.229 egress 2.952 u_beam0 3.981 u_beam1 4.917 u_beam2 5.641 u_beam3 4.476
    clock: round 3, target 6.021 ns, north 5.953 strip 5.989 east 5.967 egress 6.273 u_beam0 5.933 u_beam1 5.880 u_beam2 6.002 u_beam3 6.021
 
+The builder puts the clock gates on its macro tree below a tap, which
+left the registers behind each gate 0.5 to 1.1 ns ahead of the others at
+the slow corner. The first routed top missed hold by 0.12 ns at the fast
+corner from a gated register (``u_reg_access.wdata``) to an ungated one
+(``u_sched_ram/wdata_q``), with 0.6 ns of skew between their branches. A
+second phase now balances each gate of ``clk`` against the same target,
+with buffers in front of its clock pin:
+
+.. code-block:: text
+
+   clock: gate round 1, target 6.017 ns, gate:_3385_ 5.193 gate:_3378_ 4.922 ... gate:u_twiddle_ram/_11_ 5.334
+   clock: gate round 2, target 6.017 ns, gate:_3385_ 6.076 gate:_3378_ 6.194 ... gate:u_twiddle_ram/_11_ 6.073
+
 The output registers are held 0.3 ns after the others, inside the 0.5 ns
 port skew that sign-off allows, because the framer's ``in_valid`` check
 reaches them in the same cycle (see the placement record). ``reg_clk`` gets

@@ -70,3 +70,26 @@ name = "rst_n"
 modes = ["func"]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# The register port's levels cross between clk and reg_clk through two-stage
+# synchronizers: the request into clk, busy and done back into reg_clk, and
+# the dwell-change status bit into reg_clk for reg_irq.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_access.busy", "u_reg_access.done", "u_reg_access.sticky[4]", "u_reg_port.request"]
+reason = "register port request, busy and done levels and the interrupt status bit, each into a two-stage synchronizer"
+
+# Address, write data and direction are held by the host while the request
+# is high and taken after the request's synchronizer; read data is held
+# until the done level has crossed back.
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.host_address", "u_reg_port.host_wdata", "u_reg_port.host_write"]
+to = ["u_reg_access.address", "u_reg_access.wdata", "u_reg_access.write"]
+reason = "held by the host while reg_req is high and sampled after the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_access.rdata"]
+to = ["u_reg_port.read_data"]
+reason = "held until the done level has crossed, and taken after its synchronizer"

@@ -9,6 +9,7 @@ source $flow_dir/setup.tcl
 # over a partition can lie far from a legal site.
 set legal_reach {2000 1000}
 source $flow_dir/clock.tcl
+source $flow_dir/scan.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
@@ -194,8 +195,40 @@ estimate_parasitics -placement
 # them at the slow corner by buffers in front of the early branches. The
 # output registers are clocked 0.3 ns after the others, within the port
 # skew that sign-off allows, because the framer's in_valid check reaches
-# them in the same cycle.
+# them in the same cycle. The builder puts clock gates on its macro tree
+# below a tap, which left the gated registers 0.6 ns ahead of the others
+# and missed hold from them; each gate's registers are then brought to the
+# same target by buffers in front of the gate.
 set insertion [view_insertion $::env(BUILD_DIR)/dpc_beam/dpc_beam_slow.lib]
+
+# The clock gate above a register, or "" where none is.
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      return [$inst getName]
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Latest mean arrival of each branch of clk: regions count only registers
+# behind no gate, and each gate counts its own registers.
 proc branch_latencies {} {
   global insertion block
   set pins {}
@@ -204,52 +237,79 @@ proc branch_latencies {} {
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
+    if {[clock_port $iterm] ne "clk"} {
+      continue
+    }
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
     set region [region_of [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     if {[string match u_egress.* [$inst getName]]} {
       set region egress
     }
-    if {$region ne ""} {
+    set gate [gate_above $iterm]
+    if {$gate ne ""} {
+      dict lappend pins gate:$gate $pin
+    } elseif {$region ne ""} {
       dict lappend pins $region $pin
     }
   }
   set latencies {}
-  foreach region {north strip east egress} {
-    if {[dict exists $pins $region]} {
-      dict set latencies $region [mean_arrival [dict get $pins $region]]
-    }
+  dict for {name group} $pins {
+    dict set latencies $name [mean_arrival $group]
   }
   foreach name {u_beam0 u_beam1 u_beam2 u_beam3} {
     dict set latencies $name [expr {[mean_arrival [get_pins $name/clk]] + $insertion}]
   }
   return $latencies
 }
-for {set round 1} {$round <= 4} {incr round} {
-  set latencies [branch_latencies]
-  set offsets [dict map {name value} $latencies {expr {$name eq "egress" ? 0.3 : 0.0}}]
-  set target [tcl::mathfunc::max {*}[dict values [dict map {name value} $latencies {expr {$value - [dict get $offsets $name]}}]]]
-  puts "clock: round $round, target [format %.3f $target] ns, [dict map {name value} $latencies {format %.3f $value}]"
-  set added 0
-  dict for {name latency} $latencies {
-    set count [expr {int(($target + [dict get $offsets $name] - $latency) / 0.12)}]
-    if {$count < 1} {
-      continue
-    }
+
+# Buffers in front of a branch's first cell: a trunk branch's head, or a
+# clock gate.
+proc delay_branch {name count round} {
+  global block
+  if {[string match gate:* $name]} {
+    set head [$block findInst [string range $name 5 end]]
+    set pin [$head findITerm CLK]
+    set prefix clk_gate[$head getId]_delay$round
+  } else {
     set head [$block findInst clk_${name}_1]
-    lassign [$head getLocation] x y
-    set input [[$head findITerm A] getNet]
-    [$head findITerm A] disconnect
-    set points [lrepeat $count [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-    [$head findITerm A] connect [add_clock_chain clk_${name}_delay$round sg13g2_buf_4 $points $input]
-    incr added $count
+    set pin [$head findITerm A]
+    set prefix clk_${name}_delay$round
   }
-  if {$added == 0} {
-    break
+  lassign [$head getLocation] x y
+  set input [$pin getNet]
+  $pin disconnect
+  set points [lrepeat $count [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+  $pin connect [add_clock_chain $prefix sg13g2_buf_4 $points $input]
+}
+
+# Trunk branches first, then the gates against the target they reached.
+foreach phase {trunk gate} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set latencies [branch_latencies]
+    set offsets [dict map {name value} $latencies {expr {$name eq "egress" ? 0.3 : 0.0}}]
+    if {$phase eq "trunk"} {
+      set target [tcl::mathfunc::max {*}[lmap {name value} $latencies {
+        expr {[string match gate:* $name] ? 0.0 : $value - [dict get $offsets $name]}}]]
+    }
+    set branches [dict filter $latencies script {name value} {
+      expr {[string match gate:* $name] == ($phase eq "gate")}}]
+    puts "clock: $phase round $round, target [format %.3f $target] ns, [dict map {name value} $branches {format %.3f $value}]"
+    set added 0
+    dict for {name latency} $branches {
+      set count [expr {int(($target + [dict get $offsets $name] - $latency) / 0.12)}]
+      if {$count >= 1} {
+        delay_branch $name $count $phase$round
+        incr added $count
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+    global_connect
+    detailed_placement -max_displacement $::legal_reach
+    estimate_parasitics -placement
   }
-  global_connect
-  detailed_placement -max_displacement $::legal_reach
-  estimate_parasitics -placement
 }
 
 # TRUNKS

@@ -1,7 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set build_dir $::env(BUILD_DIR)/talus_dpc
 set design talus_dpc
-set odb $build_dir/routed_eco.odb
+set odb $build_dir/routed.odb
 set ::clock_tree_built 1
 set corners {slow typ fast}
 set partitions {dpc_beam}

@@ -79,11 +79,17 @@ estimate_parasitics -global_routing
 report_figures global_route
 
 # REPAIR
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# The routed top read 0.24 ns worse in setup, 0.18 ns worse in hold at the
+# fast corner and up to 25% slower in transition than these estimates, on
+# the long wires to and from the partitions, so the margins cover that.
+# Repair on the routed database itself stopped the router (DRT-1010).
+repair_design -slew_margin 50 -cap_margin 30 -verbose
 route_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.25 -verbose
+# Hold buffers drive long wires slowly, so transitions are repaired again.
+repair_design -slew_margin 50 -cap_margin 30 -verbose
 route_incremental
 estimate_parasitics -global_routing
 report_figures global_route_repaired
