@@ -1,4 +1,4 @@
-include = "signoff/dpc_beam.limits.toml"
+include = ["signoff/dpc_beam.limits.toml", "signoff/dpc_beam.feeds.toml"]
 design = "designs/dpc_beam.json"
 
 [files]
