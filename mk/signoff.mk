@@ -15,8 +15,17 @@ signoff-scripts:
 	  test -f $$script || { echo "signoff: $$script is missing"; exit 1; }; \
 	done
 
+# The partition's IR analysis is fed where the top's TopMetal2 straps cross
+# its supply pins. The committed list must match the current floorplans.
+.PHONY: beam-feeds
+beam-feeds: top-floorplan beam-final
+	$(OPENROAD_PYTHON) scripts/feed_points.py --top-odb $(TOP)/floorplan.odb --partition-odb $(BEAM)/final.odb \
+	  --instance u_beam0 --out $(BUILD)/dpc_beam.feeds.toml
+	diff -q $(BUILD)/dpc_beam.feeds.toml signoff/dpc_beam.feeds.toml || \
+	  { echo "beam-feeds: signoff/dpc_beam.feeds.toml is stale, copy $(BUILD)/dpc_beam.feeds.toml over it"; exit 1; }
+
 # The top's run reads the partition's, so the partition is judged first.
-signoff-beam: beam-gds beam-abstract
+signoff-beam: beam-gds beam-abstract beam-feeds
 	signoff run signoff/dpc_beam.toml --out $(BUILD)/signoff/dpc_beam.full -j $(SIGNOFF_CORES)
 
 signoff-top: signoff-beam top-gds

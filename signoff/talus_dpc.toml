@@ -1,6 +1,9 @@
 include = "signoff/talus_dpc.limits.toml"
 design = "design.json"
 
+# The top's decks and extraction read four partitions and the top flat.
+patience = 3
+
 [files]
 synth = "build/talus_dpc/synth.v"
 odb = "build/talus_dpc/final.odb"
@@ -50,11 +53,14 @@ modes = ["func"]
 from = ["rst_n", "reg_rst_n"]
 reason = "both resets assert asynchronously and are released through two-stage synchronizers"
 
+# The partitions' scan inputs are tied low in the RTL and joined to the
+# chains in the layout. Each partition ignores them while its scan_en is
+# low, which its own run proves, so the comparison holds them low.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_beam*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after synthesis"
+reason = "scan flops and chains are inserted after synthesis, and the partitions' scan inputs are joined to them"
 
 # The core clock and reset pins come from the same kind of driver as the
 # other pins; the reset has no port budget of its own because it is bounded
@@ -62,6 +68,17 @@ reason = "scan flops and chains are inserted after synthesis"
 [[timing.port]]
 name = "clk"
 modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# In functional mode the scan ports keep the budgets of the data ports
+# beside them: 3 ns in and 3.75 ns out against clk, and 18 ns against
+# reg_clk for the register port's chain.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.75]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
