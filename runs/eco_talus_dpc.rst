@@ -1,6 +1,15 @@
 Repair after routing, talus_dpc
 ===============================
 
+The route stage repairs the top at global route with margins (setup
+0.2 ns, hold 0.1 ns, transition 30 and then 50%), splits long clock
+leaves, buffers long hold nets and pads the endpoints left under 0.2 ns of
+hold. These steps stand in for a repair of the routed database, which we
+could not make work with the installed router.
+
+Repair on the routed database
+-----------------------------
+
 The first routed top, repaired at global route with the partition's
 margins (setup 0.1 ns, hold 0.05 ns, transition 20%), missed on the
 extracted routes:
@@ -8,34 +17,69 @@ extracted routes:
 .. code-block:: text
 
    figures: final slow setup_wns -0.094 setup_tns -0.24 hold_wns -0.070 hold_tns -0.45
-   figures: final typ setup_wns 2.067 setup_tns 0.00 hold_wns -0.082 hold_tns -1.44
    figures: final fast setup_wns 2.600 setup_tns 0.00 hold_wns -0.128 hold_tns -8.97
    figures: final slew 35 capacitance 0 fanout 1
-   u_beam2/res_data[0]                     0.80    1.02   -0.22 (VIOLATED)
 
-The misses sit on the long wires between the partitions' pins and the
-branch registers: the partitions' own port buffers (``sg13g2_buf_1``) drive
-200 to 300 um of top wire and a diode, and the global route's estimate of
-those wires was optimistic.
+Four ECO stages were tried on the routed database, each repairing on
+extracted parasitics, destroying the wires of the changed nets and routing
+them again with ``detailed_route``:
 
-An ECO stage repaired the routed database on its own extraction (16
-buffers for transition, 93 for hold), destroyed the wires of the 510 nets
-that changed and routed them again. The router stopped on the kept wiring:
+.. list-table::
+   :header-rows: 1
 
-.. code-block:: text
+   * - Attempt
+     - Result
+   * - extraction and repair in one session
+     - the router stopped on the kept wiring (DRT-1010, a slanted Metal3
+       wire on ``reg_rdata[4]``): extraction rewrites the router's patches
+   * - extraction in a session of its own, repair in a second
+     - routed clean, but the final extraction wrote a net with no
+       connections (STA-1670 on ``clk``)
+   * - the same, with every kept double-width wire copied aside and put
+       back after the route
+     - hold +0.031 ns and 2 transition misses, but sign-off found a Metal5
+       short between ``clknet_3_7_1_clk_strip_3_out`` and ``net9936``
+       (run ``talus_dpc.full`` of the first full top run)
+   * - the kept double-width nets held as special nets during the route
+     - the router crashed in its second pass of a session (pin access
+       update), stopped in a new session on a held net's stored pin access
+       (DRT-1011), and once the held set was fixed, on a pin that the held
+       shapes left without access (DRT-1231)
 
-   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.48, 1307.46) end=(2.4, 1306.62), layer Metal3 on net reg_rdata[4]
+The cause of the second and third results is the router itself. A
+detailed route of the routed top with nothing changed (incremental global
+route, then ``detailed_route``) shortened 53 nets, all of them trunk nets
+with the double-width rule: ``clk`` from 21.3 to 8.1 um and
+``clknet_5_24_0_clk_north_5_out_regs`` from 182.7 to 30.0 um. The global
+route alone changed no wire. The router drops segments of the double-width
+wires that it reads back, and then lays other nets where they were.
 
-With every signal wire destroyed and the guides kept, it routed clean, but
-the new routes of the partition inputs were far longer:
+Repair before detailed routing
+------------------------------
 
-.. code-block:: text
+What the extracted routes showed is now repaired at global route:
 
-   figures: final slow setup_wns -1.460 setup_tns -160.58 hold_wns 0.252 hold_tns 0.00
-   u_beam1/smp_data[22]                    0.80    3.62   -2.82 (VIOLATED)
+.. list-table::
+   :header-rows: 1
 
-The ECO was dropped. The route stage now repairs at global route with the
-measured gaps as margins: setup 0.3 ns, hold 0.25 ns and transition 50%
-(capacitance 30%). Why the full re-route lengthened the partition input
-nets was not looked into; the guides written by the incremental global
-route are the first suspect.
+   * - Miss on the extracted routes
+     - Cause
+     - Step in the route stage
+   * - hold -0.049 ns at the fast corner, scan inputs of the framer's
+       pattern register
+     - routing took up to 0.15 ns from these paths
+     - every endpoint under 0.2 ns of hold with 1.5 ns of setup to spare
+       gets a ``sg13g2_dlygate4sd1_1`` at its pin
+   * - transition 0.84 ns at ``u_egress.data_q2[28]``
+     - a ``sg13g2_dlygate4sd3_1`` beside its driver drove 480 um
+     - a delay cell whose load is over 250 um away drives it through a
+       ``sg13g2_buf_4``
+   * - clock slew 195 ps at the typical corner, ``u_ingress.lane_data[51]``
+     - a leaf net ran 1030 um to five flip-flops at the far end of the
+       north cell
+     - the far sinks of such a leaf get a ``sg13g2_buf_8``
+
+``repair_timing -hold`` stops short of its margin on a few endpoints
+(RSZ-0064), where a buffer at the driver would also delay a setup-critical
+load, and the later transition repair takes more from them. The padding
+runs after both.

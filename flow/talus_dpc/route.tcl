@@ -79,19 +79,134 @@ estimate_parasitics -global_routing
 report_figures global_route
 
 # REPAIR
-# The routed top read 0.24 ns worse in setup, 0.18 ns worse in hold at the
-# fast corner and up to 25% slower in transition than these estimates, on
-# the long wires to and from the partitions, so the margins cover that.
-# Repair on the routed database itself stopped the router (DRT-1010).
+# Extraction reads the long wires to and from the partitions slower than
+# these estimates, so repair here keeps a margin and the ECO stage repairs
+# what the extracted routes still miss. The hold repair stops after a fixed
+# number of endpoint moves, because a few endpoints behind the egress
+# branch's delay chain take buffers without gaining slack.
+repair_design -slew_margin 30 -cap_margin 20 -verbose
+route_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.1 -max_iterations 600 -verbose
+
+# Hold buffers drive long wires slowly, so transitions are repaired again
+# with the margin that extraction showed they need.
 repair_design -slew_margin 50 -cap_margin 30 -verbose
 route_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.25 -verbose
-# Hold buffers drive long wires slowly, so transitions are repaired again.
-repair_design -slew_margin 50 -cap_margin 30 -verbose
+
+# CLOCK LEAVES
+# A leaf net whose flip-flops lie far from its buffer missed the typical
+# corner's 150 ps clock slew limit once extracted (195 ps on a 1030 um leaf
+# in the north cell). Its sinks more than 150 um from the buffer get a
+# buffer of their own. SRAM clock pins are held to the 0.35 ns clock-path
+# limit only.
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max] > 0.15} {
+    dict set leaves [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
+set split 0
+dict for {name net} $leaves {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * [ord::microns_to_dbu 1]} {
+      lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  incr split
+  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
+  insert_buffer -net $name -load_pins $far -buffer_cell sg13g2_buf_8 -location $location \
+    -buffer_name clk_split_$split -net_name clk_split_net_$split
+  puts "clock leaves: $name, [llength $far] far sinks behind clk_split_$split"
+}
+
+# LONG HOLD NETS
+# Hold delay cells are placed beside their drivers and some drive 480 um
+# to their load. Extracted, such a net missed the 0.8 ns transition limit
+# by up to 0.08 ns where the global route's estimate had passed it with a
+# 50% margin, so each delay cell whose load lies over 250 um away drives it
+# through a buffer beside it.
+set repeated 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] driver_x driver_y
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+  }
+  if {$reach > 250 * [ord::microns_to_dbu 1]} {
+    incr repeated
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+      -buffer_name hold_repeater_$repeated -net_name hold_repeater_net_$repeated
+  }
+}
+puts "long hold nets: $repeated buffers"
 route_incremental
 estimate_parasitics -global_routing
+
+# HOLD PADDING
+# repair_timing leaves endpoints short of the margin (RSZ-0064), and the
+# transition repair above takes more from them, mostly scan inputs fed
+# straight from the previous flop, SRAM data inputs and clock gate enables.
+# Each endpoint under 0.2 ns with setup to spare gets a delay cell at its
+# pin. Scan inputs get 0.35 ns: where a chain crosses from the north cell's
+# gated branch to the strip, routing took 0.3 ns from the hold of the
+# framer's pattern register at the fast corner.
+set padded 0
+for {set round 1} {$round <= 3} {incr round} {
+  set candidates {}
+  set ends [lmap end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.35] {
+    list [get_full_name [[$end path] pin]] [$end slack]
+  }]
+  foreach end $ends {
+    lassign $end name slack
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+    set margin [expr {[string match */SCD $name] ? 0.35 : 0.2}]
+    if {$pin ne "" && $slack < $margin * 1e-9 && [get_property $pin slack_max] >= 1.5} {
+      lappend candidates $pin
+    }
+  }
+  foreach pin $candidates {
+    incr padded
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+      -buffer_name hold_pad_$padded -net_name hold_pad_net_$padded
+  }
+  puts "hold padding: round $round, [llength $candidates] delay cells"
+  if {[llength $candidates] == 0} {
+    break
+  }
+  route_incremental
+  estimate_parasitics -global_routing
+}
+
 report_figures global_route_repaired
 
 # ANTENNAS
