@@ -50,9 +50,13 @@ check-scan-bad:
 	  --work $(CHECKS)/cases/scan --jobs $(CHECK_THREADS))
 
 # CLOCK-PATH SLEW
+# The checks extract the databases themselves. signoff's SPEF writes the
+# tree builder's names, which hold an escaped '/' in the database, with a
+# bare '/', and OpenSTA then leaves the nets of five clock gates in the
+# partition unannotated.
 check-clock-slew:
-	$(PYTHON) scripts/check_clock_slew.py --level dpc_beam --odb $(BEAM_FINAL_ODB) --work $(CHECKS)/slew/dpc_beam --jobs $(CHECK_THREADS)
-	$(PYTHON) scripts/check_clock_slew.py --level talus_dpc --odb $(TOP_FINAL_ODB) --work $(CHECKS)/slew/talus_dpc --jobs $(CHECK_THREADS)
+	$(PYTHON) scripts/check_clock_slew.py --level dpc_beam --odb $(BEAM_FINAL_ODB) --work $(CHECKS)/slew/dpc_beam --jobs $(CHECK_THREADS) --extracted
+	$(PYTHON) scripts/check_clock_slew.py --level talus_dpc --odb $(TOP_FINAL_ODB) --work $(CHECKS)/slew/talus_dpc --jobs $(CHECK_THREADS) --extracted
 
 # The strongest buffer of the partition's clock tree is swapped for the
 # weakest; the copy keeps its nets, so the original's parasitics serve.
@@ -63,7 +67,7 @@ check-clock-slew-bad:
 	  > $(CHECKS)/cases/weaken.log 2>&1 || { tail -n 5 $(CHECKS)/cases/weaken.log; exit 1; }
 	$(call expect_failure,check_clock_slew,$(PYTHON) scripts/check_clock_slew.py --level dpc_beam \
 	  --odb $(CHECKS)/cases/weak_clock.odb --parasitics-of $(BEAM_FINAL_ODB) --modes func --corners typ_1p20V_25C \
-	  --work $(CHECKS)/cases/slew --jobs $(CHECK_THREADS))
+	  --work $(CHECKS)/cases/slew --jobs $(CHECK_THREADS) --extracted)
 
 # CLOCK TRUNKS
 check-trunks:
@@ -80,9 +84,10 @@ check-trunks-bad:
 	  --odb $(CHECKS)/cases/trunk_case.odb --clocks clk --report $(CHECKS)/cases/trunk_case.txt)
 
 # FLAT TIMING
+# Both levels are extracted, for the same reason as the clock-path slew.
 check-flat-timing:
 	$(PYTHON) scripts/check_flat_timing.py --top-netlist $(TOP_FINAL_V) --partition-netlist $(BEAM_FINAL_V) \
-	  --top-odb $(TOP_FINAL_ODB) --partition-odb $(BEAM_FINAL_ODB) --work $(CHECKS)/flat --jobs $(CHECK_THREADS)
+	  --top-odb $(TOP_FINAL_ODB) --partition-odb $(BEAM_FINAL_ODB) --work $(CHECKS)/flat --jobs $(CHECK_THREADS) --extracted
 
 # The functional constraints with 7 ns of the 7.5 ns cycle taken as setup uncertainty.
 .PHONY: check-flat-timing-bad
@@ -90,7 +95,7 @@ check-flat-timing-bad:
 	$(call expect_failure,check_flat_timing,$(PYTHON) scripts/check_flat_timing.py --top-netlist $(TOP_FINAL_V) \
 	  --partition-netlist $(BEAM_FINAL_V) --top-odb $(TOP_FINAL_ODB) --partition-odb $(BEAM_FINAL_ODB) \
 	  --modes func --corners typ_1p20V_25C --sdc func=$(CASES)/check_flat_timing/tight.sdc \
-	  --work $(CHECKS)/cases/flat --jobs $(CHECK_THREADS))
+	  --work $(CHECKS)/cases/flat --jobs $(CHECK_THREADS) --extracted)
 
 # FLOORPLAN OF THE FINAL DATABASES
 # The floorplan check on reports written from the final databases.

@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--spef", type=Path, help="parasitics for every corner, in place of signoff's or an extraction")
     parser.add_argument("--parasitics-of", type=Path, help="a database with the same nets whose parasitics serve")
+    parser.add_argument("--extracted", action="store_true", help="extract the database in place of reading signoff's SPEF")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
@@ -108,7 +109,7 @@ def main():
             sources = {corner: (args.spef, "given") for corner in args.corners}
         else:
             source = args.parasitics_of or args.odb
-            sources = {corner: parasitics.spef(args.level, source, corner) for corner in args.corners}
+            sources = {corner: parasitics.spef(args.level, source, corner, args.extracted) for corner in args.corners}
         runs = [(mode, corner) for mode in args.modes for corner in args.corners]
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             results = list(pool.map(lambda run: session(args.level, args.odb, *run, sources[run[1]][0], args.work), runs))

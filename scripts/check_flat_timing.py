@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--instances", nargs="+", default=["u_beam0", "u_beam1", "u_beam2", "u_beam3"])
     parser.add_argument("--top-spef", type=Path, help="in place of signoff's or an extraction, at every corner")
     parser.add_argument("--partition-spef", type=Path)
+    parser.add_argument("--extracted", action="store_true", help="extract both databases in place of reading signoff's SPEF")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
@@ -112,9 +113,9 @@ def main():
         (args.work / "flat.tcl").write_text(SESSION)
         spefs = {}
         for corner in args.corners:
-            top = (args.top_spef, "given") if args.top_spef else parasitics.spef(TOP, args.top_odb, corner)
+            top = (args.top_spef, "given") if args.top_spef else parasitics.spef(TOP, args.top_odb, corner, args.extracted)
             partition = (args.partition_spef, "given") if args.partition_spef else \
-                parasitics.spef(PARTITION, args.partition_odb, corner)
+                parasitics.spef(PARTITION, args.partition_odb, corner, args.extracted)
             spefs[corner] = (top, partition)
         runs = [(mode, corner) for mode in args.modes for corner in args.corners]
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:

@@ -5,6 +5,9 @@ from pathlib import Path
 
 SIGNOFF = Path("build/signoff")
 EXTRACTED = Path("build/checks/parasitics")
+# The slow corner takes 12% more capacitance and the fast one 12% less, as
+# the flow's extraction does.
+CAPACITANCE_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 RULES = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/IHP_rcx_patterns.rules"
 
 
@@ -23,16 +26,30 @@ def signoff_spef(level, odb, corner):
     return max(found, key=lambda path: path.stat().st_mtime, default=None)
 
 
-def spef(level, odb, corner):
+def spef(level, odb, corner, extracted=False):
     """(path, source) of the parasitics of a database at a corner. Without a current
-    signoff SPEF the database is extracted once with the kit's nominal rules."""
-    if found := signoff_spef(level, odb, corner):
+    signoff SPEF, or where the caller asks for it, the database is extracted once
+    with the kit's nominal rules and its capacitance scaled for the corner."""
+    if not extracted and (found := signoff_spef(level, odb, corner)):
         return found, "signoff"
+    nominal = extract(level, odb)
+    scale = next(value for prefix, value in CAPACITANCE_SCALE.items() if corner.startswith(prefix))
+    scaled = nominal.with_name(f"{nominal.stem}_{corner}.spef")
+    if not scaled.is_file() or scaled.stat().st_mtime < nominal.stat().st_mtime:
+        text = nominal.read_text(errors="replace")
+        if "*C_UNIT 1 PF" not in text:
+            raise RuntimeError(f"{nominal}: no '*C_UNIT 1 PF' line to scale")
+        scaled.write_text(text.replace("*C_UNIT 1 PF", f"*C_UNIT {scale} PF", 1))
+    return scaled, f"extracted, capacitance x{scale}"
+
+
+def extract(level, odb):
+    """The database extracted with the kit's nominal rules."""
     work = EXTRACTED / level
     work.mkdir(parents=True, exist_ok=True)
     extracted = work / f"{Path(odb).stem}.spef"
     if extracted.is_file() and extracted.stat().st_mtime >= Path(odb).stat().st_mtime:
-        return extracted, "nominal extraction"
+        return extracted
     log = extracted.with_suffix(".log")
     partial = extracted.with_suffix(".part")
     script = Path(__file__).resolve().parent / "extract_spef.tcl"
@@ -44,7 +61,7 @@ def spef(level, odb, corner):
         partial.unlink(missing_ok=True)
         raise RuntimeError(f"extraction of {odb} found no routed net, see {log}")
     partial.rename(extracted)
-    return extracted, "nominal extraction"
+    return extracted
 
 
 def has_nets(path):
