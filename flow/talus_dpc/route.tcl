@@ -176,21 +176,39 @@ estimate_parasitics -global_routing
 # repair_timing leaves endpoints short of the margin (RSZ-0064), and the
 # transition repair above takes more from them, mostly scan inputs fed
 # straight from the previous flop, SRAM data inputs and clock gate enables.
-# Each endpoint under 0.2 ns with setup to spare gets a delay cell at its
-# pin. Scan inputs get 0.35 ns: where a chain crosses from the north cell's
-# gated branch to the strip, routing took 0.3 ns from the hold of the
-# framer's pattern register at the fast corner.
+# Each endpoint under 0.1 ns with setup to spare gets a delay cell at its
+# pin, and a scan input over 100 um from its driver gets 0.45 ns, because
+# long scan hops cross between clock branches whose skew routing changes.
+# A margin of 0.2 ns everywhere took 1,338 delay cells.
+proc driver_distance {pin} {
+  set load [sta::sta_to_db_pin $pin]
+  lassign [[$load getInst] getLocation] x y
+  foreach iterm [[$load getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+      return [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+  }
+  return 0.0
+}
+
 set padded 0
 for {set round 1} {$round <= 3} {incr round} {
   set candidates {}
-  set ends [lmap end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.35] {
+  set ends [lmap end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.45] {
     list [get_full_name [[$end path] pin]] [$end slack]
   }]
   foreach end $ends {
     lassign $end name slack
     set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
-    set margin [expr {[string match */SCD $name] ? 0.35 : 0.2}]
-    if {$pin ne "" && $slack < $margin * 1e-9 && [get_property $pin slack_max] >= 1.5} {
+    if {$pin eq ""} {
+      continue
+    }
+    set margin 0.1
+    if {[string match */SCD $name] && [driver_distance $pin] > 100.0} {
+      set margin 0.45
+    }
+    if {$slack < $margin * 1e-9 && [get_property $pin slack_max] >= 1.5} {
       lappend candidates $pin
     }
   }
