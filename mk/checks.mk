@@ -70,9 +70,12 @@ check-clock-slew-bad:
 	  --work $(CHECKS)/cases/slew --jobs $(CHECK_THREADS) --extracted)
 
 # CLOCK TRUNKS
+# Both levels are reported before the target fails.
 check-trunks:
-	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py --odb $(BEAM_FINAL_ODB) --clocks clk --report $(CHECKS)/trunks/dpc_beam.txt
-	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py --odb $(TOP_FINAL_ODB) --clocks clk reg_clk --report $(CHECKS)/trunks/talus_dpc.txt
+	status=0; \
+	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py --odb $(BEAM_FINAL_ODB) --clocks clk --report $(CHECKS)/trunks/dpc_beam.txt || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py --odb $(TOP_FINAL_ODB) --clocks clk reg_clk --report $(CHECKS)/trunks/talus_dpc.txt || status=1; \
+	exit $$status
 
 # A small routed block whose trunk keeps to Metal2 and Metal3 at default width.
 .PHONY: check-trunks-bad

@@ -3,8 +3,7 @@ Repair after routing, talus_dpc
 
 The route stage repairs the top at global route with margins (setup
 0.2 ns, hold 0.1 ns, transition 30 and then 50%), splits long clock
-leaves, buffers long hold nets and pads the endpoints left under 0.2 ns of
-hold. These steps stand in for a repair of the routed database, which we
+leaves, buffers long hold nets and pads the endpoints left short of hold. These steps stand in for a repair of the routed database, which we
 could not make work with the installed router.
 
 Repair on the routed database
@@ -68,8 +67,9 @@ What the extracted routes showed is now repaired at global route:
    * - hold -0.049 ns at the fast corner, scan inputs of the framer's
        pattern register
      - routing took up to 0.15 ns from these paths
-     - every endpoint under 0.2 ns of hold with 1.5 ns of setup to spare
-       gets a ``sg13g2_dlygate4sd1_1`` at its pin
+     - every endpoint under 0.1 ns of hold with 1.5 ns of setup to spare
+       gets a ``sg13g2_dlygate4sd1_1`` at its pin, and a scan input over
+       100 um from its driver under 0.45 ns
    * - transition 0.84 ns at ``u_egress.data_q2[28]``
      - a ``sg13g2_dlygate4sd3_1`` beside its driver drove 480 um
      - a delay cell whose load is over 250 um away drives it through a
@@ -83,3 +83,40 @@ What the extracted routes showed is now repaired at global route:
 (RSZ-0064), where a buffer at the driver would also delay a setup-critical
 load, and the later transition repair takes more from them. The padding
 runs after both.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route stage
+     - Delay cells
+     - Setup, slow aged
+     - Hold, fast
+     - Transition misses
+   * - margins only (0f5d5fc without padding)
+     - 0
+     - +0.086 ns
+     - -0.048 ns
+     - 2
+   * - padding under 0.2 ns everywhere (``talus_dpc.full``, first run)
+     - 1,338
+     - +0.154 ns
+     - -0.061 ns, 6 endpoints
+     - 0
+   * - padding under 0.1 ns, long scan hops under 0.45 ns (``talus_dpc.full``, f5dc5de)
+     - 49
+     - +0.169 ns
+     - -0.063 ns, 6 endpoints
+     - 3
+
+The six misses left are the scan inputs of ``u_framer.pattern`` fed from
+``u_framer.elapsed``. The hop is short, but it crosses from the gated
+branch of the north cell to the strip's branch, and at the fast corner the
+routed clocks reach the launching flip-flop 0.31 ns before the capturing
+one. Neither margin reached them, because at global route their hold was
+over 0.45 ns. A padding rule that compares the two flip-flops' clock
+branches rather than their distance is the next step. The three
+transition misses are on ``u_beam0/res_data[4]``, whose port buffer in the
+partition drives 525 um of top wire to its repeater.

@@ -138,3 +138,43 @@ changed the design are beside this table.
      - 0
      - 0
      - 1,092,926 um2, 60%; 69.55 mW; sign-off failed only a stale pending row
+   * - dpc_beam.full (feeds)
+     - 9709267
+     - dpc_beam
+     - full sign-off with power.sources at the top's TopMetal2 crossings
+     - +0.594
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - SIGNOFF PASS; IR 0.076% VDD, 0.058% VSS; 69.55 mW
+   * - top-route-margins
+     - 0f5d5fc (route stage without padding)
+     - talus_dpc
+     - detailed route, extracted, before the ECO attempts
+     - +0.086
+     - 0
+     - -0.048 (fast)
+     - 0
+     - 0
+     - 2 transition misses; the ECO attempts are in eco_talus_dpc.rst
+   * - talus_dpc.full (first)
+     - 0f5d5fc (padding at 0.2 ns everywhere)
+     - talus_dpc
+     - routed, GDS, full sign-off
+     - +0.154
+     - 0
+     - -0.061 (fast, 6 scan inputs)
+     - 0
+     - 0
+     - 29 checks passed; failed slack and record; 1,338 delay cells
+   * - talus_dpc.full (record)
+     - f5dc5de
+     - talus_dpc
+     - routed, GDS, full sign-off with --record, project checks
+     - +0.169
+     - 0
+     - -0.063 (fast, 6 scan inputs)
+     - 0
+     - 0
+     - 28 checks passed; failed slack and electrical (3 pins at 0.818 ns), both pending; 312.4 mW; flat timing the same

@@ -19,41 +19,54 @@ pins facing the logic band, drawn from its GDS by `make pictures`.
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS and its last
-full sign-off run (`dpc_beam.full`, flow of commit 6200c71) failed nothing
-but a stale pending row, which is now removed. The top has its clock tree
-and detailed routing, but no GDS or sign-off run yet. `signoff/pending` lists every item not
-yet met with its figure. The RTL is frozen at commit 158b3b6: a later RTL
-change needs a reason from a report, a review or a failing test.
+The design is not signed off. Both levels are routed to GDS and judged by
+the full sign-off command. The partition passes every check (run
+`dpc_beam.full`, commit 9709267). The top passes every check except hold
+at the fast corner, where six scan inputs of the framer's pattern register
+miss by up to 0.063 ns, and the transition limit, which three pins on one
+partition output miss by 0.018 ns (run `talus_dpc.full`, commit f5dc5de).
+Of the project's own checks, flat timing fails on the same six scan inputs
+and the trunk report lists trunk nets below Metal4 at both levels.
+`signoff/pending` lists every item not yet met with its figure. The RTL is
+frozen at commit 158b3b6: a later RTL change needs a reason from a report,
+a review or a failing test.
 
-Figures below come from the partition's full sign-off runs `dpc_beam.record`
-(commit 845447d, flow of 7bf7c79) and `dpc_beam.full` (6200c71, with
-buffered ports; its figures are in `runs/signoff.csv`), the bench at
-a361c87, and the flow runs listed in `runs/runs.rst`.
+Figures below come from the full sign-off runs `dpc_beam.full` and
+`talus_dpc.full` (their figures are in `runs/signoff.csv`), the bench at
+a361c87, the project's checks (`make project-checks`) on the same
+databases, and the flow runs listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Samples per beam per 256 cycles | 96 | 96 | bench `workload` |
 | Ingress-to-egress latency | constant, at most 900 cycles | 842 for every sample (spread 0) | bench `workload` |
-| Partition size | 17,500 instances planned | 30,807 logic cells at 12 bits | `dpc_beam.record` |
-| Top's own size | 10,000 instances planned | 3,783 logic cells | synth-top |
-| Partition utilization | 52% at the first placement | 51.9% at floorplan, 59.9% routed | floorplan run, `dpc_beam.record` |
+| Partition size | 17,500 instances planned | 30,807 logic cells at 12 bits | `dpc_beam.full` |
+| Top's own size | 10,000 instances planned | 3,783 logic cells | `talus_dpc.full` |
+| Partition utilization | 52% at the first placement | 51.9% at floorplan, 59.8% routed | floorplan run, `dpc_beam.full` |
+| Partition die | from 52% utilization | 1479.84 x 1273.86 um, 1.885 mm2 | `dpc_beam.full` |
+| Top outline | L from the partition's die | 4639.36 x 2627.78 um less a 1579.84 x 1133.76 um notch, 10.40 mm2 | `talus_dpc.full`, `make check-floorplan-final` |
 | Partition setup, slow aged corner, 7.5 ns | no negative slack | +0.594 ns | `dpc_beam.full` |
-| Partition hold, every corner | no negative slack | +0.014 ns (fast corner) | `dpc_beam.full` |
-| Partition clock slew at the registers, typical | 150 ps | 65 ps | `dpc_beam.record` |
-| Partition clock-path slew, every corner and mode | 0.35 ns | 0.160 ns worst (slow aged) | `make check-clock-slew` on 7bf7c79's database |
-| Partition static IR drop | 1.5% per rail | 0.05% VDD, 0.05% VSS | `dpc_beam.record` |
+| Partition hold, every corner and mode | no negative slack | +0.014 ns (fast corner) | `dpc_beam.full` |
+| Partition clock slew at the registers, typical | 150 ps | 86 ps | `dpc_beam.full` |
+| Partition static IR drop, fed at the top's straps | 1.5% per rail | 0.076% VDD, 0.058% VSS | `dpc_beam.full` |
 | Partition power, workload | none | 69.6 mW | `dpc_beam.full` |
-| Partition DRC, LVS, antennas | clean | clean | `dpc_beam.record` |
-| Partition scan flush | every chain shifts | 4 chains of 1255 and 1256 flops pass | `make check-scan` |
-| Partition clock trunks | none below Metal4 or at default width | 303 of 679 trunk nets have wire below Metal4 | `make check-trunks` |
+| Partition DRC, LVS, antennas | clean | clean | `dpc_beam.full` |
+| Top setup, slow aged corner, 7.5 ns | no negative slack | +0.169 ns | `talus_dpc.full` |
+| Top hold, every corner and mode | no negative slack | -0.063 ns at the fast corner on 6 scan inputs; +0.003 ns typical, +0.081 ns slow | `talus_dpc.full` |
+| Top transition | 0.8 ns | 3 pins at 0.818 ns on one partition output | `talus_dpc.full` |
+| Top clock slew at the registers, typical | 150 ps | 119 ps | `talus_dpc.full` |
+| Top port skew, slow aged | 0.5 ns | 0.42 ns | `talus_dpc.full` |
+| Top static IR drop, fed at the outline | 1.5% per rail | 0.75% VDD, 0.67% VSS | `talus_dpc.full` |
+| Power, workload, with four partitions | none | 312.4 mW | `talus_dpc.full` |
+| Top DRC, LVS, antennas | clean | clean | `talus_dpc.full` |
+| Top utilization | none | 65.6% of the core with the partitions and SRAMs | `talus_dpc.full` |
+| Clock-path slew, every corner and mode | 0.35 ns | 0.178 ns partition, 0.256 ns top (an SRAM clock pin), slow aged | `make check-clock-slew` |
+| Scan flush | every chain shifts | partition 4 chains of 1255 and 1256 flops; top 4 chains of 5538 to 5543 flops through the partitions and one of 90 on reg_clk | `make check-scan` |
+| Flat timing across the hierarchy | no negative slack | setup +0.179 ns (slow aged); hold -0.063 ns at the fast corner on the same 6 scan inputs | `make check-flat-timing` |
+| Clock trunks | none below Metal4 or at default width | partition 259 of 639 and top 227 of 452 trunk nets have wire below Metal4 | `make check-trunks` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | pass, no TopMetal2 line is over 5 um wide (straps of 4 um) | `make check-tm2` |
 | Channel width | at most 40 um | 39.84 um | top global route |
 | Channel mouth use | under 60% of tracks | 11% to 44% | top global route |
-| Top global-route overflow | 0 at the mouths | 0 | top global route |
-| Top setup after placement, ideal clocks | about -0.375 ns or better | +0.300 ns | top-placed |
-| Top setup at global route, with the clock tree | no negative slack | +0.143 ns; hold +0.050 ns | top route stage, aea37ff |
-| Top after detailed route, before its ECO | no negative slack | setup -0.094 ns (slow aged), hold -0.128 ns (fast) | top finish stage, aea37ff |
-| Top GDS and sign-off | | not reached | open |
 
 ## Building and testing
 
