@@ -3,7 +3,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 PYTHON ?= python3
-NUM_CORES ?= 4
+# Every flow stage in the run records ran at 8 threads, and routing can
+# differ at another count.
+NUM_CORES ?= 8
 BUILD := build
 KIT := $(BUILD)/kit
 BEAM := $(BUILD)/dpc_beam
