@@ -154,8 +154,9 @@ a frame and gives one ``evt_saturation`` pulse at position 0 of the next
 frame, and the top sets the beam's sticky status bit. A block whose passes
 clip in several frames therefore gives several pulses. Slots before block 0
 never raise an event. Clips of slots still in flight when the block stops
-are dropped once the new block 0 starts, so a restart sooner than about 120
-cycles after a stop can report a clip of the old stream.
+are dropped: the FFT slots lose their valid tags while the partition is
+stopped, so a restart, however soon after the stop, reports no clip of the
+old stream.
 
 Reference model
 ~~~~~~~~~~~~~~~

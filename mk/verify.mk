@@ -17,7 +17,11 @@ bench:
 
 # Runs that the design is known to fail. The target fails while one of them stands.
 bench-misses:
-	BENCH_RUNS=tb/misses.txt bash tb/run_bench.sh
+	@if grep -q '^[^#[:space:]]' tb/misses.txt; then \
+	  BENCH_RUNS=tb/misses.txt bash tb/run_bench.sh; \
+	else \
+	  echo "bench-misses: no run is listed in tb/misses.txt"; \
+	fi
 
 unit-tests:
 	bash tb/unit/run_fft.sh --simulator verilator 12

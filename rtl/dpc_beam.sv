@@ -210,6 +210,7 @@ module dpc_beam
   dpc_fft u_fft (
     .clk(clk),
     .rst_n(core_rst_n),
+    .flush(!run),
     .in_start(fft_in_start),
     .in_inverse(fft_in_inverse),
     .in_valid(fft_in_valid),

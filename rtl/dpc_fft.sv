@@ -4,6 +4,7 @@ module dpc_fft
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic flush,
   input  logic in_start,
   input  logic in_inverse,
   input  logic in_valid,
@@ -113,6 +114,7 @@ module dpc_fft
     ) u_slot (
       .clk(clk),
       .rst_n(rst_n),
+      .flush(flush),
       .port_position(port_position),
       .source_live(source_lives[point]),
       .source_inverse(source_inverses[point]),

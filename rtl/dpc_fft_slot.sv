@@ -4,6 +4,7 @@ module dpc_fft_slot #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       flush,           // drop the tags of slots in flight
   input  logic [6:0] port_position,   // position of the point at the input this cycle
   input  logic       source_live,     // tags of an earlier offset, or the input's at position 0
   input  logic       source_inverse,
@@ -33,6 +34,9 @@ module dpc_fft_slot #(
         live <= source_live;
         inverse <= source_inverse;
         valid <= source_valid;
+      end
+      if (flush) begin
+        valid <= 1'b0;
       end
     end
   end

@@ -38,6 +38,7 @@ module dpc_fft_tb;
   dpc_fft dut (
     .clk(clk),
     .rst_n(rst_n),
+    .flush(1'b0),
     .in_start(in_start),
     .in_inverse(in_inverse),
     .in_valid(in_valid),
