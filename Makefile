@@ -59,6 +59,21 @@ $(call stage,$(1)/stamps/$(2).json,$(3) $(4),$(5),$(1)/logs/$(2).log,$(6) openro
 endef
 export NUM_CORES
 
+# The clock trunk route of a level and the hold of its wiring.
+# $(call trunk_route,BLOCK_DIR,DESIGN,NAME,GLOBAL_ODB,LAYERS,SETUP) writes NAME_routed.odb and NAME_held.odb
+define trunk_route
+$(call openroad_stage,$(1),$(3)_route,flow/trunk_route.tcl,$(4) $(6),$(1)/$(3)_routed.odb,\
+  DESIGN=$(2) TRUNK_IN=$(4) TRUNK_OUT=$(1)/$(3)_routed.odb TRUNK_LAYERS=$(5))
+$(call stage,$(1)/stamps/$(3)_hold.json,$(1)/$(3)_routed.odb scripts/trunk_hold.py,$(1)/$(3)_held.odb,$(1)/logs/$(3)_hold.log,\
+  openroad -python -exit -no_init scripts/trunk_hold.py hold $(1)/$(3)_routed.odb $(1)/$(3)_held.odb > $(1)/logs/$(3)_hold.log 2>&1)
+endef
+
+# $(call trunk_release,BLOCK_DIR,NAME,ROUTED_HELD_ODB,OUT_ODB) gives the trunk its wiring back
+define trunk_release
+$(call stage,$(1)/stamps/$(2)_release.json,$(3) $(1)/$(2)_routed.odb scripts/trunk_hold.py,$(4),$(1)/logs/$(2)_release.log,\
+  openroad -python -exit -no_init scripts/trunk_hold.py release $(3) $(1)/$(2)_routed.odb $(4) > $(1)/logs/$(2)_release.log 2>&1)
+endef
+
 # KIT
 
 KIT_LIBS := $(foreach corner,slow_1p08V_125C_aged typ_1p20V_25C fast_1p32V_m40C,$(KIT)/lib/sg13g2_stdcell_$(corner).lib)
@@ -135,9 +150,14 @@ beam-groute: beam-clock
 	$(call openroad_stage,$(BEAM),route,flow/dpc_beam/route.tcl,\
 	  $(BEAM)/clocked.odb $(BEAM_SETUP) flow/report_timing.tcl,$(BEAM)/routed_global.odb $(BEAM)/route.guide)
 
+# The clock trunk is routed alone on Metal4 and Metal5 and held as fixed
+# wiring while every other net is routed (flow/trunk_route.tcl,
+# scripts/trunk_hold.py).
 beam-droute: beam-groute
+	$(call trunk_route,$(BEAM),dpc_beam,trunk,$(BEAM)/routed_global.odb,Metal4-Metal5,$(BEAM_SETUP))
 	$(call openroad_stage,$(BEAM),detail,flow/dpc_beam/detail.tcl,\
-	  $(BEAM)/routed_global.odb $(BEAM)/route.guide $(BEAM_SETUP),$(BEAM)/routed.odb)
+	  $(BEAM)/trunk_held.odb $(BEAM)/route.guide flow/trunk_guides.tcl $(BEAM_SETUP),$(BEAM)/routed_held.odb)
+	$(call trunk_release,$(BEAM),trunk,$(BEAM)/routed_held.odb,$(BEAM)/routed.odb)
 
 beam-final: beam-droute
 	$(call openroad_stage,$(BEAM),finish,flow/dpc_beam/finish.tcl,\
@@ -197,14 +217,22 @@ top-route: top-clock
 	  $(TOP)/routed_global.odb $(TOP)/route_report.json $(TOP)/route.guide $(TOP)/congestion.rpt)
 
 # The trial route is extracted, the repairs it calls for are made on the
-# globally routed database, and the top is routed again from there.
+# globally routed database, and the top is routed again from there. Each
+# route first routes the clock trunk alone on Metal4 to TopMetal1 and holds
+# it as fixed wiring while every other net is routed.
 top-droute: top-route
+	$(call trunk_route,$(TOP),talus_dpc,trunk_trial,$(TOP)/routed_global.odb,Metal4-TopMetal1,$(TOP_SETUP))
 	$(call openroad_stage,$(TOP),detail,flow/talus_dpc/detail.tcl,\
-	  $(TOP)/routed_global.odb $(TOP_SETUP),$(TOP)/routed_trial.odb,ROUTE_PASS=trial)
+	  $(TOP)/trunk_trial_held.odb $(TOP)/route.guide flow/trunk_guides.tcl $(TOP_SETUP),$(TOP)/routed_trial_held.odb,ROUTE_PASS=trial)
+	$(call trunk_release,$(TOP),trunk_trial,$(TOP)/routed_trial_held.odb,$(TOP)/routed_trial.odb)
 	$(call openroad_stage,$(TOP),eco_plan,flow/talus_dpc/eco_plan.tcl,\
 	  $(TOP)/routed_trial.odb $(TOP_SETUP) flow/extract.tcl flow/report_timing.tcl,$(TOP)/eco_plan.tcl)
+	$(call openroad_stage,$(TOP),eco,flow/talus_dpc/eco.tcl,\
+	  $(TOP)/routed_global.odb $(TOP)/eco_plan.tcl $(TOP_SETUP),$(TOP)/eco_global.odb $(TOP)/eco.guide)
+	$(call trunk_route,$(TOP),talus_dpc,trunk_final,$(TOP)/eco_global.odb,Metal4-TopMetal1,$(TOP_SETUP))
 	$(call openroad_stage,$(TOP),eco_route,flow/talus_dpc/detail.tcl,\
-	  $(TOP)/routed_global.odb $(TOP)/eco_plan.tcl $(TOP_SETUP),$(TOP)/routed.odb,ROUTE_PASS=final)
+	  $(TOP)/trunk_final_held.odb $(TOP)/eco.guide flow/trunk_guides.tcl $(TOP_SETUP),$(TOP)/routed_final_held.odb,ROUTE_PASS=final)
+	$(call trunk_release,$(TOP),trunk_final,$(TOP)/routed_final_held.odb,$(TOP)/routed.odb)
 
 top-final: top-droute
 	$(call openroad_stage,$(TOP),finish,flow/talus_dpc/finish.tcl,\

@@ -1,9 +1,11 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set build_dir $::env(BUILD_DIR)/dpc_beam
 set design dpc_beam
-set odb $build_dir/routed_global.odb
+set odb $build_dir/trunk_held.odb
 set skip_constraints 1
 source $flow_dir/setup.tcl
+source $flow_dir/trunk_guides.tcl
+restore_guides $build_dir/route.guide
 
 # DETAILED ROUTE
 # Signals route on Metal2 to Metal5 and reach cell pins on Metal1; TopMetal1
@@ -18,7 +20,8 @@ route_detail
 
 # ANTENNAS
 # Each repair needs another detailed route; a few rounds clear what the
-# global route's diodes missed.
+# global route's diodes missed. The held trunk is special and is checked in
+# its own route.
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
@@ -29,4 +32,4 @@ while {[check_antennas] > 0 && $round < 3} {
 check_antennas -report_file $build_dir/antennas.rpt
 
 report_design_area
-write_db $build_dir/routed.odb
+write_db $build_dir/routed_held.odb

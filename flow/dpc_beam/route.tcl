@@ -28,11 +28,15 @@ estimate_parasitics -global_routing
 report_figures global_route
 
 # REPAIR
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# Extraction read 0.82 ns on a 507 um scan-out net that this estimate kept
+# under 80% of the 0.8 ns limit, so the margin is 30%.
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 route_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+# Extraction reads SRAM input hold up to 0.06 ns worse than this estimate
+# (flat timing at the fast corner), so the margin is 0.1 ns.
+repair_timing -hold -hold_margin 0.1 -verbose
 route_incremental
 estimate_parasitics -global_routing
 report_figures global_route_repaired

@@ -1,44 +1,19 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set build_dir $::env(BUILD_DIR)/talus_dpc
 set design talus_dpc
-set odb $build_dir/routed_global.odb
 set partitions {dpc_beam}
 set skip_constraints 1
-source $flow_dir/setup.tcl
 
-# The trial route routes the global route as it is. The final route first
-# makes the repairs that the trial route's extraction called for
-# (eco_plan.tcl) and routes the changed nets globally again.
+# The trial route routes the global route as it is. The final route routes
+# the global route with the repairs that the trial route's extraction called
+# for (eco.tcl). In both, the clock trunk was routed first and is held as
+# fixed wiring (flow/trunk_route.tcl, scripts/trunk_hold.py).
 set pass $::env(ROUTE_PASS)
+set odb $build_dir/trunk_${pass}_held.odb
+source $flow_dir/setup.tcl
+source $flow_dir/trunk_guides.tcl
+restore_guides $build_dir/[dict get {trial route.guide final eco.guide} $pass]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
-if {$pass eq "final"} {
-  # Rows cover only the top's own regions, so a cell put over a partition
-  # can lie far from a legal site.
-  set legal_reach {2000 1000}
-  set repairs 0
-  proc pad_hold {name cell} {
-    global repairs
-    incr repairs
-    insert_buffer -buffer_cell $cell -load_pins [get_pins [string map {[ \[ ] \]} $name]] \
-      -buffer_name eco_hold_$repairs -net_name eco_hold_net_$repairs
-  }
-  proc buffer_net {name cell x y} {
-    global repairs
-    incr repairs
-    insert_buffer -net $name -buffer_cell $cell -location [list $x $y] \
-      -buffer_name eco_repeater_$repairs -net_name eco_repeater_net_$repairs
-  }
-  set_global_routing_layer_adjustment Metal2 0.5
-  set_global_routing_layer_adjustment Metal3 0.4
-  set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-  global_route -start_incremental
-  source $build_dir/eco_plan.tcl
-  puts "eco: $repairs repairs"
-  global_connect
-  detailed_placement -max_displacement $legal_reach
-  check_placement -verbose
-  global_route -end_incremental
-}
 
 # DETAILED ROUTE
 # Signals route on Metal2 to TopMetal1 and reach cell pins on Metal1;
@@ -52,7 +27,8 @@ route_detail
 
 # ANTENNAS
 # Each repair needs another detailed route; a few rounds clear what the
-# global route's diodes missed.
+# global route's diodes missed. The held trunk is special and is checked in
+# its own route.
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
@@ -63,4 +39,4 @@ while {[check_antennas] > 0 && $round < 3} {
 check_antennas -report_file $build_dir/antennas_$pass.rpt
 
 report_design_area
-write_db $build_dir/[dict get {trial routed_trial.odb final routed.odb} $pass]
+write_db $build_dir/routed_${pass}_held.odb
