@@ -3,18 +3,18 @@ dpc_beam,bench_beam_samples_per_256,96
 dpc_beam,bench_cycles,79935
 dpc_beam,bench_latency_max_cycles,842
 dpc_beam,bench_latency_min_cycles,842
-dpc_beam,cell_area_um2,707859
-dpc_beam,core_area_um2,1.82632e+06
-dpc_beam,die_area_um2,1.88511e+06
+dpc_beam,cell_area_um2,712192
+dpc_beam,core_area_um2,1.83184e+06
+dpc_beam,die_area_um2,1.8907e+06
 dpc_beam,excepted_endpoints,0
 dpc_beam,exceptions,4
-dpc_beam,hold_slack_ns,0.013871
+dpc_beam,hold_slack_ns,0.007083
 dpc_beam,period_ns,7.5
-dpc_beam,power_mw,69.5524
-dpc_beam,setup_slack_ns,0.59417
-dpc_beam,synth_cells,38277
-dpc_beam,timed_endpoints,21245
-dpc_beam,wire_length_um,1.66025e+06
+dpc_beam,power_mw,69.6319
+dpc_beam,setup_slack_ns,0.498599
+dpc_beam,synth_cells,38354
+dpc_beam,timed_endpoints,21243
+dpc_beam,wire_length_um,1.63362e+06
 talus_dpc,bench_beam_samples_per_256,96
 talus_dpc,bench_cycles,79935
 talus_dpc,bench_latency_max_cycles,842
