@@ -2350,6 +2350,86 @@ module talus_dpc_tb;
       expect_read(TWIDDLE + 12'(i), twiddle_mem[i], "twiddle table after the port resets");
   endtask
 
+  // CORE RESET DURING A COEFFICIENT MESSAGE
+  // With the link free, a coefficient write lands in its beam's memory 29 clk edges after the first
+  // clk edge that follows the reg_clk edge accepting the request. A core reset after the host has
+  // dropped reg_req and before that edge must drop the word. The word is not written again, so
+  // the first block after the reset shows whether it landed.
+  localparam int COEF_LANDING = 29;
+
+  // Beam 0 carries only the bin 0 product of a constant input.
+  task automatic lane_zero_block(output bit seen);
+    longint deadline;
+    constant_data = 1'b1;
+    constant_word = {4{12'sd700, 12'sd400}};
+    start_block(1'b0);
+    stream_begin(strobe_pattern(8, 0, 3, 5), 0);
+    seen = 1'b0;
+    deadline = now + LATENCY + 4 * FRAME;
+    while (out_count < KEPT && now < deadline) begin
+      @(posedge clk);
+      if (out_valid && out_data[23:0] != '0)
+        seen = 1'b1;
+    end
+    if (out_count < KEPT)
+      fail("no first block after a core reset during a coefficient message");
+    stop_block();
+    stream_end();
+    constant_data = 1'b0;
+  endtask
+
+  task automatic test_link_reset();
+    access_t result;
+    bit seen;
+    power_on_reset();
+    load_case(case_name);
+    load_memories();
+    irq_checking = 1'b0;
+
+    // BEAM 0 BANK 0 CLEARED
+    for (int bin = 0; bin < 128; bin++) begin
+      coef_mem[bin] = 32'h0;
+      reg_write_word(COEF + 12'(bin), 32'h0);
+    end
+    lane_zero_block(seen);
+    if (seen)
+      fail("beam 0 not silent with its bank 0 cleared");
+
+    // RESET IN EACH CYCLE OF THE WRITE
+    for (int k = 0; k <= COEF_LANDING + 6; k++) begin
+      longint entry;
+      int offset;
+      bit again;
+      bit landed;
+      reg_write_word(COEF, 32'h0);
+      wait_cycles(2 * COEF_LANDING);
+      fork
+        reg_access(1'b1, COEF, 32'h4000_0000, 1'b0, 0, result);
+        begin
+          wait (reg_req);
+          @(posedge reg_clk);
+          @(posedge clk);
+          #(0.1);
+          entry = now;
+          repeat (k) @(posedge clk);
+          #(0.2 * clk_period);
+          again = reg_req;
+          core_reset_begin();
+          #(4.0 * clk_period);
+          core_reset_end();
+        end
+      join
+      offset = int'(core_reset_from - entry);
+      landed = again || offset >= COEF_LANDING;
+      trace_note($sformatf("core reset %0d clk edges into a coefficient write, reg_req %0b", offset, again));
+      wait_cycles(8);
+      lane_zero_block(seen);
+      if (seen != landed)
+        fail($sformatf("core reset %0d clk edges into a coefficient write with reg_req %0b: the word was %s, it should be %s",
+                       offset, again, seen ? "written" : "dropped", landed ? "written" : "dropped"));
+    end
+  endtask
+
   // RESTART AFTER A CLIPPING STOP
   // Beam 0 clips in block 0, and every stop falls while that block is still in the FFT. The
   // restart carries zeros (no stream at all with +idle) and comes later than a clip of the stopped
@@ -2461,6 +2541,7 @@ module talus_dpc_tb;
       "bursts": test_patterns("bursts");
       "handover": test_handover();
       "restart": test_restart();
+      "link_reset": test_link_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();
