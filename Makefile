@@ -220,15 +220,19 @@ top-route: top-clock
 # globally routed database, and the top is routed again from there. Each
 # route first routes the clock trunk alone on Metal4 to TopMetal1 and holds
 # it as fixed wiring while every other net is routed.
+# The reg_clk trunk leaves its pin on Metal3 and is routed with the other
+# nets (scripts/trunk_port_nets.py).
 top-droute: top-route
-	$(call trunk_route,$(TOP),talus_dpc,trunk_trial,$(TOP)/routed_global.odb,Metal4-TopMetal1,$(TOP_SETUP))
+	$(call stage,$(TOP)/stamps/trunk_ports.json,$(TOP)/routed_global.odb scripts/trunk_port_nets.py,$(TOP)/routed_global_ports.odb,$(TOP)/logs/trunk_ports.log,\
+	  openroad -python -exit -no_init scripts/trunk_port_nets.py $(TOP)/routed_global.odb $(TOP)/routed_global_ports.odb > $(TOP)/logs/trunk_ports.log 2>&1)
+	$(call trunk_route,$(TOP),talus_dpc,trunk_trial,$(TOP)/routed_global_ports.odb,Metal4-TopMetal1,$(TOP_SETUP))
 	$(call openroad_stage,$(TOP),detail,flow/talus_dpc/detail.tcl,\
 	  $(TOP)/trunk_trial_held.odb $(TOP)/route.guide flow/trunk_guides.tcl $(TOP_SETUP),$(TOP)/routed_trial_held.odb,ROUTE_PASS=trial)
 	$(call trunk_release,$(TOP),trunk_trial,$(TOP)/routed_trial_held.odb,$(TOP)/routed_trial.odb)
 	$(call openroad_stage,$(TOP),eco_plan,flow/talus_dpc/eco_plan.tcl,\
 	  $(TOP)/routed_trial.odb $(TOP_SETUP) flow/extract.tcl flow/report_timing.tcl,$(TOP)/eco_plan.tcl)
 	$(call openroad_stage,$(TOP),eco,flow/talus_dpc/eco.tcl,\
-	  $(TOP)/routed_global.odb $(TOP)/eco_plan.tcl $(TOP_SETUP),$(TOP)/eco_global.odb $(TOP)/eco.guide)
+	  $(TOP)/routed_global_ports.odb $(TOP)/eco_plan.tcl $(TOP_SETUP),$(TOP)/eco_global.odb $(TOP)/eco.guide)
 	$(call trunk_route,$(TOP),talus_dpc,trunk_final,$(TOP)/eco_global.odb,Metal4-TopMetal1,$(TOP_SETUP))
 	$(call openroad_stage,$(TOP),eco_route,flow/talus_dpc/detail.tcl,\
 	  $(TOP)/trunk_final_held.odb $(TOP)/eco.guide flow/trunk_guides.tcl $(TOP_SETUP),$(TOP)/routed_final_held.odb,ROUTE_PASS=final)

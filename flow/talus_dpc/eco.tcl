@@ -1,7 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set build_dir $::env(BUILD_DIR)/talus_dpc
 set design talus_dpc
-set odb $build_dir/routed_global.odb
+set odb $build_dir/routed_global_ports.odb
 set partitions {dpc_beam}
 set skip_constraints 1
 source $flow_dir/setup.tcl
