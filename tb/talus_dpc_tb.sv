@@ -2357,19 +2357,21 @@ module talus_dpc_tb;
   // the first block after the reset shows whether it landed.
   localparam int COEF_LANDING = 29;
 
-  // Beam 0 carries only the bin 0 product of a constant input.
-  task automatic lane_zero_block(output bit seen);
+  // Each lane carries only its beam's bin 0 product of a constant input.
+  task automatic lane_zero_block(output bit [3:0] seen);
     longint deadline;
     constant_data = 1'b1;
     constant_word = {4{12'sd700, 12'sd400}};
     start_block(1'b0);
     stream_begin(strobe_pattern(8, 0, 3, 5), 0);
-    seen = 1'b0;
+    seen = '0;
     deadline = now + LATENCY + 4 * FRAME;
     while (out_count < KEPT && now < deadline) begin
       @(posedge clk);
-      if (out_valid && out_data[23:0] != '0)
-        seen = 1'b1;
+      if (out_valid)
+        for (int beam = 0; beam < 4; beam++)
+          if (out_data[24 * beam +: 24] != '0)
+            seen[beam] = 1'b1;
     end
     if (out_count < KEPT)
       fail("no first block after a core reset during a coefficient message");
@@ -2380,53 +2382,62 @@ module talus_dpc_tb;
 
   task automatic test_link_reset();
     access_t result;
-    bit seen;
+    bit [3:0] seen;
+    bit [3:0] landed;
+    int offset [4];
+    bit again [4];
     power_on_reset();
     load_case(case_name);
     load_memories();
     irq_checking = 1'b0;
 
-    // BEAM 0 BANK 0 CLEARED
-    for (int bin = 0; bin < 128; bin++) begin
-      coef_mem[bin] = 32'h0;
-      reg_write_word(COEF + 12'(bin), 32'h0);
-    end
+    // BANK 0 OF EVERY BEAM CLEARED
+    // Bin-major order keeps the four links busy together.
+    for (int bin = 0; bin < 128; bin++)
+      for (int beam = 0; beam < 4; beam++) begin
+        coef_mem[256 * beam + bin] = 32'h0;
+        reg_write_word(COEF + 12'(256 * beam + bin), 32'h0);
+      end
     lane_zero_block(seen);
-    if (seen)
-      fail("beam 0 not silent with its bank 0 cleared");
+    if (seen != '0)
+      fail($sformatf("lanes %04b not silent with bank 0 of every beam cleared", seen));
 
     // RESET IN EACH CYCLE OF THE WRITE
+    // Each offset is applied to one write per beam in turn, and a single block then shows all four
+    // words, because a later reset leaves the memory of an earlier beam as it was.
     for (int k = 0; k <= COEF_LANDING + 6; k++) begin
-      longint entry;
-      int offset;
-      bit again;
-      bit landed;
-      reg_write_word(COEF, 32'h0);
-      wait_cycles(2 * COEF_LANDING);
-      fork
-        reg_access(1'b1, COEF, 32'h4000_0000, 1'b0, 0, result);
-        begin
-          wait (reg_req);
-          @(posedge reg_clk);
-          @(posedge clk);
-          #(0.1);
-          entry = now;
-          repeat (k) @(posedge clk);
-          #(0.2 * clk_period);
-          again = reg_req;
-          core_reset_begin();
-          #(4.0 * clk_period);
-          core_reset_end();
-        end
-      join
-      offset = int'(core_reset_from - entry);
-      landed = again || offset >= COEF_LANDING;
-      trace_note($sformatf("core reset %0d clk edges into a coefficient write, reg_req %0b", offset, again));
-      wait_cycles(8);
+      for (int beam = 0; beam < 4; beam++) begin
+        longint entry;
+        reg_write_word(COEF + 12'(256 * beam), 32'h0);
+        wait_cycles(2 * COEF_LANDING);
+        fork
+          reg_access(1'b1, COEF + 12'(256 * beam), 32'h4000_0000, 1'b0, 0, result);
+          begin
+            wait (reg_req);
+            @(posedge reg_clk);
+            @(posedge clk);
+            #(0.1);
+            entry = now;
+            repeat (k) @(posedge clk);
+            #(0.2 * clk_period);
+            again[beam] = reg_req;
+            core_reset_begin();
+            #(4.0 * clk_period);
+            core_reset_end();
+          end
+        join
+        offset[beam] = int'(core_reset_from - entry);
+        landed[beam] = again[beam] || offset[beam] >= COEF_LANDING;
+        trace_note($sformatf("core reset %0d clk edges into a coefficient write to beam %0d, reg_req %0b",
+                             offset[beam], beam, again[beam]));
+        wait_cycles(8);
+      end
       lane_zero_block(seen);
-      if (seen != landed)
-        fail($sformatf("core reset %0d clk edges into a coefficient write with reg_req %0b: the word was %s, it should be %s",
-                       offset, again, seen ? "written" : "dropped", landed ? "written" : "dropped"));
+      for (int beam = 0; beam < 4; beam++)
+        if (seen[beam] != landed[beam])
+          fail($sformatf("core reset %0d clk edges into a coefficient write to beam %0d with reg_req %0b: the word was %s, it should be %s",
+                         offset[beam], beam, again[beam], seen[beam] ? "written" : "dropped",
+                         landed[beam] ? "written" : "dropped"));
     end
   endtask
 
