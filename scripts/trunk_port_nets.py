@@ -1,4 +1,4 @@
-"""Gives a clock trunk net that leaves a port pin below Metal4 a rule of its own.
+"""Sets the rules of the clock trunk nets for the trunk route.
 
     openroad -python -exit -no_init scripts/trunk_port_nets.py IN_ODB OUT_ODB
 
@@ -8,14 +8,21 @@ Metal4 and Metal5 in front of the neighbouring pins, which lie on alternate
 Metal3 and Metal5 tracks, and blocks their way out. Such a net gets
 clock_double_pin, a copy of clock_double with the same widths and spacings,
 so that it is routed with the other nets.
+
+A leaf net that the global route stage split behind a buffer of its own
+(clk_split_*) feeds only that buffer and is a trunk net from then on, but
+the clock builder gave it no rule. It gets clock_double.
 """
 import sys
 
 import odb
 
+from check_clock_trunks import trunk_nets
+
 RULE = "clock_double"
 PIN_RULE = "clock_double_pin"
 LOWEST = "Metal4"
+CLOCK_PORTS = ("clk", "reg_clk")
 
 
 def main(source, target):
@@ -26,6 +33,12 @@ def main(source, target):
     rule = block.findNonDefaultRule(RULE)
     if rule is None:
         raise SystemExit(f"trunk_port_nets: no rule {RULE}")
+    marked = []
+    for port in CLOCK_PORTS:
+        for net in trunk_nets(block, port):
+            if net.getNonDefaultRule() is None:
+                net.setNonDefaultRule(rule)
+                marked.append(net)
     moved = []
     for bterm in block.getBTerms():
         net = bterm.getNet()
@@ -46,6 +59,8 @@ def main(source, target):
         for net in moved:
             net.setNonDefaultRule(copy)
     odb.write_db(db, target)
+    print(f"trunk_port_nets: {len(marked)} trunk nets without a rule take {RULE}: "
+          + ", ".join(net.getName() for net in marked))
     print(f"trunk_port_nets: {len(moved)} trunk nets from pins below {LOWEST} take {PIN_RULE}: "
           + ", ".join(net.getName() for net in moved))
 
