@@ -3,11 +3,15 @@
 SIGNOFF_CORES ?= 8
 LEVELS := dpc_beam talus_dpc
 
-.PHONY: model-check schedule-check bench bench-misses unit-tests four-state four-state-bad function-signoff early-signoff ci ci-model ci-parallel
+.PHONY: model-check run-lists schedule-check bench bench-misses unit-tests four-state four-state-bad function-signoff early-signoff ci ci-model ci-parallel
 
 model-check:
 	$(PYTHON) model/test_dpc_model.py
 	$(PYTHON) tests/cases/generate.py --check
+
+# The sign-off's bench runs are those of tb/runs.txt.
+run-lists:
+	$(PYTHON) tb/check_run_lists.py
 
 schedule-check:
 	$(PYTHON) model/schedule.py --random 500
@@ -53,7 +57,7 @@ early-signoff: $(BEAM)/placed.odb $(TOP)/synth.v
 
 # CI
 
-ci-model: model-check schedule-check
+ci-model: model-check schedule-check run-lists
 
 ci-parallel: function-signoff ci-flow four-state
 
