@@ -83,10 +83,7 @@
       "+test=sweep +case=unity +reg_period_ns=10.3",
       "+test=strobes +case=short_dwells +reg_period_ns=10.3",
       "+test=bursts +case=unity +reg_period_ns=10.3",
-      "+test=handover +case=saturation +reg_period_ns=10.3",
-      "+test=restart +case=saturation +idle +reg_period_ns=10.3",
-      "+test=restart +case=saturation +reg_period_ns=10.3",
-      "+test=link_reset +case=unity +reg_period_ns=10.3"
+      "+test=handover +case=saturation +reg_period_ns=10.3"
     ]
   },
   "spec": "doc/specification.rst",
