@@ -186,3 +186,20 @@ aged) and hold +0.072 ns (fast), with no transition miss.
 A repair that a second route undoes would show in the final figures; a
 third pass is not in the flow. Endpoints that the final route leaves under
 0.08 ns are not repaired again.
+
+Repairs with a held trunk
+-------------------------
+
+Since 43ab870 each route first routes the clock trunk alone and holds it
+(``runs/trunks.rst``). The repairs are therefore made in a session of their
+own (``flow/talus_dpc/eco.tcl``), which writes the repaired global route,
+and the trunk and the other nets are routed from there. At 886f0e1 the trial
+route called for 45 repairs, all delay cells:
+
+.. code-block:: text
+
+   figures: trial slow setup_wns 0.179 setup_tns 0.00 hold_wns 0.155 hold_tns 0.00
+   figures: trial fast setup_wns 2.292 setup_tns 0.00 hold_wns 0.038 hold_tns 0.00
+   figures: final slow setup_wns 0.173 setup_tns 0.00 hold_wns 0.299 hold_tns 0.00
+   figures: final typ setup_wns 1.655 setup_tns 0.00 hold_wns 0.175 hold_tns 0.00
+   figures: final fast setup_wns 2.297 setup_tns 0.00 hold_wns 0.077 hold_tns 0.00

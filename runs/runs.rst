@@ -208,3 +208,53 @@ changed the design are beside this table.
      - 0
      - 0
      - both levels SIGNOFF PASS with every figure equal to dpc_beam.full and talus_dpc.full; project checks as before, trunk report fails
+   * - dpc_beam.full (restart fix)
+     - cf1506f
+     - dpc_beam
+     - flow to GDS with the slot flush, full sign-off
+     - +0.561
+     - 0
+     - -0.004 (fast)
+     - 0
+     - 0
+     - SIGNOFF FAIL: hold on u_in_ram A_ADDR[4] and 0.8167 ns transition on a 507 um scan-out net; trunk report 279 of 639
+   * - talus_dpc (restart fix)
+     - cf1506f
+     - talus_dpc
+     - flow to GDS, project checks only
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - trunk report 206 of 434; flat hold -0.004 ns on the same SRAM address
+   * - dpc_beam.full (record)
+     - fae5fba
+     - dpc_beam
+     - held trunk, hold margin 0.1 ns and slew margin 30% after global route, full sign-off
+     - +0.499
+     - 0
+     - +0.007 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks; 69.6 mW; trunk report passes, 639 nets
+   * - talus_dpc.full (record)
+     - 43ab870
+     - talus_dpc
+     - held trunk in both routes, reg_clk routed with the signals, full sign-off
+     - +0.252
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; 312.9 mW; trunk report 2 of 445
+   * - talus_dpc flow
+     - 886f0e1
+     - talus_dpc
+     - split clock leaf given the trunk rule, flow from the trunk route to GDS at six threads (``NUM_CORES=6``; ``make`` runs eight), project checks
+     - -
+     - -
+     - -
+     - 0
+     - 0 router markers
+     - trunk report 1 of 445 (reg_clk); flat setup -0.004 ns on in_valid to the egress, hold +0.007 ns

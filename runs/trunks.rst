@@ -3,24 +3,100 @@ Clock trunk layers
 
 The trunk report (``scripts/check_clock_trunks.py``, ``make check-trunks``)
 lists every clock net above the leaf buffers with more than 3 um of wire
-below Metal4 or at default width. Both levels fail it:
+below Metal4 or at default width. We now route the trunk alone and hold it
+as fixed wiring while every other net is routed, and the partition passes:
 
 .. code-block:: text
 
-   check_clock_trunks: dpc_beam FAIL, 259 of 639 trunk nets below Metal4 or at default width, listed in build/checks/trunks/dpc_beam.txt
-   check_clock_trunks: talus_dpc FAIL, 231 of 452 trunk nets below Metal4 or at default width, listed in build/checks/trunks/talus_dpc.txt
+   check_clock_trunks: dpc_beam PASS, 639 trunk nets on Metal4 and above at double width, in build/dpc_beam/final.odb
 
-These are the final databases of ``dpc_beam.full`` (9709267) and
-``talus_dpc.full`` (ddc12c8). Every trunk net has the double-width rule,
-and the global router keeps the trunk nets that span more than one gcell
-to Metal4 and above (``set_routing_layers -clock``), including the nets
-named ``clknet_leaf_*`` that feed only clock gates. The spans below Metal4
-come from the detailed router. Most are 3 to 15 um on Metal3 between
-buffers a few sites apart. The longest, ``clknet_1_0_0__32582_`` with 71 um
-on Metal3, has a guide that runs that span on Metal5.
+That is the final database of ``dpc_beam.full`` at fae5fba, which passes the
+sign-off command with DRC, LVS and antennas clean. The top keeps one net on
+the list:
 
-Experiments on copies of the partition's global-routed database, at four
-threads, none of them in the flow:
+.. code-block:: text
+
+   talus_dpc reg_clk reg_clk: 6.4 um on Metal3
+   check_clock_trunks: talus_dpc FAIL, 1 of 445 trunk nets below Metal4 or at default width, listed in build/checks/trunks/talus_dpc.txt
+
+The ``reg_clk`` pin is drawn on a Metal3 track of the register port's pin
+row, where pins alternate between Metal3 and Metal5 at 0.42 um. Routed in
+the trunk session, its trunk climbed to Metal5 in front of the neighbouring
+pins and the trial route was left with five markers, a short to
+``reg_addr[6]`` among them. So a trunk net that leaves a port pin below
+Metal4 keeps a copy of the rule (``clock_double_pin``,
+``scripts/trunk_port_nets.py``) and is routed with the signals, and it
+leaves its pin on Metal3. Moving the pin to Metal5 with free tracks beside
+it, as ``clk`` has, would clear it, but changes the top's floorplan and was
+not run.
+
+The same script gives the trunk rule to a leaf net that the top's global
+route stage split behind a buffer of its own. Such a net then feeds only
+that buffer, so the report counts it as a trunk net, and without the rule it
+was routed at default width (``clknet_5_23_1_clk_north_5_out_regs``, 633 um
+on Metal4 and Metal5 at 43ab870).
+
+Trunk route and hold
+--------------------
+
+The detailed router has one layer range for every net, so the trunk gets a
+session of its own (``flow/trunk_route.tcl``). Every other signal net is
+made special there and loses its guides, and the trunk nets (the nets with
+the ``clock_double`` rule) are routed on the clock layers alone, Metal4 and
+Metal5 in the partition and Metal4 to TopMetal1 at the top. Pins are still
+reached from Metal1 by via stacks. Antennas of the trunk are checked and
+repaired in the same session.
+
+The router must then keep that wiring. Left as regular wiring without
+guides, it was routed again in the router's last iterations (317 of 641
+nets back below Metal4), and it is read back narrower than it was written,
+which gave 358 spacing markers on the trunk. The one we looked at
+(``clknet_1_0_0__32652_`` at 232.1, 1003.4 um) lies inside the drawn metal
+of a double-width jog, where two pieces read back at default width leave a
+0.28 um gap. So ``scripts/trunk_hold.py``
+copies each trunk net's wiring, shape for shape, into special wiring and
+removes the regular wiring. The router keeps special wiring as it is and
+routes around its exact shapes. The detail stage then gives the other nets
+their guides back, routes them, and the trunk gets its regular wiring back
+from the trunk session unchanged. Two faults of the first attempts had to
+be handled in the hold:
+
+- The path iterator leaves out the router's patches (RECT), 5,084 of them in
+  the partition. Without them in the copy, the other nets were routed
+  against via landings that were too short, and the kit's DRC deck (back
+  end only, on a GDS streamed without fill) found 144 spacing markers
+  (M2.b 136, M4.b 7, M3.b 1), such as a signal's Via2 landing 0.125 um
+  from a trunk patch on Metal2. The hold now reads the
+  patches from the wire data.
+- The router crashed writing pin access (``dbITerm::setAccessPoint``) when
+  the database carried the trunk session's access points. The hold drops
+  them, so the second route computes pin access afresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before (single route)
+     - Held trunk
+     - Router markers
+     - Extra time, 8 threads
+   * - dpc_beam
+     - 279 of 639 fail (final database at cf1506f)
+     - 639 of 639 pass (fae5fba)
+     - 0
+     - 2 min trunk route, hold and release under 1 min
+   * - talus_dpc
+     - 206 of 434 fail (final database at cf1506f)
+     - 444 of 445 pass (886f0e1)
+     - 0 in the trial and the final route
+     - 2 min for each of the two trunk routes at 6 threads
+
+Earlier experiments
+-------------------
+
+The attempts below led to the held trunk. They ran on copies of the
+partition's global-routed database before fae5fba, at four threads, and
+none of them is in the flow.
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +175,11 @@ and Metal2 guides, whatever its clock layers (``_32568_``). The wide rule
 made no difference.
 
 The 41 markers after read-back are all Metal4 spacing on single trunk
-nets, 0.04 um slivers where a via's landing meets a double-width jog
-(``clknet_7_50_0_clk_regs`` at 381.5, 806.6 um): the same wires had none
-in the session that routed them. The router reads back double-width wires
+nets, 0.04 um wide, where a via's landing meets a double-width jog
+(``clknet_7_50_0_clk_regs`` at 381.5, 806.6 um). The same wires had none in
+the session that routed them. The marker on ``clknet_6_5_0_clk_regs`` at
+151.56, 338.1 um lies inside the wire's drawn 0.4 um width, so that one
+is no sliver in the layout. The others were not examined. The router reads double-width wires back
 differently from how it wrote them, which is also what shortened trunk
 nets in the ECO attempts (``eco_talus_dpc.rst``).
 
@@ -111,5 +189,6 @@ design only once (one DRT-0150 in the log), and the second route stopped
 with DRT-0218 (guide not connected to the design) on the other nets, whose
 guides lie on layers outside the first route's range.
 
-The trunk report stays a listed miss: the router has no layer range for
-each net, and a trunk routed in a session of its own can't be kept.
+The 41 markers after read-back are the same effect as the 358 above: the
+router reads double-width pieces back at default width. The hold avoids it
+by giving the router the trunk as special wiring with its exact shapes.

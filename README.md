@@ -26,23 +26,35 @@ it, drawn from its GDS by `make pictures`.
 ## Status
 
 Both levels are routed to GDS and pass the full sign-off command: the
-partition in run `dpc_beam.full` (commit 9709267) and the top in run
-`talus_dpc.full` (commit ddc12c8). The design is not yet released, because
-one of the project's own checks fails and the bench has a listed miss.
+partition in run `dpc_beam.full` (commit 4d67fc4) and the top in run
+`talus_dpc.full` (commit 4d67fc4). The design is not yet released, because
+two of the project's own checks fail, each on one net.
 
-* The trunk report lists trunk nets with short spans below Metal4 at both
-  levels, laid there by the detailed router (`runs/trunks.rst`).
-* The bench run in `tb/misses.txt` (`make bench-misses`) fails. A restart
-  soon after a stop with a clipping stream still reports old clips up to
-  about 180 cycles after the stop's acknowledgement, where the
-  specification allows about 120. The FFT slots keep the valid tags of the
-  stopped run, and the restart moves the slot counter before they drain.
+* The trunk report lists one net of the top, `reg_clk` itself, with 6.4 um
+  on Metal3. Its port pin is drawn on a Metal3 track of the register
+  port's pin row, so the net is routed with the signals and leaves the pin
+  on Metal3. The partition's trunk passes (`runs/trunks.rst`).
+* Flat timing misses setup by 0.004 ns at the slow aged corner on one
+  endpoint, from `in_valid` to the egress register `out_data[34]`. Its
+  input delay is referred to the clock of a `u_beam2` register, which the
+  flat tree puts 5.52 ns late. The top's sign-off, which times the path
+  against the partition views, passes it.
 
-`signoff/pending` lists both with their figures. The survivors of the
-mutation check at both levels change no port, for the reasons given in
-`tb/mutants.rst`. The RTL is frozen at commit 158b3b6: a later RTL change
-needs a reason from a report, a review or a failing test, and the restart
-miss is such a test.
+`signoff/pending` lists both with their figures. Each level routes its clock
+trunk alone on the clock layers and holds it as fixed wiring while the
+other nets are routed (`flow/trunk_route.tcl`, `scripts/trunk_hold.py`).
+The bench's restart and coefficient-link reset runs are sign-off's extra
+bench, because a design description may list twelve runs at most
+(`make run-lists` keeps `tb/runs.txt` and both lists in step). The
+survivors of the mutation check at both levels are discussed in
+`tb/mutants.rst`.
+
+The RTL was frozen at commit 158b3b6 and changed once since, at cf1506f,
+for the failing bench run `restart`: a stop and a soon restart in a
+clipping stream reported old clips, because the FFT slots kept the valid
+tags of the stopped run. They are now cleared while the partition is
+stopped, and `restart` is one of the bench's runs. Any further RTL change
+needs a reason from a report, a review or a failing test.
 
 The flat timing check reads each level's own extraction. It sees no top
 wire on the 400 nets that cross a partition's edge, because the timer
@@ -55,21 +67,25 @@ outputs of the partitions' two-port SRAMs.
 Figures below come from the full sign-off runs `dpc_beam.full` and
 `talus_dpc.full` (their figures are in `runs/signoff.csv`), the bench at
 a361c87, the project's checks (`make project-checks`) on the same
-databases, and the flow runs listed in `runs/runs.rst`.
+databases at 886f0e1, and the flow runs listed in `runs/runs.rst`. The
+top's stages from the trunk route to GDS in those databases ran at six
+threads (`NUM_CORES=6`); `make` runs them at eight, and the router can
+route differently at another count, so a rebuild may not repeat these
+figures exactly.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Samples per beam per 256 cycles | 96 | 96 | bench `workload` |
 | Ingress-to-egress latency | constant, at most 900 cycles | 842 for every sample (spread 0) | bench `workload` |
-| Partition size | 17,500 instances planned | 30,807 logic cells at 12 bits | `dpc_beam.full` |
+| Partition size | 17,500 instances planned | 30,871 logic cells at 12 bits | `dpc_beam.full` |
 | Top's own size | 10,000 instances planned | 3,783 logic cells | `talus_dpc.full` |
-| Partition utilization | 52% at the first placement | 51.9% at floorplan, 59.8% routed | floorplan run, `dpc_beam.full` |
-| Partition die | from 52% utilization | 1479.84 x 1273.86 um, 1.885 mm2 | `dpc_beam.full` |
-| Top outline | L from the partition's die | 4639.36 x 2627.78 um less a 1579.84 x 1133.76 um notch, 10.40 mm2 | `talus_dpc.full`, `make check-floorplan-final` |
-| Partition setup, slow aged corner, 7.5 ns | no negative slack | +0.594 ns | `dpc_beam.full` |
-| Partition hold, every corner and mode | no negative slack | +0.014 ns (fast corner) | `dpc_beam.full` |
-| Partition clock slew at the registers, typical | 150 ps | 86 ps | `dpc_beam.full` |
-| Partition static IR drop, fed at the top's straps | 1.5% per rail | 0.076% VDD, 0.058% VSS | `dpc_beam.full` |
+| Partition utilization | 52% at the first placement | 52% at floorplan, 59.9% routed | floorplan run, `make check-floorplan-final` |
+| Partition die | from 52% utilization | 1479.84 x 1277.64 um, 1.891 mm2 | `dpc_beam.full` |
+| Top outline | L from the partition's die | 4639.36 x 2635.34 um less a 1579.84 x 1137.54 um notch, 10.43 mm2 | `talus_dpc.full`, `make check-floorplan-final` |
+| Partition setup, slow aged corner, 7.5 ns | no negative slack | +0.499 ns | `dpc_beam.full` |
+| Partition hold, every corner and mode | no negative slack | +0.007 ns (fast corner, an SRAM address) | `dpc_beam.full` |
+| Partition clock slew at the registers, typical | 150 ps | 64 ps | `dpc_beam.full` |
+| Partition static IR drop, fed at the top's straps | 1.5% per rail | 0.049% VDD, 0.049% VSS | `dpc_beam.full` |
 | Partition power, workload | none | 69.6 mW | `dpc_beam.full` |
 | Partition DRC, LVS, antennas | clean | clean | `dpc_beam.full` |
 | Top setup, slow aged corner, 7.5 ns | no negative slack | +0.148 ns (scan output), +0.185 ns between registers | `talus_dpc.full` |
@@ -81,10 +97,10 @@ databases, and the flow runs listed in `runs/runs.rst`.
 | Power, workload, with four partitions | none | 312.4 mW | `talus_dpc.full` |
 | Top DRC, LVS, antennas | clean | clean | `talus_dpc.full` |
 | Top utilization | none | 65.7% of the core with the partitions and SRAMs | `talus_dpc.full` |
-| Clock-path slew, every corner and mode | 0.35 ns | 0.178 ns partition, 0.256 ns top (an SRAM clock pin), slow aged | `make check-clock-slew` |
+| Clock-path slew, every corner and mode | 0.35 ns | 0.157 ns partition, 0.205 ns top, slow aged | `make check-clock-slew` |
 | Scan flush | every chain shifts | partition 4 chains of 1255 and 1256 flops; top 4 chains of 5538 to 5543 flops through the partitions and one of 90 on reg_clk | `make check-scan` |
-| Flat timing across the hierarchy | no negative slack | setup +0.185 ns (slow aged), hold +0.014 ns (fast, inside a partition) | `make check-flat-timing` |
-| Clock trunks | none below Metal4 or at default width | partition 259 of 639 and top 231 of 452 trunk nets have wire below Metal4 | `make check-trunks` |
+| Flat timing across the hierarchy | no negative slack | setup -0.004 ns on one endpoint (slow aged, `in_valid` to the egress), hold +0.007 ns (fast, inside a partition) | `make check-flat-timing` |
+| Clock trunks | none below Metal4 or at default width | partition passes (639 nets); top 1 of 445, `reg_clk` with 6.4 um on Metal3 | `make check-trunks` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | pass, no TopMetal2 line is over 5 um wide (straps of 4 um) | `make check-tm2` |
 | Channel width | at most 40 um | 39.84 um | top global route |
 | Channel mouth use | under 60% of tracks | 11% to 44% | top global route |
@@ -100,7 +116,7 @@ needs and does not contain.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model checks, function sign-off (lock, design, bench, coverage, mutants) of both levels, the partition flow through global placement with its checks, and the early sign-off of both levels |
-| `make bench` | The thirteen top-level testbench runs on the RTL with Verilator |
+| `make bench` | The fifteen top-level testbench runs on the RTL with Verilator |
 | `make bench-misses` | The bench runs that the design fails, kept as listed misses (`tb/misses.txt`) |
 | `make unit-tests` | The FFT and partition unit benches |
 | `make synth` | Netlists of both levels |
