@@ -258,3 +258,33 @@ changed the design are beside this table.
      - 0
      - 0 router markers
      - trunk report 1 of 445 (reg_clk); flat setup -0.004 ns on in_valid to the egress, hold +0.007 ns
+   * - dpc_beam.full
+     - 41fa84b
+     - dpc_beam
+     - fifteen runs in the design description, full sign-off
+     - +0.499
+     - 0
+     - +0.007 (fast)
+     - 0
+     - 0
+     - SIGNOFF FAIL on design only (twelve runs at most); the mutation check caught mutant 17 with link_reset
+   * - dpc_beam.full (record)
+     - 4d67fc4
+     - dpc_beam
+     - extra bench of three runs, full sign-off, same databases as fae5fba
+     - +0.499
+     - 0
+     - +0.007 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks; 69.6 mW; survivors 25, 95, 104
+   * - talus_dpc.full (record)
+     - 4d67fc4
+     - talus_dpc
+     - databases of 886f0e1, extra bench, full sign-off
+     - +0.230
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; 312.9 mW; survivors 1, 17; CI on a clean clone of e5d2369 passed in 8 min 50 s

@@ -78,7 +78,7 @@ figures exactly.
 | Samples per beam per 256 cycles | 96 | 96 | bench `workload` |
 | Ingress-to-egress latency | constant, at most 900 cycles | 842 for every sample (spread 0) | bench `workload` |
 | Partition size | 17,500 instances planned | 30,871 logic cells at 12 bits | `dpc_beam.full` |
-| Top's own size | 10,000 instances planned | 3,783 logic cells | `talus_dpc.full` |
+| Top's own size | 10,000 instances planned | 3,944 cells after synthesis | `talus_dpc.full` |
 | Partition utilization | 52% at the first placement | 52% at floorplan, 59.9% routed | floorplan run, `make check-floorplan-final` |
 | Partition die | from 52% utilization | 1479.84 x 1277.64 um, 1.891 mm2 | `dpc_beam.full` |
 | Top outline | L from the partition's die | 4639.36 x 2635.34 um less a 1579.84 x 1137.54 um notch, 10.43 mm2 | `talus_dpc.full`, `make check-floorplan-final` |
@@ -88,13 +88,13 @@ figures exactly.
 | Partition static IR drop, fed at the top's straps | 1.5% per rail | 0.049% VDD, 0.049% VSS | `dpc_beam.full` |
 | Partition power, workload | none | 69.6 mW | `dpc_beam.full` |
 | Partition DRC, LVS, antennas | clean | clean | `dpc_beam.full` |
-| Top setup, slow aged corner, 7.5 ns | no negative slack | +0.148 ns (scan output), +0.185 ns between registers | `talus_dpc.full` |
-| Top hold, every corner and mode | no negative slack | +0.072 ns fast, +0.149 ns typical, +0.229 ns slow | `talus_dpc.full` |
-| Top transition | 0.8 ns | 0.7245 ns worst (slow aged) | `talus_dpc.full` |
-| Top clock slew at the registers, typical | 150 ps | 117 ps | `talus_dpc.full` |
-| Top port skew, slow aged | 0.5 ns | 0.42 ns | `talus_dpc.full` |
-| Top static IR drop, fed at the outline | 1.5% per rail | 0.75% VDD, 0.67% VSS | `talus_dpc.full` |
-| Power, workload, with four partitions | none | 312.4 mW | `talus_dpc.full` |
+| Top setup, slow aged corner, 7.5 ns | no negative slack | +0.230 ns (scan output), +0.280 ns to registers | `talus_dpc.full` |
+| Top hold, every corner and mode | no negative slack | +0.077 ns fast, +0.175 ns typical, +0.299 ns slow | `talus_dpc.full` |
+| Top transition | 0.8 ns | 0.725 ns worst (slow aged) | `talus_dpc.full` |
+| Top clock slew at the registers, typical | 150 ps | 93 ps | `talus_dpc.full` |
+| Top port skew, slow aged | 0.5 ns | 0.46 ns | `talus_dpc.full` |
+| Top static IR drop, fed at the outline | 1.5% per rail | 0.75% VDD, 0.68% VSS | `talus_dpc.full` |
+| Power, workload, with four partitions | none | 312.9 mW | `talus_dpc.full` |
 | Top DRC, LVS, antennas | clean | clean | `talus_dpc.full` |
 | Top utilization | none | 65.7% of the core with the partitions and SRAMs | `talus_dpc.full` |
 | Clock-path slew, every corner and mode | 0.35 ns | 0.157 ns partition, 0.205 ns top, slow aged | `make check-clock-slew` |
