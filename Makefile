@@ -192,7 +192,7 @@ $(BEAM_VIEWS): beam-abstract ;
 
 # TOP FLOW
 
-TOP_SETUP := flow/setup.tcl constraints/talus_dpc/func.sdc $(KIT_STAMP) $(BEAM_VIEWS)
+TOP_SETUP := flow/setup.tcl flow/talus_dpc/margins.tcl constraints/talus_dpc/func.sdc $(KIT_STAMP) $(BEAM_VIEWS)
 
 .PHONY: top-floorplan top-place top-repair top-clock top-route top-droute top-final top-gds
 top-floorplan: top-synth beam-abstract

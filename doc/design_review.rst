@@ -96,8 +96,8 @@ that covers it. Where the cover is not yet in place the row says so.
      - A 0.5 ns SRAM clock net at the slow aged corner passed every limit;
        default pin layers put trunk ends below Metal4.
      - ``set_max_transition 0.35 -clock_path`` in every SDC; tree built to it
-       at the slow aged corner; ``clk`` pins on Metal5 (top) and Metal4
-       (partition).
+       at the slow aged corner; ``clk`` and ``reg_clk`` pins on Metal5
+       (top), ``clk`` on Metal4 (partition).
      - Clock-path slew and trunk report scripts on every routed database.
        Not yet run: no routed database exists.
    * - R9

@@ -533,7 +533,8 @@ port and is asynchronous to ``clk``. In scan shift both run at 40 ns.
 Registers with an enable are gated with ``sg13g2_slgcp_1``, which passes
 the clock while ``scan_en`` is high.
 
-``clk`` enters on the west edge on Metal5 and runs east on Metal4 and above
+``clk`` and ``reg_clk`` enter on the west edge on Metal5, each with two
+free Metal5 tracks either side of its pin. ``clk`` runs east on Metal4 and above
 at double width to the root in the top logic, then to each partition's
 clock pin on Metal4 and to the top's leaf buffers. ``u_beam2`` is the
 farthest copy, about 3 mm from the pin. Inside a partition the trunk runs

@@ -327,6 +327,7 @@ check_placement -verbose
 # POST-TREE REPAIR
 set ::clock_tree_built 1
 read_constraints $design
+source $flow_dir/talus_dpc/margins.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tns

@@ -181,20 +181,27 @@ $blockage setSoft
 set pin_depth 0.72
 
 # Register port, clocks, resets and scan on the west edge in the channel
-# between u_beam0 and u_beam3, on every Metal3 and Metal5 track. The clock
-# is on Metal5 in the channel's middle, with two free tracks either side.
+# between u_beam0 and u_beam3, on every Metal3 and Metal5 track. Both
+# clocks are on Metal5, each with two free Metal5 tracks either side, so
+# that each trunk leaves its pin on a clock layer: clk in the channel's
+# middle, and reg_clk 12 tracks above it, beyond the signal pins. A reg_clk
+# pin on a Metal3 track of the signal row left its trunk 6.4 um of Metal3
+# (the trunk report at 4d67fc4's databases).
 set west_low [expr {$south_top + 2.0}]
 set west_high [expr {$north_bottom - 2.0}]
 set clock_y [expr {round(($west_low + $west_high) / 2.0 / 0.42) * 0.42}]
-draw_pin clk Metal5 0 [expr {$clock_y - 0.4}] 1.0 [expr {$clock_y + 0.4}]
+set register_clock_y [expr {$clock_y + 12 * 0.42}]
+foreach {name y} [list clk $clock_y reg_clk $register_clock_y] {
+  draw_pin $name Metal5 0 [expr {$y - 0.4}] 1.0 [expr {$y + 0.4}]
+}
 set slots {}
 for {set y [expr {ceil($west_low / 0.42) * 0.42}]} {$y <= $west_high} {set y [expr {$y + 0.42}]} {
   lappend slots [list Metal3 $y]
-  if {abs($y - $clock_y) > 1.0} {
+  if {abs($y - $clock_y) > 1.0 && abs($y - $register_clock_y) > 1.0} {
     lappend slots [list Metal5 $y]
   }
 }
-set west [port_names {reg_clk reg_rst_n rst_n reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*] reg_irq scan_en test_mode scan_in[*] scan_out[*]}]
+set west [port_names {reg_rst_n rst_n reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*] reg_irq scan_en test_mode scan_in[*] scan_out[*]}]
 if {[llength $west] > [llength $slots]} {
   error "floorplan: [llength $west] west pins for [llength $slots] tracks"
 }
