@@ -203,3 +203,21 @@ route called for 45 repairs, all delay cells:
    figures: final slow setup_wns 0.173 setup_tns 0.00 hold_wns 0.299 hold_tns 0.00
    figures: final typ setup_wns 1.655 setup_tns 0.00 hold_wns 0.175 hold_tns 0.00
    figures: final fast setup_wns 2.297 setup_tns 0.00 hold_wns 0.077 hold_tns 0.00
+
+At 40e6814 (``reg_clk`` pin on Metal5, the 0.3 ns ingress margin of
+``flow/talus_dpc/margins.tcl``, every stage at eight threads) the trial
+route called for 69 repairs, 66 delay cells and 3 buffers:
+
+.. code-block:: text
+
+   figures: trial slow setup_wns 0.159 setup_tns 0.00 hold_wns 0.077 hold_tns 0.00
+   figures: trial fast setup_wns 2.203 setup_tns 0.00 hold_wns 0.010 hold_tns 0.00
+   figures: trial slew 9 capacitance 0 fanout 0
+   figures: final slow setup_wns 0.155 setup_tns 0.00 hold_wns 0.278 hold_tns 0.00
+   figures: final typ setup_wns 1.530 setup_tns 0.00 hold_wns 0.180 hold_tns 0.00
+   figures: final fast setup_wns 2.199 setup_tns 0.00 hold_wns 0.074 hold_tns 0.00
+   figures: final slew 0 capacitance 0 fanout 0
+
+Sign-off's run ``talus_dpc.full`` on 40e6814 read setup +0.261 ns (a scan
+output; +0.352 ns to registers) and hold +0.074 ns (fast), with no
+transition miss.

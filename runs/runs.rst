@@ -288,3 +288,33 @@ changed the design are beside this table.
      - 0
      - 0
      - SIGNOFF PASS, 30 checks; 312.9 mW; survivors 1, 17; CI on a clean clone of e5d2369 passed in 8 min 50 s
+   * - dpc_beam.full
+     - 40e6814
+     - dpc_beam
+     - same databases as fae5fba (no input of the partition changed), full sign-off
+     - +0.499
+     - 0
+     - +0.007 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks; 69.6 mW; survivors 25, 95, 104; figures equal to the record
+   * - talus_dpc flow
+     - 40e6814
+     - talus_dpc
+     - reg_clk pin on Metal5, 0.3 ns ingress margin in the repair stages, floorplan to GDS at eight threads (``make top-gds``, 38 min)
+     - +0.155 (flow's report)
+     - 0
+     - +0.074 (fast)
+     - 0
+     - 0 router markers in the trunk, trial and final routes
+     - 69 repairs from the trial route; trunk report passes, 439 nets; flat timing passes, setup +0.352 ns, hold +0.007 ns
+   * - talus_dpc.full (record)
+     - 40e6814
+     - talus_dpc
+     - the databases of that flow, full sign-off with --record, project checks
+     - +0.261
+     - 0
+     - +0.074 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; 312.7 mW; survivors 1, 17; every project check passes and each bad case fails

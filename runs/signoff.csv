@@ -19,17 +19,17 @@ talus_dpc,bench_beam_samples_per_256,96
 talus_dpc,bench_cycles,79935
 talus_dpc,bench_latency_max_cycles,842
 talus_dpc,bench_latency_min_cycles,842
-talus_dpc,cell_area_um2,256014
+talus_dpc,cell_area_um2,255397
 talus_dpc,core_area_um2,1.21249e+07
 talus_dpc,die_area_um2,1.22263e+07
 talus_dpc,excepted_endpoints,356
 talus_dpc,exceptions,16
-talus_dpc,hold_slack_ns,0.076732
+talus_dpc,hold_slack_ns,0.074138
 talus_dpc,latency_spread_cycles,0
 talus_dpc,max_delays_ns,7.5
 talus_dpc,period_ns,7.5
-talus_dpc,power_mw,312.899
-talus_dpc,setup_slack_ns,0.230048
+talus_dpc,power_mw,312.721
+talus_dpc,setup_slack_ns,0.260763
 talus_dpc,synth_cells,3944
 talus_dpc,timed_endpoints,10575
-talus_dpc,wire_length_um,1.81032e+06
+talus_dpc,wire_length_um,1.81798e+06

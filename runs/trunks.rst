@@ -11,30 +11,40 @@ as fixed wiring while every other net is routed, and the partition passes:
    check_clock_trunks: dpc_beam PASS, 639 trunk nets on Metal4 and above at double width, in build/dpc_beam/final.odb
 
 That is the final database of ``dpc_beam.full`` at fae5fba, which passes the
-sign-off command with DRC, LVS and antennas clean. The top keeps one net on
-the list:
+sign-off command with DRC, LVS and antennas clean. The top passes too, on
+the databases of 40e6814, built at eight threads:
+
+.. code-block:: text
+
+   check_clock_trunks: talus_dpc PASS, 439 trunk nets on Metal4 and above at double width, in build/talus_dpc/final.odb
+
+Up to 4d67fc4 the top kept one net on the list:
 
 .. code-block:: text
 
    talus_dpc reg_clk reg_clk: 6.4 um on Metal3
    check_clock_trunks: talus_dpc FAIL, 1 of 445 trunk nets below Metal4 or at default width, listed in build/checks/trunks/talus_dpc.txt
 
-The ``reg_clk`` pin is drawn on a Metal3 track of the register port's pin
+The ``reg_clk`` pin was drawn on a Metal3 track of the register port's pin
 row, where pins alternate between Metal3 and Metal5 at 0.42 um. Routed in
 the trunk session, its trunk climbed to Metal5 in front of the neighbouring
 pins and the trial route was left with five markers, a short to
 ``reg_addr[6]`` among them. So a trunk net that leaves a port pin below
 Metal4 keeps a copy of the rule (``clock_double_pin``,
-``scripts/trunk_port_nets.py``) and is routed with the signals, and it
-leaves its pin on Metal3. Moving the pin to Metal5 with free tracks beside
-it, as ``clk`` has, would clear it, but changes the top's floorplan and was
-not run.
+``scripts/trunk_port_nets.py``) and is routed with the signals, and it left
+its pin on Metal3. At 40e6814 the pin is drawn on Metal5 like ``clk``'s, 12
+tracks above it and beyond the signal pins, with two free Metal5 tracks
+either side (``flow/talus_dpc/floorplan.tcl``). The script then moves no
+net (``trunk_port_nets: 0 trunk nets from pins below Metal4``), the trunk
+session routes ``reg_clk`` with the other trunk nets, and the trial and
+final routes end with no marker.
 
 The same script gives the trunk rule to a leaf net that the top's global
 route stage split behind a buffer of its own. Such a net then feeds only
 that buffer, so the report counts it as a trunk net, and without the rule it
 was routed at default width (``clknet_5_23_1_clk_north_5_out_regs``, 633 um
-on Metal4 and Metal5 at 43ab870).
+on Metal4 and Metal5 at 43ab870). At 40e6814 the split net is
+``clknet_5_20_1_clk_north_5_out_regs``.
 
 Trunk route and hold
 --------------------
@@ -87,9 +97,9 @@ be handled in the hold:
      - 2 min trunk route, hold and release under 1 min
    * - talus_dpc
      - 206 of 434 fail (final database at cf1506f)
-     - 444 of 445 pass (886f0e1)
+     - 439 of 439 pass (40e6814; 444 of 445 at 886f0e1)
      - 0 in the trial and the final route
-     - 2 min for each of the two trunk routes at 6 threads
+     - 2 min for each of the two trunk routes at 8 threads
 
 Earlier experiments
 -------------------

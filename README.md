@@ -25,27 +25,24 @@ it, drawn from its GDS by `make pictures`.
 
 ## Status
 
-Both levels are routed to GDS and pass the full sign-off command: the
-partition in run `dpc_beam.full` (commit 4d67fc4) and the top in run
-`talus_dpc.full` (commit 4d67fc4). The design is not yet released, because
-two of the project's own checks fail, each on one net.
+Both levels are routed to GDS and pass the full sign-off command at commit
+40e6814: the partition in run `dpc_beam.full` and the top in run
+`talus_dpc.full`, with every stage of both levels built at eight threads,
+as `make` builds them. The project's own checks pass on the same databases
+(`make project-checks`), and `signoff/pending` is empty.
 
-* The trunk report lists one net of the top, `reg_clk` itself, with 6.4 um
-  on Metal3. Its port pin is drawn on a Metal3 track of the register
-  port's pin row, so the net is routed with the signals and leaves the pin
-  on Metal3. The partition's trunk passes (`runs/trunks.rst`).
-* Flat timing misses setup by 0.004 ns at the slow aged corner on one
-  endpoint, from `in_valid` to the egress register `out_data[34]`. Its
-  input delay is referred to the clock of a `u_beam2` register, which the
-  flat tree puts 5.52 ns late. The top's sign-off, which times the path
-  against the partition views, passes it.
-
-`signoff/pending` lists both with their figures. Each level routes its clock
-trunk alone on the clock layers and holds it as fixed wiring while the
-other nets are routed (`flow/trunk_route.tcl`, `scripts/trunk_hold.py`).
-The bench's restart and coefficient-link reset runs are sign-off's extra
-bench, because a design description may list twelve runs at most
-(`make run-lists` keeps `tb/runs.txt` and both lists in step). The
+Each level routes its clock trunk alone on the clock layers and holds it
+as fixed wiring while the other nets are routed (`flow/trunk_route.tcl`,
+`scripts/trunk_hold.py`); both clock pins of the top are drawn on Metal5,
+and the trunk report is empty at both levels (`runs/trunks.rst`). The top's
+repair stages time the ingress ports against an input delay 0.3 ns longer
+than the specification's (`flow/talus_dpc/margins.tcl`), because flat
+timing refers the ingress budget to the mean clock arrival over every
+register, the partitions' included, which lay 0.28 ns after the top's own
+at 4d67fc4. Sign-off and the project's checks read the specification's
+constraints alone. The bench's restart and coefficient-link reset runs are
+sign-off's extra bench, because a design description may list twelve runs
+at most (`make run-lists` keeps `tb/runs.txt` and both lists in step). The
 survivors of the mutation check at both levels are discussed in
 `tb/mutants.rst`.
 
@@ -65,13 +62,9 @@ other 384 drivers that it reports without parasitics are the unused read
 outputs of the partitions' two-port SRAMs.
 
 Figures below come from the full sign-off runs `dpc_beam.full` and
-`talus_dpc.full` (their figures are in `runs/signoff.csv`), the bench at
-a361c87, the project's checks (`make project-checks`) on the same
-databases at 886f0e1, and the flow runs listed in `runs/runs.rst`. The
-top's stages from the trunk route to GDS in those databases ran at six
-threads (`NUM_CORES=6`); `make` runs them at eight, and the router can
-route differently at another count, so a rebuild may not repeat these
-figures exactly.
+`talus_dpc.full` at 40e6814 (their figures are in `runs/signoff.csv`), the
+bench at a361c87, the project's checks (`make project-checks`) on the same
+databases, and the flow runs listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -88,22 +81,22 @@ figures exactly.
 | Partition static IR drop, fed at the top's straps | 1.5% per rail | 0.049% VDD, 0.049% VSS | `dpc_beam.full` |
 | Partition power, workload | none | 69.6 mW | `dpc_beam.full` |
 | Partition DRC, LVS, antennas | clean | clean | `dpc_beam.full` |
-| Top setup, slow aged corner, 7.5 ns | no negative slack | +0.230 ns (scan output), +0.280 ns to registers | `talus_dpc.full` |
-| Top hold, every corner and mode | no negative slack | +0.077 ns fast, +0.175 ns typical, +0.299 ns slow | `talus_dpc.full` |
-| Top transition | 0.8 ns | 0.725 ns worst (slow aged) | `talus_dpc.full` |
-| Top clock slew at the registers, typical | 150 ps | 93 ps | `talus_dpc.full` |
-| Top port skew, slow aged | 0.5 ns | 0.46 ns | `talus_dpc.full` |
+| Top setup, slow aged corner, 7.5 ns | no negative slack | +0.261 ns (scan output), +0.352 ns to registers | `talus_dpc.full` |
+| Top hold, every corner and mode | no negative slack | +0.074 ns fast, +0.180 ns typical, +0.279 ns slow | `talus_dpc.full` |
+| Top transition | 0.8 ns | 0.710 ns worst (slow aged) | `talus_dpc.full` |
+| Top clock slew at the registers, typical | 150 ps | 104 ps | `talus_dpc.full` |
+| Top port skew, slow aged | 0.5 ns | 0.48 ns (`clk`), 0.37 ns (`reg_clk`, 1.2 ns) | `talus_dpc.full` |
 | Top static IR drop, fed at the outline | 1.5% per rail | 0.75% VDD, 0.68% VSS | `talus_dpc.full` |
-| Power, workload, with four partitions | none | 312.9 mW | `talus_dpc.full` |
+| Power, workload, with four partitions | none | 312.7 mW | `talus_dpc.full` |
 | Top DRC, LVS, antennas | clean | clean | `talus_dpc.full` |
-| Top utilization | none | 65.7% of the core with the partitions and SRAMs | `talus_dpc.full` |
-| Clock-path slew, every corner and mode | 0.35 ns | 0.157 ns partition, 0.205 ns top, slow aged | `make check-clock-slew` |
+| Top utilization | none | 65.7% of the core with the partitions and SRAMs | top finish stage (`report_design_area`) |
+| Clock-path slew, every corner and mode | 0.35 ns | 0.157 ns partition, 0.192 ns top, slow aged | `make check-clock-slew` |
 | Scan flush | every chain shifts | partition 4 chains of 1255 and 1256 flops; top 4 chains of 5538 to 5543 flops through the partitions and one of 90 on reg_clk | `make check-scan` |
-| Flat timing across the hierarchy | no negative slack | setup -0.004 ns on one endpoint (slow aged, `in_valid` to the egress), hold +0.007 ns (fast, inside a partition) | `make check-flat-timing` |
-| Clock trunks | none below Metal4 or at default width | partition passes (639 nets); top 1 of 445, `reg_clk` with 6.4 um on Metal3 | `make check-trunks` |
+| Flat timing across the hierarchy | no negative slack | setup +0.352 ns (slow aged), hold +0.007 ns (fast, inside a partition) | `make check-flat-timing` |
+| Clock trunks | none below Metal4 or at default width | none: partition 639 nets, top 439 nets | `make check-trunks` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | pass, no TopMetal2 line is over 5 um wide (straps of 4 um) | `make check-tm2` |
 | Channel width | at most 40 um | 39.84 um | top global route |
-| Channel mouth use | under 60% of tracks | 11% to 44% | top global route |
+| Channel mouth use | under 60% of tracks | 11% to 55% (100 nets a partition, from its pins) | top global route, `make check-floorplan-final` |
 
 ## Building and testing
 
