@@ -64,7 +64,8 @@ outputs of the partitions' two-port SRAMs.
 Figures below come from the full sign-off runs `dpc_beam.full` and
 `talus_dpc.full` at 40e6814 (their figures are in `runs/signoff.csv`), the
 bench at a361c87, the project's checks (`make project-checks`) on the same
-databases, and the flow runs listed in `runs/runs.rst`.
+databases, and the flow runs listed in `runs/runs.rst`. The figures of
+each level and mode are in `runs/figures.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
