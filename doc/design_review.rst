@@ -98,8 +98,9 @@ that covers it. Where the cover is not yet in place the row says so.
      - ``set_max_transition 0.35 -clock_path`` in every SDC; tree built to it
        at the slow aged corner; ``clk`` and ``reg_clk`` pins on Metal5
        (top), ``clk`` on Metal4 (partition).
-     - Clock-path slew and trunk report scripts on every routed database.
-       Not yet run: no routed database exists.
+     - Clock-path slew and trunk report scripts on every routed database
+       (``make check-clock-slew``, ``make check-trunks``); both pass on
+       the final databases of both levels at 40e6814.
    * - R9
      - The odd blocks' mid buffer departs from the customer's allocation
      - medium
