@@ -318,3 +318,13 @@ changed the design are beside this table.
      - 0
      - 0
      - SIGNOFF PASS, 30 checks; 312.7 mW; survivors 1, 17; every project check passes and each bad case fails
+   * - make-signoff-clean
+     - 2c9ca98
+     - both
+     - a fresh clone with an empty build folder, ``make signoff`` end to end at eight threads (92 min)
+     - +0.261
+     - 0
+     - +0.074 (fast)
+     - 0
+     - 0
+     - dpc_beam SIGNOFF PASS (29 checks), talus_dpc SIGNOFF PASS (31 checks, record compared); both levels' final DEF and netlist and the partition's views byte-identical to those of 40e6814; every project check passes and each bad case fails

@@ -29,7 +29,9 @@ Both levels are routed to GDS and pass the full sign-off command at commit
 40e6814: the partition in run `dpc_beam.full` and the top in run
 `talus_dpc.full`, with every stage of both levels built at eight threads,
 as `make` builds them. The project's own checks pass on the same databases
-(`make project-checks`), and `signoff/pending` is empty.
+(`make project-checks`), and `signoff/pending` is empty. `make signoff` on a
+fresh clone of 2c9ca98 rebuilt both levels byte for byte and repeated
+both passes and every check (`runs/runs.rst`, make-signoff-clean).
 
 Each level routes its clock trunk alone on the clock layers and holds it
 as fixed wiring while the other nets are routed (`flow/trunk_route.tcl`,
