@@ -38,3 +38,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# Partition outline at the specification's 52% starting utilization:
+# 1479.84 x 1277.64 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1891000

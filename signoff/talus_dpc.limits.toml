@@ -94,3 +94,10 @@ max = 900
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+# The L outline built from four partitions at 52% starting utilization and
+# 40 um channels: bounding box 4639.36 x 2635.34 um, less the north-east notch.
+# The figure counts the bounding box.
+[[goal]]
+figure = "die_area_um2"
+max = 12227000
