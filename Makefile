@@ -3,8 +3,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 PYTHON ?= python3
-# Every flow stage in the run records ran at 8 threads, and routing can
-# differ at another count.
+# Routing can differ at another thread count, so the count is part of each
+# flow stage's command and stamp.
 NUM_CORES ?= 8
 BUILD := build
 KIT := $(BUILD)/kit
@@ -55,9 +55,8 @@ endef
 
 # $(call openroad_stage,BLOCK_DIR,NAME,SCRIPT,INPUTS,OUTPUTS[,ENV])
 define openroad_stage
-$(call stage,$(1)/stamps/$(2).json,$(3) $(4),$(5),$(1)/logs/$(2).log,$(6) openroad -exit -no_init -threads $$NUM_CORES $(3) > $(1)/logs/$(2).log 2>&1)
+$(call stage,$(1)/stamps/$(2).json,$(3) $(4),$(5),$(1)/logs/$(2).log,$(6) openroad -exit -no_init -threads $(NUM_CORES) $(3) > $(1)/logs/$(2).log 2>&1)
 endef
-export NUM_CORES
 
 # The clock trunk route of a level and the hold of its wiring.
 # $(call trunk_route,BLOCK_DIR,DESIGN,NAME,GLOBAL_ODB,LAYERS,SETUP) writes NAME_routed.odb and NAME_held.odb
@@ -131,7 +130,7 @@ BEAM_SETUP := flow/setup.tcl constraints/dpc_beam/func.sdc $(KIT_STAMP)
 .PHONY: beam-floorplan beam-place beam-repair beam-clock beam-groute beam-droute beam-final beam-gds
 beam-floorplan: beam-synth
 	$(call openroad_stage,$(BEAM),floorplan,flow/dpc_beam/floorplan.tcl,\
-	  $(BEAM)/synth.v $(BEAM_SETUP) flow/scan.tcl flow/pins.tcl flow/dpc_beam/pdn.tcl flow/report_floorplan.tcl,\
+	  $(BEAM)/synth.v $(BEAM_SETUP) flow/scan.tcl flow/pins.tcl constraints/dpc_beam/pins.csv flow/dpc_beam/pdn.tcl flow/report_floorplan.tcl,\
 	  $(BEAM)/floorplan.odb $(BEAM)/floorplan_report.json,CORE_UTILIZATION=$(CORE_UTILIZATION))
 
 beam-place: beam-floorplan
@@ -175,11 +174,11 @@ $(BEAM)/placed.odb: beam-place ;
 # Each corner's view is written in a session with that corner alone; the
 # slow session also writes the LEF.
 
-BEAM_VIEWS := $(BEAM)/dpc_beam.lef $(foreach corner,slow typ fast,$(BEAM)/dpc_beam_$(corner).lib)
+BEAM_VIEWS := $(BEAM)/dpc_beam.lef $(foreach corner,slow typ fast,$(BEAM)/dpc_beam_$(corner).lib $(BEAM)/insertion_$(corner).json)
 
 # $(call beam_view,CORNER,EXTRA_OUTPUT)
 define beam_view
-$(call openroad_stage,$(BEAM),abstract_$(1),flow/abstract.tcl,$(BEAM)/final.odb $(BEAM_SETUP) flow/extract.tcl,$(BEAM)/dpc_beam_$(1).lib $(2),DESIGN=dpc_beam CORNER=$(1))
+$(call openroad_stage,$(BEAM),abstract_$(1),flow/abstract.tcl,$(BEAM)/final.odb $(BEAM_SETUP) flow/extract.tcl,$(BEAM)/dpc_beam_$(1).lib $(BEAM)/insertion_$(1).json $(2),DESIGN=dpc_beam CORNER=$(1))
 endef
 
 .PHONY: beam-abstract
@@ -192,12 +191,12 @@ $(BEAM_VIEWS): beam-abstract ;
 
 # TOP FLOW
 
-TOP_SETUP := flow/setup.tcl flow/talus_dpc/margins.tcl constraints/talus_dpc/func.sdc $(KIT_STAMP) $(BEAM_VIEWS)
+TOP_SETUP := flow/setup.tcl constraints/talus_dpc/func.sdc $(KIT_STAMP) $(BEAM_VIEWS)
 
 .PHONY: top-floorplan top-place top-repair top-clock top-route top-droute top-final top-gds
 top-floorplan: top-synth beam-abstract
 	$(call openroad_stage,$(TOP),floorplan,flow/talus_dpc/floorplan.tcl,\
-	  $(TOP)/synth.v $(TOP_SETUP) flow/scan.tcl flow/pins.tcl flow/talus_dpc/pdn.tcl,\
+	  $(TOP)/synth.v $(TOP_SETUP) flow/scan.tcl flow/pins.tcl constraints/talus_dpc/pins.csv flow/talus_dpc/pdn.tcl,\
 	  $(TOP)/floorplan.odb)
 
 top-place: top-floorplan
@@ -209,7 +208,7 @@ top-repair: top-place
 
 top-clock: top-repair
 	$(call openroad_stage,$(TOP),clock,flow/talus_dpc/clock.tcl,\
-	  $(TOP)/repaired.odb $(TOP_SETUP) flow/clock.tcl flow/scan.tcl $(KIT)/clock_ndr.tcl,$(TOP)/clocked.odb)
+	  $(TOP)/repaired.odb $(TOP_SETUP) flow/clock.tcl flow/scan.tcl flow/talus_dpc/balance.tcl $(KIT)/clock_ndr.tcl,$(TOP)/clocked.odb)
 
 top-route: top-clock
 	$(call openroad_stage,$(TOP),route,flow/talus_dpc/route.tcl,\
@@ -230,9 +229,11 @@ top-droute: top-route
 	  $(TOP)/trunk_trial_held.odb $(TOP)/route.guide flow/trunk_guides.tcl $(TOP_SETUP),$(TOP)/routed_trial_held.odb,ROUTE_PASS=trial)
 	$(call trunk_release,$(TOP),trunk_trial,$(TOP)/routed_trial_held.odb,$(TOP)/routed_trial.odb)
 	$(call openroad_stage,$(TOP),eco_plan,flow/talus_dpc/eco_plan.tcl,\
-	  $(TOP)/routed_trial.odb $(TOP_SETUP) flow/extract.tcl flow/report_timing.tcl,$(TOP)/eco_plan.tcl)
+	  $(TOP)/routed_trial.odb $(TOP_SETUP) flow/extract.tcl flow/report_timing.tcl flow/clock.tcl flow/scan.tcl flow/talus_dpc/balance.tcl,\
+	  $(TOP)/eco_plan.tcl)
 	$(call openroad_stage,$(TOP),eco,flow/talus_dpc/eco.tcl,\
-	  $(TOP)/routed_global_ports.odb $(TOP)/eco_plan.tcl $(TOP_SETUP),$(TOP)/eco_global.odb $(TOP)/eco.guide)
+	  $(TOP)/routed_global_ports.odb $(TOP)/eco_plan.tcl $(TOP_SETUP) flow/clock.tcl flow/talus_dpc/balance.tcl,\
+	  $(TOP)/eco_global.odb $(TOP)/eco.guide)
 	$(call trunk_route,$(TOP),talus_dpc,trunk_final,$(TOP)/eco_global.odb,Metal4-TopMetal1,$(TOP_SETUP))
 	$(call openroad_stage,$(TOP),eco_route,flow/talus_dpc/detail.tcl,\
 	  $(TOP)/trunk_final_held.odb $(TOP)/eco.guide flow/trunk_guides.tcl $(TOP_SETUP),$(TOP)/routed_final_held.odb,ROUTE_PASS=final)
@@ -240,7 +241,7 @@ top-droute: top-route
 
 top-final: top-droute
 	$(call openroad_stage,$(TOP),finish,flow/talus_dpc/finish.tcl,\
-	  $(TOP)/routed.odb $(TOP_SETUP) flow/extract.tcl flow/report_timing.tcl,\
+	  $(TOP)/routed.odb $(TOP_SETUP) flow/extract.tcl flow/report_timing.tcl flow/clock.tcl flow/scan.tcl flow/talus_dpc/balance.tcl,\
 	  $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v)
 
 TOP_LEFS := $(CELL_LEFS) $(BEAM)/dpc_beam.lef $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
@@ -320,3 +321,5 @@ include mk/verify.mk
 include mk/checks.mk
 
 include mk/signoff.mk
+
+include mk/pins.mk

@@ -38,6 +38,25 @@ read_extracted $build_dir/spef_$corner
 report_clock_latency
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+# INSERTION DELAY
+# The top balances its own registers against the mean arrival at this
+# level's registers, which the view's clock tree paths don't give. The mean
+# is taken both from the late arrivals, as the top's balance reads its own,
+# and midway between early and late, as the port budgets are.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend arrivals $arrival
+  }
 }
+if {[llength $arrivals] == 0} {
+  error "abstract: no clock arrival at the registers"
+}
+set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set mean [mean_clock_arrival clk]
+set channel [open $build_dir/insertion_$corner.json w]
+puts $channel [format {{"corner": "%s", "registers": %d, "mean_ns": %.4f, "late_mean_ns": %.4f, "min_ns": %.4f, "max_ns": %.4f}} \
+  $corner [llength $arrivals] $mean $late [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $channel
+puts "abstract: $corner insertion [format %.3f $mean] ns mean, [format %.3f $late] ns late mean, [llength $arrivals] registers"

@@ -17,8 +17,9 @@ proc clock_through {inst} {
 }
 
 # Every net of the tree below a port, as a dict of net name and kind. A trunk
-# net feeds only buffers, inverters and clock gates; a leaf net feeds at least
-# one register, macro or partition.
+# net feeds only buffers, inverters, clock gates and partitions' clock pins,
+# since the trunk runs on into each partition; a leaf net feeds at least one
+# register or SRAM.
 proc clock_tree_nets {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -38,7 +39,11 @@ proc clock_tree_nets {port} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set output [clock_through [$iterm getInst]]
+      set inst [$iterm getInst]
+      if {[info exists ::partitions] && [[$inst getMaster] getName] in $::partitions} {
+        continue
+      }
+      set output [clock_through $inst]
       if {$output eq "NULL"} {
         set kind leaf
       } elseif {[$output getNet] ne "NULL"} {
@@ -166,20 +171,4 @@ proc mean_arrival {pins} {
     error "clock: no arrival at [llength $pins] pins"
   }
   return [expr {$total / $count}]
-}
-
-# Midpoint of a hardened block's clock tree paths in its view, in ns.
-proc view_insertion {liberty} {
-  set channel [open $liberty]
-  set text [read $channel]
-  close $channel
-  set values {}
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "clock: $liberty has no ${kind}_clock_tree_path"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }

@@ -1,9 +1,9 @@
 # PARASITICS
 # The routed layout is extracted with the kit's reference rules, which are
-# nominal. The slow corner takes 12% more capacitance and the fast one 12%
+# nominal. The slow corners take 12% more capacitance and the fast one 12%
 # less, the spread of the kit's other rule sets, as sign-off does.
 set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+set rc_scale {slow 1.12 slow_fresh 1.12 typ 1.0 fast 0.88}
 
 proc read_extracted {spef_dir} {
   global rc_rules rc_scale

@@ -1,7 +1,6 @@
 # PIN HELPERS
 
-# Draws a pin as one box on a layer, fixed, for places the pin placer can't
-# reach: a vertical layer on a vertical edge, or an inner edge of the outline.
+# One fixed box on a layer.
 proc draw_pin {name layer x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -16,15 +15,37 @@ proc draw_pin {name layer x0 y0 x1 y1} {
   $pin setPlacementStatus FIRM
 }
 
-# Port names of a list of patterns, each group in bit order.
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set group {}
-    foreach port [get_ports $pattern] {
-      lappend group [get_full_name $port]
+# Draws the signal and clock pins of a pin order file. Supply rows are left
+# to the power grid. Every other port must have a row, because an unplaced
+# port would otherwise pass the floorplan unnoticed.
+proc draw_pin_order {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set columns {}
+  foreach line $lines {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
     }
-    lappend names {*}[lsort -dictionary $group]
+    if {$columns eq ""} {
+      set columns [split $line ,]
+      continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] != [llength $columns]} {
+      error "pins: $path: bad row $line"
+    }
+    foreach column $columns field $fields {
+      set row($column) $field
+    }
+    if {$row(use) in {power ground}} {
+      continue
+    }
+    draw_pin $row(name) $row(layer) $row(x0) $row(y0) $row(x1) $row(y1)
   }
-  return $names
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "pins: $path has no row for port [$bterm getName]"
+    }
+  }
 }

@@ -23,10 +23,12 @@ if {[info exists odb]} {
 # TIMING VIEWS
 # The flow times setup at the aged slow corner and hold at the fast one.
 # The SRAMs' fast view is their -55 C one, the only fast view in the kit.
+# The fresh slow corner serves only the hand-off views and reports.
 set corner_names {
-  slow {slow_1p08V_125C_aged slow_1p08V_125C_aged}
-  typ  {typ_1p20V_25C typ_1p20V_25C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C}
+  slow       {slow_1p08V_125C_aged slow_1p08V_125C_aged}
+  slow_fresh {slow_1p08V_125C slow_1p08V_125C}
+  typ        {typ_1p20V_25C typ_1p20V_25C}
+  fast       {fast_1p32V_m40C fast_1p32V_m55C}
 }
 if {![info exists corners]} {
   set corners {slow fast}

@@ -108,26 +108,7 @@ foreach row [[ord::get_db_block] getRows] {
 }
 
 # PINS
-# One field on the east edge at the north end of the logic band. The clock
-# enters on Metal4 for the double-width trunk; data pins use Metal3.
-set field_top [expr {$band_uy - 10.0}]
-set field_bottom [expr {$field_top - 140.0}]
-set clock_y [expr {($field_top + $field_bottom) / 2.0}]
-
-# The pin placer keeps a vertical layer off a vertical edge, so the Metal4
-# clock pin is drawn, 0.8 um tall, from the last Metal4 track to the edge.
-set clock_x [expr {int(floor(($die_width - 0.5) / 0.48)) * 0.48}]
-draw_pin clk Metal4 [expr {$clock_x - 0.5}] [expr {$clock_y - 0.4}] $die_width [expr {$clock_y + 0.4}]
-
-set names [port_names {
-  res_valid res_data[*] evt_saturation
-  smp_valid smp_data[*]
-  tw_data[*]
-  ctl_frame ctl_run ctl_swap cfg_valid cfg_data[*]
-  rst_n scan_en test_mode scan_in[*] scan_out[*]
-}]
-set_io_pin_constraint -pin_names $names -region right:$field_bottom-$field_top -group -order
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+draw_pin_order constraints/dpc_beam/pins.csv
 
 # POWER GRID
 source $flow_dir/dpc_beam/pdn.tcl

@@ -35,7 +35,15 @@ route_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 # Extraction reads SRAM input hold up to 0.06 ns worse than this estimate
-# (flat timing at the fast corner), so the margin is 0.1 ns.
+# (flat timing at the fast corner), so the margin is 0.1 ns. At the SRAMs'
+# own clock pins, behind their delay chains, the routed hold came out
+# 0.12 ns below this estimate (u_reorder_ram address at the fast corner,
+# +0.007 ns at 40e6814), so those pins take 0.15 ns more hold uncertainty
+# while hold is repaired. Their address and data paths have ns of setup
+# slack to give.
+set sram_clock_pins [get_pins -hierarchical */u_macro/*_CLK]
+puts "hold: [llength $sram_clock_pins] SRAM clock pins padded"
+set_clock_uncertainty -hold 0.2 $sram_clock_pins
 repair_timing -hold -hold_margin 0.1 -verbose
 route_incremental
 estimate_parasitics -global_routing

@@ -13,38 +13,15 @@ source $flow_dir/scan.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
+
+# The platform's clock wire estimate (2.5 ohm/um) read the extracted
+# branches of 40e6814 0.14 to 0.65 ns slow, the longest the most, so the
+# balance put the partitions 0.2 to 0.5 ns after the top's registers. The
+# trunk runs on Metal4 and above at double width, about 0.32 ohm/um.
+set_wire_rc -clock -resistance 3.2e-04 -capacitance 1.7e-04
 estimate_parasitics -placement
 
-# FLOORPLAN FACTS
-proc box_of {name} {
-  set box [[[ord::get_db_block] findInst $name] getBBox]
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-}
-proc point_of {object} {
-  set box [$object getBBox]
-  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-}
-lassign [box_of u_beam0] b0x0 b0y0 b0x1 b0y1
-lassign [box_of u_beam1] b1x0 b1y0 b1x1 b1y1
-lassign [box_of u_beam2] b2x0 b2y0 b2x1 b2y1
-lassign [box_of u_beam3] b3x0 b3y0 b3x1 b3y1
-set channel_y [expr {($b0y1 + $b3y0) / 2.0}]
-set north_row_y [expr {$b3y0 + 6.0}]
-set cell_x [expr {$b1x0 + 6.0}]
-
-# The top's logic has rows in three regions: the north-middle cell, the
-# strip above u_beam2 and the east margin.
-proc region_of {x y} {
-  global b2x0 b2x1 b2y1 b3y0
-  if {$y >= $b3y0} {
-    return north
-  } elseif {$x >= $b2x1} {
-    return east
-  } elseif {$x >= $b2x0 && $y >= $b2y1} {
-    return strip
-  }
-  return ""
-}
+source $flow_dir/talus_dpc/balance.tcl
 
 # Sinks of a clock port by region, and each partition's clock pin.
 proc clock_sinks {port} {
@@ -190,104 +167,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BALANCE
-# Each region's registers, and each partition's own (its clock pin plus the
-# midpoint of its view's clock tree paths), are brought to the latest of
-# them at the slow corner by buffers in front of the early branches. The
-# output registers are clocked 0.3 ns after the others, within the port
-# skew that sign-off allows, because the framer's in_valid check reaches
-# them in the same cycle. The builder puts clock gates on its macro tree
-# below a tap, which left the gated registers 0.6 ns ahead of the others
-# and missed hold from them; each gate's registers are then brought to the
-# same target by buffers in front of the gate.
-set insertion [view_insertion $::env(BUILD_DIR)/dpc_beam/dpc_beam_slow.lib]
-
-# The clock gate above a register, or "" where none is.
-proc gate_above {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_slgcp_* $master]} {
-      return [$inst getName]
-    }
-    if {![string match sg13g2_buf_* $master]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-# Latest mean arrival of each branch of clk: regions count only registers
-# behind no gate, and each gate counts its own registers.
-proc branch_latencies {} {
-  global insertion block
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    if {[clock_port $iterm] ne "clk"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    set region [region_of [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    if {[string match u_egress.* [$inst getName]]} {
-      set region egress
-    }
-    set gate [gate_above $iterm]
-    if {$gate ne ""} {
-      dict lappend pins gate:$gate $pin
-    } elseif {$region ne ""} {
-      dict lappend pins $region $pin
-    }
-  }
-  set latencies {}
-  dict for {name group} $pins {
-    dict set latencies $name [mean_arrival $group]
-  }
-  foreach name {u_beam0 u_beam1 u_beam2 u_beam3} {
-    dict set latencies $name [expr {[mean_arrival [get_pins $name/clk]] + $insertion}]
-  }
-  return $latencies
-}
-
-# Buffers in front of a branch's first cell: a trunk branch's head, or a
-# clock gate.
-proc delay_branch {name count round} {
-  global block
-  if {[string match gate:* $name]} {
-    set head [$block findInst [string range $name 5 end]]
-    set pin [$head findITerm CLK]
-    set prefix clk_gate[$head getId]_delay$round
-  } else {
-    set head [$block findInst clk_${name}_1]
-    set pin [$head findITerm A]
-    set prefix clk_${name}_delay$round
-  }
-  lassign [$head getLocation] x y
-  set input [$pin getNet]
-  $pin disconnect
-  set points [lrepeat $count [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-  $pin connect [add_clock_chain $prefix sg13g2_buf_4 $points $input]
-}
-
-# Trunk branches first, then the gates against the target they reached.
+# Each region's registers, and each partition's own (its clock pin plus its
+# mean insertion delay), are brought to the latest of them at the slow
+# corner by buffers in front of the early branches. The output registers
+# are clocked 0.2 ns after the others, within the port skew that sign-off
+# allows, because the framer's in_valid check reaches them in the same
+# cycle. The builder puts clock gates on its macro tree below a tap, which
+# left the gated registers 0.6 ns ahead of the others and missed hold from
+# them; each gate's registers are then brought to the same target by
+# buffers in front of the gate. These estimates are coarse, and the trial
+# route's extraction corrects the branches again (eco_plan.tcl).
 foreach phase {trunk gate} {
   for {set round 1} {$round <= 4} {incr round} {
-    set latencies [branch_latencies]
-    set offsets [dict map {name value} $latencies {expr {$name eq "egress" ? 0.3 : 0.0}}]
+    set latencies [branch_latencies 1]
+    set offsets [dict map {name value} $latencies {expr {$name eq "egress" ? $egress_offset : 0.0}}]
     if {$phase eq "trunk"} {
       set target [tcl::mathfunc::max {*}[lmap {name value} $latencies {
         expr {[string match gate:* $name] ? 0.0 : $value - [dict get $offsets $name]}}]]
@@ -299,7 +192,7 @@ foreach phase {trunk gate} {
     dict for {name latency} $branches {
       set count [expr {int(($target + [dict get $offsets $name] - $latency) / 0.12)}]
       if {$count >= 1} {
-        delay_branch $name $count $phase$round
+        delay_branch $name [lrepeat $count sg13g2_buf_4] $phase$round
         incr added $count
       }
     }
@@ -327,7 +220,6 @@ check_placement -verbose
 # POST-TREE REPAIR
 set ::clock_tree_built 1
 read_constraints $design
-source $flow_dir/talus_dpc/margins.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tns

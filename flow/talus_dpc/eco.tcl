@@ -5,6 +5,8 @@ set odb $build_dir/routed_global_ports.odb
 set partitions {dpc_beam}
 set skip_constraints 1
 source $flow_dir/setup.tcl
+source $flow_dir/clock.tcl
+source $flow_dir/talus_dpc/balance.tcl
 
 # REPAIRS FROM THE TRIAL ROUTE
 # The repairs that the trial route's extraction called for (eco_plan.tcl)
@@ -27,6 +29,13 @@ proc buffer_net {name cell x y} {
   incr repairs
   insert_buffer -net $name -buffer_cell $cell -location [list $x $y] \
     -buffer_name eco_repeater_$repairs -net_name eco_repeater_net_$repairs
+}
+proc delay_clock {name cells} {
+  global repairs
+  incr repairs
+  foreach net [delay_branch $name $cells eco] {
+    assign_ndr -ndr clock_double -net [$net getName]
+  }
 }
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4

@@ -7,6 +7,9 @@ set partitions {dpc_beam}
 source $flow_dir/setup.tcl
 source $flow_dir/extract.tcl
 source $flow_dir/report_timing.tcl
+source $flow_dir/clock.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/talus_dpc/balance.tcl
 
 # REPAIR PLAN FROM THE TRIAL ROUTE
 # Global route estimates miss what the routed top shows: on a scan hop from
@@ -24,6 +27,43 @@ set_propagated_clock [all_clocks]
 file mkdir $build_dir/spef_trial
 read_extracted $build_dir/spef_trial
 report_figures trial
+set plan {}
+
+# Clock balance: the estimates of the tree stage read the extracted trunk
+# and trees up to 0.9 ns slow, and by different amounts in each branch. At
+# 40e6814 the partitions' registers came 0.2 to 0.53 ns after the mean of
+# the top's own. Each region of the top's registers is brought to a common
+# base, the output registers to the base plus their offset, and each
+# partition to the mean that the top's registers then reach, by buffers in
+# front of the early branches.
+set regions [branch_pins 0]
+set latencies [branch_latencies 0]
+set total 0
+dict for {name group} $regions {
+  incr total [llength $group]
+}
+set shift [expr {[llength [dict get $regions egress]] * $egress_offset / $total}]
+set base 0.0
+dict for {name latency} $latencies {
+  if {[dict exists $regions $name]} {
+    set offset [expr {$name eq "egress" ? $egress_offset : 0.0}]
+    set base [expr {max($base, $latency - $offset)}]
+  } else {
+    set base [expr {max($base, $latency - $shift)}]
+  }
+}
+dict for {name latency} $latencies {
+  if {[dict exists $regions $name]} {
+    set target [expr {$base + ($name eq "egress" ? $egress_offset : 0.0)}]
+  } else {
+    set target [expr {$base + $shift}]
+  }
+  set cells [delay_cells [expr {$target - $latency}]]
+  puts [format "eco plan: clock %s %.3f ns, target %.3f ns, %d buffers" $name $latency $target [llength $cells]]
+  if {[llength $cells] > 0} {
+    lappend plan [list delay_clock $name $cells]
+  }
+}
 
 # Hold: an endpoint under the margin at the fast corner gets one delay cell
 # at its pin, the smaller one where it covers the shortfall, if the slow
@@ -36,7 +76,6 @@ set delay_cells {
 }
 set transition_margin 0.95
 
-set plan {}
 set unmet {}
 set ends [lmap end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
   -slack_max $hold_margin] {

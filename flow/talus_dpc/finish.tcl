@@ -8,6 +8,9 @@ set partitions {dpc_beam}
 source $flow_dir/setup.tcl
 source $flow_dir/extract.tcl
 source $flow_dir/report_timing.tcl
+source $flow_dir/clock.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/talus_dpc/balance.tcl
 
 # FILL
 # Plain fill only: the kit's decap cells break M1.b beside some cells.
@@ -29,6 +32,7 @@ read_extracted $build_dir/spef
 report_design_area
 report_figures final
 report_clock_skew
+report_balance {slow typ fast}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

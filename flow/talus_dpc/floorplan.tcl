@@ -176,54 +176,7 @@ set blockage [odb::dbBlockage_create $block [expr {int($x0 * $dbu)}] [expr {int(
 $blockage setSoft
 
 # PINS
-# Every pin is drawn on a track: the pin placer does not handle the notch's
-# inner edge. Pins are 0.2 um wide and 0.72 um deep.
-set pin_depth 0.72
-
-# Register port, clocks, resets and scan on the west edge in the channel
-# between u_beam0 and u_beam3, on every Metal3 and Metal5 track. Both
-# clocks are on Metal5, each with two free Metal5 tracks either side, so
-# that each trunk leaves its pin on a clock layer: clk in the channel's
-# middle, and reg_clk 12 tracks above it, beyond the signal pins. A reg_clk
-# pin on a Metal3 track of the signal row left its trunk 6.4 um of Metal3
-# (the trunk report at 4d67fc4's databases).
-set west_low [expr {$south_top + 2.0}]
-set west_high [expr {$north_bottom - 2.0}]
-set clock_y [expr {round(($west_low + $west_high) / 2.0 / 0.42) * 0.42}]
-set register_clock_y [expr {$clock_y + 12 * 0.42}]
-foreach {name y} [list clk $clock_y reg_clk $register_clock_y] {
-  draw_pin $name Metal5 0 [expr {$y - 0.4}] 1.0 [expr {$y + 0.4}]
-}
-set slots {}
-for {set y [expr {ceil($west_low / 0.42) * 0.42}]} {$y <= $west_high} {set y [expr {$y + 0.42}]} {
-  lappend slots [list Metal3 $y]
-  if {abs($y - $clock_y) > 1.0 && abs($y - $register_clock_y) > 1.0} {
-    lappend slots [list Metal5 $y]
-  }
-}
-set west [port_names {reg_rst_n rst_n reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*] reg_irq scan_en test_mode scan_in[*] scan_out[*]}]
-if {[llength $west] > [llength $slots]} {
-  error "floorplan: [llength $west] west pins for [llength $slots] tracks"
-}
-foreach name $west slot [lrange $slots 0 [expr {[llength $west] - 1}]] {
-  lassign $slot layer y
-  draw_pin $name $layer 0 [expr {$y - 0.1}] $pin_depth [expr {$y + 0.1}]
-}
-
-# Ingress on the notch's south-facing edge from the strip's west end, and
-# egress on the south edge under the east margin, on alternate Metal2 and
-# Metal4 tracks 0.96 um apart.
-proc draw_pin_row {names x0 y0 y1} {
-  set x [expr {ceil($x0 / 0.48) * 0.48}]
-  set layer Metal2
-  foreach name $names {
-    draw_pin $name $layer [expr {$x - 0.1}] $y0 [expr {$x + 0.1}] $y1
-    set x [expr {$x + 0.96}]
-    set layer [expr {$layer eq "Metal2" ? "Metal4" : "Metal2"}]
-  }
-}
-draw_pin_row [port_names {in_valid in_data[*]}] [expr {$notch_x + 20.0}] [expr {$notch_y - $pin_depth}] $notch_y
-draw_pin_row [port_names {out_valid out_data[*]}] [expr {$notch_x + $partition_width + 2.0}] 0 $pin_depth
+draw_pin_order constraints/talus_dpc/pins.csv
 
 # POWER GRID
 source $flow_dir/talus_dpc/pdn.tcl

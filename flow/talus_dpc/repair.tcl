@@ -4,7 +4,6 @@ set design talus_dpc
 set odb $build_dir/placed.odb
 set partitions {dpc_beam}
 source $flow_dir/setup.tcl
-source $flow_dir/talus_dpc/margins.tcl
 
 # Rows cover only the top's own regions, so a repeater that repair puts
 # over a partition can lie far from a legal site.

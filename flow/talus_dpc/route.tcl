@@ -5,7 +5,6 @@ set odb $build_dir/clocked.odb
 set partitions {dpc_beam}
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
-source $flow_dir/talus_dpc/margins.tcl
 
 # Rows cover only the top's own regions, so a repeater that repair puts
 # over a partition can lie far from a legal site.

@@ -1,0 +1,191 @@
+# FLOORPLAN FACTS
+proc box_of {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+proc point_of {object} {
+  set box [$object getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+lassign [box_of u_beam0] b0x0 b0y0 b0x1 b0y1
+lassign [box_of u_beam1] b1x0 b1y0 b1x1 b1y1
+lassign [box_of u_beam2] b2x0 b2y0 b2x1 b2y1
+lassign [box_of u_beam3] b3x0 b3y0 b3x1 b3y1
+set channel_y [expr {($b0y1 + $b3y0) / 2.0}]
+set north_row_y [expr {$b3y0 + 6.0}]
+set cell_x [expr {$b1x0 + 6.0}]
+
+# The top's logic has rows in three regions: the north-middle cell, the
+# strip above u_beam2 and the east margin.
+proc region_of {x y} {
+  global b2x0 b2x1 b2y1 b3y0
+  if {$y >= $b3y0} {
+    return north
+  } elseif {$x >= $b2x1} {
+    return east
+  } elseif {$x >= $b2x0 && $y >= $b2y1} {
+    return strip
+  }
+  return ""
+}
+
+# BRANCHES
+set egress_offset 0.2
+
+# Each partition's registers and SRAMs see its clock pin's arrival plus the
+# mean insertion delay inside it, which its views' session measures.
+proc partition_insertion {corner {kind late_mean_ns}} {
+  set channel [open $::env(BUILD_DIR)/dpc_beam/insertion_$corner.json]
+  set text [read $channel]
+  close $channel
+  if {![regexp "\"$kind\": (\[0-9.\]+)" $text -> mean]} {
+    error "balance: no $kind insertion delay for $corner"
+  }
+  return $mean
+}
+
+# The clock gate above a register, or "" where none is.
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      return [$inst getName]
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# The top's own registers on clk by branch: the region, or the clock gate
+# above them where gates count apart.
+proc branch_pins {split_gates} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[clock_port $iterm] ne "clk"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set region [region_of [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {[string match u_egress.* [$inst getName]]} {
+      set region egress
+    }
+    set gate [expr {$split_gates ? [gate_above $iterm] : ""}]
+    if {$gate ne ""} {
+      dict lappend pins gate:$gate $pin
+    } elseif {$region ne ""} {
+      dict lappend pins $region $pin
+    }
+  }
+  return $pins
+}
+
+# Latest mean arrival of each branch of clk at the slow corner, partitions
+# included.
+proc branch_latencies {split_gates {insertion ""}} {
+  if {$insertion eq ""} {
+    set insertion [partition_insertion slow]
+  }
+  set latencies {}
+  dict for {name group} [branch_pins $split_gates] {
+    dict set latencies $name [mean_arrival $group]
+  }
+  foreach name {u_beam0 u_beam1 u_beam2 u_beam3} {
+    dict set latencies $name [expr {[mean_arrival [get_pins $name/clk]] + $insertion}]
+  }
+  return $latencies
+}
+
+# Buffers in front of a branch's first cell: a trunk branch's head, or a
+# clock gate. Returns the new nets.
+proc delay_branch {name masters round} {
+  set block [ord::get_db_block]
+  if {[string match gate:* $name]} {
+    set head [$block findInst [string range $name 5 end]]
+    set pin [$head findITerm CLK]
+    set prefix clk_gate[$head getId]_delay$round
+  } else {
+    set head [$block findInst clk_${name}_1]
+    set pin [$head findITerm A]
+    set prefix clk_${name}_delay$round
+  }
+  lassign [$head getLocation] x y
+  set net [$pin getNet]
+  $pin disconnect
+  set nets {}
+  set index 0
+  foreach master $masters {
+    set net [add_clock_buffer ${prefix}_[incr index] $master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $net]
+    lappend nets $net
+  }
+  $pin connect $net
+  return $nets
+}
+
+# The buffers that come nearest a delay: sg13g2_buf_4 stages of about
+# 0.12 ns and sg13g2_buf_1 stages of about 0.09 ns at the slow corner, at
+# the light load of a chain.
+proc delay_cells {delay} {
+  set best {}
+  set error $delay
+  for {set fours 0} {$fours <= 12} {incr fours} {
+    for {set ones 0} {$ones <= 3} {incr ones} {
+      set off [expr {abs($fours * 0.12 + $ones * 0.09 - $delay)}]
+      if {$off < $error - 1e-9} {
+        set error $off
+        set best [concat [lrepeat $ones sg13g2_buf_1] [lrepeat $fours sg13g2_buf_4]]
+      }
+    }
+  }
+  return $best
+}
+
+# Mean clock arrival of each branch at each corner, midway between early
+# and late as the port budgets take it, against the top's own mean.
+proc report_balance {corners} {
+  sta::worst_slack_cmd max
+  set regions [branch_pins 0]
+  foreach corner $corners {
+    set insertion [partition_insertion $corner mean_ns]
+    set means {}
+    set all {}
+    dict for {name group} $regions {
+      set times {}
+      foreach pin $group {
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $arrival clk $corner]} {
+          lappend times [dict get $arrival clk $corner]
+        }
+      }
+      lappend all {*}$times
+      dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
+    }
+    set top [expr {[tcl::mathop::+ {*}$all] / [llength $all] * 1e9}]
+    foreach name {u_beam0 u_beam1 u_beam2 u_beam3} {
+      set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise 1]
+      dict set means $name [expr {[dict get $arrival clk $corner] * 1e9 + $insertion}]
+    }
+    puts "balance: $corner top [format %.3f $top] ns, [dict map {name value} $means {format %.3f $value}]"
+    foreach name {u_beam0 u_beam1 u_beam2 u_beam3} {
+      puts [format "balance: %s %s %+.3f ns against the top's registers" $corner $name [expr {[dict get $means $name] - $top}]]
+    }
+  }
+}
