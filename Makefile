@@ -323,3 +323,5 @@ include mk/checks.mk
 include mk/signoff.mk
 
 include mk/pins.mk
+
+include mk/docs.mk

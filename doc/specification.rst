@@ -16,6 +16,14 @@ The block is built on IHP SG13G2 for 133 MHz (7.5 ns) at the slow corner
 and register behaviour is given in *Talus-DPC interface*; this note covers
 the function, the schedule, the floorplan and the clocking.
 
+The aged corner is derived from the kit's slow views. Aging slows every
+transistor, so the delay and output transition tables of the cells and
+SRAMs grow by 5%. Their setup, hold, recovery, removal and pulse-width
+windows come from the same internal delays and grow by 5% where they are
+positive. A negative window is kept as it is, because scaling it would add
+margin. The typical and fast corners carry no aging, and the kit's fresh
+slow corner is reported beside the aged one to show what aging costs.
+
 Function
 --------
 
@@ -135,12 +143,108 @@ a clip is a saturation event. Positions 0 to 31 are dropped. The lane is
 
 With ``|C| = 1`` the path has unity gain: the forward scaling by 1/128 is
 undone by the unscaled inverse. The rounding of seven forward stages, three
-multipliers and the ramp leaves a small error: on white input the model's output
-differs from the input by at most 24 LSB of the 12-bit output at ``W = 12``,
-the width built, 5 LSB (about 1.2 LSB rms) at ``W = 14`` and 1 LSB at
-``W = 16``. The
+multipliers and the ramp leaves a small error: in the model's unity test
+(48 blocks of white input) the output differs from the input by at most
+24 LSB of the 12-bit output at ``W = 12``, the width built, 5 LSB (about
+1.2 LSB rms) at ``W = 14`` and 1 LSB at ``W = 16``. Longer runs and other
+settings are covered under *Datapath accuracy* below. The
 round-half-up bias of ``half`` collects at time 0 of each block, so a ramp
 that delays by close to 32 samples moves it into the first kept positions.
+
+Datapath accuracy
+~~~~~~~~~~~~~~~~~
+
+We measure the datapath's error against the same processing in double
+precision: block 0's zero overlap, the forward DFT divided by 128, the ramp
+coefficients as loaded (their Q2.14 values taken as exact), the block's
+quarter turn, the bin shift and the unscaled inverse DFT. The reference has
+the design's scaling and unity gain, so the difference is the rounding of
+the butterflies and multipliers and the quantization of the twiddles.
+``model/accuracy.py`` runs the reference model at the built width
+(``W = 12``, read from ``dpc_pkg``) on four beams for each of six delay and
+Doppler settings, 200 blocks a beam, and takes the error of I and of Q in
+LSB of the 12-bit output. Two inputs are used, both at 578 LSB rms per
+component, 11 dB below the 2048 LSB full scale:
+
+- White: I and Q independent and uniform over the integers -1001 to 1000,
+  the level of the model's unity test. The peak magnitude is 1414 LSB.
+- QPSK: random symbols at a quarter of the sample rate, shaped by a
+  root-raised-cosine filter with roll-off 0.25 over 16 symbols and rounded
+  to 12 bits. The signal occupies 31% of the sample rate (15.6 MHz at
+  50 Msps), and its peak magnitude is 1437 LSB.
+
+The seeds are fixed, and the run fails if any block clips, because a clip
+is not quantization. The figures below come from ``make accuracy`` with the
+model at 7a4ab9b, which takes 17 s on one thread.
+
+.. list-table:: Error at ``W = 12``, LSB of the 12-bit output
+   :header-rows: 1
+
+   * - Delay (samples)
+     - Doppler shift (bins)
+     - White, max
+     - White, rms
+     - QPSK, max
+     - QPSK, rms
+   * - 0
+     - 0
+     - 26.0
+     - 4.65
+     - 23.0
+     - 4.63
+   * - 5
+     - 1
+     - 27.3
+     - 5.65
+     - 29.0
+     - 5.61
+   * - 3.37
+     - 37
+     - 27.7
+     - 5.68
+     - 26.1
+     - 5.64
+   * - 12.25
+     - 64
+     - 25.6
+     - 5.69
+     - 25.4
+     - 5.60
+   * - 20.75
+     - 127
+     - 26.2
+     - 5.76
+     - 26.4
+     - 5.67
+   * - 30.9
+     - 2
+     - 50.9
+     - 6.79
+     - 50.5
+     - 6.72
+   * - all
+     - all
+     - 50.9
+     - 5.74
+     - 50.5
+     - 5.68
+
+The rms error of about 5.7 LSB is 40 dB below the signal at this level and
+does not depend on the input's spectrum. Without delay or shift it is
+lower, because a product with 1.0 in the ramp multiplier is exact. A delay
+close to the overlap doubles the worst error, because the rounding bias of
+the forward pass collects at time 0 of each block and the ramp moves it
+into the first kept positions. The mean error is +0.27 LSB without delay
+and below 0.07 LSB at the other settings. Over these 800 blocks the worst
+error without delay or shift is 26 LSB, above the 24 LSB that the model's
+unity test finds over 48 blocks.
+
+Full-band white input at this level can exceed full scale after a
+half-sample delay. With ``--setting 20.5 127`` the white input clips in 9
+of 800 blocks and QPSK in none, so the six settings avoid half-sample
+delays. The same command at other widths, with ``--exclude-clipped``
+because one white block clips at 3.37 samples, gives 12.3 LSB worst and
+1.44 LSB rms at ``W = 14`` and 3.4 LSB and 0.44 LSB at ``W = 16``.
 
 Saturation events
 ~~~~~~~~~~~~~~~~~
@@ -538,8 +642,11 @@ free Metal5 tracks either side of its pin. ``clk`` runs east on Metal4 and above
 at double width to the root in the top logic, then to each partition's
 clock pin on Metal4 and to the top's leaf buffers. ``u_beam2`` is the
 farthest copy, about 3 mm from the pin. Inside a partition the trunk runs
-on Metal4 and Metal5 at double width above the leaf buffers. The fanout
-limit of 8 in the kit's Liberty applies to the clock tree too, so leaf
+on Metal4 and Metal5 at double width above the leaf buffers. Below Metal4
+a trunk net may only have the vias and landings that reach its driver and
+load pins. Such pin access must overlap or touch a shape of the pin and lie
+within 1.5 um of that shape, and it may be at default width on any layer. The
+fanout limit of 8 in the kit's Liberty applies to the clock tree too, so leaf
 clusters hold at most 8 sinks. Every SDC sets a 0.35 ns transition limit on
 clock paths, and the tree is built to meet it at the slow aged corner.
 

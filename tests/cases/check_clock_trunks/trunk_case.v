@@ -7,6 +7,13 @@ module trunk_case (clk, d, q);
   sg13g2_buf_8 root (.A(clk), .X(trunk));
   sg13g2_buf_4 west (.A(trunk), .X(leaf_west));
   sg13g2_buf_4 east (.A(trunk), .X(leaf_east));
+  sg13g2_buf_4 drive_north (.A(trunk), .X(feed_north));
+  sg13g2_buf_4 drive_south (.A(trunk), .X(feed_south));
+
+  beam_stub u_north (.clk(feed_north));
+  beam_stub u_south (.clk(feed_south));
+  sg13g2_antennanp diode_north (.A(feed_north));
+  sg13g2_antennanp diode_south (.A(feed_south));
 
   sg13g2_dfrbpq_1 flop_0 (.CLK(leaf_west), .D(d), .RESET_B(high), .Q(stage_0));
   sg13g2_dfrbpq_1 flop_1 (.CLK(leaf_west), .D(stage_0), .RESET_B(high), .Q(stage_1));

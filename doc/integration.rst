@@ -1,0 +1,618 @@
+Talus-DPC integration notes
+===========================
+
+``talus_dpc`` is delivered as a hard block for IHP SG13G2. It holds four
+hardened copies of the partition ``dpc_beam``, the top's own logic and two
+SRAMs, and it has one supply (``VDD``, ``VSS``), two clocks (``clk`` at
+7.5 ns and ``reg_clk`` at 40 ns) and two asynchronous resets. Signals are
+routed up to TopMetal1, and the block's power straps use TopMetal2. Port
+and register behaviour is given in *Talus-DPC interface*, and the function
+in *Talus-DPC specification*.
+
+Measured figures are not repeated in the text. They are collected in the
+figures table at the end, each with the run and commit that produced it,
+so that they can be refreshed when the layouts are rebuilt. The figures
+recorded there come from the sign-off runs at 40e6814. The flow changed at
+7a4ab9b (the aged corner, the top's clock balance and SRAM hold padding),
+and both levels are being rebuilt from it.
+
+Outline
+-------
+
+The block is an L: its bounding box less a notch at the north-east corner,
+which is left for the chip's pulse-shaping filter bank. Coordinates are in
+um from the block's origin at the south-west corner.
+
+.. list-table:: Outline of ``talus_dpc``
+   :header-rows: 1
+
+   * - Vertex
+     - x
+     - y
+   * - south-west
+     - 0
+     - 0
+   * - south-east
+     - 4639.36
+     - 0
+   * - notch, south-east
+     - 4639.36
+     - 1497.80
+   * - notch, inner corner
+     - 3059.52
+     - 1497.80
+   * - notch, north-west
+     - 3059.52
+     - 2635.34
+   * - north-west
+     - 0
+     - 2635.34
+
+The notch is 1579.84 x 1137.54 um. Two edges of the block face it: the
+notch's south edge (y = 1497.80, x from 3059.52 to 4639.36), which faces
+north, and its west edge (x = 3059.52, y from 1497.80 to 2635.34), which
+faces east. The ingress pins are on the first, and the second carries no
+pin. The pin order file calls them ``notch_south`` and ``notch_west``.
+
+The partitions are placed R0 at the origins below. Each is 1479.84 x
+1277.64 um.
+
+.. list-table:: Partition placement
+   :header-rows: 1
+
+   * - Instance
+     - Origin (x, y)
+     - Cell of the floorplan
+   * - ``u_beam0``
+     - 20.16, 20.16
+     - south-west
+   * - ``u_beam1``
+     - 1539.84, 20.16
+     - south-middle
+   * - ``u_beam2``
+     - 3059.52, 20.16
+     - south-east, below the notch
+   * - ``u_beam3``
+     - 20.16, 1337.70
+     - north-west
+
+Pins
+----
+
+The pin order file of each level (``constraints/talus_dpc/pins.csv`` and
+``constraints/dpc_beam/pins.csv``) is the source of the pin placement. It
+gives every pin's edge, layer, order and box, and the floorplan draws the
+pins from it. ``make check-pin-order`` compares it with the level's LEF.
+
+.. list-table:: Pins of ``talus_dpc`` by edge
+   :header-rows: 1
+
+   * - Edge
+     - Span (um)
+     - Layers
+     - Pins
+   * - west (x = 0)
+     - y 1299.80 to 1320.58
+     - Metal3 and Metal5, a pair at each position, 0.42 um apart
+     - ``rst_n``, ``reg_rst_n``, the register port, ``scan_en``,
+       ``test_mode``, ``scan_in[4:0]``, ``scan_out[4:0]`` (94 pins)
+   * - west (x = 0)
+     - y 1317.56 to 1318.36 and 1322.60 to 1323.40
+     - Metal5, 0.8 um wide
+     - ``clk`` and ``reg_clk``, each with two free Metal5 tracks either side
+   * - notch south (y = 1497.80)
+     - x 3079.58 to 3171.94
+     - Metal2 and Metal4 alternating, 0.96 um apart
+     - ``in_valid``, ``in_data[95:0]``
+   * - south (y = 0)
+     - x 4541.66 to 4634.02
+     - Metal2 and Metal4 alternating, 0.96 um apart
+     - ``out_valid``, ``out_data[95:0]``
+   * - west (x = 0)
+     - y 15.56 to 2619.56
+     - TopMetal2
+     - ``VDD`` and ``VSS`` strap ends
+   * - east (x = 4639.36)
+     - y 15.56 to 1494.56
+     - TopMetal2
+     - ``VDD`` and ``VSS`` strap ends
+   * - north, notch west
+     - none
+     -
+     -
+
+The register port, resets, scan and clock pins sit in the channel between
+``u_beam0`` and ``u_beam3``, which carries nothing else but the clock
+trunk. The egress pins are at the south-east corner.
+
+The partition's own pins form one field on its east edge (x = 1479.84, y
+967.58 to 1050.94): 100 signal pins on Metal3 and ``clk`` on Metal4. Its
+supply pins are its TopMetal1 straps, 4 um wide and 30 um apart, which the
+top's TopMetal2 straps cross.
+
+Supplies
+--------
+
+The block has one supply pair and no other domain. ``VDD`` is 1.2 V
+nominal, and the block is timed from 1.08 V to 1.32 V. The top's TopMetal2
+straps are 4 um wide, run east to west over the whole block at a 50 um
+pitch for each net, and alternate ``VSS`` and ``VDD`` 25 um apart. Every
+strap end on the outline is a pin: on the west edge over the full height
+and on the east edge below the notch. The pin order file lists the shapes.
+
+The chip must connect every strap end on both edges. The IR analysis takes
+ideal supplies at all of them, so the chip's own drop up to the pins is
+outside the block's budget.
+
+The block's budget is 3% of ``VDD`` per rail, shared equally by the two
+levels. Drops add along the path: a cell in a partition sees the top's
+drop at the partition's feed points plus the partition's own drop from
+those points.
+
+.. list-table:: Static IR budget per rail
+   :header-rows: 1
+
+   * - Share
+     - Budget
+     - From
+     - To
+   * - top
+     - 1.5%
+     - the TopMetal2 pins on the outline
+     - the top's cells and the partitions' TopMetal1 pins
+   * - partition
+     - 1.5%
+     - the crossings of the top's TopMetal2 straps
+     - the partition's cells
+   * - block
+     - 3%
+     - the outline
+     - any cell
+
+Sign-off checks each level against its 1.5%. The measured drops and their
+sum are in the figures table (F20 to F22), and the supply current follows
+from the power there (F23).
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks at the pins
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Drives
+   * - ``clk``
+     - 7.5 ns
+     - 40 ns
+     - datapath, sequencer, the core side of the register port, scan chains 0 to 3
+   * - ``reg_clk``
+     - 40 ns
+     - 40 ns
+     - the host side of the register port, scan chain 4
+
+The clocks are asynchronous to each other. The constraints take an
+``sg13g2_buf_2`` as the source of every input, the clocks included, which
+gives the transition at the clock pins in the figures table (F10). A
+slower edge at the pin adds to the insertion delay and must be timed
+again. The constraints allow 0.225 ns of setup and 0.05 ns of hold
+uncertainty, and the chip's clock jitter must fit in them.
+
+``clk`` runs east from its pin on a repeated trunk to the top's logic and
+to each partition's clock pin. The insertion delay is large (F11 to F16).
+Port budgets count from the mean clock arrival at the block's own
+registers, so a chip clock that reaches its launching and capturing
+registers with the same insertion delay sees the budgets as they are, and
+any difference adds to or takes from them.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Release
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - two-stage synchronizer on ``clk``, then one registered copy per
+       partition, and a second synchronizer on ``reg_clk`` for the register
+       port's completion synchronizers
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - two-stage synchronizer on ``reg_clk``
+
+Both resets assert asynchronously and are active low. The pins are timed
+with a 7.5 ns maximum delay to the first register and no hold check.
+``test_mode`` holds both inactive. The only clock crossings are the
+register port's request and completion levels, each through a two-stage
+synchronizer, and the address, data and read data that the handshake holds
+stable.
+
+Constraints
+-----------
+
+Each level has a functional and a shift mode
+(``constraints/LEVEL/func.sdc`` and ``shift.sdc``). Input and output delays
+are given against the mean clock arrival at the level's registers, and
+every minimum delay is 0.
+
+.. list-table:: Port budgets of ``talus_dpc``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional, max (ns)
+     - Shift, max (ns)
+   * - ``in_valid``, ``in_data`` (input)
+     - ``clk``
+     - 3.0
+     - 10.0
+   * - ``out_valid``, ``out_data`` (output)
+     - ``clk``
+     - 3.75
+     - 10.0
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (input)
+     - ``reg_clk``
+     - 18.0
+     - 10.0
+   * - ``reg_ack``, ``reg_rdata``, ``reg_irq`` (output)
+     - ``reg_clk``
+     - 18.0
+     - 10.0
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]`` (input)
+     - ``clk``
+     - 3.0
+     - 10.0
+   * - ``scan_out[3:0]`` (output)
+     - ``clk``
+     - 3.75
+     - 10.0
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``reg_clk``
+     - 18.0
+     - 10.0
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - 7.5 maximum delay
+     - 7.5 maximum delay
+
+Both modes share the rest: cell and net derates of 0.95 early and 1.05
+late, a 20 fF load on every output, a 0.8 ns transition limit and 0.35 ns
+on clock paths. The crossings between ``clk`` and ``reg_clk`` keep a
+7.5 ns maximum delay and no hold check. In functional mode ``scan_en`` and
+``test_mode`` are 0 by case analysis, in shift mode both are 1. The
+partition's pins are registered on both sides, and its own constraints
+give each side 4.5 ns of the period.
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flop (``sg13g2_sdfrbpq``). In shift,
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns.
+``scan_en`` opens every clock gate, and ``test_mode`` holds both resets
+inactive. In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are
+held low.
+
+.. list-table:: Scan chains of ``talus_dpc``
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Order from ``scan_in`` to ``scan_out``
+   * - 0 to 3
+     - ``clk``
+     - the top's own ``clk`` flops of chain ``c``, then chain ``c`` of
+       ``u_beam0``, ``u_beam1``, ``u_beam2`` and ``u_beam3``
+   * - 4
+     - ``reg_clk``
+     - the top's ``reg_clk`` flops
+
+The chain lengths are in the figures table (F30, F31). No chain ends on a
+synchronizer's first stage.
+
+The SRAMs are the kit's ``_bm_bist`` macros, and their BIST ports are not
+brought out. Every ``*_BIST_*`` input is tied low, so the functional ports
+are selected, ``*_BM`` is tied high (every bit written) and ``*_DLY`` is
+tied high. The memory arrays therefore have no test access at the block's
+pins, and scan covers only the registers around them.
+
+Routing over the block
+----------------------
+
+The block uses Metal1 to TopMetal1 for signals and grids, and TopMetal2 for
+its straps over the whole outline. The hand-off LEF obstructs every
+occupied layer over the outline, so the chip routes nothing over the block.
+The notch is free on every layer.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into
+``build/handoff/LEVEL/`` from the final databases as they stand. It
+rebuilds no flow stage, and each view is a stage of its own, so a current
+view is not written again. ``make check-handoff`` reads every view back
+into the timer and compares the netlist's ports with the LEF's pins.
+
+.. list-table:: Hand-off views of each level
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``LEVEL.gds``
+     - the flow's final GDS; the top's holds the partitions' GDS. It has
+       filler cells and no metal fill
+   * - LEF
+     - ``LEVEL.lef``
+     - pins with their layers, supply pins (TopMetal2 on the top,
+       TopMetal1 on the partition), obstructions per layer; the top's L
+       outline as a polygon on the OVERLAP layer
+   * - Liberty
+     - ``LEVEL_slow_1p08V_125C_aged.lib``, ``LEVEL_slow_1p08V_125C.lib``,
+       ``LEVEL_typ_1p20V_25C.lib``, ``LEVEL_fast_1p32V_m40C.lib``
+     - one corner per session; the top's reads the partition's Liberty of
+       the same corner
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - without and with supply pins
+   * - SPEF
+     - ``LEVEL_max.spef``, ``LEVEL_nom.spef``, ``LEVEL_min.spef``
+     - one per RC corner
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - written from the mode's constraints read on the final database and
+       its slow extraction, so the mean-arrival references are numbers
+   * - pin file
+     - ``LEVEL_pins.csv``
+     - a copy of the level's pin order file
+   * - timing reports
+     - ``timing/LEVEL_MODE_CORNER.rpt``
+     - setup and hold of each mode at the four Liberty corners
+
+After a change of the design or the flow, ``make`` rebuilds the levels,
+``make signoff`` signs them off, and ``make handoff`` then writes the views
+again, followed by ``make check-handoff`` and ``make check-pin-order``.
+
+Corners and aging
+-----------------
+
+.. list-table:: Timing corners
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - RC
+     - Use
+   * - ``slow_1p08V_125C_aged``
+     - kit's slow, aged
+     - kit's slow, aged
+     - max
+     - setup sign-off
+   * - ``slow_1p08V_125C``
+     - kit's slow as installed
+     - kit's slow as installed
+     - max
+     - hand-off views and reports, to show what aging costs
+   * - ``typ_1p20V_25C``
+     - kit's typical
+     - kit's typical
+     - nom
+     - power, clock slew
+   * - ``fast_1p32V_m40C``
+     - kit's fast
+     - kit's fast at -55 C
+     - min
+     - hold sign-off
+
+The aged corner is derived from the kit's slow views. It scales the delay
+and output transition tables of every cell and SRAM by 1.05, and their
+setup, hold, recovery, removal and pulse-width windows by 1.05 where they
+are positive. A negative window is kept, because scaling it would add
+margin. The typical and fast corners carry no aging. The kit has no fast
+SRAM view at -40 C, so its -55 C view stands in.
+
+The routed layout is extracted with the kit's nominal rules. The max and
+min RC corners scale the capacitance by 1.12 and 0.88, the spread of the
+kit's other rule sets.
+
+Known limits
+------------
+
+- The recorded figures predate 7a4ab9b. At 40e6814 the aged corner scaled
+  the cell delay tables alone, the top's repair stages timed the ingress
+  against a 0.3 ns flow margin, and the top's clock was balanced against
+  the midpoint of the partition view's clock paths. The rebuilt layouts
+  replace every figure below.
+- Thin margins: partition hold at the fast corner (F3), the top's removal
+  at the fast corner (F7), the top's ``clk`` port skew against its 0.5 ns
+  limit (F12), the top's worst transition against 0.8 ns (F8), the
+  channel width against 40 um (F40) and the channel mouths against 60%
+  (F41).
+- The ``in_valid`` path is the top's tightest, because the RTL compares the
+  pin in the cycle it arrives.
+- The clock insertion delay is large, and under the 5% derates every port
+  path pays part of it. A shallower partition tree was not tried.
+- At 40e6814 flat timing read each level's own extraction and saw no top
+  wire on the 400 nets that cross a partition's edge. The top's sign-off
+  times them against the partitions' views. The 384 unused read outputs of
+  the partitions' two-port SRAMs had no parasitics.
+- The IR analysis is static, with ideal supplies at the pins. The
+  partition is fed at ``u_beam0``'s strap crossings alone. No dynamic IR
+  drop or electromigration analysis was run.
+- Power comes from a zero-delay workload simulation, so glitch power is
+  left out.
+- DRC does not check density, and the GDS has no metal fill. The SRAMs are
+  black boxes in DRC and LVS, and at the top so are the partitions, which
+  pass in their own run. The top's antenna check skips the partitions'
+  inputs, whose LEF has no gate area.
+- Equivalence is proved with ``scan_en`` and ``test_mode`` at 0, without
+  the scan outputs. Scan is checked by a flush simulation of every chain.
+  There is no ATPG pattern set and no fault coverage figure, and only the
+  functional and shift modes are constrained.
+- The memory arrays have no test access, as their BIST ports are tied
+  off.
+- The crossing check is structural. Gray coding, pulse widths and the
+  stability of held data are left to the bench.
+- Mutation check survivors: partition mutants 25, 95 and 104, top mutants
+  1 and 17 (F50, F51). Each changes internal state only, as recorded in
+  *Surviving mutants of the top* and *Surviving mutants of the partition*.
+- The partition is 1.8 times its planned size (F52), because the allowed
+  datapath widths start at 12 bits, each of the three general multipliers
+  is about 4,300 cells and the two 32-entry holding buffers add 1,536
+  flip-flops. Its die is 25% taller than the first plan. The top's own
+  logic is well under its estimate (F53).
+- The 12-bit datapath has an rms error of about 5.7 LSB and a worst error
+  of about 51 LSB at a delay near the overlap (F54, *Talus-DPC
+  specification*, datapath accuracy).
+- Gate-level simulation from random starts was not run.
+
+Figures
+-------
+
+Every figure comes from a run at the commit shown. ``dpc_beam.full`` and
+``talus_dpc.full`` are the full sign-off runs (``report.json`` of each),
+and the ``make check-*`` rows are the project's checks on the same
+databases.
+
+.. list-table:: Measured figures
+   :header-rows: 1
+   :widths: 6 44 26 24
+
+   * - #
+     - Figure
+     - Value
+     - Run, commit
+   * - F1
+     - partition setup WNS, functional, slow aged
+     - +0.499 ns
+     - ``dpc_beam.full``, 40e6814
+   * - F2
+     - top setup WNS, functional, slow aged
+     - +0.261 ns (``scan_out[1]``), +0.352 ns to registers
+     - ``talus_dpc.full``, 40e6814
+   * - F3
+     - partition hold WNS, fast
+     - +0.007 ns (an SRAM address)
+     - ``dpc_beam.full``, 40e6814
+   * - F4
+     - top hold WNS, fast, typical, slow aged
+     - +0.074, +0.180, +0.279 ns
+     - ``talus_dpc.full``, 40e6814
+   * - F5
+     - top setup WNS, shift, slow aged and fast
+     - +6.395, +7.092 ns
+     - ``talus_dpc.full``, 40e6814
+   * - F6
+     - top recovery, slow aged (``rst_n``)
+     - +1.176 ns
+     - ``talus_dpc.full``, 40e6814
+   * - F7
+     - top removal, fast (from the ``reg_rst_n`` synchronizer)
+     - +0.116 ns
+     - ``talus_dpc.full``, 40e6814
+   * - F8
+     - worst transition, slow aged, partition and top
+     - 0.703 ns, 0.710 ns
+     - both ``.full``, 40e6814
+   * - F9
+     - flat timing, slow aged setup and fast hold
+     - +0.352 ns, +0.007 ns (inside a partition)
+     - ``make check-flat-timing``, 40e6814
+   * - F10
+     - modelled transition at ``clk`` and ``reg_clk``, slow aged, typical, fast
+     - 0.080, 0.053, 0.036 ns
+     - ``talus_dpc.full``, 40e6814
+   * - F11
+     - ``clk`` mean arrival at the top's port registers, slow aged, typical, fast
+     - 4.927, 3.007, 2.096 ns
+     - ``talus_dpc.full``, 40e6814
+   * - F12
+     - ``clk`` port skew of the top, slow aged, typical, fast (limit 0.5)
+     - 0.484, 0.256, 0.155 ns
+     - ``talus_dpc.full``, 40e6814
+   * - F13
+     - ``reg_clk`` mean arrival at the top's port registers, slow aged, typical, fast
+     - 1.708, 1.058, 0.738 ns
+     - ``talus_dpc.full``, 40e6814
+   * - F14
+     - ``reg_clk`` port skew, slow aged, typical, fast (limit 1.2)
+     - 0.371, 0.231, 0.156 ns
+     - ``talus_dpc.full``, 40e6814
+   * - F15
+     - partition ``clk`` mean arrival from its pin, slow aged, typical, fast
+     - 2.530, 1.542, 1.070 ns
+     - ``dpc_beam.full``, 40e6814
+   * - F16
+     - partition port skew, slow aged, typical, fast (limit 0.5)
+     - 0.243, 0.136, 0.088 ns
+     - ``dpc_beam.full``, 40e6814
+   * - F17
+     - clock slew at the registers, typical, partition and top (limit 150 ps)
+     - 64 ps, 104 ps
+     - both ``.full``, 40e6814
+   * - F18
+     - clock-path slew, slow aged, partition and top (limit 0.35 ns)
+     - 0.157 ns, 0.192 ns
+     - ``make check-clock-slew``, 40e6814
+   * - F20
+     - top static IR drop, VDD and VSS
+     - 0.75% (9.0 mV, at ``u_beam1``), 0.68% (8.2 mV)
+     - ``talus_dpc.full``, 40e6814
+   * - F21
+     - partition static IR drop, VDD and VSS
+     - 0.049% (0.59 mV), 0.049% (0.59 mV)
+     - ``dpc_beam.full``, 40e6814
+   * - F22
+     - block IR drop, sum of F20 and F21 (budget 3%)
+     - 0.80% VDD, 0.73% VSS
+     - from F20 and F21
+   * - F23
+     - power on the workload, typical, top with four partitions and one partition
+     - 312.7 mW (about 260 mA at 1.2 V), 69.6 mW
+     - both ``.full``, 40e6814
+   * - F30
+     - partition scan chains
+     - 4 chains of 1255 and 1256 flops
+     - ``make check-scan``, 40e6814
+   * - F31
+     - top scan chains
+     - 4 chains of 5538 to 5543 flops, 1 chain of 90 flops
+     - ``make check-scan``, 40e6814
+   * - F32
+     - DRC, LVS and antennas, both levels
+     - clean
+     - both ``.full``, 40e6814
+   * - F40
+     - channel width between partitions (limit 40 um)
+     - 39.84 um
+     - top global route, 40e6814
+   * - F41
+     - channel mouth use (limit 60% of tracks)
+     - 11% to 55%
+     - ``make check-floorplan-final``, 40e6814
+   * - F42
+     - utilization, partition routed and top with partitions and SRAMs
+     - 59.9%, 65.7%
+     - both ``.full``, 40e6814
+   * - F50
+     - partition mutants caught, all and control
+     - 96.7% (survivors 25, 95, 104), 90.0%
+     - ``dpc_beam.full``, 40e6814
+   * - F51
+     - top mutants caught, all and control
+     - 93.3% (survivors 1, 17), 100%
+     - ``talus_dpc.full``, 40e6814
+   * - F52
+     - partition logic cells (planned 17,500)
+     - 30,871
+     - ``dpc_beam.full``, 40e6814
+   * - F53
+     - top's own logic cells (estimate 10,000)
+     - 3,783
+     - ``talus_dpc.full``, 40e6814
+   * - F54
+     - datapath error at 12 bits, rms and worst
+     - 5.74 LSB and 50.9 LSB (white), 5.68 and 50.5 LSB (QPSK)
+     - ``make accuracy``, model at 7a4ab9b
