@@ -81,9 +81,9 @@
       "+test=cadence +case=unity +reg_period_ns=10.3",
       "+test=saturation +case=saturation_clear +reg_period_ns=10.3",
       "+test=sweep +case=unity +reg_period_ns=10.3",
-      "+test=strobes +case=short_dwells +reg_period_ns=10.3",
-      "+test=bursts +case=unity +reg_period_ns=10.3",
-      "+test=handover +case=saturation +reg_period_ns=10.3"
+      "+test=strobes,bursts +case=short_dwells,unity +reg_period_ns=10.3",
+      "+test=link_reset,handover +case=unity,saturation +reg_period_ns=10.3",
+      "+test=restart +case=saturation +reg_period_ns=10.3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,9 +9,18 @@ model-check:
 	$(PYTHON) model/test_dpc_model.py
 	$(PYTHON) tests/cases/generate.py --check
 
-# The sign-off's bench runs are those of tb/runs.txt.
+# The sign-off's bench runs are those of tb/runs.txt. The bad case drops
+# the last run from a copy of the file.
 run-lists:
 	$(PYTHON) tb/check_run_lists.py
+	@awk '/^[^#[:space:]]/ { last = NR } { line[NR] = $$0 } END { for (i = 1; i <= NR; i++) if (i != last) print line[i] }' \
+	  tb/runs.txt > $(BUILD)/runs_short.txt
+	@if $(PYTHON) tb/check_run_lists.py --runs $(BUILD)/runs_short.txt > $(BUILD)/run_lists_bad.txt 2>&1; then \
+	  cat $(BUILD)/run_lists_bad.txt; echo "run-lists: the dropped run was not caught"; exit 1; \
+	fi
+	@grep -q "differs from $(BUILD)/runs_short.txt" $(BUILD)/run_lists_bad.txt || \
+	  { cat $(BUILD)/run_lists_bad.txt; echo "run-lists: the bad case failed for another reason"; exit 1; }
+	@echo "run-lists: the dropped run failed the check as expected"
 
 schedule-check:
 	$(PYTHON) model/schedule.py --random 500

@@ -61,10 +61,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
-
-# The design description allows the bench twelve runs; the restart and
-# coefficient-link reset runs count for coverage and mutants here.
-[[extra_bench]]
-top = "talus_dpc_tb"
-files = ["tb/talus_dpc_tb.sv"]
-plusargs = ["+test=restart +case=saturation +idle +reg_period_ns=10.3", "+test=restart +case=saturation +reg_period_ns=10.3", "+test=link_reset +case=unity +reg_period_ns=10.3"]

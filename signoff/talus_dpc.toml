@@ -110,10 +110,3 @@ scheme = "qualified"
 from = ["u_reg_access.rdata"]
 to = ["u_reg_port.read_data"]
 reason = "held until the done level has crossed, and taken after its synchronizer"
-
-# The design description allows the bench twelve runs; the restart and
-# coefficient-link reset runs count for coverage and mutants here.
-[[extra_bench]]
-top = "talus_dpc_tb"
-files = ["tb/talus_dpc_tb.sv"]
-plusargs = ["+test=restart +case=saturation +idle +reg_period_ns=10.3", "+test=restart +case=saturation +reg_period_ns=10.3", "+test=link_reset +case=unity +reg_period_ns=10.3"]

@@ -38,7 +38,11 @@ module talus_dpc_tb;
   localparam int CLASS_WEAK = 254;
 
   // SETTINGS
-  string test_name = "workload";
+  string test_text = "workload";
+  string case_text = "unity";
+  string test_names [$];
+  string case_names [$];
+  string test_name = "workload";                // test now running
   string case_name = "unity";
   string pattern_text = "strobe:0,3,5";
   real clk_period = 7.5;
@@ -46,7 +50,6 @@ module talus_dpc_tb;
   int seed = 1;
   longint watchdog_us = 0;
   bit late_commit = 1'b0;
-  bit idle_restart = 1'b0;
   bit trace = 1'b0;
 
   // CLOCKS AND PINS
@@ -2443,13 +2446,13 @@ module talus_dpc_tb;
 
   // RESTART AFTER A CLIPPING STOP
   // Beam 0 clips in block 0, and every stop falls while that block is still in the FFT. The
-  // restart carries zeros (no stream at all with +idle) and comes later than a clip of the stopped
-  // stream may still be reported, so a saturation bit after it is an old clip that was not dropped.
+  // restart is idle (no stream at all) in the first pass and carries zeros in the second. It comes
+  // later than a clip of the stopped stream may still be reported, so a saturation bit after it is
+  // an old clip that was not dropped.
   int restart_offsets [$] = '{32, 48, 64, 80, 96, 112};
   int restart_delays [$] = '{150, 200};
 
   task automatic test_restart();
-    string restart_kind = idle_restart ? "an idle start" : "a start with zeros";
     power_on_reset();
     load_case(case_name);
     load_memories();
@@ -2457,38 +2460,43 @@ module talus_dpc_tb;
     if (!sat_file[0][0])
       fail("the restart test needs a case in which beam 0 clips in block 0");
 
-    foreach (restart_offsets[i])
-      foreach (restart_delays[j]) begin
-        logic [31:0] word;
-        longint stop_ack;
-        start_block(1'b0);
-        stream_begin(strobe_pattern(8, 0, 3, 5), 0);
-        while (!t0_seen)
-          @(posedge clk);
-        wait_cycle(t0 + 2 * FRAME + restart_offsets[i]);
-        stop_block();
-        stop_ack = now;
-        stream_end();
-        wait_cycles(32);
-        reg_write_word(STATUS, 32'h0000_0fff);
-
-        wait_cycle(stop_ack + restart_delays[j]);
-        trace_note($sformatf("stop acknowledged at cycle %0d, start requested at %0d", stop_ack, now));
-        constant_data = 1'b1;
-        constant_word = '0;
-        start_block(1'b0);
-        if (!idle_restart)
+    for (int pass = 0; pass < 2; pass++) begin
+      bit idle_restart = pass == 0;
+      string restart_kind = idle_restart ? "an idle start" : "a start with zeros";
+      note({restart_kind, " after each stop"});
+      foreach (restart_offsets[i])
+        foreach (restart_delays[j]) begin
+          logic [31:0] word;
+          longint stop_ack;
+          start_block(1'b0);
           stream_begin(strobe_pattern(8, 0, 3, 5), 0);
-        wait_cycles(3 * FRAME);
-        reg_read_word(STATUS, word);
-        if (word[SATURATION +: 4] != 0)
-          fail($sformatf("saturation bits %04b after %s %0d cycles after a stop %0d cycles into frame 2",
-                         word[SATURATION +: 4], restart_kind, restart_delays[j], restart_offsets[i]));
-        stop_block();
-        stream_end();
-        constant_data = 1'b0;
-        reg_write_word(STATUS, 32'h0000_0fff);
-      end
+          while (!t0_seen)
+            @(posedge clk);
+          wait_cycle(t0 + 2 * FRAME + restart_offsets[i]);
+          stop_block();
+          stop_ack = now;
+          stream_end();
+          wait_cycles(32);
+          reg_write_word(STATUS, 32'h0000_0fff);
+
+          wait_cycle(stop_ack + restart_delays[j]);
+          trace_note($sformatf("stop acknowledged at cycle %0d, start requested at %0d", stop_ack, now));
+          constant_data = 1'b1;
+          constant_word = '0;
+          start_block(1'b0);
+          if (!idle_restart)
+            stream_begin(strobe_pattern(8, 0, 3, 5), 0);
+          wait_cycles(3 * FRAME);
+          reg_read_word(STATUS, word);
+          if (word[SATURATION +: 4] != 0)
+            fail($sformatf("saturation bits %04b after %s %0d cycles after a stop %0d cycles into frame 2",
+                           word[SATURATION +: 4], restart_kind, restart_delays[j], restart_offsets[i]));
+          stop_block();
+          stream_end();
+          constant_data = 1'b0;
+          reg_write_word(STATUS, 32'h0000_0fff);
+        end
+    end
   endtask
 
   // INGRESS PATTERNS
@@ -2540,26 +2548,85 @@ module talus_dpc_tb;
     $finish;
   endtask
 
+  // A later test of a run starts as the first one does, from the checker's power-on state and a
+  // full reset. Outputs are checked until the last stop has drained.
+  task automatic reset_between_tests();
+    agent_stop();
+    poller_quit = 1'b1;
+    while (!poller_done)
+      @(posedge clk);
+    stream_end();
+    wait_cycles(LATENCY + FRAME);
+
+    // CHECKER AT ITS POWER-ON STATE
+    checking = 1'b0;
+    port_checking = 1'b0;
+    irq_checking = 1'b0;
+    irq_unknown = 1'b1;
+    epoch_live = 1'b0;
+    infer_start = 1'b0;
+    t0_seen = 1'b0;
+    t0 = NEVER;
+    epoch_first = NEVER;
+    soft_from = NEVER;
+    hard_at = NEVER;
+    cadence_at = NEVER;
+    cadence_expected = 1'b0;
+    dropped = 1'b0;
+    inflight_flush();
+    release_cycles.delete();
+    release_index = 0;
+    status_events.delete();
+    rate_frames = 0;
+    rate_from = NEVER;
+    rate_to = NEVER;
+
+    // TEST STATE
+    block_running = 1'b0;
+    commit_decision = -1;
+    commit_change = -1;
+    agent_last_commit = -1;
+    last_stop_req = -1;
+    last_stop_ack = -1;
+    constant_data = 1'b0;
+    classify = 1'b0;
+    class_count = 0;
+    class_current = -1;
+    poll_frames = 0;
+    saturation_seen.delete();
+    sweep_block.delete();
+    sweep_outcome.delete();
+    sweep_value.delete();
+  endtask
+
   task automatic main_sequence();
-    case (test_name)
-      "workload", "dwell": test_case_run();
-      "register": test_register();
-      "reset": test_reset();
-      "cadence": test_cadence();
-      "saturation": test_saturation();
-      "sweep": test_schedule_sweep();
-      "strobes": test_patterns("strobes");
-      "bursts": test_patterns("bursts");
-      "handover": test_handover();
-      "restart": test_restart();
-      "link_reset": test_link_reset();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    foreach (test_names[i]) begin
+      test_name = test_names[i];
+      case_name = case_names[case_names.size() == 1 ? 0 : i];
+      if (i > 0) begin
+        reset_between_tests();
+        note($sformatf("test %s case %s", test_name, case_name));
+      end
+      case (test_name)
+        "workload", "dwell": test_case_run();
+        "register": test_register();
+        "reset": if (i == 0) test_reset(); else fail("the reset test begins from a random state, so it must come first");
+        "cadence": test_cadence();
+        "saturation": test_saturation();
+        "sweep": test_schedule_sweep();
+        "strobes": test_patterns("strobes");
+        "bursts": test_patterns("bursts");
+        "handover": test_handover();
+        "restart": test_restart();
+        "link_reset": test_link_reset();
+        default: fail($sformatf("unknown test '%s'", test_name));
+      endcase
+    end
     finish_bench();
   endtask
 
-  function automatic longint default_watchdog_us();
-    case (test_name)
+  function automatic longint default_watchdog_us(string name);
+    case (name)
       "workload": return 3000;
       "register": return 3000;
       "reset": return 3000;
@@ -2568,22 +2635,44 @@ module talus_dpc_tb;
     endcase
   endfunction
 
+  task automatic split_list(string text, output string items [$]);
+    int first = 0;
+    items.delete();
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endtask
+
   initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("test=%s", test_text));
+    void'($value$plusargs("case=%s", case_text));
     void'($value$plusargs("pattern=%s", pattern_text));
     void'($value$plusargs("reg_period_ns=%f", reg_period));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     late_commit = $test$plusargs("late_commit");
-    idle_restart = $test$plusargs("idle");
     trace = $test$plusargs("trace");
     void'($urandom(seed));
+
+    // TESTS AND THEIR CASES
+    // One case serves every test of the run; otherwise each test has its own.
+    split_list(test_text, test_names);
+    split_list(case_text, case_names);
+    test_name = test_names[0];
+    case_name = case_names[0];
+    if (case_names.size() != 1 && case_names.size() != test_names.size()) begin
+      fail($sformatf("%0d tests and %0d cases", test_names.size(), case_names.size()));
+      finish_bench();
+    end
     if (watchdog_us == 0)
-      watchdog_us = default_watchdog_us();
+      foreach (test_names[i])
+        watchdog_us += default_watchdog_us(test_names[i]);
     $display("NOTE test %s case %s clk %0.3f ns reg_clk %0.3f ns seed %0d",
-             test_name, case_name, clk_period, reg_period, seed);
+             test_text, case_text, clk_period, reg_period, seed);
+
     fork
       forever #(clk_period / 2.0) clk = ~clk;
       begin
