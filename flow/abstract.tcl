@@ -60,3 +60,7 @@ puts $channel [format {{"corner": "%s", "registers": %d, "mean_ns": %.4f, "late_
   $corner [llength $arrivals] $mean $late [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 close $channel
 puts "abstract: $corner insertion [format %.3f $mean] ns mean, [format %.3f $late] ns late mean, [llength $arrivals] registers"
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}
