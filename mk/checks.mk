@@ -74,31 +74,50 @@ check-clock-slew-bad:
 check-trunks:
 	status=0; \
 	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py --odb $(BEAM_FINAL_ODB) --clocks clk --report $(CHECKS)/trunks/dpc_beam.txt || status=1; \
-	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py --odb $(TOP_FINAL_ODB) --clocks clk reg_clk --report $(CHECKS)/trunks/talus_dpc.txt || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py --odb $(TOP_FINAL_ODB) --clocks clk reg_clk --partition-pins dpc_beam/clk \
+	  --report $(CHECKS)/trunks/talus_dpc.txt || status=1; \
 	exit $$status
 
-# A small routed block whose trunk keeps to Metal2 and Metal3 at default width.
+# A small routed block with three bad trunk nets: one at default width, one
+# at default width into the clock pin of a stub partition, and one with the
+# trunk rule and a 2 um Metal3 stub away from its pins.
 .PHONY: check-trunks-bad
 check-trunks-bad:
 	@mkdir -p $(CHECKS)/cases
 	OUT=$(CHECKS)/cases/trunk_case.odb openroad -exit -no_init -threads $(CHECK_THREADS) $(CASES)/check_clock_trunks/make_layout.tcl \
 	  > $(CHECKS)/cases/trunk_case.log 2>&1 || { tail -n 5 $(CHECKS)/cases/trunk_case.log; exit 1; }
 	$(call expect_failure,check_clock_trunks,$(OPENROAD_PYTHON) scripts/check_clock_trunks.py \
-	  --odb $(CHECKS)/cases/trunk_case.odb --clocks clk --report $(CHECKS)/cases/trunk_case.txt)
+	  --odb $(CHECKS)/cases/trunk_case.odb --clocks clk --partition-pins beam_stub/clk --report $(CHECKS)/cases/trunk_case.txt)
 
 # FLAT TIMING
-# Both levels are extracted, for the same reason as the clock-path slew.
-check-flat-timing:
-	$(PYTHON) scripts/check_flat_timing.py --top-netlist $(TOP_FINAL_V) --partition-netlist $(BEAM_FINAL_V) \
-	  --top-odb $(TOP_FINAL_ODB) --partition-odb $(BEAM_FINAL_ODB) --work $(CHECKS)/flat --jobs $(CHECK_THREADS) --extracted
+# The check extracts both levels itself, as the clock-path slew check does,
+# and joins the top's SPEF and the partitions' at the partition pins.
+FLAT_TIMING = $(PYTHON) scripts/check_flat_timing.py --top-netlist $(TOP_FINAL_V) --partition-netlist $(BEAM_FINAL_V) \
+  --top-odb $(TOP_FINAL_ODB) --partition-odb $(BEAM_FINAL_ODB) --jobs $(CHECK_THREADS) --extracted
+FLAT_CASE_PIN := u_beam1:tw_data[7]
+FLAT_CASE = --odb $(TOP_FINAL_ODB) --corner typ_1p20V_25C --extracted --pin '$(FLAT_CASE_PIN)'
 
-# The functional constraints with 7 ns of the 7.5 ns cycle taken as setup uncertainty.
+check-flat-timing:
+	$(FLAT_TIMING) --work $(CHECKS)/flat
+
+# Each case runs at the typical corner in functional mode and must fail. The
+# first takes 7 ns of the 7.5 ns cycle as setup uncertainty. The second
+# leaves out the top's wire of a twiddle broadcast net, so that its driver is
+# partly annotated, and reads a list of unannotated drivers without the input
+# SRAM's. The third puts 1 Mohm in series with the same wire at the partition
+# pin, which fails only if the partition's flop sees the top's wire.
 .PHONY: check-flat-timing-bad
 check-flat-timing-bad:
-	$(call expect_failure,check_flat_timing,$(PYTHON) scripts/check_flat_timing.py --top-netlist $(TOP_FINAL_V) \
-	  --partition-netlist $(BEAM_FINAL_V) --top-odb $(TOP_FINAL_ODB) --partition-odb $(BEAM_FINAL_ODB) \
-	  --modes func --corners typ_1p20V_25C --sdc func=$(CASES)/check_flat_timing/tight.sdc \
-	  --work $(CHECKS)/cases/flat --jobs $(CHECK_THREADS) --extracted)
+	$(call expect_failure,check_flat_timing,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
+	  --sdc func=$(CASES)/check_flat_timing/tight.sdc --work $(CHECKS)/cases/flat)
+	@mkdir -p $(CHECKS)/cases/check_flat_timing
+	$(PYTHON) $(CASES)/check_flat_timing/edit_top_spef.py $(FLAT_CASE) --drop $(CHECKS)/cases/flat_dropped.spef
+	$(call expect_failure,check_flat_timing/dropped_wire,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
+	  --top-spef $(CHECKS)/cases/flat_dropped.spef --unannotated $(CASES)/check_flat_timing/dropped_wire/unannotated.txt \
+	  --work $(CHECKS)/cases/flat_dropped)
+	$(PYTHON) $(CASES)/check_flat_timing/edit_top_spef.py $(FLAT_CASE) --add-ohms 1e6 $(CHECKS)/cases/flat_resistive.spef
+	$(call expect_failure,check_flat_timing/resistive_wire,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
+	  --top-spef $(CHECKS)/cases/flat_resistive.spef --work $(CHECKS)/cases/flat_resistive)
 
 # FLOORPLAN OF THE FINAL DATABASES
 # The floorplan check on reports written from the final databases.

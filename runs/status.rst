@@ -58,7 +58,9 @@ Bench and RTL
 
 At 40e6814 the bench's restart and coefficient-link reset runs were
 sign-off's extra bench, because a design description may list twelve runs
-at most (``make run-lists`` keeps ``tb/runs.txt`` and both lists in step).
+at most. Since 63ab5b8 a run may hold several tests in sequence, each after
+a full reset, and the fifteen scenarios fit in twelve runs with no extra
+bench (``make run-lists`` keeps ``tb/runs.txt`` and both lists in step).
 The survivors of the mutation check at both levels are discussed in
 *Surviving mutants of the top* and *Surviving mutants of the partition*.
 

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import subprocess
 import sys
+import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -11,8 +13,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import parasitics  # noqa: E402
 
 NAME = "check_flat_timing"
+SHOWN = 10
 TOP, PARTITION = "talus_dpc", "dpc_beam"
 KIT = Path("build/kit/lib")
+MERGE = Path(__file__).resolve().parent / "merge_spef.py"
 MACROS = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 # The SRAMs' only fast view is at -55 C.
 CORNERS = {
@@ -27,17 +31,35 @@ foreach lib $::env(LIBS) { read_liberty $lib }
 read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(PARTITION_NETLIST)
 link_design $::env(TOP)
-foreach {instance spef divider} $::env(PARTITION_SPEFS) {
-  sta::set_path_divider $divider
-  read_spef -path $instance $spef
-}
-sta::set_path_divider $::env(TOP_DIVIDER)
-read_spef $::env(TOP_SPEF)
-sta::set_path_divider /
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-report_parasitic_annotation
+
+# ANNOTATION
+report_parasitic_annotation -report_unannotated
+puts "ANNOTATION END"
+
+# CLOCK ARRIVAL
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set level top
+    foreach instance $::env(INSTANCES) {
+      if {[string match $instance/* [get_full_name $pin]]} {
+        set level $instance
+      }
+    }
+    dict lappend arrivals $level [get_property $pin arrival_max_rise]
+  }
+  dict for {level values} $arrivals {
+    set timed [lsearch -all -inline -not -regexp $values {^$|INF}]
+    set mean [expr {[llength $timed] ? [tcl::mathop::+ 0.0 {*}$timed] / [llength $timed] : "nan"}]
+    puts [format "ARRIVAL %s %s %d %d %s" [get_name $clock] $level [llength $values] [llength $timed] $mean]
+  }
+}
+
+# SLACK
 foreach {side word} {max setup min hold} {
   set ends [sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
   set total 0.0
@@ -50,43 +72,98 @@ foreach {side word} {max setup min hold} {
     }
   }
   puts [format "SLACK %s %.4f %.4f %d %d" $word [expr {[sta::worst_slack_cmd $side] * 1e9}] [expr {$total * 1e9}] $failing [llength $ends]]
-  report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -digits 3
+  puts "WORST $word"
+  report_checks -path_delay $side -group_path_count 1 -sort_by_slack -format short
+  report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -fields {input_pin slew cap} -digits 3
 }
 """
 
 
-def session(args, mode, corner, spefs):
+def merge(args, corner, top_spef, partition_spef):
+    merged = args.work / f"merged_{corner}.spef"
+    log = merged.with_suffix(".log")
+    command = [sys.executable, str(MERGE), "--top", str(top_spef), "--top-netlist", str(args.top_netlist),
+               "--partition", str(partition_spef), *args.instances, "--out", str(merged)]
+    with open(log, "w") as output:
+        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        raise RuntimeError(f"merging the SPEF of {corner} failed: {log.read_text(errors='replace').strip()[-300:]}")
+    return merged, log.read_text().strip()
+
+
+def annotation(text, where):
+    """(drivers without parasitics, {partly annotated driver: loads without}) of the annotation report."""
+    section = text.partition("ANNOTATION END")[0]
+    match = re.search(r"^Found (\d+) unannotated drivers\.\n(.*?)^Found (\d+) partially unannotated drivers\.\n(.*)",
+                      section, re.S | re.M)
+    if match is None:
+        raise RuntimeError(f"{where}: no parasitic annotation report")
+    bare = [line[1:] for line in match[2].splitlines()]
+    partial, driver = {}, None
+    for line in match[4].splitlines():
+        if line.startswith("  ") and driver is not None:
+            partial[driver].append(line[2:])
+        elif line.startswith(" ") and not line.startswith("  "):
+            driver = line[1:]
+            partial[driver] = []
+        elif line.strip():
+            raise RuntimeError(f"{where}: cannot read the annotation line '{line}'")
+    if any(not line or line.startswith(" ") for line in bare) or len(bare) != int(match[1]) \
+            or len(partial) != int(match[3]):
+        raise RuntimeError(f"{where}: the annotation report lists other drivers than it counts")
+    return bare, partial
+
+
+def session(args, mode, corner, spef):
     libs = [KIT / f"sg13g2_stdcell_{corner}.lib"] + [KIT / f"{macro}_{CORNERS[corner]}.lib" for macro in MACROS]
     missing = [str(path) for path in libs if not path.is_file()]
     if missing:
         raise RuntimeError(f"missing {', '.join(missing)}")
-    (top_spef, _), (partition_spef, _) = spefs
-    partition = " ".join(f"{instance} {partition_spef} {parasitics.divider(partition_spef)}" for instance in args.instances)
     log = args.work / f"{mode}_{corner}.log"
     environment = dict(os.environ, LIBS=" ".join(map(str, libs)), TOP=TOP, TOP_NETLIST=str(args.top_netlist),
-                       PARTITION_NETLIST=str(args.partition_netlist), PARTITION_SPEFS=partition, TOP_SPEF=str(top_spef),
-                       TOP_DIVIDER=parasitics.divider(top_spef), SDC=str(args.constraints[mode]))
+                       PARTITION_NETLIST=str(args.partition_netlist), SPEF=str(spef),
+                       INSTANCES=" ".join(args.instances), SDC=str(args.constraints[mode]))
     with open(log, "w") as output:
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(args.work / "flat.tcl")],
                                 stdout=output, stderr=subprocess.STDOUT, env=environment)
     text = log.read_text(errors="replace")
+    where = f"{mode} {corner}"
     slacks = {match[1]: (float(match[2]), float(match[3]), int(match[4]), int(match[5]))
               for match in re.finditer(r"^SLACK (\w+) (\S+) (\S+) (\d+) (\d+)$", text, re.M)}
     if result.returncode != 0 or set(slacks) != {"setup", "hold"}:
-        raise RuntimeError(f"{mode} {corner}: sta failed ({result.returncode}), see {log}")
-    unmatched = re.findall(r"^Warning: \S+\.spef line \d+.*$", text, re.M)
+        raise RuntimeError(f"{where}: sta failed ({result.returncode}), see {log}")
+    unmatched = re.findall(r"^(?:Warning|Error)(?: \d+)?: \S+\.spef line \d+.*$", text, re.M)
     if unmatched:
-        raise RuntimeError(f"{mode} {corner}: {len(unmatched)} SPEF lines match nothing in the netlists, first '{unmatched[0]}'")
-    annotation = re.search(r"Found (\d+) unannotated drivers.*?Found (\d+) partially unannotated drivers", text, re.S)
-    if annotation is None:
-        raise RuntimeError(f"{mode} {corner}: no parasitic annotation report in {log}")
+        raise RuntimeError(f"{where}: {len(unmatched)} SPEF lines match nothing in the netlists, first '{unmatched[0]}'")
     if any(slacks[word][3] == 0 for word in slacks):
-        raise RuntimeError(f"{mode} {corner}: no path is timed, see {log}")
-    return slacks, int(annotation[1]) + int(annotation[2])
+        raise RuntimeError(f"{where}: no path is timed, see {log}")
+    worst = {match[1]: (match[2], match[3]) for match in
+             re.finditer(r"^WORST (\w+)\n(?:.*\n)*?Startpoint: (\S+).*\n(?:.*\n)*?Endpoint: (\S+)", text, re.M)}
+    slacks = {word: values + worst.get(word, ("", "")) for word, values in slacks.items()}
+    arrivals = {}
+    for match in re.finditer(r"^ARRIVAL (\S+) (\S+) (\d+) (\d+) (\S+)$", text, re.M):
+        arrivals.setdefault(match[1], {})[match[2]] = {"registers": int(match[3]), "timed": int(match[4]),
+                                                       "mean_ns": float(match[5])}
+    if not arrivals.get("clk") or set(args.instances) - set(arrivals["clk"]):
+        raise RuntimeError(f"{where}: no clock arrival at the partitions' registers, see {log}")
+    return slacks, annotation(text, where), arrivals
+
+
+def unannotated_list(path):
+    """[(pattern, entry)] of the drivers that may go without parasitics."""
+    entries = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        pattern, _, reason = line.strip().partition(" ")
+        if not reason.strip():
+            raise RuntimeError(f"{path} line {number}: '{pattern}' has no reason")
+        entries.append((re.compile(".*".join(map(re.escape, pattern.split("*")))), pattern))
+    return entries
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Time the top and its partitions flat, with each level's parasitics.")
+    parser = argparse.ArgumentParser(description="Time the top and its partitions flat, with their parasitics joined at the partition pins.")
     parser.add_argument("--top-netlist", type=Path, required=True)
     parser.add_argument("--partition-netlist", type=Path, required=True)
     parser.add_argument("--top-odb", type=Path, required=True, help="the database that the top's netlist was written from")
@@ -95,6 +172,8 @@ def main():
     parser.add_argument("--top-spef", type=Path, help="in place of signoff's or an extraction, at every corner")
     parser.add_argument("--partition-spef", type=Path)
     parser.add_argument("--extracted", action="store_true", help="extract both databases in place of reading signoff's SPEF")
+    parser.add_argument("--unannotated", type=Path, default=Path(f"constraints/{TOP}/flat_unannotated.txt"),
+                        help="drivers that may go without parasitics, each with its reason")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
@@ -102,42 +181,95 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
-    failures, rows = [], []
+    started = time.time()
+    failures, rows, figures = [], [], {"runs": [], "clock_arrival": {}, "parasitics": {}}
     try:
-        for path in (args.top_netlist, args.partition_netlist, args.top_odb, args.partition_odb):
+        for path in (args.top_netlist, args.partition_netlist, args.top_odb, args.partition_odb, args.unannotated):
             if not path.is_file():
                 raise RuntimeError(f"{path} not found")
+        allowed = unannotated_list(args.unannotated)
         args.constraints = {mode: Path(f"constraints/{TOP}/{mode}.sdc") for mode in args.modes}
         args.constraints |= {mode: Path(path) for mode, _, path in (entry.partition("=") for entry in args.sdc)}
         args.work.mkdir(parents=True, exist_ok=True)
         (args.work / "flat.tcl").write_text(SESSION)
-        spefs = {}
+        sources = {}
         for corner in args.corners:
             top = (args.top_spef, "given") if args.top_spef else parasitics.spef(TOP, args.top_odb, corner, args.extracted)
             partition = (args.partition_spef, "given") if args.partition_spef else \
                 parasitics.spef(PARTITION, args.partition_odb, corner, args.extracted)
-            spefs[corner] = (top, partition)
+            sources[corner] = (top, partition)
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            merged = dict(zip(args.corners, pool.map(lambda corner: merge(args, corner, sources[corner][0][0],
+                                                                           sources[corner][1][0]), args.corners)))
+        for corner, ((top, top_source), (partition, partition_source)) in sources.items():
+            figures["parasitics"][corner] = {"top": [str(top), top_source], "partition": [str(partition), partition_source],
+                                             "merged": str(merged[corner][0]), "merge": merged[corner][1]}
         runs = [(mode, corner) for mode in args.modes for corner in args.corners]
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            results = list(pool.map(lambda run: session(args, *run, spefs[run[1]]), runs))
-        for (mode, corner), (slacks, bare) in zip(runs, results):
-            sources = "/".join(source for _, source in spefs[corner])
-            for word in ("setup", "hold"):
-                worst, total, failing, ends = slacks[word]
-                rows.append(f"  {mode:5} {corner:20} {word:5} WNS {worst:8.3f} ns  TNS {total:9.3f} ns  {failing} of {ends} endpoints fail")
-                if worst < 0:
-                    failures.append(f"{mode} {corner} {word} WNS {worst:.3f} ns, TNS {total:.3f} ns")
-            rows.append(f"  {mode:5} {corner:20} parasitics: {sources}, {bare} drivers without")
+            results = list(pool.map(lambda run: session(args, *run, merged[run[1]][0]), runs))
     except Exception as error:
         print(f"{NAME}: cannot run: {error}")
         return 2
+
+    # SLACK AND ANNOTATION
+    used = set()
+    header = f"  {'mode':5} {'corner':20} {'setup WNS':>9} {'TNS':>8} {'hold WNS':>9} {'TNS':>8}  drivers without parasitics"
+    rows.append(header + "\n" + "  " + "-" * (len(header) - 2))
+    for (mode, corner), (slacks, (bare, partial), arrivals) in zip(runs, results):
+        unlisted = []
+        for pin in bare:
+            entry = next((pattern for expression, pattern in allowed if expression.fullmatch(pin)), None)
+            if entry is None:
+                unlisted.append(pin)
+            used.add(entry)
+        listed = len(bare) - len(unlisted)
+        failures += [f"{mode} {corner} driver without parasitics, not on the list: {pin}" for pin in unlisted[:SHOWN]]
+        failures += [f"{mode} {corner} driver partly annotated: {pin}, {len(loads)} loads outside its network"
+                     + (f", first {loads[0]}" if loads else "") for pin, loads in list(partial.items())[:SHOWN]]
+        hidden = max(len(unlisted) - SHOWN, 0) + max(len(partial) - SHOWN, 0)
+        if hidden:
+            failures.append(f"{mode} {corner} {hidden} more drivers without parasitics or partly annotated")
+        setup, hold = slacks["setup"], slacks["hold"]
+        rows.append(f"  {mode:5} {corner:20} {setup[0]:9.3f} {setup[1]:8.3f} {hold[0]:9.3f} {hold[1]:8.3f}  "
+                    f"{len(bare)} ({listed} listed), {len(partial)} partly")
+        for word in ("setup", "hold"):
+            worst, total, failing, ends, start, end = slacks[word]
+            if worst < 0:
+                failures.append(f"{mode} {corner} {word} WNS {worst:.3f} ns, TNS {total:.3f} ns, {failing} of {ends} "
+                                f"endpoints, worst from {start} to {end}")
+        figures["runs"].append({"mode": mode, "corner": corner,
+                                **{word: dict(zip(("wns_ns", "tns_ns", "failing", "endpoints", "start", "end"), slacks[word]))
+                                   for word in ("setup", "hold")},
+                                "unannotated": bare, "partly_annotated": partial})
+        figures["clock_arrival"].setdefault(corner, {})[mode] = arrivals
+    for _, pattern in allowed:
+        if pattern not in used:
+            failures.append(f"the list entry {pattern} matches no driver")
+
+    # CLOCK ARRIVAL
+    mode = "func" if "func" in args.modes else args.modes[0]
+    levels = ["top"] + args.instances
+    rows.append(f"\n  Mean clock arrival at the registers, latest rise, {mode} (ns)\n"
+                f"  {'corner':20} " + " ".join(f"{level:>8}" for level in levels) + f" {'top reg_clk':>12}")
+    for corner in args.corners:
+        arrivals = figures["clock_arrival"][corner][mode]
+        clk = arrivals["clk"]
+        register = arrivals.get("reg_clk", {}).get("top", {}).get("mean_ns", float("nan"))
+        rows.append(f"  {corner:20} " + " ".join(f"{clk.get(level, {}).get('mean_ns', float('nan')):8.3f}" for level in levels)
+                    + f" {register:12.3f}")
+
+    figures["failures"] = failures
+    (args.work / "flat_timing.json").write_text(json.dumps(figures, indent=1) + "\n")
     print("\n".join(rows))
     for failure in failures:
         print(f"  FAIL {failure}")
+    elapsed = f"{time.time() - started:.0f} s"
     if failures:
-        print(f"{NAME}: {TOP} flat FAIL, negative slack in {len(failures)} of {2 * len(runs)} checks; paths in {args.work}")
+        print(f"{NAME}: {TOP} flat FAIL, {len(failures)} failures in {len(args.modes)} modes at {len(args.corners)} corners; "
+              f"paths in {args.work}, {elapsed}")
         return 1
-    print(f"{NAME}: {TOP} flat PASS, setup and hold met in {len(args.modes)} modes at {len(args.corners)} corners")
+    print(f"{NAME}: {TOP} flat PASS, setup and hold met and every driver annotated or listed in {len(args.modes)} modes "
+          f"at {len(args.corners)} corners, {elapsed}")
     return 0
 
 
