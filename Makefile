@@ -40,6 +40,10 @@ help:
 	@echo "check-ci-cases         the placed-design check on planted faults"
 	@echo "ci-flow          dpc_beam through global placement with all its checks"
 	@echo "clean-flow       remove the flow's build folders"
+	@echo "handoff          hand-off views and timing reports of both levels in build/handoff"
+	@echo "handoff-checks   read-back check of every view and the pin order, each with its bad case"
+	@echo "mutant-proofs    the proofs that the surviving mutants change no output"
+	@echo "accuracy         error of the 12-bit datapath against an exact reference"
 
 # STAGES
 # A stage runs only when the content of its inputs or its command changed
@@ -319,6 +323,8 @@ clean-flow:
 include mk/verify.mk
 
 include mk/checks.mk
+
+include mk/handoff.mk
 
 include mk/signoff.mk
 
