@@ -140,22 +140,37 @@ proc delay_branch {name masters round} {
   return $nets
 }
 
-# The buffers that come nearest a delay: sg13g2_buf_4 stages of about
-# 0.12 ns and sg13g2_buf_1 stages of about 0.09 ns at the slow corner, at
-# the light load of a chain.
-proc delay_cells {delay} {
-  set best {}
-  set error $delay
-  for {set fours 0} {$fours <= 12} {incr fours} {
-    for {set ones 0} {$ones <= 3} {incr ones} {
-      set off [expr {abs($fours * 0.12 + $ones * 0.09 - $delay)}]
-      if {$off < $error - 1e-9} {
-        set error $off
-        set best [concat [lrepeat $ones sg13g2_buf_1] [lrepeat $fours sg13g2_buf_4]]
-      }
+# EDITS OF A BRANCH HEAD
+# An edit is a list of steps: "insert MASTER" puts one buffer in front of
+# the head, "resize MASTER" swaps the head's master. The new nets are
+# returned.
+proc edit_branch {name edit} {
+  set head [[ord::get_db_block] findInst clk_${name}_1]
+  set nets {}
+  foreach {step master} $edit {
+    if {$step eq "insert"} {
+      lappend nets {*}[delay_branch $name [list $master] eco]
+    } else {
+      $head swapMaster [[ord::get_db] findMaster $master]
     }
   }
-  return $best
+  return $nets
+}
+
+proc undo_edit {name master} {
+  set block [ord::get_db_block]
+  set head [$block findInst clk_${name}_1]
+  set buffer [$block findInst clk_${name}_delayeco_1]
+  if {$buffer ne "NULL"} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    set pin [$head findITerm A]
+    $pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $pin connect $input
+  }
+  $head swapMaster [[ord::get_db] findMaster $master]
 }
 
 # Mean clock arrival of each branch at each corner, midway between early

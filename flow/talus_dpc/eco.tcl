@@ -30,10 +30,10 @@ proc buffer_net {name cell x y} {
   insert_buffer -net $name -buffer_cell $cell -location [list $x $y] \
     -buffer_name eco_repeater_$repairs -net_name eco_repeater_net_$repairs
 }
-proc delay_clock {name cells} {
+proc edit_clock {name edit} {
   global repairs
   incr repairs
-  foreach net [delay_branch $name $cells eco] {
+  foreach net [edit_branch $name $edit] {
     assign_ndr -ndr clock_double -net [$net getName]
   }
 }

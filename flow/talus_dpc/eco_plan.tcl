@@ -27,43 +27,92 @@ set_propagated_clock [all_clocks]
 file mkdir $build_dir/spef_trial
 read_extracted $build_dir/spef_trial
 report_figures trial
-set plan {}
 
-# Clock balance: the estimates of the tree stage read the extracted trunk
-# and trees up to 0.9 ns slow, and by different amounts in each branch. At
-# 40e6814 the partitions' registers came 0.2 to 0.53 ns after the mean of
-# the top's own. Each region of the top's registers is brought to a common
-# base, the output registers to the base plus their offset, and each
-# partition to the mean that the top's registers then reach, by buffers in
-# front of the early branches.
+# Clock balance: the tree stage balances on estimates, and at 40e6814 the
+# partitions' registers came 0.1 to 0.4 ns after the mean of the top's own.
+# Here each partition's branch head gets the edit that brings its registers
+# nearest that mean. Each edit is tried in this session on the extracted
+# trial route and measured, because a buffer in front of a head, where the
+# long trunk wire has slowed the clock's edge, added 0.17 to 0.25 ns in
+# place of its 0.12 ns at a light load. Where a partition stays later than
+# the mean by more than the target, the top's regions are delayed too.
+set edits {
+  {}
+  {resize sg13g2_buf_8}
+  {resize sg13g2_buf_4}
+  {insert sg13g2_buf_16}
+  {insert sg13g2_buf_16 resize sg13g2_buf_8}
+  {insert sg13g2_buf_4}
+  {insert sg13g2_buf_4 resize sg13g2_buf_8}
+  {insert sg13g2_buf_16 resize sg13g2_buf_4}
+}
+set balance_target 0.03
 set regions [branch_pins 0]
-set latencies [branch_latencies 0]
-set total 0
-dict for {name group} $regions {
-  incr total [llength $group]
+set top_pins [concat {*}[dict values $regions]]
+set insertion [partition_insertion slow]
+set block [ord::get_db_block]
+
+proc partition_late {name} {
+  global insertion
+  return [expr {[mean_arrival [get_pins $name/clk]] + $insertion}]
 }
-set shift [expr {[llength [dict get $regions egress]] * $egress_offset / $total}]
-set base 0.0
-dict for {name latency} $latencies {
-  if {[dict exists $regions $name]} {
-    set offset [expr {$name eq "egress" ? $egress_offset : 0.0}]
-    set base [expr {max($base, $latency - $offset)}]
-  } else {
-    set base [expr {max($base, $latency - $shift)}]
+
+# The best edit of each partition against the top's mean, as a dict of
+# partition and {edit error}.
+proc choose_edits {} {
+  global edits top_pins block
+  set mean [mean_arrival $top_pins]
+  set chosen {}
+  foreach name {u_beam0 u_beam1 u_beam2 u_beam3} {
+    set master [[[$block findInst clk_${name}_1] getMaster] getName]
+    set best {}
+    foreach edit $edits {
+      edit_branch $name $edit
+      set error [expr {[partition_late $name] - $mean}]
+      undo_edit $name $master
+      if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+        set best [list $edit $error]
+      }
+    }
+    dict set chosen $name $best
+    puts [format "eco plan: clock %s %+.3f ns against the top's mean %.3f ns with {%s}" \
+      $name [lindex $best 1] $mean [lindex $best 0]]
+  }
+  return $chosen
+}
+
+proc worst_error {chosen} {
+  return [tcl::mathfunc::max {*}[lmap {name best} $chosen {expr {abs([lindex $best 1])}}]]
+}
+
+set chosen [choose_edits]
+set region_edit {}
+if {[worst_error $chosen] > $balance_target} {
+  set masters [lmap name [dict keys $regions] {[[$block findInst clk_${name}_1] getMaster] getName}]
+  foreach name [dict keys $regions] {
+    edit_branch $name {insert sg13g2_buf_16}
+  }
+  set delayed [choose_edits]
+  foreach name [dict keys $regions] master $masters {
+    undo_edit $name $master
+  }
+  if {[worst_error $delayed] < [worst_error $chosen]} {
+    set chosen $delayed
+    set region_edit {insert sg13g2_buf_16}
   }
 }
-dict for {name latency} $latencies {
-  if {[dict exists $regions $name]} {
-    set target [expr {$base + ($name eq "egress" ? $egress_offset : 0.0)}]
-  } else {
-    set target [expr {$base + $shift}]
-  }
-  set cells [delay_cells [expr {$target - $latency}]]
-  puts [format "eco plan: clock %s %.3f ns, target %.3f ns, %d buffers" $name $latency $target [llength $cells]]
-  if {[llength $cells] > 0} {
-    lappend plan [list delay_clock $name $cells]
+set plan {}
+if {$region_edit ne ""} {
+  foreach name [dict keys $regions] {
+    lappend plan [list edit_clock $name $region_edit]
   }
 }
+dict for {name best} $chosen {
+  if {[lindex $best 0] ne ""} {
+    lappend plan [list edit_clock $name [lindex $best 0]]
+  }
+}
+puts [format "eco plan: clock balance within %.3f ns, regions {%s}" [worst_error $chosen] $region_edit]
 
 # Hold: an endpoint under the margin at the fast corner gets one delay cell
 # at its pin, the smaller one where it covers the shortfall, if the slow
