@@ -331,3 +331,5 @@ include mk/signoff.mk
 include mk/pins.mk
 
 include mk/docs.mk
+
+include mk/formal.mk
