@@ -7,7 +7,10 @@ import odb
 NAME = "check_clock_trunks"
 LOWEST = "Metal4"
 RULE = "clock_double"
-REACH_UM = 1.5
+# The top's feed into a partition's Metal4 clock pin ends in a default-width
+# stub of up to 2 um outside the pin, because the double-width wire keeps its
+# double spacing from the partition's edge.
+REACH_UM = 2.5
 THROUGH = {"sg13g2_buf_": "X", "sg13g2_inv_": "Y", "sg13g2_slgcp_": "GCLK", "sg13g2_lgcp_": "GCLK"}
 RECT_OPCODE = 14
 
