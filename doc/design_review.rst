@@ -41,8 +41,8 @@ that covers it. Where the cover is not yet in place the row says so.
        after its write (see R11). Egress reads start 128 cycles after the
        block's first write.
      - ``model/schedule.py`` over every pattern family; assertions in
-       ``dpc_reorder_ram``; bench runs ``strobes`` and ``bursts`` with
-       latency spread 0.
+       ``dpc_reorder_ram``; bench tests ``strobes`` and ``bursts`` (run
+       ``patterns``) with latency spread 0.
    * - R3
      - A twiddle-table access while running hung the port or corrupted every
        beam
@@ -73,7 +73,8 @@ that covers it. Where the cover is not yet in place the row says so.
        outputs and events are gated by it; a stop and restart clears the
        overlap.
      - Four-state Icarus run with X-filled SRAM models (``make
-       four-state``). Gate simulation from random starts is not run yet.
+       four-state``); sign-off's gate simulation from three random starts
+       and from all ones, on both netlists.
    * - R6
      - The partition's sticky error had no clear
      - medium
@@ -100,7 +101,7 @@ that covers it. Where the cover is not yet in place the row says so.
        (top), ``clk`` on Metal4 (partition).
      - Clock-path slew and trunk report scripts on every routed database
        (``make check-clock-slew``, ``make check-trunks``); both pass on
-       the final databases of both levels at 40e6814.
+       the final databases of both levels at 4816396 (see C1).
    * - R9
      - The odd blocks' mid buffer departs from the customer's allocation
      - medium
@@ -117,8 +118,9 @@ that covers it. Where the cover is not yet in place the row says so.
        captured pattern sends 128, 64 or 256.
      - Any 96-of-256 pattern is accepted; ``out_valid`` comes from a 256-bit
        captured pattern; holding buffers sized over every pattern family.
-     - Bench runs ``strobes`` (with the 16-cycle pattern), ``reload`` and
-       ``bursts`` (entered at samples 0, 1, 20, 48 and 95).
+     - Bench tests ``strobes`` (with the 16-cycle pattern) and ``bursts``
+       (entered at samples 0, 1, 20, 48 and 95), both in run ``patterns``,
+       and run ``reload``.
    * - R11
      - No egress offset served a burst entered mid-way with a send-order
        circular buffer
@@ -131,7 +133,8 @@ that covers it. Where the cover is not yet in place the row says so.
        which serves every pattern with one offset and a 32-entry egress
        buffer.
      - ``model/schedule.py`` family "burst entered N samples in" for every
-       N; bench run ``bursts`` with bursts entered at samples 20 and 48.
+       N; bench test ``bursts`` (run ``patterns``) with bursts entered at
+       samples 20 and 48.
    * - R12
      - The bank swap at the frame strobe let the host overwrite coefficients
        that the old dwell's last block still read
@@ -156,3 +159,95 @@ that covers it. Where the cover is not yet in place the row says so.
        first valid sample after arming.
      - Bench run ``cadence``: silent egress after the error, restart from
        entry 0.
+
+Hand-off review
+---------------
+
+The design as built at 40e6814 was read again as chip integration reads a
+hand-off. These findings and their fixes are in the design from 4816396 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 8 27 26 20
+
+   * - #
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - The clock feed into each partition was routed as a leaf
+     - high
+     - The net from each branch's last repeater to ``u_beamN/clk`` fed a
+       partition pin, so the flow and the trunk report called it a leaf:
+       no double-width rule, 246 um on Metal2 and 46 um on Metal3 on
+       ``u_beam0``'s and ``u_beam3``'s feeds. The report also let each
+       shape below Metal4 pass up to 3 um.
+     - A net that feeds only buffers, gates and partition clock pins is
+       trunk, in the flow (``flow/clock.tcl``) and in the report. Below
+       Metal4 only pin access passes, touching the pin and within 2.5 um
+       of it. The report gives every trunk net's length below Metal4.
+     - ``make check-trunks``: 452 top and 657 partition trunk nets pass,
+       0 um below Metal4; ``check-trunks-bad`` fails a feed at default
+       width and one with a Metal3 stub.
+   * - C2
+     - Flat timing did not join the top's wire to the partitions'
+     - high
+     - Each level's SPEF was read apart, so the 400 crossing nets had no
+       top wire or top load. ``u_beam3``'s scan output driver saw 0.011 pF
+       in place of 0.043 pF and a 0.056 ns edge in place of 0.182 ns.
+     - One merged SPEF per corner, each crossing net joined at the
+       partition pin (``scripts/merge_spef.py``). A driver without
+       parasitics fails unless listed with its reason.
+     - ``make check-flat-timing``; ``check-flat-timing-bad`` with a
+       dropped top wire and a resistive twiddle net.
+   * - C3
+     - The partitions were clocked 0.1 to 0.4 ns after the top's registers
+     - high
+     - The tree was balanced on estimates that read long clock wires up
+       to 0.65 ns slow and against the view's clock path midpoint; the
+       repair stages timed the ingress at 3.3 ns to hide the difference.
+     - Clock wire estimate of the double-width trunk, each partition's
+       measured insertion delay, and measured edits of each partition's
+       branch head on the extracted trial route. The ingress is timed at
+       3.0 ns in every stage.
+     - Finish stage balance report: within 30 ps at every corner. Flat
+       timing passes at 3.0 ns (*Clock trees, talus_dpc*).
+   * - C4
+     - The aged corner aged only the cell delays
+     - medium
+     - Output transitions, setup and hold windows of flops and SRAMs kept
+       their fresh values at the aged corner.
+     - Transition tables and positive timing windows scale by 1.05 too
+       (*Talus-DPC specification*, introduction).
+     - Both levels rebuilt and signed off with the new views.
+   * - C5
+     - Stage stamps did not record the thread count
+     - low
+     - A stage built at six threads counted as current at eight.
+     - The thread count is part of each flow stage's command.
+     - Every stage's stamp.
+   * - C6
+     - Three bench runs counted only as sign-off's extra bench
+     - medium
+     - A release counts no extra bench, and partition mutant 17 was caught
+       only by ``link_reset``.
+     - A run may hold several tests in sequence; fifteen scenarios fit in
+       twelve runs.
+     - ``make run-lists``; both release runs pass coverage and mutants.
+   * - C7
+     - Surviving mutants were answered by reasoning alone
+     - medium
+     - Partition 25, 95, 104 and top 1, 17 were listed with prose.
+     - SBY proofs that four of them change no output; top mutant 17 stays
+       a survivor (*Surviving mutants of the top*).
+     - ``make mutant-proofs`` with a bad case.
+   * - C8
+     - Partition hold at the fast corner was +0.007 ns
+     - medium
+     - An SRAM address register's hold, behind the SRAM's clock delay
+       chain, came out 0.12 ns below the global route's estimate.
+     - The SRAM clock pins take 0.15 ns more hold uncertainty while the
+       route stage repairs hold.
+     - ``dpc_beam.full`` at 05dcc42: +0.065 ns, now on a framer register.

@@ -12,9 +12,8 @@ in *Talus-DPC specification*.
 Measured figures are not repeated in the text. They are collected in the
 figures table at the end, each with the run and commit that produced it,
 so that they can be refreshed when the layouts are rebuilt. The figures
-recorded there come from the sign-off runs at 40e6814. The flow changed at
-7a4ab9b (the aged corner, the top's clock balance and SRAM hold padding),
-and both levels are being rebuilt from it.
+recorded there come from the sign-off runs of the partition's databases
+at 05dcc42 and the top's at 4816396, the databases of release 1.0.
 
 Outline
 -------
@@ -420,24 +419,26 @@ kit's other rule sets.
 Known limits
 ------------
 
-- The recorded figures predate 7a4ab9b. At 40e6814 the aged corner scaled
-  the cell delay tables alone, the top's repair stages timed the ingress
-  against a 0.3 ns flow margin, and the top's clock was balanced against
-  the midpoint of the partition view's clock paths. The rebuilt layouts
-  replace every figure below.
-- Thin margins: partition hold at the fast corner (F3), the top's removal
-  at the fast corner (F7), the top's ``clk`` port skew against its 0.5 ns
-  limit (F12), the top's worst transition against 0.8 ns (F8), the
-  channel width against 40 um (F40) and the channel mouths against 60%
-  (F41).
-- The ``in_valid`` path is the top's tightest, because the RTL compares the
-  pin in the cycle it arrives.
+- Thin margins: hold at the fast corner in both levels and in flat timing
+  (F3, F4, F9), the top's removal at the fast corner (F7), the top's worst
+  transition against 0.8 ns (F8, a twiddle broadcast register's input),
+  the channel width against 40 um (F40) and the channel mouths against
+  60% (F41).
+- The ``in_valid`` path to the output registers is among the top's
+  tightest, because the RTL compares the pin in the cycle it arrives. The
+  output registers are clocked 0.2 ns after the others for it.
+- The partitions' registers are clocked within 30 ps of the top's own,
+  midway between early and late arrival at every corner. By the latest
+  arrival in flat timing ``u_beam0``'s are 62 ps after the top's.
+- Each partition's clock feed ends in a default-width Metal4 stub of
+  about 2 um at the partition's pin.
 - The clock insertion delay is large, and under the 5% derates every port
   path pays part of it. A shallower partition tree was not tried.
-- At 40e6814 flat timing read each level's own extraction and saw no top
-  wire on the 400 nets that cross a partition's edge. The top's sign-off
-  times them against the partitions' views. The 384 unused read outputs of
-  the partitions' two-port SRAMs had no parasitics.
+- Flat timing joins the top's wire to the partitions' at their pins. The
+  384 unused read outputs of the partitions' two-port SRAMs have no
+  parasitics and are listed as such. Coupling between the levels is not
+  extracted, since the top is extracted against the partitions'
+  abstracts.
 - The IR analysis is static, with ideal supplies at the pins. The
   partition is fed at ``u_beam0``'s strap crossings alone. No dynamic IR
   drop or electromigration analysis was run.
@@ -456,8 +457,8 @@ Known limits
 - The crossing check is structural. Gray coding, pulse widths and the
   stability of held data are left to the bench.
 - Mutation check survivors: partition mutants 25, 95 and 104, top mutants
-  1 and 17 (F50, F51). Each changes internal state only, as recorded in
-  *Surviving mutants of the top* and *Surviving mutants of the partition*.
+  1 and 17 (F50, F51). SBY proves that the first four change no output.
+  Top mutant 17 has neither a test nor a proof (*Surviving mutants*).
 - The partition is 1.8 times its planned size (F52), because the allowed
   datapath widths start at 12 bits, each of the three general multipliers
   is about 4,300 cells and the two 32-entry holding buffers add 1,536
@@ -466,7 +467,8 @@ Known limits
 - The 12-bit datapath has an rms error of about 5.7 LSB and a worst error
   of about 51 LSB at a delay near the overlap (F54, *Talus-DPC
   specification*, datapath accuracy).
-- Gate-level simulation from random starts was not run.
+- Sign-off simulates the netlists with zero delay, from three random
+  starts and from all ones. No timing-annotated gate simulation was run.
 
 Figures
 -------
@@ -486,132 +488,132 @@ databases.
      - Run, commit
    * - F1
      - partition setup WNS, functional, slow aged
-     - +0.499 ns
-     - ``dpc_beam.full``, 40e6814
+     - +0.603 ns
+     - ``dpc_beam.full``, 05dcc42
    * - F2
      - top setup WNS, functional, slow aged
-     - +0.261 ns (``scan_out[1]``), +0.352 ns to registers
-     - ``talus_dpc.full``, 40e6814
+     - +0.345 ns (``u_beam2`` to ``u_beam3`` scan link)
+     - ``talus_dpc.full``, 4816396
    * - F3
      - partition hold WNS, fast
-     - +0.007 ns (an SRAM address)
-     - ``dpc_beam.full``, 40e6814
+     - +0.065 ns (framer register)
+     - ``dpc_beam.full``, 05dcc42
    * - F4
      - top hold WNS, fast, typical, slow aged
-     - +0.074, +0.180, +0.279 ns
-     - ``talus_dpc.full``, 40e6814
+     - +0.058, +0.157, +0.262 ns
+     - ``talus_dpc.full``, 4816396
    * - F5
      - top setup WNS, shift, slow aged and fast
-     - +6.395, +7.092 ns
-     - ``talus_dpc.full``, 40e6814
+     - +6.283 ns (``clk`` group) and +0.754 ns (reset recovery under its 7.5 ns bound) slow aged, +4.706 ns fast
+     - ``talus_dpc.full``, 4816396
    * - F6
      - top recovery, slow aged (``rst_n``)
-     - +1.176 ns
-     - ``talus_dpc.full``, 40e6814
+     - +0.754 ns
+     - ``talus_dpc.full``, 4816396
    * - F7
      - top removal, fast (from the ``reg_rst_n`` synchronizer)
-     - +0.116 ns
-     - ``talus_dpc.full``, 40e6814
+     - +0.098 ns
+     - ``talus_dpc.full``, 4816396
    * - F8
      - worst transition, slow aged, partition and top
-     - 0.703 ns, 0.710 ns
-     - both ``.full``, 40e6814
+     - 0.699 ns, 0.774 ns
+     - both ``.full``, 05dcc42 and 4816396
    * - F9
      - flat timing, slow aged setup and fast hold
-     - +0.352 ns, +0.007 ns (inside a partition)
-     - ``make check-flat-timing``, 40e6814
+     - +0.180 ns, +0.029 ns (joined parasitics)
+     - ``make check-flat-timing``, 4816396
    * - F10
      - modelled transition at ``clk`` and ``reg_clk``, slow aged, typical, fast
-     - 0.080, 0.053, 0.036 ns
-     - ``talus_dpc.full``, 40e6814
+     - ``clk`` 0.084, 0.053, 0.037 ns; ``reg_clk`` 0.081, 0.051, 0.035 ns
+     - ``talus_dpc.full``, 4816396
    * - F11
      - ``clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 4.927, 3.007, 2.096 ns
-     - ``talus_dpc.full``, 40e6814
+     - 5.213, 3.145, 2.189 ns
+     - ``talus_dpc.full``, 4816396
    * - F12
      - ``clk`` port skew of the top, slow aged, typical, fast (limit 0.5)
-     - 0.484, 0.256, 0.155 ns
-     - ``talus_dpc.full``, 40e6814
+     - 0.184, 0.104, 0.064 ns
+     - ``talus_dpc.full``, 4816396
    * - F13
      - ``reg_clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 1.708, 1.058, 0.738 ns
-     - ``talus_dpc.full``, 40e6814
+     - 1.755, 1.076, 0.751 ns
+     - ``talus_dpc.full``, 4816396
    * - F14
      - ``reg_clk`` port skew, slow aged, typical, fast (limit 1.2)
-     - 0.371, 0.231, 0.156 ns
-     - ``talus_dpc.full``, 40e6814
+     - 0.409, 0.251, 0.170 ns
+     - ``talus_dpc.full``, 4816396
    * - F15
      - partition ``clk`` mean arrival from its pin, slow aged, typical, fast
-     - 2.530, 1.542, 1.070 ns
-     - ``dpc_beam.full``, 40e6814
+     - 2.557, 1.543, 1.070 ns
+     - ``dpc_beam.full``, 05dcc42
    * - F16
      - partition port skew, slow aged, typical, fast (limit 0.5)
-     - 0.243, 0.136, 0.088 ns
-     - ``dpc_beam.full``, 40e6814
+     - 0.342, 0.202, 0.138 ns
+     - ``dpc_beam.full``, 05dcc42
    * - F17
      - clock slew at the registers, typical, partition and top (limit 150 ps)
-     - 64 ps, 104 ps
-     - both ``.full``, 40e6814
+     - 64 ps, 120 ps
+     - both ``.full``, 05dcc42 and 4816396
    * - F18
      - clock-path slew, slow aged, partition and top (limit 0.35 ns)
-     - 0.157 ns, 0.192 ns
-     - ``make check-clock-slew``, 40e6814
+     - 0.168 ns, 0.200 ns
+     - ``make check-clock-slew``, 4816396
    * - F20
      - top static IR drop, VDD and VSS
-     - 0.75% (9.0 mV, at ``u_beam1``), 0.68% (8.2 mV)
-     - ``talus_dpc.full``, 40e6814
+     - 0.75% (9.0 mV, at ``u_beam1``), 0.71% (8.5 mV)
+     - ``talus_dpc.full``, 4816396
    * - F21
      - partition static IR drop, VDD and VSS
-     - 0.049% (0.59 mV), 0.049% (0.59 mV)
-     - ``dpc_beam.full``, 40e6814
+     - 0.058% (0.70 mV), 0.046% (0.56 mV)
+     - ``dpc_beam.full``, 05dcc42
    * - F22
      - block IR drop, sum of F20 and F21 (budget 3%)
-     - 0.80% VDD, 0.73% VSS
+     - 0.81% VDD, 0.76% VSS
      - from F20 and F21
    * - F23
      - power on the workload, typical, top with four partitions and one partition
-     - 312.7 mW (about 260 mA at 1.2 V), 69.6 mW
-     - both ``.full``, 40e6814
+     - 313.5 mW (about 261 mA at 1.2 V), 69.8 mW
+     - both ``.full``, 05dcc42 and 4816396
    * - F30
      - partition scan chains
      - 4 chains of 1255 and 1256 flops
-     - ``make check-scan``, 40e6814
+     - ``make check-scan``, 4816396
    * - F31
      - top scan chains
      - 4 chains of 5538 to 5543 flops, 1 chain of 90 flops
-     - ``make check-scan``, 40e6814
+     - ``make check-scan``, 4816396
    * - F32
      - DRC, LVS and antennas, both levels
      - clean
-     - both ``.full``, 40e6814
+     - both ``.full``, 05dcc42 and 4816396
    * - F40
      - channel width between partitions (limit 40 um)
      - 39.84 um
-     - top global route, 40e6814
+     - top floorplan, 4816396
    * - F41
      - channel mouth use (limit 60% of tracks)
      - 11% to 55%
-     - ``make check-floorplan-final``, 40e6814
+     - ``make check-floorplan-final``, 4816396
    * - F42
      - utilization, partition routed and top with partitions and SRAMs
-     - 59.9%, 65.7%
-     - both ``.full``, 40e6814
+     - 60.2%, 65.7%
+     - both ``.full``, 05dcc42 and 4816396
    * - F50
      - partition mutants caught, all and control
-     - 96.7% (survivors 25, 95, 104), 90.0%
-     - ``dpc_beam.full``, 40e6814
+     - 96.7% (survivors 25, 95, 104, each proved to change no output), 90.0%
+     - ``dpc_beam.full``, 05dcc42
    * - F51
      - top mutants caught, all and control
-     - 93.3% (survivors 1, 17), 100%
-     - ``talus_dpc.full``, 40e6814
+     - 93.3% (survivors 1, proved, and 17), 100%
+     - ``talus_dpc.full``, 4816396
    * - F52
      - partition logic cells (planned 17,500)
      - 30,871
-     - ``dpc_beam.full``, 40e6814
+     - ``dpc_beam.full``, 05dcc42
    * - F53
      - top's own logic cells (estimate 10,000)
      - 3,783
-     - ``talus_dpc.full``, 40e6814
+     - ``talus_dpc.full``, 4816396
    * - F54
      - datapath error at 12 bits, rms and worst
      - 5.74 LSB and 50.9 LSB (white), 5.68 and 50.5 LSB (QPSK)

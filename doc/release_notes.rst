@@ -1,7 +1,8 @@
 Talus-DPC release 1.0
 =====================
 
-Commit: to be filled by the release run
+Commit: the commit that carries these notes. Its layouts are the partition's
+databases of 05dcc42 and the top's of 4816396.
 
 Release 1.0 is the first hand-off of ``talus_dpc``, the four-beam delay and
 Doppler precompensator, as a hard block for IHP SG13G2 at 133 MHz (7.5 ns)
@@ -29,8 +30,9 @@ Contents
 Figures
 -------
 
-The figures below are those of the sign-off runs at 40e6814. The release
-run replaces them with its own, each naming its run.
+The databases of release 1.0 are the partition's of 05dcc42 and the top's
+of 4816396. The later commits change documents and checks only. The
+release run from a fresh clone rebuilt them (see below).
 
 .. list-table::
    :header-rows: 1
@@ -39,50 +41,66 @@ run replaces them with its own, each naming its run.
      - Partition
      - Top
      - Run
-   * - sign-off verdict
+   * - sign-off verdict, full and release
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - ``dpc_beam.full``, ``talus_dpc.full``, 40e6814
+     - ``dpc_beam.full``, ``dpc_beam.release`` (05dcc42); ``talus_dpc.full``, ``talus_dpc.release`` (4816396)
    * - setup WNS, slow aged, functional
-     - +0.499 ns
-     - +0.261 ns (+0.352 ns to registers)
-     - the same
+     - +0.603 ns
+     - +0.345 ns
+     - the ``.full`` runs
+   * - setup WNS, fresh slow, functional
+     - +0.720 ns
+     - +0.600 ns
+     - ``make handoff``, 4816396
    * - hold WNS, fast
-     - +0.007 ns
-     - +0.074 ns
-     - the same
+     - +0.065 ns
+     - +0.058 ns
+     - the ``.full`` runs
+   * - flat timing, setup slow aged and hold fast
+     -
+     - +0.180 ns, +0.029 ns
+     - ``make check-flat-timing``, 4816396
    * - static IR drop, VDD and VSS
-     - 0.049%, 0.049%
-     - 0.75%, 0.68%
-     - the same
+     - 0.058%, 0.046%
+     - 0.75%, 0.71%
+     - the ``.full`` runs
    * - power on the workload, typical
-     - 69.6 mW
-     - 312.7 mW with four partitions
-     - the same
+     - 69.8 mW
+     - 313.5 mW with four partitions
+     - the ``.full`` runs
    * - logic cells (plan)
      - 30,871 (17,500)
      - 3,783 (10,000)
-     - the same
-   * - die
-     - 1479.84 x 1277.64 um
-     - 4639.36 x 2635.34 um less a 1579.84 x 1137.54 um notch
-     - the same
+     - the ``.full`` runs
+   * - die (goal)
+     - 1479.84 x 1277.64 um, 1,890,703 um2 (1,891,000)
+     - 4639.36 x 2635.34 um, 12,226,291 um2 (12,227,000), less a 1579.84 x 1137.54 um notch
+     - the ``.full`` runs
    * - latency, every sample
      -
      - 842 cycles
-     - ``talus_dpc.full`` bench, 40e6814
+     - ``talus_dpc.full`` bench
    * - datapath error at 12 bits, rms and worst
      - 5.7 LSB, 51 LSB
      -
      - ``make accuracy``, model at 7a4ab9b
 
+Release run
+-----------
+
+The release run, ``make signoff`` and ``make handoff`` from a fresh clone
+of 60375f1 into an empty build folder, had not finished when these notes
+were written.
+
 Open
 ----
 
-- The flow changed at 7a4ab9b, and both levels are being rebuilt and
-  signed off again. The release run records the new figures and writes the
-  hand-off views from the rebuilt databases.
-- Gate-level simulation from random starts has not been run.
+- Top mutant 17 (``u_beam2``'s block parity) is a survivor, with neither a
+  test nor a proof.
+- By the flat check's latest arrival, ``u_beam0``'s registers are 62 ps
+  after the top's, over the 50 ps aim. Midway between early and late,
+  every partition is within 30 ps at every corner.
 - The memory arrays have no test access, and no ATPG pattern set or fault
   coverage figure exists.
 - No dynamic IR drop or electromigration analysis has been run, and the
@@ -91,17 +109,16 @@ Open
 Known weaknesses
 ----------------
 
-- Thin margins. At 40e6814 partition hold at the fast corner is +0.007 ns
-  (an SRAM address register), the top's removal at the fast corner
-  +0.116 ns, the top's ``clk`` port skew 0.48 ns against a 0.5 ns limit,
-  the top's worst transition 0.710 ns against 0.8 ns, the channels 39.84 um
-  against a 40 um limit and the busiest channel mouth 55% of its tracks
-  against 60%.
+- Thin margins. Hold at the fast corner is +0.065 ns in the partition,
+  +0.058 ns at the top and +0.029 ns in flat timing, the top's removal at
+  the fast corner +0.098 ns, the top's worst transition 0.774 ns against
+  0.8 ns, the channels 39.84 um against a 40 um limit and the busiest
+  channel mouth 55% of its tracks against 60%.
+- Each partition's clock feed ends in a default-width Metal4 stub of about
+  2 um at the partition's pin, which the trunk report takes as pin access.
 - Mutation check survivors. Partition mutants 25, 95 and 104 and top
-  mutants 1 and 17 are not caught by the bench. Each changes internal
-  state only, as reasoned in *Surviving mutants of the top* and *Surviving
-  mutants of the partition*, and each needs a test or a proof
-  (``make mutant-proofs``).
+  mutant 1 are proved to change no output (``make mutant-proofs``); top
+  mutant 17 is not.
 - Size against the estimate. The partition is 1.8 times its planned 17,500
   instances. The planned 14-bit datapath gave 36,112 logic cells, and
   about 2,300 cells go with each bit, so even the narrowest allowed width
@@ -116,8 +133,8 @@ Known weaknesses
   at 11 dB below full scale) on white and on QPSK input, and the worst
   error is 23 to 29 LSB at most settings and 51 LSB at a delay near the
   32-sample overlap. 14 bits would give 1.44 LSB rms.
-- The clock insertion delay is large (about 4.9 ns at the top's port
-  registers and 2.5 ns inside a partition, slow aged), and every port path
-  pays part of it under the 5% derates.
+- The clock insertion delay is large (5.2 ns at the top's registers and
+  2.5 ns inside a partition, slow aged), and every port path pays part of
+  it under the 5% derates.
 - The further limits of the hand-off are listed in *Talus-DPC integration
   notes*, known limits.

@@ -84,3 +84,126 @@ derates, every path from a port to a register pays about 0.6 ns of it,
 since sign-off's port budgets count from the mean arrival and no
 reconvergence credit applies. A shallower partition tree would return most
 of that; it was not tried.
+
+Balance against the partitions (4816396)
+----------------------------------------
+
+At 40e6814 flat timing put the partitions' registers 0.28 ns after the
+top's own (mean arrival at the slow aged corner), and the top's repair
+stages hid it by timing the ingress against 3.3 ns. Two causes showed once
+the final database was timed both ways:
+
+- The platform's clock wire estimate (2.5 ohm/um) read the branches 0.14
+  to 0.65 ns slower than the extracted route, the long ones the most. The
+  trunk runs on Metal4 and above at double width, about 0.32 ohm/um. The
+  same database estimated with ``set_wire_rc -clock -resistance 3.2e-04
+  -capacitance 1.7e-04`` came within 0.04 ns of its extraction at every
+  branch, so the tree stage now balances with those values.
+- Each partition's registers came in at its clock pin plus the midpoint of
+  its view's clock tree paths. The views' session now writes the mean
+  arrival at the partition's registers (``insertion_CORNER.json``), late
+  and midway between early and late, and the balance reads it.
+
+.. list-table:: Partition insertion delay from its clock pin, 05dcc42 (views' sessions, 5030 registers)
+   :header-rows: 1
+
+   * - Corner
+     - Mean, midway (ns)
+     - Mean, late (ns)
+     - Earliest to latest, late (ns)
+   * - slow aged
+     - 2.471
+     - 2.623
+     - 2.423 to 3.228
+   * - typical
+     - 1.493
+     - 1.589
+     - 1.469 to 1.935
+   * - fast
+     - 1.040
+     - 1.109
+     - 1.031 to 1.328
+
+The tree stage still balances on estimates, in steps of one
+``sg13g2_buf_4`` (about 0.12 ns), and at 05dcc42 its last round left the
+strip and ``u_beam0`` 0.13 ns early. The trial route's extraction then
+corrects the partitions (``flow/talus_dpc/eco_plan.tcl``). A first version
+put ``sg13g2_buf_4`` stages in front of each early branch head by their
+light-load delay. In front of a head, where the trunk wire has slowed the
+edge, each added 0.17 to 0.25 ns in place of 0.12 ns, and the routed top
+left ``u_beam0`` 0.141 ns ahead of the top's mean while the others came
+within 0.023 ns. The stage now tries each edit of a partition's branch head
+on the extracted trial route, measures it and keeps the nearest: a resize
+of the head, a buffer in front of it, or both. Where a partition would stay
+more than 30 ps off, it also tries delaying every region of the top.
+
+.. code-block:: text
+
+   eco plan: clock u_beam0 +0.032 ns against the top's mean 5.506 ns with {resize sg13g2_buf_8}
+   eco plan: clock u_beam1 -0.003 ns against the top's mean 5.506 ns with {insert sg13g2_buf_16 resize sg13g2_buf_8}
+   eco plan: clock u_beam2 -0.010 ns against the top's mean 5.506 ns with {resize sg13g2_buf_4}
+   eco plan: clock u_beam3 -0.023 ns against the top's mean 5.506 ns with {}
+   eco plan: clock balance within 0.032 ns, regions {}
+
+The finish stage reports each branch's mean arrival at every corner,
+midway between early and late as the port budgets take it, with each
+partition at its pin plus its own insertion delay of that corner:
+
+.. list-table:: Mean clock arrival of ``clk`` at the final top, 4816396 (finish stage, extracted)
+   :header-rows: 1
+
+   * - Corner
+     - Top's registers
+     - north, strip, east, output registers
+     - ``u_beam0`` to ``u_beam3``
+     - Partitions against the top
+   * - slow aged
+     - 5.213
+     - 5.183, 5.250, 5.159, 5.308
+     - 5.239, 5.216, 5.198, 5.183
+     - +0.026, +0.002, -0.015, -0.030
+   * - typical
+     - 3.145
+     - 3.131, 3.174, 3.085, 3.172
+     - 3.137, 3.146, 3.150, 3.117
+     - -0.008, +0.001, +0.005, -0.027
+   * - fast
+     - 2.189
+     - 2.182, 2.212, 2.129, 2.190
+     - 2.167, 2.187, 2.196, 2.163
+     - -0.022, -0.001, +0.007, -0.026
+
+Flat timing with joined parasitics (``make check-flat-timing``) measures
+the latest arrival at every register instead. There the top's 2077
+registers average 5.516 ns at the slow aged corner and the partitions
+5.578, 5.562, 5.549 and 5.512 ns, so ``u_beam0`` is 62 ps and ``u_beam1``
+46 ps late by that measure. The output registers are now held 0.2 ns after
+the others, not 0.3 ns. Sign-off's ``clk`` port skew is 0.184 ns at the
+slow aged corner (0.484 ns at 40e6814), and every stage times the ingress
+at the specification's 3.0 ns, since ``flow/talus_dpc/margins.tcl`` is
+gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow aged
+     - 40e6814
+     - 4816396
+   * - partitions against the top's registers, latest arrival (flat)
+     - +0.095 to +0.435 ns
+     - -0.004 to +0.062 ns
+   * - the same, midway (finish stage)
+     - not measured
+     - -0.030 to +0.026 ns
+   * - ``clk`` port skew (limit 0.5 ns)
+     - 0.484 ns
+     - 0.184 ns
+   * - ingress input delay in the repair stages
+     - 3.3 ns
+     - 3.0 ns
+   * - setup WNS, sign-off
+     - +0.261 ns
+     - +0.345 ns
+   * - flat setup WNS, functional
+     - +0.352 ns
+     - +0.180 ns

@@ -1,14 +1,15 @@
 Sign-off figures by level and mode
 ==================================
 
-Figures of the full sign-off runs ``dpc_beam.full`` and ``talus_dpc.full``
-at 40e6814 (``report.json`` of each) and of the project's checks on the
-same databases (``make project-checks``). Sign-off times each level
-against its own extraction, the top with the partitions' timing views;
-flat timing (``make check-flat-timing``) times the top's and the four
-partitions' netlists together, each with its own extraction. Setup and
-hold are the worst of register and port endpoints. Every TNS is 0, since
-no endpoint fails.
+Figures of the full sign-off runs ``dpc_beam.full`` at 05dcc42 and
+``talus_dpc.full`` at 4816396 (``report.json`` of each) and of the
+project's checks on the same databases (``make project-checks``). Sign-off
+times each level against its own extraction, the top with the partitions'
+timing views. Flat timing (``make check-flat-timing``) times the top's and
+the four partitions' netlists together on one SPEF per corner, in which
+every net that crosses a partition's edge carries the top's wire and the
+partition's. Setup and hold are the worst of register and port endpoints.
+Every TNS is 0, since no endpoint fails.
 
 .. list-table::
    :header-rows: 1
@@ -23,52 +24,66 @@ no endpoint fails.
      - Clock slew, typical (ps, limit 150)
    * - dpc_beam
      - func
-     - +0.499 / +1.957
-     - +0.202 / +0.007
+     - +0.603 / +1.949
+     - +0.295 / +0.065
      - (in the top's)
      - (in the top's)
-     - 0.703
+     - 0.699
      - 64
    * - dpc_beam
      - shift
-     - +27.675 / +28.957
-     - +0.202 / +0.007
+     - +27.603 / +28.949
+     - +0.295 / +0.065
      - (in the top's)
      - (in the top's)
-     - 0.703
+     - 0.699
      - 64
    * - talus_dpc
      - func
-     - +0.261 / +2.255
-     - +0.279 / +0.074
-     - +0.352 / +0.202
-     - +2.437 / +0.007
-     - 0.710
-     - 104
+     - +0.345 / +2.365
+     - +0.262 / +0.058
+     - +0.180 / +0.262
+     - +2.393 / +0.029
+     - 0.774
+     - 120
    * - talus_dpc
      - shift
-     - +6.395 / +7.092
-     - +0.278 / +0.074
-     - +0.913 / +0.202
-     - +4.757 / +0.007
-     - 0.710
-     - 104
+     - +0.754 / +4.706
+     - +0.262 / +0.058
+     - +0.734 / +0.262
+     - +4.706 / +0.029
+     - 0.774
+     - 120
 
-The top's setup in functional mode binds at a scan output (``u_beam3``'s
-``scan_out[1]`` to the port), +0.352 ns at registers. Flat hold at the fast
-corner, +0.007 ns, is inside the partitions (an SRAM address register), the
-same endpoint as the partition's own sign-off.
+The top's setup in functional mode binds on the scan connection from
+``u_beam2``'s ``scan_out[2]`` to ``u_beam3``'s ``scan_in[2]``, timed through
+the views. In shift mode the worst figure is the recovery of the core
+reset's synchronizer under its 7.5 ns bound (+0.754 ns); the ``clk`` group
+has +6.283 ns. Flat setup in functional mode binds between ``u_beam2``'s
+``u_reorder.res_data[22]`` and a register of ``u_beam3``'s FFT (+0.180 ns),
+and flat hold at the fast corner between ``u_beam3``'s result register and
+``u_branch3/result_data[5]`` (+0.029 ns). The partition's hold at the fast
+corner binds in the framer (``u_framer.smp_data_q[19]`` to
+``u_framer.buffer[21][19]``), at the margin that its route stage repairs
+to. Its SRAM address paths, +0.007 ns at 40e6814, now have the extra
+margin of their own (design review C8).
 
 Both levels, both modes and every corner: no transition, capacitance or
-fanout miss; no clock-path slew over 0.35 ns (worst 0.157 ns in the
-partition, 0.192 ns at the top, ``make check-clock-slew``); DRC, LVS and
-antennas clean (0 markers, 0 opens, 0 shorts, 0 nets over an antenna
-rule). Static IR drop: partition 0.049% VDD and VSS, fed at the top's
-straps; top 0.75% VDD and 0.68% VSS, fed at the outline. Power on the
-workload: 69.6 mW a partition, 312.7 mW for the top with four partitions.
-Utilization: partition 59.9% routed (``make check-floorplan-final``), top
-65.7% of the core with the partitions and SRAMs (finish stage). Trunk
-report: empty at both levels (639 and 439 trunk nets). Scan flush: the
+fanout miss; no clock-path slew over 0.35 ns (worst 0.168 ns in the
+partition, 0.200 ns at the top, ``make check-clock-slew``); DRC, LVS and
+antennas clean. Static IR drop: partition 0.058% VDD and 0.046% VSS, fed
+at the top's straps; top 0.75% VDD and 0.71% VSS, fed at the outline.
+Power on the workload: 69.8 mW a partition, 313.5 mW for the top with four
+partitions. Utilization: partition 60.2%, top 65.7% of the core with the
+partitions and SRAMs (sign-off's figure). Port skew at the slow aged
+corner: partition 0.342 ns, top 0.184 ns on ``clk`` and 0.409 ns on
+``reg_clk`` (limits 0.5 and 1.2 ns). Trunk report: empty at both levels
+(657 and 452 trunk nets, the partitions' feeds included). Scan flush: the
 partition's 4 chains of 1255 and 1256 flops and the top's 4 chains of 5538
 to 5543 flops through the partitions and one of 90 on ``reg_clk`` all
 shift.
+
+The hand-off reports (``make handoff``, ``runs/handoff/``) give the same
+aged figures and the fresh slow corner beside them: setup +0.720 ns
+(partition) and +0.600 ns (top) in functional mode, so aging costs 0.117
+and 0.255 ns.

@@ -328,3 +328,103 @@ changed the design are beside this table.
      - 0
      - 0
      - dpc_beam SIGNOFF PASS (29 checks), talus_dpc SIGNOFF PASS (31 checks, record compared); both levels' final DEF and netlist and the partition's views byte-identical to those of 40e6814; every project check passes and each bad case fails
+   * - dpc_beam flow
+     - 7a4ab9b, views at 05dcc42
+     - dpc_beam
+     - aged transitions and timing windows, pins from ``constraints/dpc_beam/pins.csv``, SRAM clock pins padded for hold, thread count in the stamps; synthesis to views at eight threads
+     - +0.634 (flow's report)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 359 hold buffers at the route stage (2 before the SRAM padding); 60.2% utilization
+   * - dpc_beam.full
+     - 05dcc42
+     - dpc_beam
+     - full sign-off, record compared
+     - +0.603
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks with the die-area goal (1,890,703 um2); 69.8 mW; survivors 25, 95, 104
+   * - dpc_beam.release
+     - 05dcc42
+     - dpc_beam
+     - the same databases, ``--release``
+     - +0.603
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; the kit's extra DRC rules are not run on a release of over 10,000 cells
+   * - talus_dpc flow
+     - 05dcc42
+     - talus_dpc
+     - trunk clock estimate, partition insertion from the views' sessions, feeds as trunk, ingress at 3.0 ns in every stage; floorplan to GDS
+     - +0.322 (flow's report)
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0 router markers
+     - the trial route's buffers in front of the branch heads added 0.17 to 0.25 ns each; ``u_beam0`` 0.141 ns ahead of the top's mean
+   * - talus_dpc flow
+     - 4816396
+     - talus_dpc
+     - measured edits of each partition's branch head on the extracted trial route; eco plan to GDS
+     - -0.002 (flow's report)
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0 router markers
+     - partitions within 30 ps of the top's mean at every corner; the finish stage's reference register is chosen over three corners, and sign-off reads +0.345 ns
+   * - talus_dpc route margin
+     - 4816396 with a 0.35 ns route-stage setup margin
+     - talus_dpc
+     - global route repair, stopped at the trial route once sign-off of 4816396 had passed
+     - +0.199 (global route)
+     - 0
+     - -
+     - 0
+     - -
+     - against +0.154 ns with the 0.2 ns margin; not kept
+   * - talus_dpc.full
+     - 4816396
+     - talus_dpc
+     - full sign-off, record compared
+     - +0.345
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks with the die-area goal (12,226,291 um2); 313.5 mW; port skew 0.184 ns (``clk``); survivors 1, 17
+   * - project checks
+     - 4816396, trunk check at 60375f1
+     - both
+     - ``make -k project-checks`` and the trunk report with the 2.5 um pin access reach
+     - +0.180 (flat)
+     - 0
+     - +0.029 (flat, fast)
+     - -
+     - -
+     - every check passes and each bad case fails; the trunk report with a 1.5 um reach failed the four partition feeds on their 2 um access stubs
+   * - handoff
+     - 4816396
+     - both
+     - ``make handoff`` and ``make handoff-checks``
+     - +0.345 aged, +0.600 fresh (top, func)
+     - 0
+     - -
+     - -
+     - -
+     - 22 views a level read back; the partition's aged and fresh setup +0.603 and +0.720 ns
+   * - mutant-proofs
+     - 4816396
+     - both
+     - ``make mutant-proofs``, SBY
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partition 25, 95, 104 and top 1 proved to change no output; the bad case fails; top 17 stays a survivor

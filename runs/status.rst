@@ -4,54 +4,43 @@ Status
 Sign-off
 --------
 
-Both levels are routed to GDS and pass the full sign-off command at
-40e6814: the partition in run ``dpc_beam.full`` and the top in run
-``talus_dpc.full``, with every flow stage of both levels built at eight
-threads, as ``make`` builds them. The project's own checks pass on the same
-databases (``make project-checks``), and ``signoff/pending`` is empty.
-``make signoff`` on a fresh clone of 2c9ca98 rebuilt both levels byte for
-byte and repeated both passes and every check (run make-signoff-clean in
-the run table).
+Both levels are routed to GDS and pass the full sign-off command and its
+release bars: the partition on its databases of 05dcc42 (runs
+``dpc_beam.full`` and ``dpc_beam.release``) and the top on those of
+4816396 (``talus_dpc.full`` and ``talus_dpc.release``). Every flow stage of
+both levels was built at eight threads, as ``make`` builds them, and the
+thread count is now part of each stage's stamp. The project's own checks
+pass on the same databases (``make project-checks``), the hand-off views
+are written and read back (``make handoff``, ``make handoff-checks``), and
+``signoff/pending`` is empty. The release run from a fresh clone is in the
+run table.
 
-The flow changed at 7a4ab9b. The aged corner now scales the output
-transition tables and the positive timing windows as well as the cell
-delays, the floorplans read their pins from the committed pin order files,
-SRAM hold is padded, and the top's clock is balanced against the
-partitions' measured insertion delay. The 0.3 ns ingress margin of the
-top's repair stages was removed in the same change. Both levels are being
-rebuilt from it, and until those runs are recorded every figure in the
-documents is that of 40e6814.
+The flow changed at 7a4ab9b. The aged corner scales the output transition
+tables and the positive timing windows as well as the cell delays, the
+floorplans read their pins from the committed pin order files, SRAM hold is
+padded in the partition, and each partition's clock feed is a trunk net.
+The top's clock is balanced against the partitions' measured insertion
+delay, first on estimates and then on the extracted trial route (4816396),
+and every stage times the ingress at the specification's 3.0 ns.
+
+Clock balance and flat timing
+-----------------------------
+
+Flat timing joins the top's wire to each partition's at its pins, on one
+merged SPEF per corner. Up to 40e6814 it read each level's own extraction,
+and the top's repair stages timed the ingress against 3.3 ns, because the
+partitions' registers were clocked 0.1 to 0.4 ns after the top's own. At
+4816396 the partitions lie within 30 ps of the top's registers midway
+between early and late arrival at every corner, and flat timing passes at
+3.0 ns (*Clock trees, talus_dpc*).
 
 Clock trunks
 ------------
 
 Each level routes its clock trunk alone on the clock layers and holds it as
 fixed wiring while the other nets are routed (``flow/trunk_route.tcl``,
-``scripts/trunk_hold.py``). Both clock pins of the top are drawn on Metal5,
-and at 40e6814 the trunk report is empty at both levels (*Clock trunk
-layers*).
-
-Ingress timing
---------------
-
-Flat timing refers the ingress budget to the mean clock arrival over every
-register, the partitions' included, while sign-off refers it to the mean
-over the top's own registers. At 4d67fc4 the first lay 0.28 ns after the
-second, and flat timing missed setup from ``in_valid`` by 0.004 ns. Up to
-7a4ab9b the top's repair stages therefore timed the ingress ports against
-an input delay 0.3 ns longer than the specification's, and the databases of
-40e6814 were built so. Sign-off and the project's checks read the
-specification's constraints alone. Since 7a4ab9b the top's clock balance
-takes the partitions' measured insertion delay instead, and flat timing of
-the rebuilt layouts has not been run yet.
-
-At 40e6814 flat timing read each level's own extraction. It saw no top
-wire on the 400 nets that cross a partition's edge, because the timer kept
-the partition's part and the top's part of such a net apart (a driver's
-slew is the same with and without the top's parasitics). The top's sign-off
-run times those nets against the partition's views. The other 384 drivers
-that it reported without parasitics are the unused read outputs of the
-partitions' two-port SRAMs.
+``scripts/trunk_hold.py``). The trunk report includes each partition's
+clock feed and is empty at both levels of 4816396 (*Clock trunk layers*).
 
 Bench and RTL
 -------------
@@ -61,8 +50,8 @@ sign-off's extra bench, because a design description may list twelve runs
 at most. Since 63ab5b8 a run may hold several tests in sequence, each after
 a full reset, and the fifteen scenarios fit in twelve runs with no extra
 bench (``make run-lists`` keeps ``tb/runs.txt`` and both lists in step).
-The survivors of the mutation check at both levels are discussed in
-*Surviving mutants of the top* and *Surviving mutants of the partition*.
+SBY proves that four of the five survivors of the mutation check change no
+output, and top mutant 17 stays a survivor (*Surviving mutants*).
 
 The RTL was frozen at 158b3b6 and has changed once since, at cf1506f, for
 the failing bench run ``restart``. A stop and a soon restart in a clipping

@@ -2,21 +2,47 @@ Clock trunk layers
 ==================
 
 The trunk report (``scripts/check_clock_trunks.py``, ``make check-trunks``)
-lists every clock net above the leaf buffers with more than 3 um of wire
-below Metal4 or at default width. We now route the trunk alone and hold it
-as fixed wiring while every other net is routed, and the partition passes:
+lists every trunk net of a level with its length and its length below
+Metal4. A trunk net feeds only buffers, inverters, clock gates and
+partitions' clock pins, and antenna diodes on it do not make it a leaf.
+Below Metal4 a trunk net may only reach its driver and load pins, and on
+every layer a piece at default width must be such pin access: it touches a
+pin shape and lies within 2.5 um of it.
+
+Up to 40e6814 the flow and the report called each partition's feed, from
+the branch's last repeater to ``u_beamN/clk``, a leaf. The report also let
+each shape below Metal4 pass up to 3 um. Read with the new rule, the top of
+40e6814 fails on the four feeds:
 
 .. code-block:: text
 
-   check_clock_trunks: dpc_beam PASS, 639 trunk nets on Metal4 and above at double width, in build/dpc_beam/final.odb
+   talus_dpc clk clk_u_beam0_2_out: no non-default rule; 245.9 um on Metal2 away from its pins; 18.2 um on Metal3 away from its pins; ...
+   talus_dpc clk clk_u_beam3_5_out: no non-default rule; 8.4 um on Metal2 away from its pins; 45.6 um on Metal3 away from its pins; ...
+   check_clock_trunks: talus_dpc FAIL, 4 of 445 trunk nets below Metal4 away from their pins or not at double width
 
-That is the final database of ``dpc_beam.full`` at fae5fba, which passes the
-sign-off command with DRC, LVS and antennas clean. The top passes too, on
-the databases of 40e6814, built at eight threads:
+From 7a4ab9b the flow gives the feeds the trunk rule, and the trunk session
+routes them on Metal4 and above into the partition's Metal4 pin. On the top
+of 4816396 each feed still ended in a default-width Metal4 stub of 1.8 to
+2.0 um outside the pin (``u_beam0``: 1500.00 to 1501.98 um, against the
+partition's edge at 1500.00 um), because the double-width wire keeps its
+double spacing from the partition's edge. The 1.5 um reach of the first
+version of the rule failed those four nets, and the reach is now 2.5 um
+(60375f1). The report then passes on both levels of 4816396:
 
 .. code-block:: text
 
-   check_clock_trunks: talus_dpc PASS, 439 trunk nets on Metal4 and above at double width, in build/talus_dpc/final.odb
+   check_clock_trunks: dpc_beam 68839.1 um of trunk wire, 0.0 um of it below Metal4, pin access touching a pin shape and within 2.5 um of it
+   check_clock_trunks: dpc_beam PASS, 657 trunk nets on Metal4 and above at double width apart from pin access, in build/dpc_beam/final.odb
+   check_clock_trunks: talus_dpc 53743.2 um of trunk wire, 0.0 um of it below Metal4, 4 partition clock pins fed, pin access touching a pin shape and within 2.5 um of it
+   check_clock_trunks: talus_dpc PASS, 452 trunk nets on Metal4 and above at double width apart from pin access, in build/talus_dpc/final.odb
+
+The feeds are 290, 344, 23 and 55 um long on ``u_beam0`` to ``u_beam3``.
+``check-trunks-bad`` builds a small routed block with a stub partition and
+fails on a trunk without the rule, a feed at default width and a feed
+with a 2 um Metal3 stub away from its pins.
+
+Earlier runs
+------------
 
 Up to 4d67fc4 the top kept one net on the list:
 

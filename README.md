@@ -18,76 +18,84 @@ work in [Status](runs/status.rst) and the runs in [Runs](runs/runs.rst).
 
 ![Routed talus_dpc top](doc/images/talus_dpc.png)
 
-The routed top at 40e6814, drawn from its GDS by `make pictures`:
+The routed top at 4816396, drawn from its GDS by `make pictures`:
 `u_beam0` to `u_beam2` along the south edge, `u_beam3` in the north-west,
 the top's own logic and SRAMs in the north-middle cell, and the notch at
 the north-east corner.
 
 ## Results
 
-Figures come from the full sign-off runs `dpc_beam.full` and
-`talus_dpc.full` (their bench included) and from the project's checks on
-the same databases. The runs are listed in [Runs](runs/runs.rst), and the
-figures of each level and mode in
+Release 1.0 is described in [Release notes](doc/release_notes.rst). Its figures come from the full sign-off
+runs `dpc_beam.full` (databases of 05dcc42) and `talus_dpc.full`
+(4816396), the release runs `dpc_beam.release` and `talus_dpc.release` on
+the same databases, and the project's checks on them. No input of either
+database changed after those commits. The runs are listed in
+[Runs](runs/runs.rst), and the figures of each level and mode in
 [Sign-off figures by level and mode](runs/figures.rst).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Samples per beam per 256 cycles | 96 | 96 | `talus_dpc.full` (bench) | 40e6814 |
-| Ingress-to-egress latency | constant, at most 900 cycles | 842 for every sample (spread 0) | `talus_dpc.full` (bench) | 40e6814 |
-| Partition size | 17,500 instances planned | 30,871 logic cells at 12 bits | `dpc_beam.full` | 40e6814 |
-| Top's own size | 10,000 instances planned | 3,944 cells after synthesis | `talus_dpc.full` | 40e6814 |
-| Partition utilization | 52% at the first placement | 52% at floorplan, 59.9% routed | floorplan run, `make check-floorplan-final` | 40e6814 |
-| Partition die | from 52% utilization | 1479.84 x 1277.64 um, 1.891 mm2 | `dpc_beam.full` | 40e6814 |
-| Top outline | L from the partition's die | 4639.36 x 2635.34 um less a 1579.84 x 1137.54 um notch, 10.43 mm2 | `talus_dpc.full`, `make check-floorplan-final` | 40e6814 |
-| Partition setup, slow aged corner, 7.5 ns | no negative slack | +0.499 ns | `dpc_beam.full` | 40e6814 |
-| Partition hold, every corner and mode | no negative slack | +0.007 ns (fast corner, an SRAM address) | `dpc_beam.full` | 40e6814 |
-| Partition clock slew at the registers, typical | 150 ps | 64 ps | `dpc_beam.full` | 40e6814 |
-| Partition static IR drop, fed at the top's straps | 1.5% per rail | 0.049% VDD, 0.049% VSS | `dpc_beam.full` | 40e6814 |
-| Partition power, workload | none | 69.6 mW | `dpc_beam.full` | 40e6814 |
-| Partition DRC, LVS, antennas | clean | clean | `dpc_beam.full` | 40e6814 |
-| Top setup, slow aged corner, 7.5 ns | no negative slack | +0.261 ns (scan output), +0.352 ns to registers | `talus_dpc.full` | 40e6814 |
-| Top hold, every corner and mode | no negative slack | +0.074 ns fast, +0.180 ns typical, +0.279 ns slow | `talus_dpc.full` | 40e6814 |
-| Top transition | 0.8 ns | 0.710 ns worst (slow aged) | `talus_dpc.full` | 40e6814 |
-| Top clock slew at the registers, typical | 150 ps | 104 ps | `talus_dpc.full` | 40e6814 |
-| Top port skew, slow aged | 0.5 ns | 0.48 ns (`clk`), 0.37 ns (`reg_clk`, 1.2 ns) | `talus_dpc.full` | 40e6814 |
-| Top static IR drop, fed at the outline | 1.5% per rail | 0.75% VDD, 0.68% VSS | `talus_dpc.full` | 40e6814 |
-| Power, workload, with four partitions | none | 312.7 mW | `talus_dpc.full` | 40e6814 |
-| Top DRC, LVS, antennas | clean | clean | `talus_dpc.full` | 40e6814 |
-| Top utilization | none | 65.7% of the core with the partitions and SRAMs | `talus_dpc.full` | 40e6814 |
-| Clock-path slew, every corner and mode | 0.35 ns | 0.157 ns partition, 0.192 ns top, slow aged | `make check-clock-slew` | 40e6814 |
-| Scan flush | every chain shifts | partition 4 chains of 1255 and 1256 flops; top 4 chains of 5538 to 5543 flops through the partitions and one of 90 on `reg_clk` | `make check-scan` | 40e6814 |
-| Flat timing across the hierarchy | no negative slack | setup +0.352 ns (slow aged), hold +0.007 ns (fast, inside a partition) | `make check-flat-timing` | 40e6814 |
-| Clock trunks | none below Metal4 or at default width | none: partition 639 nets, top 439 nets | `make check-trunks` | 40e6814 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | pass, no TopMetal2 line is over 5 um wide (straps of 4 um) | `make check-tm2` | 40e6814 |
-| Channel width | at most 40 um | 39.84 um | top global route | 40e6814 |
-| Channel mouth use | under 60% of tracks | 11% to 55% (100 nets a partition, from its pins) | top global route, `make check-floorplan-final` | 40e6814 |
+| Samples per beam per 256 cycles | 96 | 96 | `talus_dpc.full` (bench) | 4816396 |
+| Ingress-to-egress latency | constant, at most 900 cycles | 842 for every sample (spread 0) | `talus_dpc.full` (bench) | 4816396 |
+| Partition size | 17,500 instances planned | 30,871 logic cells at 12 bits | `dpc_beam.full` | 05dcc42 |
+| Top's own size | 10,000 instances planned | 3,783 logic cells | `talus_dpc.full` | 4816396 |
+| Partition utilization | 52% at the first placement | 52% at floorplan, 60.2% routed | floorplan stage, `dpc_beam.full` | 05dcc42 |
+| Partition die | at most 1,891,000 um2 | 1479.84 x 1277.64 um, 1,890,703 um2 | `dpc_beam.full` (goal) | 05dcc42 |
+| Top outline | at most 12,227,000 um2 (bounding box) | 4639.36 x 2635.34 um, 12,226,291 um2, less a 1579.84 x 1137.54 um notch (10.43 mm2) | `talus_dpc.full` (goal) | 4816396 |
+| Partition setup, slow aged corner, 7.5 ns | no negative slack | +0.603 ns | `dpc_beam.full` | 05dcc42 |
+| Partition hold, every corner and mode | no negative slack | +0.065 ns (fast corner, framer) | `dpc_beam.full` | 05dcc42 |
+| Partition clock slew at the registers, typical | 150 ps | 64 ps | `dpc_beam.full` | 05dcc42 |
+| Partition static IR drop, fed at the top's straps | 1.5% per rail | 0.058% VDD, 0.046% VSS | `dpc_beam.full` | 05dcc42 |
+| Partition power, workload | none | 69.8 mW | `dpc_beam.full` | 05dcc42 |
+| Partition DRC, LVS, antennas | clean | clean | `dpc_beam.full` | 05dcc42 |
+| Top setup, slow aged corner, 7.5 ns | no negative slack | +0.345 ns (scan link between partitions) | `talus_dpc.full` | 4816396 |
+| Top hold, every corner and mode | no negative slack | +0.058 ns fast, +0.157 ns typical, +0.262 ns slow | `talus_dpc.full` | 4816396 |
+| Top transition | 0.8 ns | 0.774 ns worst (slow aged) | `talus_dpc.full` | 4816396 |
+| Top clock slew at the registers, typical | 150 ps | 120 ps | `talus_dpc.full` | 4816396 |
+| Top port skew, slow aged | 0.5 ns (`clk`), 1.2 ns (`reg_clk`) | 0.184 ns, 0.409 ns | `talus_dpc.full` | 4816396 |
+| Partitions' clock against the top's registers | within 50 ps | -30 to +26 ps midway at every corner; -4 to +62 ps latest arrival, flat | finish stage, `make check-flat-timing` | 4816396 |
+| Top static IR drop, fed at the outline | 1.5% per rail | 0.75% VDD, 0.71% VSS | `talus_dpc.full` | 4816396 |
+| Block static IR drop | 3% per rail | 0.81% VDD, 0.76% VSS (sum of the levels) | both `.full` | 4816396 |
+| Power, workload, with four partitions | none | 313.5 mW | `talus_dpc.full` | 4816396 |
+| Top DRC, LVS, antennas | clean | clean | `talus_dpc.full` | 4816396 |
+| Top utilization | none | 65.7% of the core with the partitions and SRAMs | `talus_dpc.full` | 4816396 |
+| Clock-path slew, every corner and mode | 0.35 ns | 0.168 ns partition, 0.200 ns top, slow aged | `make check-clock-slew` | 4816396 |
+| Scan flush | every chain shifts | partition 4 chains of 1255 and 1256 flops; top 4 chains of 5538 to 5543 flops through the partitions and one of 90 on `reg_clk` | `make check-scan` | 4816396 |
+| Flat timing across the hierarchy, joined parasitics | no negative slack | setup +0.180 ns (slow aged), hold +0.029 ns (fast) | `make check-flat-timing` | 4816396 |
+| Clock trunks | none below Metal4 or at default width, pin access aside | none: partition 657 nets, top 452 nets with the four partition feeds; 0 um below Metal4 | `make check-trunks` | 4816396, check at 60375f1 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | pass, no TopMetal2 line is over 5 um wide (straps of 4 um) | `make check-tm2` | 4816396 |
+| Channel width | at most 40 um | 39.84 um | top floorplan | 4816396 |
+| Hand-off views | every view readable | 22 views a level pass | `make handoff-checks` | 4816396 |
+| Aging cost, setup at the slow corner | none | 0.117 ns partition, 0.255 ns top (aged against fresh) | `make handoff` | 4816396 |
+| Datapath error at 12 bits | none | 5.7 LSB rms, 51 LSB worst | `make accuracy` | 7a4ab9b |
 
 ## Closed and open
 
-Closed at 40e6814:
+Closed:
 
-- Both levels pass the full sign-off command, and `signoff/pending` is
-  empty.
+- Both levels pass the full sign-off command and its release bars, with
+  no extra bench and an empty `signoff/pending`.
 - Every project check passes on the final databases, and each of their bad
-  cases fails.
-- `make signoff` on a fresh clone of 2c9ca98 rebuilt both levels byte for
-  byte and repeated both passes.
+  cases fails. The trunk report includes each partition's clock feed, and
+  flat timing joins the top's wire to the partitions'.
+- The top's clock is balanced against each partition's measured insertion
+  delay, and every stage times the ingress at the specification's 3.0 ns.
+- The hand-off views of both levels are written by `make handoff` and read
+  back by `make handoff-checks`.
+- Four of the five surviving mutants are proved to change no output.
 
 Open:
 
-- The flow changed at 7a4ab9b (aged transitions and timing windows, pins
-  from the committed pin order files, SRAM hold padding, the top's clock
-  balanced against the partitions' measured insertion). Both levels are
-  being rebuilt, and every figure above is that of 40e6814 until their
-  sign-off runs are recorded.
-- The hand-off views have not yet been written from the rebuilt databases.
-- The mutation check leaves partition mutants 25, 95 and 104 and top
-  mutants 1 and 17, each of which needs a test that catches it or a proof
-  that it changes no output.
+- Top mutant 17 (`u_beam2`'s block parity) stays a survivor, with neither
+  a test nor a proof (*Surviving mutants*).
+- By the flat check's latest-arrival measure `u_beam0`'s registers are
+  62 ps after the top's, over the 50 ps aim; midway, as the port budgets
+  count, every partition is within 30 ps.
 - The partition is 1.8 times its planned size, and the 12-bit datapath
-  leaves an error of about 5.7 LSB rms (*Talus-DPC specification*, datapath accuracy).
-- The thin margins and the other limits are listed in *Talus-DPC integration notes*.
+  leaves an error of about 5.7 LSB rms (*Talus-DPC specification*,
+  datapath accuracy).
+- The thin margins and the other limits are listed in *Talus-DPC
+  integration notes* and the release notes.
 
 ## Building and testing
 
@@ -110,6 +118,5 @@ holds every result and is rebuilt by `make` from the committed files.
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command on both levels and the project's own checks; hours, outside CI |
 | `make project-checks` | Scan flush, clock-path slew, clock trunks, TopMetal2 spacing and flat timing on the final databases, each with a bad case that must fail |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, pin file and timing reports of both levels in `build/handoff/`, from the final databases |
-| `make check-handoff` | Every hand-off view read back |
-| `make check-pin-order` | The committed pin order files against each level's LEF |
+| `make handoff-checks` | Every hand-off view read back and the committed pin order files against each level's LEF, each with its bad case |
 | `make help` | The flow's other targets |
