@@ -75,10 +75,8 @@ ci: kit ci-model
 	$(MAKE) early-signoff
 
 # DOCUMENT PICTURES
-# The committed pictures under doc/images are made by this target.
+# The committed picture under doc/images is made by this target.
 .PHONY: pictures
-pictures: $(BEAM)/final.gds $(TOP)/final.gds
-	GDS=$(BEAM)/final.gds PNG=doc/images/dpc_beam.png WIDTH=600 LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  klayout -zz -r scripts/layout_picture.py
+pictures: $(TOP)/final.gds
 	GDS=$(TOP)/final.gds PNG=doc/images/talus_dpc.png WIDTH=900 LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  klayout -zz -r scripts/layout_picture.py
