@@ -398,6 +398,16 @@ changed the design are beside this table.
      - 0
      - 0
      - SIGNOFF PASS, 31 checks with the die-area goal (12,226,291 um2); 313.5 mW; port skew 0.184 ns (``clk``); survivors 1, 17
+   * - talus_dpc.release
+     - 4816396
+     - talus_dpc
+     - the same databases, ``--release``
+     - +0.345
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks; density is not checked, and the kit's extra DRC rules are not run on a release of over 10,000 cells
    * - project checks
      - 4816396, trunk check at 60375f1
      - both
