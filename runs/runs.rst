@@ -438,3 +438,13 @@ changed the design are beside this table.
      - -
      - -
      - partition 25, 95, 104 and top 1 proved to change no output; the bad case fails; top 17 stays a survivor
+   * - dpc_beam.record, talus_dpc.record
+     - 98d7682, databases of 05dcc42 and 4816396
+     - both
+     - full sign-off with ``--record``, ``runs/signoff.csv`` renewed
+     - +0.603, +0.345
+     - 0
+     - +0.065, +0.058 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (29 and 30 checks, the record compared in the later runs)
