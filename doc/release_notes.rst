@@ -89,9 +89,20 @@ release run from a fresh clone rebuilt them (see below).
 Release run
 -----------
 
-The release run, ``make signoff`` and ``make handoff`` from a fresh clone
-of 60375f1 into an empty build folder, had not finished when these notes
-were written.
+``make signoff``, ``make handoff`` and ``make handoff-checks`` ran on a
+fresh clone of 60375f1 into an empty build folder, at eight threads, in
+102 minutes (run release-1.0 in the run table). Every flow input is the
+same as at 4816396.
+
+- ``dpc_beam`` and ``talus_dpc``: SIGNOFF PASS (30 and 31 checks, the
+  record compared).
+- Every project check passes, and each of the seven bad cases fails.
+- Both levels' final DEF and netlist, the partition's LEF and timing views
+  and all 52 text views of ``build/handoff`` (LEF, Liberty, netlists, SDC,
+  timing reports, pin files) are byte for byte those of the databases
+  above. The GDS files differ only in their bytes, not in a check.
+- ``make handoff-checks``: 22 views a level pass, and the four bad cases
+  fail.
 
 Open
 ----

@@ -448,3 +448,13 @@ changed the design are beside this table.
      - 0
      - 0
      - SIGNOFF PASS at both levels (29 and 30 checks, the record compared in the later runs)
+   * - release-1.0
+     - 60375f1
+     - both
+     - a fresh clone with an empty build folder, ``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight threads (102 min)
+     - +0.603, +0.345
+     - 0
+     - +0.065, +0.058 (fast)
+     - 0
+     - 0
+     - dpc_beam SIGNOFF PASS (30 checks), talus_dpc SIGNOFF PASS (31 checks); final DEF and netlists, the partition's views and the 52 text hand-off views byte-identical to those of 05dcc42 and 4816396; every project and hand-off check passes and each bad case fails

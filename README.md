@@ -25,11 +25,13 @@ the north-east corner.
 
 ## Results
 
-Release 1.0 is described in [Release notes](doc/release_notes.rst). Its figures come from the full sign-off
-runs `dpc_beam.full` (databases of 05dcc42) and `talus_dpc.full`
-(4816396), the release runs `dpc_beam.release` and `talus_dpc.release` on
-the same databases, and the project's checks on them. No input of either
-database changed after those commits. The runs are listed in
+This is release 1.0 ([Release notes](doc/release_notes.rst)). Its figures
+come from the full sign-off runs `dpc_beam.full` (databases of 05dcc42)
+and `talus_dpc.full` (4816396), the release runs `dpc_beam.release` and
+`talus_dpc.release` on the same databases, and the project's checks on
+them. No input of either database changed after those commits, and
+`make signoff` with `make handoff` on a fresh clone of 60375f1 rebuilt
+both levels byte for byte and repeated every pass (run release-1.0). The runs are listed in
 [Runs](runs/runs.rst), and the figures of each level and mode in
 [Sign-off figures by level and mode](runs/figures.rst).
 
