@@ -178,7 +178,9 @@ $(BEAM)/placed.odb: beam-place ;
 # Each corner's view is written in a session with that corner alone; the
 # slow session also writes the LEF.
 
-BEAM_VIEWS := $(BEAM)/dpc_beam.lef $(foreach corner,slow typ fast,$(BEAM)/dpc_beam_$(corner).lib $(BEAM)/insertion_$(corner).json)
+BEAM_VIEWS := $(BEAM)/dpc_beam.lef $(foreach corner,slow typ fast,$(BEAM)/dpc_beam_$(corner).lib)
+# Only the stages that balance the top's clock read the insertion delays.
+BEAM_INSERTION := $(foreach corner,slow typ fast,$(BEAM)/insertion_$(corner).json)
 
 # $(call beam_view,CORNER,EXTRA_OUTPUT)
 define beam_view
@@ -191,7 +193,7 @@ beam-abstract: beam-final
 	$(call beam_view,typ)
 	$(call beam_view,fast)
 
-$(BEAM_VIEWS): beam-abstract ;
+$(BEAM_VIEWS) $(BEAM_INSERTION): beam-abstract ;
 
 # TOP FLOW
 
@@ -212,7 +214,7 @@ top-repair: top-place
 
 top-clock: top-repair
 	$(call openroad_stage,$(TOP),clock,flow/talus_dpc/clock.tcl,\
-	  $(TOP)/repaired.odb $(TOP_SETUP) flow/clock.tcl flow/scan.tcl flow/talus_dpc/balance.tcl $(KIT)/clock_ndr.tcl,$(TOP)/clocked.odb)
+	  $(TOP)/repaired.odb $(TOP_SETUP) $(BEAM_INSERTION) flow/clock.tcl flow/scan.tcl flow/talus_dpc/balance.tcl $(KIT)/clock_ndr.tcl,$(TOP)/clocked.odb)
 
 top-route: top-clock
 	$(call openroad_stage,$(TOP),route,flow/talus_dpc/route.tcl,\
@@ -233,8 +235,8 @@ top-droute: top-route
 	  $(TOP)/trunk_trial_held.odb $(TOP)/route.guide flow/trunk_guides.tcl $(TOP_SETUP),$(TOP)/routed_trial_held.odb,ROUTE_PASS=trial)
 	$(call trunk_release,$(TOP),trunk_trial,$(TOP)/routed_trial_held.odb,$(TOP)/routed_trial.odb)
 	$(call openroad_stage,$(TOP),eco_plan,flow/talus_dpc/eco_plan.tcl,\
-	  $(TOP)/routed_trial.odb $(TOP_SETUP) flow/extract.tcl flow/report_timing.tcl flow/clock.tcl flow/scan.tcl flow/talus_dpc/balance.tcl,\
-	  $(TOP)/eco_plan.tcl)
+	  $(TOP)/routed_trial.odb $(TOP_SETUP) $(BEAM_INSERTION) flow/extract.tcl flow/report_timing.tcl flow/clock.tcl flow/scan.tcl \
+	  flow/talus_dpc/balance.tcl,$(TOP)/eco_plan.tcl)
 	$(call openroad_stage,$(TOP),eco,flow/talus_dpc/eco.tcl,\
 	  $(TOP)/routed_global_ports.odb $(TOP)/eco_plan.tcl $(TOP_SETUP) flow/clock.tcl flow/talus_dpc/balance.tcl,\
 	  $(TOP)/eco_global.odb $(TOP)/eco.guide)
@@ -245,8 +247,8 @@ top-droute: top-route
 
 top-final: top-droute
 	$(call openroad_stage,$(TOP),finish,flow/talus_dpc/finish.tcl,\
-	  $(TOP)/routed.odb $(TOP_SETUP) flow/extract.tcl flow/report_timing.tcl flow/clock.tcl flow/scan.tcl flow/talus_dpc/balance.tcl,\
-	  $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v)
+	  $(TOP)/routed.odb $(TOP_SETUP) $(BEAM_INSERTION) flow/extract.tcl flow/report_timing.tcl flow/clock.tcl flow/scan.tcl \
+	  flow/talus_dpc/balance.tcl,$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v)
 
 TOP_LEFS := $(CELL_LEFS) $(BEAM)/dpc_beam.lef $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 TOP_GDS := $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds)

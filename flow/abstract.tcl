@@ -43,21 +43,51 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir
 # level's registers, which the view's clock tree paths don't give. The mean
 # is taken both from the late arrivals, as the top's balance reads its own,
 # and midway between early and late, as the port budgets are.
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival]} {
-    lappend arrivals $arrival
+proc late_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
   }
+  if {[llength $arrivals] == 0} {
+    error "abstract: no clock arrival at the registers"
+  }
+  return $arrivals
 }
-if {[llength $arrivals] == 0} {
-  error "abstract: no clock arrival at the registers"
+proc mean_late_arrival {} {
+  set arrivals [late_arrivals]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set arrivals [late_arrivals]
+set late [mean_late_arrival]
 set mean [mean_clock_arrival clk]
+
+# The clock port has no driver here, and the first buffer behind it is
+# slower on the edge that the top delivers: at the slow aged corner the
+# registers came 20 to 35 ps later in flat timing than at an ideal edge.
+# The means are therefore also given against the clock's transition at the
+# port, for the top to read at its own slew.
+set slews {0.0 0.025 0.05 0.075 0.1 0.15 0.2 0.3 0.4}
+set slew_means {}
+set slew_late_means {}
+foreach slew $slews {
+  set_input_transition $slew [get_ports clk]
+  lappend slew_means [format %.4f [mean_clock_arrival clk]]
+  lappend slew_late_means [format %.4f [mean_late_arrival]]
+}
+set_input_transition 0 [get_ports clk]
+
+set fields [list \
+  [format {"corner": "%s", "registers": %d} $corner [llength $arrivals]] \
+  [format {"mean_ns": %.4f, "late_mean_ns": %.4f} $mean $late] \
+  [format {"min_ns": %.4f, "max_ns": %.4f} [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]] \
+  "\"slew_ns\": \[[join $slews {, }]\]" \
+  "\"mean_by_slew_ns\": \[[join $slew_means {, }]\]" \
+  "\"late_mean_by_slew_ns\": \[[join $slew_late_means {, }]\]"]
 set channel [open $build_dir/insertion_$corner.json w]
-puts $channel [format {{"corner": "%s", "registers": %d, "mean_ns": %.4f, "late_mean_ns": %.4f, "min_ns": %.4f, "max_ns": %.4f}} \
-  $corner [llength $arrivals] $mean $late [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+puts $channel "{[join $fields {, }]}"
 close $channel
 puts "abstract: $corner insertion [format %.3f $mean] ns mean, [format %.3f $late] ns late mean, [llength $arrivals] registers"
 

@@ -33,15 +33,40 @@ proc region_of {x y} {
 set egress_offset 0.2
 
 # Each partition's registers and SRAMs see its clock pin's arrival plus the
-# mean insertion delay inside it, which its views' session measures.
-proc partition_insertion {corner {kind late_mean_ns}} {
+# mean insertion delay inside it, which its views' session measures against
+# the clock's transition at the pin (kind mean_ns or late_mean_ns).
+proc partition_insertion {corner kind slew} {
+  package require json
   set channel [open $::env(BUILD_DIR)/dpc_beam/insertion_$corner.json]
-  set text [read $channel]
+  set data [json::json2dict [read $channel]]
   close $channel
-  if {![regexp "\"$kind\": (\[0-9.\]+)" $text -> mean]} {
-    error "balance: no $kind insertion delay for $corner"
+  set key [string map {_ns _by_slew_ns} $kind]
+  if {![dict exists $data slew_ns] || ![dict exists $data $key]} {
+    error "balance: no $kind insertion delay by slew for $corner"
   }
-  return $mean
+  set slews [dict get $data slew_ns]
+  set means [dict get $data $key]
+  for {set index 1} {$index < [llength $slews]} {incr index} {
+    set high [lindex $slews $index]
+    if {$slew <= $high} {
+      set low [lindex $slews $index-1]
+      set fraction [expr {max(0.0, ($slew - $low) / ($high - $low))}]
+      return [expr {[lindex $means $index-1] + $fraction * ([lindex $means $index] - [lindex $means $index-1])}]
+    }
+  }
+  error "balance: clock transition $slew ns at a partition pin is beyond the insertion table for $corner"
+}
+
+# The clock's rising transition at a pin at one corner.
+proc pin_slew {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  return [$vertex slew_scenes_string rise [list [sta::find_scene $corner]] max 0 5]
+}
+
+# Latest mean arrival at a partition's registers at the slow corner.
+proc partition_late {name} {
+  set pin [get_pins $name/clk]
+  return [expr {[mean_arrival $pin] + [partition_insertion slow late_mean_ns [pin_slew $pin slow]]}]
 }
 
 # The clock gate above a register, or "" where none is.
@@ -100,16 +125,13 @@ proc branch_pins {split_gates} {
 
 # Latest mean arrival of each branch of clk at the slow corner, partitions
 # included.
-proc branch_latencies {split_gates {insertion ""}} {
-  if {$insertion eq ""} {
-    set insertion [partition_insertion slow]
-  }
+proc branch_latencies {split_gates} {
   set latencies {}
   dict for {name group} [branch_pins $split_gates] {
     dict set latencies $name [mean_arrival $group]
   }
   foreach name {u_beam0 u_beam1 u_beam2 u_beam3} {
-    dict set latencies $name [expr {[mean_arrival [get_pins $name/clk]] + $insertion}]
+    dict set latencies $name [partition_late $name]
   }
   return $latencies
 }
@@ -179,7 +201,6 @@ proc report_balance {corners} {
   sta::worst_slack_cmd max
   set regions [branch_pins 0]
   foreach corner $corners {
-    set insertion [partition_insertion $corner mean_ns]
     set means {}
     set all {}
     dict for {name group} $regions {
@@ -195,7 +216,9 @@ proc report_balance {corners} {
     }
     set top [expr {[tcl::mathop::+ {*}$all] / [llength $all] * 1e9}]
     foreach name {u_beam0 u_beam1 u_beam2 u_beam3} {
-      set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise 1]
+      set pin [get_pins $name/clk]
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      set insertion [partition_insertion $corner mean_ns [pin_slew $pin $corner]]
       dict set means $name [expr {[dict get $arrival clk $corner] * 1e9 + $insertion}]
     }
     puts "balance: $corner top [format %.3f $top] ns, [dict map {name value} $means {format %.3f $value}]"

@@ -49,13 +49,7 @@ set edits {
 set balance_target 0.03
 set regions [branch_pins 0]
 set top_pins [concat {*}[dict values $regions]]
-set insertion [partition_insertion slow]
 set block [ord::get_db_block]
-
-proc partition_late {name} {
-  global insertion
-  return [expr {[mean_arrival [get_pins $name/clk]] + $insertion}]
-}
 
 # The best edit of each partition against the top's mean, as a dict of
 # partition and {edit error}.
