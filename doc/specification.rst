@@ -644,11 +644,13 @@ clock pin on Metal4 and to the top's leaf buffers. ``u_beam2`` is the
 farthest copy, about 3 mm from the pin. Inside a partition the trunk runs
 on Metal4 and Metal5 at double width above the leaf buffers. Below Metal4
 a trunk net may only have the vias and landings that reach its driver and
-load pins. Such pin access must overlap or touch a shape of the pin and lie
-within 2.5 um of that shape, and it may be at default width on any layer.
-The feed into each partition's Metal4 clock pin ends in such a stub, about
-2 um long at default width, because the wide wire keeps its double spacing
-from the partition's edge. The
+load pins. Such pin access must reach a shape of the pin, each of its
+shapes touching the pin or another shape of the access, and lie within
+2.5 um of that pin shape. It may be at default width on any layer. The feed
+into each partition's Metal4 clock pin ends in such a stub, about 2 um long
+at default width, because the wide wire keeps its double spacing from the
+partition's edge. Where the wide wire arrives off the pin's access point,
+the stub bends. The
 fanout limit of 8 in the kit's Liberty applies to the clock tree too, so leaf
 clusters hold at most 8 sinks. Every SDC sets a 0.35 ns transition limit on
 clock paths, and the tree is built to meet it at the slow aged corner.

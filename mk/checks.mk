@@ -80,7 +80,8 @@ check-trunks:
 
 # A small routed block with three bad trunk nets: one at default width, one
 # at default width into the clock pin of a stub partition, and one with the
-# trunk rule and a 2 um Metal3 stub away from its pins.
+# trunk rule, a 2 um Metal3 stub away from its pins and a default-width
+# chain from its partition pin that leaves the 2.5 um reach.
 .PHONY: check-trunks-bad
 check-trunks-bad:
 	@mkdir -p $(CHECKS)/cases

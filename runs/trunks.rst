@@ -6,8 +6,9 @@ lists every trunk net of a level with its length and its length below
 Metal4. A trunk net feeds only buffers, inverters, clock gates and
 partitions' clock pins, and antenna diodes on it do not make it a leaf.
 Below Metal4 a trunk net may only reach its driver and load pins, and on
-every layer a piece at default width must be such pin access: it touches a
-pin shape and lies within 2.5 um of it.
+every layer a piece at default width must be such pin access: it reaches
+a pin shape, each piece touching the pin or another piece of the access,
+and lies within 2.5 um of that pin shape.
 
 Up to 40e6814 the flow and the report called each partition's feed, from
 the branch's last repeater to ``u_beamN/clk``, a leaf. The report also let
@@ -40,6 +41,45 @@ The feeds are 290, 344, 23 and 55 um long on ``u_beam0`` to ``u_beam3``.
 ``check-trunks-bad`` builds a small routed block with a stub partition and
 fails on a trunk without the rule, a feed at default width and a feed
 with a 2 um Metal3 stub away from its pins.
+
+A bent stub (8740bf9)
+---------------------
+
+The top of 8740bf9 failed the report on one feed, although every shape of
+it lay within the reach:
+
+.. code-block:: text
+
+   clk      clk_u_beam1_2_out                   clock_double        343.3              0.0  FAIL 2.2 um at default width on Metal4
+   check_clock_trunks: talus_dpc FAIL, 1 of 457 trunk nets below Metal4 away from their pins or not at double width
+
+Its Metal5 trunk came down to Metal4 at y = 1057.14 um, 0.42 um below the
+access point at the middle of ``u_beam1``'s clock pin (1057.09 to
+1057.89 um). The router's taper then bent four times on its way to the pin:
+
+.. code-block:: text
+
+   NEW Metal4 TAPER ( 3019680 1057560 0 ) ( 3020160 * )
+   NEW Metal4 TAPER ( 3020160 1057560 ) ( * 1057980 )
+   NEW Metal4 TAPER ( 3020160 1057980 ) ( 3021120 * )
+   NEW Metal4 TAPER ( 3021120 1057140 ) ( * 1057980 )
+
+Only the first piece touches the pin, and the report judged each piece by
+itself. Any stub that must change its height on the way to the pin bends,
+so the report now takes as pin access every piece that reaches a pin shape
+through pieces on a shared layer, each inside the pin shape grown by
+2.5 um. The stub is 2.7 um of wire, all of it within 1.6 um of the pin.
+The specification states the rule in the same words. ``check-trunks-bad``
+gets a fourth fault, a default-width chain from the stub partition's pin
+that runs 1 um east and then 4 um north, past the reach, and the report
+fails it (``4.0 um at default width on Metal4``).
+
+.. code-block:: text
+
+   check_clock_trunks: talus_dpc 53797.2 um of trunk wire, 0.0 um of it below Metal4, 4 partition clock pins fed, pin access reaching a pin shape within 2.5 um of it
+   check_clock_trunks: talus_dpc PASS, 457 trunk nets on Metal4 and above at double width apart from pin access, in build/talus_dpc/final.odb
+
+The top of 4816396 passes the new rule as it passed the old one (452 nets).
 
 Earlier runs
 ------------

@@ -8,8 +8,10 @@ NAME = "check_clock_trunks"
 LOWEST = "Metal4"
 RULE = "clock_double"
 # The top's feed into a partition's Metal4 clock pin ends in a default-width
-# stub of up to 2 um outside the pin, because the double-width wire keeps its
-# double spacing from the partition's edge.
+# stub of about 2 um outside the pin, because the double-width wire keeps its
+# double spacing from the partition's edge. Where the wide wire arrives off
+# the pin's access point, the stub bends, so pin access is every shape that
+# reaches a pin through shapes inside the reach.
 REACH_UM = 2.5
 THROUGH = {"sg13g2_buf_": "X", "sg13g2_inv_": "Y", "sg13g2_slgcp_": "GCLK", "sg13g2_lgcp_": "GCLK"}
 RECT_OPCODE = 14
@@ -100,13 +102,36 @@ def pin_shapes(net):
     return shapes
 
 
-def at_pin(box, shapes, reach):
-    """True where the box overlaps or touches a pin shape and lies inside that shape grown by reach."""
-    return any(box.xMin() <= shape.xMax() and box.xMax() >= shape.xMin()
-               and box.yMin() <= shape.yMax() and box.yMax() >= shape.yMin()
-               and box.xMin() >= shape.xMin() - reach and box.yMin() >= shape.yMin() - reach
-               and box.xMax() <= shape.xMax() + reach and box.yMax() <= shape.yMax() + reach
-               for shape in shapes)
+def touches(box, other):
+    return (box.xMin() <= other.xMax() and box.xMax() >= other.xMin()
+            and box.yMin() <= other.yMax() and box.yMax() >= other.yMin())
+
+
+def near(box, shape, reach):
+    return (box.xMin() >= shape.xMin() - reach and box.yMin() >= shape.yMin() - reach
+            and box.xMax() <= shape.xMax() + reach and box.yMax() <= shape.yMax() + reach)
+
+
+def pin_access(loose, shapes, reach):
+    """The indices of the loose shapes that reach a pin shape through loose shapes on a shared layer,
+    each inside that pin shape grown by reach."""
+    reached = set()
+    for pin in shapes:
+        chain = [index for index, (_, layers, box, _) in enumerate(loose)
+                 if index not in reached and near(box, pin, reach)]
+        found = {index for index in chain if touches(loose[index][2], pin)}
+        grown = True
+        while grown:
+            grown = False
+            for index in chain:
+                if index in found:
+                    continue
+                _, layers, box, _ = loose[index]
+                if any(layers & loose[other][1] and touches(box, loose[other][2]) for other in found):
+                    found.add(index)
+                    grown = True
+        reached |= found
+    return reached
 
 
 def measure(net, lowest, units):
@@ -118,6 +143,9 @@ def measure(net, lowest, units):
     reach = round(REACH_UM * units)
     total = below = 0.0
     away, away_vias, away_patches, narrow, layers = {}, {}, {}, {}, set()
+    # (tally, layers, box, amount) of each shape below the lowest layer or at
+    # default width, judged once every shape of the net is known
+    loose = []
 
     # Wires and vias
     paths, path, shape = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
@@ -129,8 +157,9 @@ def measure(net, lowest, units):
             if box.isVia():
                 via = box.getTechVia() or box.getVia()
                 bottom = via.getBottomLayer()
-                if bottom.getRoutingLevel() < lowest and not at_pin(box, shapes, reach):
-                    away_vias[bottom.getName()] = away_vias.get(bottom.getName(), 0) + 1
+                if bottom.getRoutingLevel() < lowest:
+                    loose.append(((away_vias, bottom.getName()), {bottom.getName(), via.getTopLayer().getName()},
+                                  box.getBox(), 1))
                 start = end
                 continue
             layer = shape.layer
@@ -140,17 +169,22 @@ def measure(net, lowest, units):
             total += length
             if layer.getRoutingLevel() < lowest:
                 below += length
-                if not at_pin(box, shapes, reach):
-                    away[layer.getName()] = away.get(layer.getName(), 0.0) + length
+                loose.append(((away, layer.getName()), {layer.getName()}, box.getBox(), length))
             elif length > 0:
                 layers.add(layer)
-                if width < 2 * layer.getWidth() / units - 1e-3 and not at_pin(box, shapes, reach):
-                    narrow[layer.getName()] = narrow.get(layer.getName(), 0.0) + length
+                if width < 2 * layer.getWidth() / units - 1e-3:
+                    loose.append(((narrow, layer.getName()), {layer.getName()}, box.getBox(), length))
 
     # Patches
     for layer, box in patches(wire):
-        if layer.getRoutingLevel() < lowest and not at_pin(box, shapes, reach):
-            away_patches[layer.getName()] = away_patches.get(layer.getName(), 0) + 1
+        if layer.getRoutingLevel() < lowest:
+            loose.append(((away_patches, layer.getName()), {layer.getName()}, box, 1))
+
+    # Pin access
+    access = pin_access(loose, shapes, reach)
+    for index, ((tally, name), _, _, amount) in enumerate(loose):
+        if index not in access:
+            tally[name] = tally.get(name, 0) + amount
 
     problems = []
     rule = net.getNonDefaultRule()
@@ -227,7 +261,7 @@ def main():
     figures = f"{NAME}: {block.getName()} {total:.1f} um of trunk wire, {below:.1f} um of it below {LOWEST}"
     if partition_pins:
         figures += f", {len(reached)} partition clock pins fed"
-    figures += f", pin access touching a pin shape and within {REACH_UM} um of it"
+    figures += f", pin access reaching a pin shape within {REACH_UM} um of it"
     width = max(len(row[1]) for row in rows)
     lines = [f"{'port':8} {'net':{width}} {'rule':14} {'total_um':>10} {'below_' + LOWEST + '_um':>16}  result"]
     for port, name, rule, length, low, problems in rows:

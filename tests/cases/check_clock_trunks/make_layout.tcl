@@ -103,4 +103,18 @@ $encoder addTechVia [$technology findVia Via3_XY]
 $encoder addPoint [expr {$x + 2000}] $y
 $encoder end
 puts "feed_south: Metal3 jog at [expr {$x / 1000.0}] [expr {$y / 1000.0}] from $layer"
+
+# PIN ACCESS BEYOND THE REACH
+# A default-width Metal4 chain from feed_south's partition pin, 1 um east and
+# then 4 um north, so that it leaves the 2.5 um reach of the pin. Each of its
+# shapes touches the one before.
+set box [[[$block findInst u_south] findITerm clk] getBBox]
+set x [$box xMax]
+set y [expr {([$box yMin] + [$box yMax]) / 2}]
+$encoder append $wire
+$encoder newPath [$technology findLayer Metal4] ROUTED
+$encoder addPoint $x $y
+$encoder addPoint [expr {$x + 1000}] $y
+$encoder addPoint [expr {$x + 1000}] [expr {$y + 4000}]
+$encoder end
 write_db $::env(OUT)
