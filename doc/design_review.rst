@@ -164,7 +164,8 @@ Hand-off review
 ---------------
 
 The design as built at 40e6814 was read again as chip integration reads a
-hand-off. These findings and their fixes are in the design from 4816396 on.
+hand-off. The fixes of C1 to C8 are in the design from 4816396 on, and that of
+C9 from 8740bf9 on. C10 is open.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +252,27 @@ hand-off. These findings and their fixes are in the design from 4816396 on.
      - The SRAM clock pins take 0.15 ns more hold uncertainty while the
        route stage repairs hold.
      - ``dpc_beam.full`` at 05dcc42: +0.065 ns, now on a framer register.
+   * - C9
+     - The partitions' insertion delay was measured at an ideal clock edge
+     - medium
+     - The views' session drives the partition's clock port with no
+       transition, and the top delivers 0.034 to 0.064 ns. Flat timing put
+       ``u_beam0``'s registers 62 ps after the top's by latest arrival,
+       where the balance had read 32 ps.
+     - The views' session writes the mean insertion delay against the
+       port's transition, and the top's tree, ECO plan and finish stages
+       read it at the slew at each partition pin.
+     - ``make check-flat-timing`` at 8740bf9: partitions +7 to +20 ps
+       after the top's registers at the slow aged corner, within 30 ps at
+       every corner (*Clock trees, talus_dpc*).
+   * - C10
+     - The cadence check counts no samples
+     - medium
+     - The framer compares each frame's ``in_valid`` with the pattern of
+       the first frame only. A host that sends 95 or 97 valid cycles in
+       every frame gets no cadence error, and the partitions' memory port
+       assertions fail in simulation. Found while probing top mutant 17.
+     - Open. The specification makes 96 valid cycles a frame the host's
+       obligation. A count of the first frame's pattern that sets the
+       cadence error would close it.
+     - Not covered by a test.

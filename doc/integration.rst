@@ -13,7 +13,7 @@ Measured figures are not repeated in the text. They are collected in the
 figures table at the end, each with the run and commit that produced it,
 so that they can be refreshed when the layouts are rebuilt. The figures
 recorded there come from the sign-off runs of the partition's databases
-at 05dcc42 and the top's at 4816396, the databases of release 1.0.
+at 05dcc42 and the top's at 8740bf9, the databases of release 1.1.
 
 Outline
 -------
@@ -427,9 +427,9 @@ Known limits
 - The ``in_valid`` path to the output registers is among the top's
   tightest, because the RTL compares the pin in the cycle it arrives. The
   output registers are clocked 0.2 ns after the others for it.
-- The partitions' registers are clocked within 30 ps of the top's own,
-  midway between early and late arrival at every corner. By the latest
-  arrival in flat timing ``u_beam0``'s are 62 ps after the top's.
+- The partitions' registers are clocked within 30 ps of the top's own at
+  every corner, by the latest arrival in flat timing and midway between
+  early and late arrival.
 - Each partition's clock feed ends in a default-width Metal4 stub of
   about 2 um at the partition's pin.
 - The clock insertion delay is large, and under the 5% derates every port
@@ -492,56 +492,56 @@ databases.
      - ``dpc_beam.full``, 05dcc42
    * - F2
      - top setup WNS, functional, slow aged
-     - +0.345 ns (``u_beam2`` to ``u_beam3`` scan link)
-     - ``talus_dpc.full``, 4816396
+     - +0.306 ns (frame position to the register access's completion)
+     - ``talus_dpc.full``, 8740bf9
    * - F3
      - partition hold WNS, fast
      - +0.065 ns (framer register)
      - ``dpc_beam.full``, 05dcc42
    * - F4
      - top hold WNS, fast, typical, slow aged
-     - +0.058, +0.157, +0.262 ns
-     - ``talus_dpc.full``, 4816396
+     - +0.075, +0.147, +0.262 ns
+     - ``talus_dpc.full``, 8740bf9
    * - F5
      - top setup WNS, shift, slow aged and fast
-     - +6.283 ns (``clk`` group) and +0.754 ns (reset recovery under its 7.5 ns bound) slow aged, +4.706 ns fast
-     - ``talus_dpc.full``, 4816396
+     - +6.317 ns (``clk`` group) and +0.727 ns (reset recovery under its 7.5 ns bound) slow aged, +4.691 ns fast
+     - ``talus_dpc.full``, 8740bf9
    * - F6
      - top recovery, slow aged (``rst_n``)
-     - +0.754 ns
-     - ``talus_dpc.full``, 4816396
+     - +0.727 ns
+     - ``talus_dpc.full``, 8740bf9
    * - F7
      - top removal, fast (from the ``reg_rst_n`` synchronizer)
-     - +0.098 ns
-     - ``talus_dpc.full``, 4816396
+     - +0.089 ns
+     - ``talus_dpc.full``, 8740bf9
    * - F8
      - worst transition, slow aged, partition and top
-     - 0.699 ns, 0.774 ns
-     - both ``.full``, 05dcc42 and 4816396
+     - 0.699 ns, 0.722 ns
+     - both ``.full``, 05dcc42 and 8740bf9
    * - F9
      - flat timing, slow aged setup and fast hold
-     - +0.180 ns, +0.029 ns (joined parasitics)
-     - ``make check-flat-timing``, 4816396
+     - +0.180 ns, +0.033 ns (joined parasitics)
+     - ``make check-flat-timing``, 8740bf9
    * - F10
      - modelled transition at ``clk`` and ``reg_clk``, slow aged, typical, fast
-     - ``clk`` 0.084, 0.053, 0.037 ns; ``reg_clk`` 0.081, 0.051, 0.035 ns
-     - ``talus_dpc.full``, 4816396
+     - ``clk`` 0.084, 0.054, 0.037 ns; ``reg_clk`` 0.080, 0.051, 0.035 ns
+     - ``make handoff`` timing reports, 8740bf9
    * - F11
      - ``clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 5.213, 3.145, 2.189 ns
-     - ``talus_dpc.full``, 4816396
+     - 5.243, 3.162, 2.199 ns
+     - ``talus_dpc.full``, 8740bf9
    * - F12
      - ``clk`` port skew of the top, slow aged, typical, fast (limit 0.5)
-     - 0.184, 0.104, 0.064 ns
-     - ``talus_dpc.full``, 4816396
+     - 0.188, 0.107, 0.067 ns
+     - ``talus_dpc.full``, 8740bf9
    * - F13
      - ``reg_clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 1.755, 1.076, 0.751 ns
-     - ``talus_dpc.full``, 4816396
+     - 1.761, 1.079, 0.753 ns
+     - ``talus_dpc.full``, 8740bf9
    * - F14
      - ``reg_clk`` port skew, slow aged, typical, fast (limit 1.2)
-     - 0.409, 0.251, 0.170 ns
-     - ``talus_dpc.full``, 4816396
+     - 0.410, 0.251, 0.170 ns
+     - ``talus_dpc.full``, 8740bf9
    * - F15
      - partition ``clk`` mean arrival from its pin, slow aged, typical, fast
      - 2.557, 1.543, 1.070 ns
@@ -552,16 +552,16 @@ databases.
      - ``dpc_beam.full``, 05dcc42
    * - F17
      - clock slew at the registers, typical, partition and top (limit 150 ps)
-     - 64 ps, 120 ps
-     - both ``.full``, 05dcc42 and 4816396
+     - 64 ps, 98 ps
+     - both ``.full``, 05dcc42 and 8740bf9
    * - F18
      - clock-path slew, slow aged, partition and top (limit 0.35 ns)
-     - 0.168 ns, 0.200 ns
-     - ``make check-clock-slew``, 4816396
+     - 0.168 ns, 0.177 ns
+     - ``make check-clock-slew``, 8740bf9
    * - F20
      - top static IR drop, VDD and VSS
      - 0.75% (9.0 mV, at ``u_beam1``), 0.71% (8.5 mV)
-     - ``talus_dpc.full``, 4816396
+     - ``talus_dpc.full``, 8740bf9
    * - F21
      - partition static IR drop, VDD and VSS
      - 0.058% (0.70 mV), 0.046% (0.56 mV)
@@ -572,32 +572,32 @@ databases.
      - from F20 and F21
    * - F23
      - power on the workload, typical, top with four partitions and one partition
-     - 313.5 mW (about 261 mA at 1.2 V), 69.8 mW
-     - both ``.full``, 05dcc42 and 4816396
+     - 313.6 mW (about 261 mA at 1.2 V), 69.8 mW
+     - both ``.full``, 05dcc42 and 8740bf9
    * - F30
      - partition scan chains
      - 4 chains of 1255 and 1256 flops
-     - ``make check-scan``, 4816396
+     - ``make check-scan``, 8740bf9
    * - F31
      - top scan chains
      - 4 chains of 5538 to 5543 flops, 1 chain of 90 flops
-     - ``make check-scan``, 4816396
+     - ``make check-scan``, 8740bf9
    * - F32
      - DRC, LVS and antennas, both levels
      - clean
-     - both ``.full``, 05dcc42 and 4816396
+     - both ``.full``, 05dcc42 and 8740bf9
    * - F40
      - channel width between partitions (limit 40 um)
      - 39.84 um
-     - top floorplan, 4816396
+     - top floorplan, 8740bf9
    * - F41
      - channel mouth use (limit 60% of tracks)
      - 11% to 55%
-     - ``make check-floorplan-final``, 4816396
+     - ``make check-floorplan-final``, 8740bf9
    * - F42
      - utilization, partition routed and top with partitions and SRAMs
      - 60.2%, 65.7%
-     - both ``.full``, 05dcc42 and 4816396
+     - both ``.full``, 05dcc42 and 8740bf9
    * - F50
      - partition mutants caught, all and control
      - 96.7% (survivors 25, 95, 104, each proved to change no output), 90.0%
@@ -605,7 +605,7 @@ databases.
    * - F51
      - top mutants caught, all and control
      - 93.3% (survivors 1, proved, and 17), 100%
-     - ``talus_dpc.full``, 4816396
+     - ``talus_dpc.full``, 8740bf9
    * - F52
      - partition logic cells (planned 17,500)
      - 30,871
@@ -613,7 +613,7 @@ databases.
    * - F53
      - top's own logic cells (estimate 10,000)
      - 3,783
-     - ``talus_dpc.full``, 4816396
+     - ``talus_dpc.full``, 8740bf9
    * - F54
      - datapath error at 12 bits, rms and worst
      - 5.74 LSB and 50.9 LSB (white), 5.68 and 50.5 LSB (QPSK)

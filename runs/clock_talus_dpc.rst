@@ -207,3 +207,90 @@ gone.
    * - flat setup WNS, functional
      - +0.352 ns
      - +0.180 ns
+
+Insertion at the edge the top delivers (8740bf9)
+------------------------------------------------
+
+At 4816396 the flat latest-arrival measure put ``u_beam0`` 62 ps and
+``u_beam1`` 46 ps after the top's registers, while the finish stage read
+them within 30 ps. Timed flat, midway between early and late, the
+partitions came 19 to 35 ps later than the finish stage had read them, and
+the difference followed the clock's transition at each partition's first
+buffer (``clkbuf_pin16206/A``). The views' session drives the clock port
+with an ideal edge. Timed alone with a transition set at its port, the
+partition's midway mean rises by 31 ps at 0.05 ns:
+
+.. code-block:: text
+
+   SLEW 0.00 n 5030 late 2.6234 early 2.3202 mid 2.4718
+   SLEW 0.05 n 5030 late 2.6558 early 2.3495 mid 2.5027
+   SLEW 0.10 n 5030 late 2.6874 early 2.3781 mid 2.5328
+
+The top delivered 0.034 to 0.064 ns at the four pins, which accounts for
+20 to 41 ps of the difference. The views' session now writes the mean
+arrival against the transition at the port, from 0 to 0.4 ns, and the tree,
+ECO plan and finish stages read it at the transition that each partition's
+pin sees at that corner. With the plan's new edits:
+
+.. code-block:: text
+
+   eco plan: clock u_beam0 +0.001 ns against the top's mean 5.552 ns with {insert sg13g2_buf_16 resize sg13g2_buf_8}
+   eco plan: clock u_beam1 -0.003 ns against the top's mean 5.552 ns with {insert sg13g2_buf_16}
+   eco plan: clock u_beam2 +0.018 ns against the top's mean 5.552 ns with {resize sg13g2_buf_4}
+   eco plan: clock u_beam3 +0.022 ns against the top's mean 5.552 ns with {resize sg13g2_buf_4}
+
+.. list-table:: Partitions against the top's registers, 8740bf9 (ps; u_beam0 to u_beam3)
+   :header-rows: 1
+
+   * - Corner
+     - Finish stage, midway
+     - Flat, midway
+     - Flat, latest arrival
+   * - slow aged
+     - +1, +10, +7, +13
+     - +1, +11, +5, +13
+     - +7, +20, +16, +20
+   * - typical
+     - -21, +6, +16, -7
+     - not measured
+     - -19, +11, +22, -4
+   * - fast
+     - -29, +1, +13, -15
+     - not measured
+     - -29, +6, +18, -13
+
+The top's registers average 5.243 ns (finish stage, midway) and 5.547 ns
+(flat, latest arrival) at the slow aged corner. The flat midway figures
+come from a one-off ``sta`` session on the flat check's merged SPEF, which
+is not part of the repository; the other columns are ``finish.log`` and
+``make check-flat-timing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow aged
+     - 4816396
+     - 8740bf9
+   * - partitions against the top, latest arrival (flat)
+     - -4 to +62 ps
+     - +7 to +20 ps
+   * - partitions against the top, midway (finish stage)
+     - -30 to +26 ps
+     - +1 to +13 ps
+   * - flat setup WNS, functional
+     - +0.180 ns
+     - +0.180 ns
+   * - flat hold WNS, functional, fast
+     - +0.029 ns
+     - +0.033 ns
+   * - ``clk`` port skew, sign-off (limit 0.5 ns)
+     - 0.184 ns
+     - 0.188 ns
+   * - setup WNS, sign-off
+     - +0.345 ns
+     - +0.306 ns
+
+The top's own registers moved too: the tree stage balanced on the new
+insertion and put its target 12 ps later (5.526 ns), and sign-off's worst
+setup path is now inside the top (``u_framer.position[5]`` to
+``u_reg_access.done``, +0.306 ns, ``talus_dpc.full`` at 8740bf9).

@@ -458,3 +458,73 @@ changed the design are beside this table.
      - 0
      - 0
      - dpc_beam SIGNOFF PASS (30 checks), talus_dpc SIGNOFF PASS (31 checks); final DEF and netlists, the partition's views and the 52 text hand-off views byte-identical to those of 05dcc42 and 4816396; every project and hand-off check passes and each bad case fails
+   * - clock edge probe
+     - 4816396
+     - talus_dpc
+     - ``sta`` sessions on the flat check's merged SPEF and on the partition alone with a transition at its clock port
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partitions 19 to 35 ps later in flat timing than the finish stage read them; the partition's mean insertion rises 31 ps at a 0.05 ns edge
+   * - talus_dpc (edge-aware balance)
+     - 8740bf9
+     - talus_dpc
+     - views with insertion by clock transition, top from floorplan to GDS
+     - +0.306 (finish, slow)
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0
+     - finish stage balance +1 to +13 ps at the slow aged corner, -29 to +16 ps at every corner
+   * - talus_dpc.full
+     - 8740bf9
+     - talus_dpc
+     - full sign-off with ``--record``
+     - +0.306
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; 313.6 mW; port skew 0.188 ns (``clk``); survivors 1, 17
+   * - talus_dpc.release
+     - 8740bf9
+     - talus_dpc
+     - the same databases, ``--release``
+     - +0.306
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, the record compared
+   * - project checks
+     - 8740bf9, trunk check at 63ca016
+     - both
+     - ``make -k project-checks``
+     - +0.180 (flat)
+     - 0
+     - +0.033 (flat, fast)
+     - -
+     - -
+     - partitions +7 to +20 ps after the top's registers (flat, latest, slow aged); the trunk report failed ``u_beam1``'s bent 2.7 um pin-access stub and passes with the connected-stub rule; every other check passes and each bad case fails
+   * - handoff
+     - 8740bf9
+     - both
+     - ``make handoff`` and ``make handoff-checks``
+     - +0.306 aged, +0.577 fresh (top, func)
+     - 0
+     - -
+     - -
+     - -
+     - 22 views a level read back; aging costs 0.271 ns at the top
+   * - mutant 17 probe
+     - 4816396 RTL
+     - talus_dpc
+     - ``dpc_beam`` against its mutant 17 side by side with the top's control sequence, Verilator
+     - -
+     - -
+     - -
+     - -
+     - -
+     - no output difference in 200 seeds at 96 valid cycles a frame; ``res_data`` differs in 33 of 40 seeds at 95 or 97, which the framer accepts

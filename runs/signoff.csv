@@ -19,17 +19,17 @@ talus_dpc,bench_beam_samples_per_256,96
 talus_dpc,bench_cycles,79935
 talus_dpc,bench_latency_max_cycles,842
 talus_dpc,bench_latency_min_cycles,842
-talus_dpc,cell_area_um2,254771
+talus_dpc,cell_area_um2,255250
 talus_dpc,core_area_um2,1.21249e+07
 talus_dpc,die_area_um2,1.22263e+07
 talus_dpc,excepted_endpoints,356
 talus_dpc,exceptions,16
-talus_dpc,hold_slack_ns,0.058096
+talus_dpc,hold_slack_ns,0.074948
 talus_dpc,latency_spread_cycles,0
 talus_dpc,max_delays_ns,7.5
 talus_dpc,period_ns,7.5
-talus_dpc,power_mw,313.519
-talus_dpc,setup_slack_ns,0.344563
+talus_dpc,power_mw,313.625
+talus_dpc,setup_slack_ns,0.30569
 talus_dpc,synth_cells,3944
 talus_dpc,timed_endpoints,10575
-talus_dpc,wire_length_um,1.82372e+06
+talus_dpc,wire_length_um,1.82243e+06

@@ -18,57 +18,55 @@ work in [Status](runs/status.rst) and the runs in [Runs](runs/runs.rst).
 
 ![Routed talus_dpc top](doc/images/talus_dpc.png)
 
-The routed top at 4816396, drawn from its GDS by `make pictures`:
+The routed top at 8740bf9, drawn from its GDS by `make pictures`:
 `u_beam0` to `u_beam2` along the south edge, `u_beam3` in the north-west,
 the top's own logic and SRAMs in the north-middle cell, and the notch at
 the north-east corner.
 
 ## Results
 
-This is release 1.0 ([Release notes](doc/release_notes.rst)). Its figures
+This is release 1.1 ([Release notes](doc/release_notes.rst)). Its figures
 come from the full sign-off runs `dpc_beam.full` (databases of 05dcc42)
-and `talus_dpc.full` (4816396), the release runs `dpc_beam.release` and
+and `talus_dpc.full` (8740bf9), the release runs `dpc_beam.release` and
 `talus_dpc.release` on the same databases, and the project's checks on
-them. No input of either database changed after those commits, and
-`make signoff` with `make handoff` on a fresh clone of 60375f1 rebuilt
-both levels byte for byte and repeated every pass (run release-1.0). The runs are listed in
-[Runs](runs/runs.rst), and the figures of each level and mode in
-[Sign-off figures by level and mode](runs/figures.rst).
+them. The partition's databases did not change from 05dcc42 to 8740bf9.
+The runs are listed in [Runs](runs/runs.rst), and the figures of each
+level and mode in [Sign-off figures by level and mode](runs/figures.rst).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Samples per beam per 256 cycles | 96 | 96 | `talus_dpc.full` (bench) | 4816396 |
-| Ingress-to-egress latency | constant, at most 900 cycles | 842 for every sample (spread 0) | `talus_dpc.full` (bench) | 4816396 |
+| Samples per beam per 256 cycles | 96 | 96 | `talus_dpc.full` (bench) | 8740bf9 |
+| Ingress-to-egress latency | constant, at most 900 cycles | 842 for every sample (spread 0) | `talus_dpc.full` (bench) | 8740bf9 |
 | Partition size | 17,500 instances planned | 30,871 logic cells at 12 bits | `dpc_beam.full` | 05dcc42 |
-| Top's own size | 10,000 instances planned | 3,783 logic cells | `talus_dpc.full` | 4816396 |
+| Top's own size | 10,000 instances planned | 3,783 logic cells | `talus_dpc.full` | 8740bf9 |
 | Partition utilization | 52% at the first placement | 52% at floorplan, 60.2% routed | floorplan stage, `dpc_beam.full` | 05dcc42 |
 | Partition die | at most 1,891,000 um2 | 1479.84 x 1277.64 um, 1,890,703 um2 | `dpc_beam.full` (goal) | 05dcc42 |
-| Top outline | at most 12,227,000 um2 (bounding box) | 4639.36 x 2635.34 um, 12,226,291 um2, less a 1579.84 x 1137.54 um notch (10.43 mm2) | `talus_dpc.full` (goal) | 4816396 |
+| Top outline | at most 12,227,000 um2 (bounding box) | 4639.36 x 2635.34 um, 12,226,291 um2, less a 1579.84 x 1137.54 um notch (10.43 mm2) | `talus_dpc.full` (goal) | 8740bf9 |
 | Partition setup, slow aged corner, 7.5 ns | no negative slack | +0.603 ns | `dpc_beam.full` | 05dcc42 |
 | Partition hold, every corner and mode | no negative slack | +0.065 ns (fast corner, framer) | `dpc_beam.full` | 05dcc42 |
 | Partition clock slew at the registers, typical | 150 ps | 64 ps | `dpc_beam.full` | 05dcc42 |
 | Partition static IR drop, fed at the top's straps | 1.5% per rail | 0.058% VDD, 0.046% VSS | `dpc_beam.full` | 05dcc42 |
 | Partition power, workload | none | 69.8 mW | `dpc_beam.full` | 05dcc42 |
 | Partition DRC, LVS, antennas | clean | clean | `dpc_beam.full` | 05dcc42 |
-| Top setup, slow aged corner, 7.5 ns | no negative slack | +0.345 ns (scan link between partitions) | `talus_dpc.full` | 4816396 |
-| Top hold, every corner and mode | no negative slack | +0.058 ns fast, +0.157 ns typical, +0.262 ns slow | `talus_dpc.full` | 4816396 |
-| Top transition | 0.8 ns | 0.774 ns worst (slow aged) | `talus_dpc.full` | 4816396 |
-| Top clock slew at the registers, typical | 150 ps | 120 ps | `talus_dpc.full` | 4816396 |
-| Top port skew, slow aged | 0.5 ns (`clk`), 1.2 ns (`reg_clk`) | 0.184 ns, 0.409 ns | `talus_dpc.full` | 4816396 |
-| Partitions' clock against the top's registers | within 50 ps | -30 to +26 ps midway at every corner; -4 to +62 ps latest arrival, flat | finish stage, `make check-flat-timing` | 4816396 |
-| Top static IR drop, fed at the outline | 1.5% per rail | 0.75% VDD, 0.71% VSS | `talus_dpc.full` | 4816396 |
-| Block static IR drop | 3% per rail | 0.81% VDD, 0.76% VSS (sum of the levels) | both `.full` | 4816396 |
-| Power, workload, with four partitions | none | 313.5 mW | `talus_dpc.full` | 4816396 |
-| Top DRC, LVS, antennas | clean | clean | `talus_dpc.full` | 4816396 |
-| Top utilization | none | 65.7% of the core with the partitions and SRAMs | `talus_dpc.full` | 4816396 |
-| Clock-path slew, every corner and mode | 0.35 ns | 0.168 ns partition, 0.200 ns top, slow aged | `make check-clock-slew` | 4816396 |
-| Scan flush | every chain shifts | partition 4 chains of 1255 and 1256 flops; top 4 chains of 5538 to 5543 flops through the partitions and one of 90 on `reg_clk` | `make check-scan` | 4816396 |
-| Flat timing across the hierarchy, joined parasitics | no negative slack | setup +0.180 ns (slow aged), hold +0.029 ns (fast) | `make check-flat-timing` | 4816396 |
-| Clock trunks | none below Metal4 or at default width, pin access aside | none: partition 657 nets, top 452 nets with the four partition feeds; 0 um below Metal4 | `make check-trunks` | 4816396, check at 60375f1 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | pass, no TopMetal2 line is over 5 um wide (straps of 4 um) | `make check-tm2` | 4816396 |
-| Channel width | at most 40 um | 39.84 um | top floorplan | 4816396 |
-| Hand-off views | every view readable | 22 views a level pass | `make handoff-checks` | 4816396 |
-| Aging cost, setup at the slow corner | none | 0.117 ns partition, 0.255 ns top (aged against fresh) | `make handoff` | 4816396 |
+| Top setup, slow aged corner, 7.5 ns | no negative slack | +0.306 ns (frame position to the register access's completion) | `talus_dpc.full` | 8740bf9 |
+| Top hold, every corner and mode | no negative slack | +0.075 ns fast, +0.147 ns typical, +0.262 ns slow | `talus_dpc.full` | 8740bf9 |
+| Top transition | 0.8 ns | 0.722 ns worst (slow aged) | `talus_dpc.full` | 8740bf9 |
+| Top clock slew at the registers, typical | 150 ps | 98 ps | `talus_dpc.full` | 8740bf9 |
+| Top port skew, slow aged | 0.5 ns (`clk`), 1.2 ns (`reg_clk`) | 0.188 ns, 0.410 ns | `talus_dpc.full` | 8740bf9 |
+| Partitions' clock against the top's registers | within 50 ps | +7 to +20 ps latest arrival, flat, slow aged; -29 to +22 ps at every corner by both measures | finish stage, `make check-flat-timing` | 8740bf9 |
+| Top static IR drop, fed at the outline | 1.5% per rail | 0.75% VDD, 0.71% VSS | `talus_dpc.full` | 8740bf9 |
+| Block static IR drop | 3% per rail | 0.81% VDD, 0.76% VSS (sum of the levels) | both `.full` | 8740bf9 |
+| Power, workload, with four partitions | none | 313.6 mW | `talus_dpc.full` | 8740bf9 |
+| Top DRC, LVS, antennas | clean | clean | `talus_dpc.full` | 8740bf9 |
+| Top utilization | none | 65.7% of the core with the partitions and SRAMs | `talus_dpc.full` | 8740bf9 |
+| Clock-path slew, every corner and mode | 0.35 ns | 0.168 ns partition, 0.177 ns top, slow aged | `make check-clock-slew` | 8740bf9 |
+| Scan flush | every chain shifts | partition 4 chains of 1255 and 1256 flops; top 4 chains of 5538 to 5543 flops through the partitions and one of 90 on `reg_clk` | `make check-scan` | 8740bf9 |
+| Flat timing across the hierarchy, joined parasitics | no negative slack | setup +0.180 ns (slow aged), hold +0.033 ns (fast) | `make check-flat-timing` | 8740bf9 |
+| Clock trunks | none below Metal4 or at default width, pin access aside | none: partition 657 nets, top 457 nets with the four partition feeds; 0 um below Metal4 | `make check-trunks` | 8740bf9, check at 63ca016 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | pass, no TopMetal2 line is over 5 um wide (straps of 4 um) | `make check-tm2` | 8740bf9 |
+| Channel width | at most 40 um | 39.84 um | top floorplan | 8740bf9 |
+| Hand-off views | every view readable | 22 views a level pass | `make handoff-checks` | 8740bf9 |
+| Aging cost, setup at the slow corner | none | 0.117 ns partition, 0.271 ns top (aged against fresh) | `make handoff` | 8740bf9 |
 | Datapath error at 12 bits | none | 5.7 LSB rms, 51 LSB worst | `make accuracy` | 7a4ab9b |
 
 ## Closed and open
@@ -80,8 +78,10 @@ Closed:
 - Every project check passes on the final databases, and each of their bad
   cases fails. The trunk report includes each partition's clock feed, and
   flat timing joins the top's wire to the partitions'.
-- The top's clock is balanced against each partition's measured insertion
-  delay, and every stage times the ingress at the specification's 3.0 ns.
+- The top's clock is balanced against each partition's insertion delay,
+  measured at the clock edge that the top delivers to its pin. By flat
+  timing every partition is within 30 ps of the top's registers at every
+  corner, and every stage times the ingress at the specification's 3.0 ns.
 - The hand-off views of both levels are written by `make handoff` and read
   back by `make handoff-checks`.
 - Four of the five surviving mutants are proved to change no output.
@@ -89,10 +89,10 @@ Closed:
 Open:
 
 - Top mutant 17 (`u_beam2`'s block parity) stays a survivor, with neither
-  a test nor a proof (*Surviving mutants*).
-- By the flat check's latest-arrival measure `u_beam0`'s registers are
-  62 ps after the top's, over the 50 ps aim; midway, as the port budgets
-  count, every partition is within 30 ps.
+  a test nor a proof. It changes `res_data` only for an ingress pattern
+  that breaks the rule of 96 valid cycles a frame (*Surviving mutants*).
+- The cadence check compares each frame with the first and counts no
+  samples, so such a pattern raises no cadence error (design review C10).
 - The partition is 1.8 times its planned size, and the 12-bit datapath
   leaves an error of about 5.7 LSB rms (*Talus-DPC specification*,
   datapath accuracy).
