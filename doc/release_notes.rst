@@ -1,14 +1,31 @@
-Talus-DPC release 1.0
+Talus-DPC release 1.1
 =====================
 
 Commit: the commit that carries these notes. Its layouts are the partition's
-databases of 05dcc42 and the top's of 4816396.
+databases of 05dcc42 and the top's of 8740bf9.
 
-Release 1.0 is the first hand-off of ``talus_dpc``, the four-beam delay and
+Release 1.1 is the second hand-off of ``talus_dpc``, the four-beam delay and
 Doppler precompensator, as a hard block for IHP SG13G2 at 133 MHz (7.5 ns)
 at the slow corner with a 5% aging derate. It holds four hardened copies of
 the partition ``dpc_beam``, the dwell sequencer, the twiddle table, the
 ingress and egress pipelines and the register port.
+
+Changes from release 1.0
+------------------------
+
+- The top's clock tree is balanced against each partition's insertion
+  delay at the clock transition that the top delivers to the partition's
+  pin. Release 1.0 measured it at an ideal edge, and by the latest arrival
+  in flat timing ``u_beam0``'s registers were 62 ps after the top's. They
+  are now within 30 ps at every corner (design review C9).
+- The top is rebuilt from its floorplan with that balance. The partition
+  and the RTL of both levels are unchanged.
+- The trunk report takes a bent pin-access stub as pin access when every
+  piece of it reaches the pin within 2.5 um (*Clock trunk layers*).
+- The mutation survivor top mutant 17 is shown to change an output only
+  for an ingress pattern that breaks the rule of 96 valid cycles a frame,
+  and the cadence check is found not to detect such a pattern (design
+  review C10, open).
 
 Contents
 --------
@@ -30,8 +47,8 @@ Contents
 Figures
 -------
 
-The databases of release 1.0 are the partition's of 05dcc42 and the top's
-of 4816396. The later commits change documents and checks only. The
+The databases of release 1.1 are the partition's of 05dcc42 and the top's
+of 8740bf9. The later commits change documents and checks only. The
 release run from a fresh clone rebuilt them (see below).
 
 .. list-table::
@@ -44,30 +61,30 @@ release run from a fresh clone rebuilt them (see below).
    * - sign-off verdict, full and release
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - ``dpc_beam.full``, ``dpc_beam.release`` (05dcc42); ``talus_dpc.full``, ``talus_dpc.release`` (4816396)
+     - ``dpc_beam.full``, ``dpc_beam.release`` (05dcc42); ``talus_dpc.full``, ``talus_dpc.release`` (8740bf9)
    * - setup WNS, slow aged, functional
      - +0.603 ns
-     - +0.345 ns
+     - +0.306 ns
      - the ``.full`` runs
    * - setup WNS, fresh slow, functional
      - +0.720 ns
-     - +0.600 ns
-     - ``make handoff``, 4816396
+     - +0.577 ns
+     - ``make handoff``, 8740bf9
    * - hold WNS, fast
      - +0.065 ns
-     - +0.058 ns
+     - +0.075 ns
      - the ``.full`` runs
    * - flat timing, setup slow aged and hold fast
      -
-     - +0.180 ns, +0.029 ns
-     - ``make check-flat-timing``, 4816396
+     - +0.180 ns, +0.033 ns
+     - ``make check-flat-timing``, 8740bf9
    * - static IR drop, VDD and VSS
      - 0.058%, 0.046%
      - 0.75%, 0.71%
      - the ``.full`` runs
    * - power on the workload, typical
      - 69.8 mW
-     - 313.5 mW with four partitions
+     - 313.6 mW with four partitions
      - the ``.full`` runs
    * - logic cells (plan)
      - 30,871 (17,500)
@@ -77,6 +94,10 @@ release run from a fresh clone rebuilt them (see below).
      - 1479.84 x 1277.64 um, 1,890,703 um2 (1,891,000)
      - 4639.36 x 2635.34 um, 12,226,291 um2 (12,227,000), less a 1579.84 x 1137.54 um notch
      - the ``.full`` runs
+   * - partitions' clock against the top's registers, every corner
+     -
+     - -29 to +22 ps
+     - finish stage and ``make check-flat-timing``, 8740bf9
    * - latency, every sample
      -
      - 842 cycles
@@ -90,17 +111,24 @@ Release run
 -----------
 
 ``make signoff``, ``make handoff`` and ``make handoff-checks`` ran on a
-fresh clone of 60375f1 into an empty build folder, at eight threads, in
-102 minutes (run release-1.0 in the run table). Every flow input is the
-same as at 4816396.
+fresh clone of 8740bf9 into an empty build folder, at eight threads, in
+95 minutes (run release-1.1 in the run table).
 
 - ``dpc_beam`` and ``talus_dpc``: SIGNOFF PASS (30 and 31 checks, the
   record compared).
-- Every project check passes, and each of the seven bad cases fails.
-- Both levels' final DEF and netlist, the partition's LEF and timing views
-  and all 52 text views of ``build/handoff`` (LEF, Liberty, netlists, SDC,
-  timing reports, pin files) are byte for byte those of the databases
-  above. The GDS files differ only in their bytes, not in a check.
+- Every project check passed, and each of the seven bad cases failed,
+  except the trunk report on the top, which failed ``u_beam1``'s bent
+  pin-access stub under the rule of 8740bf9. With the clone moved to
+  7c15467, whose trunk report takes a connected stub within 2.5 um of the
+  pin as pin access, ``make check-trunks`` and ``check-trunks-bad`` pass,
+  and the flow stages of both levels were current.
+- Both levels' final DEF and netlist, the partition's LEF, timing views
+  and insertion tables, and 36 text views of ``build/handoff`` (LEF,
+  Liberty, netlists, SDC, timing reports, pin files) are byte for byte
+  those of the databases above. The six SPEF files differ only in their
+  ``*DATE`` line. The four GDS files differ only in the time stamps of
+  their library and cell records, and KLayout's layout comparison finds
+  their contents identical.
 - ``make handoff-checks``: 22 views a level pass, and the four bad cases
   fail.
 
@@ -108,10 +136,12 @@ Open
 ----
 
 - Top mutant 17 (``u_beam2``'s block parity) is a survivor, with neither a
-  test nor a proof.
-- By the flat check's latest arrival, ``u_beam0``'s registers are 62 ps
-  after the top's, over the 50 ps aim. Midway between early and late,
-  every partition is within 30 ps at every corner.
+  test nor a proof. It changes ``res_data`` only outside the rule of 96
+  valid cycles a frame.
+- The cadence check compares each frame's ``in_valid`` with the first
+  frame's pattern and counts no samples, so a host that sends 95 or 97
+  valid cycles a frame gets no cadence error and corrupted results
+  (design review C10).
 - The memory arrays have no test access, and no ATPG pattern set or fault
   coverage figure exists.
 - No dynamic IR drop or electromigration analysis has been run, and the
@@ -121,12 +151,13 @@ Known weaknesses
 ----------------
 
 - Thin margins. Hold at the fast corner is +0.065 ns in the partition,
-  +0.058 ns at the top and +0.029 ns in flat timing, the top's removal at
-  the fast corner +0.098 ns, the top's worst transition 0.774 ns against
+  +0.075 ns at the top and +0.033 ns in flat timing, the top's removal at
+  the fast corner +0.089 ns, the top's worst transition 0.722 ns against
   0.8 ns, the channels 39.84 um against a 40 um limit and the busiest
   channel mouth 55% of its tracks against 60%.
 - Each partition's clock feed ends in a default-width Metal4 stub of about
   2 um at the partition's pin, which the trunk report takes as pin access.
+  ``u_beam1``'s bends four times over 2.7 um, within 1.6 um of the pin.
 - Mutation check survivors. Partition mutants 25, 95 and 104 and top
   mutant 1 are proved to change no output (``make mutant-proofs``); top
   mutant 17 is not.

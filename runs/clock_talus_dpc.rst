@@ -259,6 +259,50 @@ pin sees at that corner. With the plan's new edits:
      - not measured
      - -29, +6, +18, -13
 
+.. list-table:: Mean clock arrival of ``clk`` at the final top, 8740bf9 (finish stage, midway, ns)
+   :header-rows: 1
+
+   * - Corner
+     - Top's registers
+     - north, strip, east, output registers
+     - ``u_beam0`` to ``u_beam3``
+   * - slow aged
+     - 5.243
+     - 5.224, 5.260, 5.307, 5.306
+     - 5.245, 5.254, 5.251, 5.256
+   * - typical
+     - 3.162
+     - 3.154, 3.181, 3.172, 3.171
+     - 3.141, 3.167, 3.178, 3.155
+   * - fast
+     - 2.199
+     - 2.196, 2.217, 2.186, 2.189
+     - 2.170, 2.200, 2.212, 2.184
+
+.. list-table:: Partition insertion delay from its clock pin by the transition at the pin, 05dcc42 (views' sessions, mean midway, ns)
+   :header-rows: 1
+
+   * - Corner
+     - 0 ns
+     - 0.05 ns
+     - 0.1 ns
+     - 0.2 ns
+   * - slow aged
+     - 2.471
+     - 2.502
+     - 2.532
+     - 2.578
+   * - typical
+     - 1.493
+     - 1.518
+     - 1.543
+     - 1.575
+   * - fast
+     - 1.040
+     - 1.059
+     - 1.078
+     - 1.102
+
 The top's registers average 5.243 ns (finish stage, midway) and 5.547 ns
 (flat, latest arrival) at the slow aged corner. The flat midway figures
 come from a one-off ``sta`` session on the flat check's merged SPEF, which

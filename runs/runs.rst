@@ -528,3 +528,13 @@ changed the design are beside this table.
      - -
      - -
      - no output difference in 200 seeds at 96 valid cycles a frame; ``res_data`` differs in 33 of 40 seeds at 95 or 97, which the framer accepts
+   * - release-1.1
+     - 8740bf9, checks also at 7c15467
+     - both
+     - a fresh clone with an empty build folder, ``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight threads (95 min)
+     - +0.603, +0.306
+     - 0
+     - +0.065, +0.075 (fast)
+     - 0
+     - 0
+     - dpc_beam SIGNOFF PASS (30 checks), talus_dpc SIGNOFF PASS (31 checks); final DEF, netlists, partition views and 36 text hand-off views byte-identical, SPEF differing in the date line and GDS in time stamps only (KLayout's comparison: identical); the trunk report failed the bent stub under the rule of 8740bf9 and passes at 7c15467; every other check passes and each bad case fails

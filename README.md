@@ -29,7 +29,9 @@ This is release 1.1 ([Release notes](doc/release_notes.rst)). Its figures
 come from the full sign-off runs `dpc_beam.full` (databases of 05dcc42)
 and `talus_dpc.full` (8740bf9), the release runs `dpc_beam.release` and
 `talus_dpc.release` on the same databases, and the project's checks on
-them. The partition's databases did not change from 05dcc42 to 8740bf9.
+them. The partition's databases did not change from 05dcc42 to 8740bf9,
+and `make signoff` with `make handoff` on a fresh clone of 8740bf9 rebuilt
+both levels byte for byte, GDS time stamps aside (run release-1.1).
 The runs are listed in [Runs](runs/runs.rst), and the figures of each
 level and mode in [Sign-off figures by level and mode](runs/figures.rst).
 
