@@ -70,18 +70,25 @@ check-clock-slew-bad:
 	  --work $(CHECKS)/cases/slew --jobs $(CHECK_THREADS) --extracted)
 
 # CLOCK TRUNKS
-# Both levels are reported before the target fails.
+# The report lists every trunk piece below Metal4 or narrower than the trunk
+# rule, and the check fails on a list that is not empty. Both levels are
+# reported before the target fails.
+TRUNK_ARGS_dpc_beam := --clocks clk
+TRUNK_ARGS_talus_dpc := --clocks clk reg_clk --partition-pins dpc_beam/clk
+
 check-trunks:
 	status=0; \
-	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py --odb $(BEAM_FINAL_ODB) --clocks clk --report $(CHECKS)/trunks/dpc_beam.txt || status=1; \
-	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py --odb $(TOP_FINAL_ODB) --clocks clk reg_clk --partition-pins dpc_beam/clk \
-	  --report $(CHECKS)/trunks/talus_dpc.txt || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py --odb $(BEAM_FINAL_ODB) $(TRUNK_ARGS_dpc_beam) --report $(CHECKS)/trunks/dpc_beam.txt || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py --odb $(TOP_FINAL_ODB) $(TRUNK_ARGS_talus_dpc) --report $(CHECKS)/trunks/talus_dpc.txt || status=1; \
 	exit $$status
 
-# A small routed block with three bad trunk nets: one at default width, one
-# at default width into the clock pin of a stub partition, and one with the
+# A small routed block with five bad trunk nets: one at default width, one
+# at default width into the clock pin of a stub partition, one with the
 # trunk rule, a 2 um Metal3 stub away from its pins and a default-width
-# chain from its partition pin that leaves the 2.5 um reach.
+# chain of 5 um from its partition pin, one whose double-width feed ends in
+# a straight 2 um default-width stub at the pin, and one whose feed reaches
+# the pin through four bent default-width pieces within 1.6 um of it. The
+# straight feed also has a default-width patch beyond its wire's end.
 .PHONY: check-trunks-bad
 check-trunks-bad:
 	@mkdir -p $(CHECKS)/cases

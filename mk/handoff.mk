@@ -50,6 +50,9 @@ handoff_session_env = DESIGN=$(1) CORNER=$(2) ODB=$(BUILD)/$(1)/final.odb KIT_DI
 handoff_session_inputs = $(BUILD)/$(1)/final.odb $(call handoff_spef,$(1),$(2)) $(call handoff_partition_libs,$(1),$(2)) \
   flow/handoff/load.tcl flow/setup.tcl $(HANDOFF_KIT)/kit.stamp $(HANDOFF_KIT)/lib/sg13g2_stdcell_$(LIBRARY_CORNER_$(2)).lib
 
+# The trunk report is handed off whether its list is empty or not, so its
+# stage fails only when the report cannot run (exit 2). make check-trunks is
+# the check that fails on a list that is not empty.
 # The flow's GDS is copied: it already holds the partitions' own GDS. It
 # has filler cells and no metal fill.
 # $(call handoff_views,LEVEL)
@@ -75,6 +78,9 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
 $(call handoff_openroad,$(1),timing_$(mode)_$(corner),flow/handoff/timing.tcl,\
   $(call handoff_session_inputs,$(1),$(corner)) constraints/$(1)/$(mode).sdc /opt/signoff/sdc.tcl,\
   $(call handoff_report,$(1),$(mode),$(corner)),$(call handoff_session_env,$(1),$(corner)) MODE=$(mode) OUT=$(call handoff_report,$(1),$(mode),$(corner)))))
+$(call stage,$(HANDOFF)/work/$(1)/stamps/trunks.json,$(BUILD)/$(1)/final.odb scripts/check_clock_trunks.py,$(HANDOFF)/$(1)/$(1)_trunks.txt,$(HANDOFF)/work/$(1)/logs/trunks.log,\
+  mkdir -p $(HANDOFF)/$(1) && openroad -python -exit -no_init scripts/check_clock_trunks.py --odb $(BUILD)/$(1)/final.odb $(TRUNK_ARGS_$(1)) \
+  --report $(HANDOFF)/$(1)/$(1)_trunks.txt > $(HANDOFF)/work/$(1)/logs/trunks.log 2>&1 || test $$? -eq 1)
 @if [ -f constraints/$(1)/pins.csv ]; then \
   $(STAGE) --stamp $(HANDOFF)/work/$(1)/stamps/pins.json --inputs constraints/$(1)/pins.csv --outputs $(HANDOFF)/$(1)/$(1)_pins.csv \
     -- 'cp constraints/$(1)/pins.csv $(HANDOFF)/$(1)/$(1)_pins.csv'; \

@@ -9,9 +9,13 @@ module trunk_case (clk, d, q);
   sg13g2_buf_4 east (.A(trunk), .X(leaf_east));
   sg13g2_buf_4 drive_north (.A(trunk), .X(feed_north));
   sg13g2_buf_4 drive_south (.A(trunk), .X(feed_south));
+  sg13g2_buf_4 drive_straight (.A(trunk), .X(feed_straight));
+  sg13g2_buf_4 drive_bent (.A(trunk), .X(feed_bent));
 
   beam_stub u_north (.clk(feed_north));
   beam_stub u_south (.clk(feed_south));
+  beam_stub u_straight (.clk(feed_straight));
+  beam_stub u_bent (.clk(feed_bent));
   sg13g2_antennanp diode_north (.A(feed_north));
   sg13g2_antennanp diode_south (.A(feed_south));
 
