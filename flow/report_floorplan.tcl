@@ -117,6 +117,14 @@ proc write_floorplan_report {path stage {extra {}}} {
   }
   lappend report pins [json_list $pins] supply_pins [json_list $supply_pins]
 
+  # routing obstructions
+  set obstructions {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend obstructions [json_object [list layer [json_string [layer_name [$box getTechLayer]]] box [json_box $box]]]
+  }
+  lappend report obstructions [json_list $obstructions]
+
   # power grid layers
   set grid {}
   foreach net [$block getNets] {

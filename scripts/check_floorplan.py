@@ -14,6 +14,8 @@ BEAM_CHAINS = 4
 BEAM_SIGNAL_LAYERS = ["Metal2", "Metal5"]
 BEAM_SUPPLY_LAYER = "TopMetal1"
 BEAM_GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
+CLOCK_WINDOW_WEST_UM = 2.88
+CLOCK_WINDOW_SIDE_UM = 0.84
 BEAM_SRAMS = {
     "u_in_ram": ("west", "north", "R0"),
     "u_delay_ram": ("west", "south", "MX"),
@@ -245,6 +247,16 @@ def check_beam(report, check, args):
             check.expect(pin["layer"] == expected, "pins", f"{pin['name']} is on {pin['layer']}, expected {expected}")
     names = {pin["name"] for pin in signal_pins}
     check.expect("clk" in names, "pins", "no clk pin")
+
+    # Metal5 window above the clock pin, out to the east edge
+    for pin in signal_pins:
+        if pin["name"] != "clk":
+            continue
+        x0, y0, _, y1 = pin["box"]
+        window = (x0 - CLOCK_WINDOW_WEST_UM, y0 - CLOCK_WINDOW_SIDE_UM, die_box[2], y1 + CLOCK_WINDOW_SIDE_UM)
+        covered = any(obstruction["layer"] == "Metal5" and all(
+            abs(a - b) < EPSILON for a, b in zip(obstruction["box"], window)) for obstruction in report["obstructions"])
+        check.expect(covered, "pins", f"no Metal5 window of {window} over the clk pin")
 
     check_layers(report, check, BEAM_SIGNAL_LAYERS, BEAM_SUPPLY_LAYER, BEAM_GRID_LAYERS)
     check_supply(report, check)

@@ -110,6 +110,21 @@ foreach row [[ord::get_db_block] getRows] {
 # PINS
 draw_pin_order constraints/dpc_beam/pins.csv
 
+# CLOCK PIN WINDOW
+# The top's double-width clock feed must drop onto the Metal4 clock pin from
+# Metal5, because the router narrows a wire that reaches the pin on Metal4 to
+# default width for its last 2 um. Metal5 is kept clear above the pin and out
+# to the east edge, with room for the feed and its double spacing, and the
+# abstract opens the same window in its Metal5 obstruction.
+set block [ord::get_db_block]
+set clock_box [[$block findBTerm clk] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set window_x0 [expr {[$clock_box xMin] - round(2.88 * $dbu)}]
+set window_y0 [expr {[$clock_box yMin] - round(0.84 * $dbu)}]
+set window_y1 [expr {[$clock_box yMax] + round(0.84 * $dbu)}]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal5] \
+  $window_x0 $window_y0 [[$block getDieArea] xMax] $window_y1
+
 # POWER GRID
 source $flow_dir/dpc_beam/pdn.tcl
 

@@ -76,6 +76,23 @@ foreach {name column row} $cells {
   $inst setPlacementStatus FIRM
 }
 
+# CLOCK FEEDS
+# Each partition's clock pin lies on its east edge, under a Metal5 window of
+# its abstract. Metal4 is blocked for 2.4 um beyond the pin, so the trunk
+# reaches the pin from Metal5 through a via at full width. A feed that comes
+# in on Metal4 is narrowed by the router to default width near the pin.
+set dbu [$block getDbUnitsPerMicron]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach {name column row} $cells {
+  set inst [$block findInst $name]
+  set pin [[$inst findITerm clk] getBBox]
+  if {[$pin xMax] != [[$inst getBBox] xMax]} {
+    error "floorplan: $name/clk is not on the partition's east edge"
+  }
+  odb::dbObstruction_create $block $metal4 [$pin xMax] [expr {[$pin yMin] - round(0.84 * $dbu)}] \
+    [expr {[$pin xMax] + round(2.4 * $dbu)}] [expr {[$pin yMax] + round(0.84 * $dbu)}]
+}
+
 # TOP SRAMS
 # Both sit in the north-middle cell with the top logic. The schedule is on
 # its north edge facing south; the twiddle table is mirrored on its south
@@ -146,7 +163,6 @@ lappend regions $west_channel
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set site_height [ord::dbu_to_microns [$site getHeight]]
-set dbu [$block getDbUnitsPerMicron]
 set count 0
 foreach row [$block getRows] {
   lassign [$row getOrigin] origin_x origin_y
