@@ -4,9 +4,9 @@ set_clock_uncertainty -setup 0.225 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # MODE
-# Every scan flop takes its scan input and every clock gate is open in shift.
-set_case_analysis 1 [get_ports scan_en]
-# Test control holds the resets inactive in shift.
+# Test control holds the resets inactive in shift. scan_en is left free, so
+# its route to the scan flops and clock gates is timed on both edges, into
+# the shift cycles and into the capture cycle after it falls.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES
@@ -38,8 +38,12 @@ set_output_delay {*}$core -max 10.0 $partition_outputs
 set_output_delay {*}$core -min 0.0 $partition_outputs
 
 # scan and test
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports {test_mode scan_in[*]}]
 set_input_delay {*}$core -max 10.0 $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
+# scan_en crosses some 4.6 mm of the top after its own 10 ns at the block's
+# pin, and arrives about 13 ns after the clock at the slow aged corner.
+set_input_delay {*}$core -max 15.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

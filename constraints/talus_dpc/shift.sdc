@@ -5,9 +5,9 @@ set_clock_uncertainty -setup 0.225 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk reg_clk}]
 
 # MODE
-# Every scan flop takes its scan input and every clock gate is open in shift.
-set_case_analysis 1 [get_ports scan_en]
-# Test control holds the resets inactive in shift.
+# Test control holds the resets inactive in shift. scan_en is left free, so
+# its route to the scan flops and clock gates is timed on both edges, into
+# the shift cycles and into the capture cycle after it falls.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES
@@ -53,6 +53,21 @@ set_input_delay {*}$register_port -min 0.0 [get_ports {scan_in[4]}]
 set_output_delay {*}$register_port -max 10.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$register_port -min 0.0 [get_ports {scan_out[4]}]
 
+# scan_en also reaches the reg_clk flops of chain 4, so it has the same
+# budget against reg_clk.
+set_input_delay {*}$register_port -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_port -min 0.0 -add_delay [get_ports scan_en]
+# Scan is inserted in the layout, so the synthesized netlist has no scan_en
+# path to a flop of the top and the two exceptions below only apply after it.
+set top_scan_enables [get_pins -quiet -of_objects [all_registers -clock reg_clk] -filter "lib_pin_name == SCE"]
+if {[llength $top_scan_enables] > 0} {
+  # Each flop takes scan_en against its own clock. The clocks are asynchronous,
+  # so the arrival counted from the other clock has no hold relation.
+  set_false_path -hold -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+  # The same holds for the arrival counted from clk at the reg_clk flops.
+  set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+}
+
 # RESETS
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$register_port 0.0 [get_ports reg_rst_n]
@@ -65,10 +80,12 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # CLOCK CROSSINGS
 # Register port requests and completions cross between clk and reg_clk through
 # synchronizers, so the crossing keeps a one-cycle bound on its route and no hold check.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# The bounds start at the registers, so that scan_en keeps the 40 ns setup check
+# against either clock and is not held to 7.5 ns.
+set_max_delay 7.5 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks reg_clk]
 # The clocks are asynchronous, so a crossing from clk to reg_clk has no hold relation.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks reg_clk]
 # The same bound applies to crossings from reg_clk to clk.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 7.5 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so a crossing from reg_clk to clk has no hold relation.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock reg_clk] -to [get_clocks clk]
