@@ -16,13 +16,22 @@ source $flow_dir/extract.tcl
 # set_driving_cell, because write_timing_model would count the clock port's
 # driving cell into every arc. scan_en and test_mode are left free so that
 # the view keeps the scan and test arcs that the top's shift mode times.
+# The fast view also goes without set_load. write_timing_model keeps that
+# load in each clock-to-output delay and the top adds its own through the
+# table, so the output buffer is charged twice, which is optimistic at the
+# hold corner. The slow and typical views keep it, as it only adds
+# pessimism to setup.
+set dropped {set_driving_cell}
+if {$corner eq "fast"} {
+  lappend dropped set_load
+}
 set sdc $build_dir/abstract_$corner.sdc
 set channel [open constraints/$design/func.sdc]
 set lines [split [read $channel] "\n"]
 close $channel
 set channel [open $sdc w]
 foreach line $lines {
-  if {![string match "set_driving_cell *" [string trim $line]]} {
+  if {[lindex [split [string trim $line]] 0] ni $dropped} {
     puts $channel $line
   }
 }
@@ -32,11 +41,10 @@ read_sdc $sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
-# VIEWS
+# PARASITICS
 file mkdir $build_dir/spef_$corner
 read_extracted $build_dir/spef_$corner
 report_clock_latency
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 
 # INSERTION DELAY
 # The top balances its own registers against the mean arrival at this
@@ -91,6 +99,111 @@ puts $channel "{[join $fields {, }]}"
 close $channel
 puts "abstract: $corner insertion [format %.3f $mean] ns mean, [format %.3f $late] ns late mean, [llength $arrivals] registers"
 
+# VIEWS
+set view $build_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view
+
+# EARLY CLOCK-TO-OUTPUT
+# write_timing_model writes one clock-to-output arc per output from the late
+# arrivals. Even without derates these are slower than the early ones,
+# because late timing reads the upper end of the kit's pin capacitance
+# ranges. The fast view is moved to the early arrivals for hold. Its setup
+# then reads optimistic by the same amount, and the flow times setup at the
+# slow corner.
+proc output_arrival {port side edge} {
+  set path [lindex [find_timing_paths -to $port -path_delay ${side}_$edge] 0]
+  if {$path eq ""} {
+    error "abstract: no clocked arrival at [get_full_name $port] ($side $edge)"
+  }
+  return [expr {[$path data_arrival_time] * 1e9}]
+}
+if {$corner eq "fast"} {
+  unset_timing_derate
+  set shifts {}
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      set early [output_arrival $port min $edge]
+      set late [output_arrival $port max $edge]
+      dict set shifts [get_full_name $port] $edge [expr {$early - $late}]
+    }
+  }
+
+  set channel [open $view]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set pin ""
+  set type ""
+  set table ""
+  set moved 0
+  set spread 0.0
+  set rewritten {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set type ""
+    }
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    regexp {^\s*(\w+)\((?:scalar|template_\d+)\) \{} $line -> table
+    if {$type eq "rising_edge" && $table in {cell_rise cell_fall}
+        && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+      if {![dict exists $shifts $pin]} {
+        error "abstract: the clock-to-output arc of $pin has no arrival"
+      }
+      set shift [dict get $shifts $pin [string range $table 5 end]]
+      set values [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}]
+      set line "$head[join $values ,]$tail"
+      set spread [expr {min($spread, $shift)}]
+      incr moved
+    }
+    lappend rewritten $line
+  }
+  if {$moved != 2 * [llength [all_outputs]]} {
+    error "abstract: $moved clock-to-output tables moved for [llength [all_outputs]] outputs"
+  }
+  set channel [open $view w]
+  puts -nonewline $channel [join $rewritten "\n"]
+  close $channel
+  puts "abstract: $corner clock-to-output moved to the early arrivals in $moved tables, by up to [format %.1f [expr {-$spread * 1000}]] ps"
+}
+
+# CLOCK PIN WINDOW
+# write_abstract_lef obstructs each layer whole, so the Metal5 window that the
+# floorplan keeps clear above the clock pin is cut back out of the Metal5
+# obstruction, for the top's feed to drop onto the pin at full width.
+proc open_window {path layer window} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set pattern "(\n    LAYER $layer ;\n)     RECT  (\\S+) (\\S+) (\\S+) (\\S+) ;\n(?=    LAYER|  END)"
+  if {![regexp -indices $pattern $text match]} {
+    error "abstract: no single $layer obstruction in $path"
+  }
+  regexp $pattern $text all head x0 y0 x1 y1
+  lassign $window window_x0 window_y0 window_x1 window_y1
+  if {abs($window_x1 - $x1) > 0.001} {
+    error "abstract: the $layer window does not reach the east edge"
+  }
+  set rects [list [list $x0 $y0 $x1 $window_y0] [list $x0 $window_y1 $x1 $y1] \
+    [list $x0 $window_y0 $window_x0 $window_y1]]
+  set lines $head
+  foreach rect $rects {
+    append lines "     RECT  [join [lmap value $rect {format %.2f $value}] { }] ;\n"
+  }
+  set channel [open $path w]
+  puts -nonewline $channel [string replace $text [lindex $match 0] [lindex $match 1] $lines]
+  close $channel
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  set windows {}
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "Metal5"} {
+      lappend windows [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+  }
+  if {[llength $windows] != 1} {
+    error "abstract: expected one Metal5 clock pin window, found [llength $windows]"
+  }
+  open_window $build_dir/$design.lef Metal5 [lindex $windows 0]
 }
