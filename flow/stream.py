@@ -53,5 +53,9 @@ for cell in output.each_cell():
 if errors:
     sys.exit(1)
 
-output.write(out)  # noqa: F821
+# The library and cell headers carry no write time, so a rebuild gives the
+# same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+output.write(out, save_options)  # noqa: F821
 print(f"stream: wrote {out} with {output.cells()} cells")  # noqa: F821
