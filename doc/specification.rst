@@ -638,22 +638,71 @@ Registers with an enable are gated with ``sg13g2_slgcp_1``, which passes
 the clock while ``scan_en`` is high.
 
 ``clk`` and ``reg_clk`` enter on the west edge on Metal5, each with two
-free Metal5 tracks either side of its pin. ``clk`` runs east on Metal4 and above
-at double width to the root in the top logic, then to each partition's
-clock pin on Metal4 and to the top's leaf buffers. ``u_beam2`` is the
+free Metal5 tracks either side of its pin. ``clk`` runs east on Metal4 and
+above at double width to the root in the top logic, then to each
+partition's clock pin and to the top's leaf buffers. ``u_beam2`` is the
 farthest copy, about 3 mm from the pin. Inside a partition the trunk runs
-on Metal4 and Metal5 at double width above the leaf buffers. Below Metal4
-a trunk net may only have the vias and landings that reach its driver and
-load pins. Such pin access must reach a shape of the pin, each of its
-shapes touching the pin or another shape of the access, and lie within
-2.5 um of that pin shape. It may be at default width on any layer. The feed
-into each partition's Metal4 clock pin ends in such a stub, about 2 um long
-at default width, because the wide wire keeps its double spacing from the
-partition's edge. Where the wide wire arrives off the pin's access point,
-the stub bends. The
-fanout limit of 8 in the kit's Liberty applies to the clock tree too, so leaf
-clusters hold at most 8 sinks. Every SDC sets a 0.35 ns transition limit on
-clock paths, and the tree is built to meet it at the slow aged corner.
+on Metal4 and Metal5 at double width above the leaf buffers. The fanout
+limit of 8 in the kit's Liberty applies to the clock tree too, so leaf
+clusters hold at most 8 sinks. Every SDC sets a 0.35 ns transition limit
+on clock paths, and the tree is built to meet it at the slow aged corner.
+
+Each partition's clock pin is a Metal4 box of 1.46 by 0.80 um on its east
+edge. The partition keeps Metal5 clear above the pin, from 2.88 um west of
+it out to the edge and 0.84 um beyond it to the north and south, and its
+abstract leaves that window open. The top blocks Metal4 for 2.4 um east of
+the pin, so the feed arrives on Metal5 at full width and drops onto the pin
+through a via. The router narrows a double-width wire to default width for
+about 2 um where it reaches a cell or partition pin on the pin's own layer,
+and a feed that came in on Metal4 ended in such a stub.
+
+Clock trunks
+~~~~~~~~~~~~
+
+A trunk net is a net of a clock tree, from the clock port down, that feeds
+only buffers, inverters, clock gates and partition clock pins. Antenna
+diodes on a net do not make it a leaf, and each partition's feed is a trunk
+net like any other. Every trunk net carries the non-default rule
+``clock_double``, which doubles the kit's default width and spacing on
+Metal4, Metal5 and TopMetal1 (0.40, 0.40 and 3.28 um wide).
+
+We deliver a trunk report that lists every clock trunk segment below Metal4
+or at default width, and the clock trunks are done when that list is empty
+at every level. The report (``make check-trunks``) reads the final database
+of a level. It takes as wire every segment of a routed path and every patch
+that the router added, and it lists every piece that lies below Metal4, or
+that lies on Metal4 or above and is narrower than the rule on its layer,
+whatever its length and however close it is to a pin. The exceptions are
+the following, each counted and not listed:
+
+- A via below Metal4 in a stack that drops straight onto a pin of the net
+  (a cell pin, a partition pin or a port pin). Such a via overlaps the
+  footprint of one of the net's pin shapes, or sits directly on or under
+  another via of the stack.
+- A patch that touches only such stack vias on its layer, which is their
+  landing.
+- A patch or a narrow segment that lies wholly inside the net's own wire on
+  the same layer.
+- A patch that lengthens a double-width wire beyond its end across the
+  wire's whole width, so that the metal stays at the rule's width.
+
+A via below Metal4 outside such a stack is listed, and so is each trunk net
+that has no non-default rule, has another rule than ``clock_double``, has a
+rule that is not double width on a layer it uses, or has no detailed
+wiring. Each line gives the level, clock port, net, layer, kind of piece
+(``wire``, ``taper`` for a default-width path of a net with the rule,
+``patch`` or ``via``), its length and width, and the net's pin nearest to
+it with its kind and distance. The summary splits the list by the kind of
+the nearest pin. The report exits 0 only with an empty list, 1 with a list
+that is not empty, and 2 when it cannot run. ``make handoff`` hands off
+each level's report with the other views as ``LEVEL_trunks.txt``.
+
+At some via stacks under the end of a double-width wire the router adds a
+patch at default width that reaches up to 0.4 um beyond the wire. The trunk hold
+(``scripts/trunk_hold.py``) widens such a patch to the rule's width where
+the widened patch stays within the wire's own width and at least the rule's
+spacing from every other shape, so that it lengthens the wire at full
+width. The patches that fail either condition stay on the list.
 
 The only crossings between the clocks are the register port's request and
 completion levels, each through a two-stage synchronizer, and the address,
@@ -669,6 +718,49 @@ Every flip-flop is a scan flop (``sg13g2_sdfrbpq``). Each partition has four
 chains on ``clk``. At the top, chain ``c`` (0 to 3) runs through the top's
 own ``clk`` flops and then through chain ``c`` of ``u_beam0`` to
 ``u_beam3`` in series, and chain 4 holds the ``reg_clk`` flops. In shift
-``scan_en`` and ``test_mode`` are 1, the clock gates pass the clock and
-``test_mode`` holds the resets inactive. No chain ends on a synchronizer's
-first stage.
+``test_mode`` is 1 and holds the resets inactive. ``scan_en`` is 1 while
+the chains shift, which also opens the clock gates, and falls before the
+capture edge. No chain ends on a synchronizer's first stage.
+
+``scan_en`` reaches the scan input select of every scan flop and clock
+gate, and at the top each partition's ``scan_en`` pin. Shift mode leaves it
+free and holds only ``test_mode`` by case analysis, so both of its edges
+are timed for setup and hold at every corner and at both levels: its rise
+before the first shift edge and its fall before the capture edge.
+
+.. list-table:: Budgets of ``scan_en`` in shift mode (40 ns)
+   :header-rows: 1
+
+   * - Level
+     - Against
+     - Input delay, max and min (ns)
+     - Left for the route (ns)
+   * - ``talus_dpc``
+     - ``clk``
+     - 10.0, 0.0
+     - 30.0
+   * - ``talus_dpc``
+     - ``reg_clk`` (chain 4)
+     - 10.0, 0.0
+     - 30.0
+   * - ``dpc_beam``
+     - ``clk``
+     - 15.0, 0.0
+     - 25.0
+
+The partition's budget covers the top's own 10 ns and its route of up to
+4.6 mm to the partition pin, which takes about 3 ns at the slow aged
+corner. The input delays count from the mean clock arrival at the level's
+own registers, as every port budget does. At the top each flop takes
+``scan_en`` against its own clock. The clocks are asynchronous, so the
+arrival counted from the other clock keeps only its 40 ns setup check and
+has no hold check, and the bounds of the register port's crossings start
+at the registers so that they do not hold ``scan_en`` to 7.5 ns. The top's
+check at a partition's ``scan_en`` pin goes through the partition's timing
+view, which holds the partition's own enable tree.
+
+The flow times with the functional constraints, in which ``scan_en`` is
+free. It gives the scan inputs the shift window as five ``clk`` cycles
+after an input delay 2.5 ns short of the shift budget, with hold at the
+launch edge. ``test_mode`` is static in both modes and keeps only its hold
+check.
