@@ -29,8 +29,11 @@ report_figures global_route
 
 # REPAIR
 # Extraction read 0.82 ns on a 507 um scan-out net that this estimate kept
-# under 80% of the 0.8 ns limit, so the margin is 30%.
-repair_design -slew_margin 30 -cap_margin 20 -verbose
+# under 80% of the 0.8 ns limit, so the margin is 30%. It also read 0.84 ns
+# on a 222 um net from a sg13g2_nor2_1 to a clock gate, where this estimate
+# gave 0.39 ns: extraction put 0.052 pF on the net against the estimate's
+# 0.025 pF. Nets are therefore also repeated at 200 um.
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 200 -verbose
 route_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
