@@ -49,7 +49,7 @@ sdc = ["constraints/talus_dpc/shift.sdc"]
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
+modes = ["func", "shift"]
 from = ["rst_n", "reg_rst_n"]
 reason = "both resets assert asynchronously and are released through two-stage synchronizers"
 

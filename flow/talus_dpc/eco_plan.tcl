@@ -117,7 +117,7 @@ set delay_cells {
   sg13g2_dlygate4sd1_1 {0.08 0.30}
   sg13g2_dlygate4sd3_1 {0.24 0.70}
 }
-set transition_margin 0.95
+set transition_margin 0.9
 
 set unmet {}
 set ends [lmap end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
@@ -145,8 +145,9 @@ foreach end $ends {
   puts [format "eco plan: hold %s %.3f ns, setup %.3f ns: %s" $name $slack $setup $chosen]
 }
 
-# Transition: a net with a pin over 95% of the 0.8 ns limit at either
-# corner gets a buffer beside its driver.
+# Transition: a net with a pin over 90% of the 0.8 ns limit at either
+# corner gets a buffer beside its driver. With 95%, three pins of a
+# partition input's net read 0.80 ns after the final route.
 set nets {}
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ne "input"} {
