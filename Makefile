@@ -151,7 +151,7 @@ beam-clock: beam-repair
 
 beam-groute: beam-clock
 	$(call openroad_stage,$(BEAM),route,flow/dpc_beam/route.tcl,\
-	  $(BEAM)/clocked.odb $(BEAM_SETUP) flow/report_timing.tcl,$(BEAM)/routed_global.odb $(BEAM)/route.guide)
+	  flow/drivers.tcl $(BEAM)/clocked.odb $(BEAM_SETUP) flow/report_timing.tcl,$(BEAM)/routed_global.odb $(BEAM)/route.guide)
 
 # The clock trunk is routed alone on Metal4 and Metal5 and held as fixed
 # wiring while every other net is routed (flow/trunk_route.tcl,
@@ -218,7 +218,7 @@ top-clock: top-repair
 
 top-route: top-clock
 	$(call openroad_stage,$(TOP),route,flow/talus_dpc/route.tcl,\
-	  $(TOP)/clocked.odb $(TOP_SETUP) flow/report_timing.tcl flow/report_floorplan.tcl,\
+	  flow/drivers.tcl $(TOP)/clocked.odb $(TOP_SETUP) flow/report_timing.tcl flow/report_floorplan.tcl,\
 	  $(TOP)/routed_global.odb $(TOP)/route_report.json $(TOP)/route.guide $(TOP)/congestion.rpt)
 
 # The trial route is extracted, the repairs it calls for are made on the

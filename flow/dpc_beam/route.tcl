@@ -12,49 +12,10 @@ set_propagated_clock [all_clocks]
 
 # WEAK DRIVERS ON LONG NETS
 # Extraction read 0.84 ns of transition on a 222 um net from a
-# sg13g2_nor2_1 to a clock gate, where the global route estimate gave 0.39 ns:
-# extraction put 0.052 pF on the net against the estimate's 0.025 pF. So a signal net whose
-# pins span more than 200 um gets a driver of drive strength 2 at least.
-# Repeating such nets at 200 um instead made the partition's outputs 0.7 ns
-# slower, and the top missed a port budget by it.
-set span_limit [expr {round(200.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-set upsized 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-    continue
-  }
-  set driver ""
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  if {$driver eq "" || [llength $xs] == 0} {
-    continue
-  }
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set inst [$driver getInst]
-  if {$span <= $span_limit || ![regexp {^(sg13g2_\w+)_1$} [[$inst getMaster] getName] -> base]} {
-    continue
-  }
-  set stronger [[ord::get_db] findMaster ${base}_2]
-  if {$stronger eq "NULL" || "${base}_2" in $dont_use} {
-    continue
-  }
-  replace_cell [$inst getName] ${base}_2
-  incr upsized
-}
-puts "repair: $upsized drivers of nets over 200 um raised to drive strength 2"
+# sg13g2_nor2_1 to a clock gate, where the global route estimate gave
+# 0.39 ns (0.052 pF extracted against 0.025 pF estimated).
+source $flow_dir/drivers.tcl
+raise_long_net_drivers 200 $dont_use
 detailed_placement
 
 # GLOBAL ROUTE

@@ -11,7 +11,8 @@ source $flow_dir/setup.tcl
 set legal_reach {2000 1000}
 source $flow_dir/report_timing.tcl
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -53,6 +54,16 @@ foreach inst [$block getInsts] {
 }
 puts "diodes: $diodes beside partition pins and the gates they drive"
 global_connect
+
+# WEAK DRIVERS ON LONG NETS
+# Extraction of the final route read 0.84 ns of transition on a 460 um net
+# from a sg13g2_sdfrbpq_1 in u_branch1, where the trial route had read
+# 0.48 ns (0.108 pF against 0.058 pF on the same wire length), so the
+# repair plan of the trial route could not see it.
+source $flow_dir/drivers.tcl
+raise_long_net_drivers 200 $dont_use
+
+# LEGALIZATION
 detailed_placement -max_displacement $::legal_reach
 check_placement -verbose
 estimate_parasitics -placement
