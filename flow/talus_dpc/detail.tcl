@@ -28,9 +28,10 @@ route_detail
 # ANTENNAS
 # Each repair needs another detailed route; a few rounds clear what the
 # global route's diodes missed. The held trunk is special and is checked in
-# its own route.
+# its own route. Three rounds left one net over the ratio (16, 4, 2 and 1
+# violations), so up to six are run.
 set round 0
-while {[check_antennas] > 0 && $round < 3} {
+while {[check_antennas] > 0 && $round < 6} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   global_connect
   route_detail
