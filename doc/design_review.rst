@@ -276,3 +276,90 @@ C9 from 8740bf9 on. C10 is open.
        obligation. A count of the first frame's pattern that sets the
        cadence error would close it.
      - Not covered by a test.
+
+
+Release 1.2 review
+------------------
+
+Release 1.1 was read again as a chip team reads a hand-off, with
+``make signoff`` run once on a fresh clone. The findings below were fixed
+for release 1.2, whose RTL is unchanged. C10 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 8 27 26 20
+
+   * - #
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C11
+     - The trunk report's list was not the requirement's list
+     - high
+     - The report passed any default-width or low piece within 2.5 um of a
+       pin, a reach widened twice after failures. At 8740bf9 each
+       partition feed ended in a default-width Metal4 taper of 1.8 to
+       2.7 um, and 33 default-width patches reached up to 0.38 um beyond
+       double-width wires at the top's via stacks (36 in the partition).
+     - The report lists every piece below Metal4 or narrower than the
+       rule, and counts only stack vias, their landings, covered pieces and
+       full-width wire ends. The partition keeps a Metal5 window over its
+       clock pin and the top blocks Metal4 beyond it, so the feed drops onto
+       the pin from Metal5. The trunk hold widens the router's patches at
+       via stacks to the rule's width where they stay clear.
+     - ``make check-trunks``: at a76cb12 both lists are empty (partition 649, top 366 trunk nets); ``check-trunks-bad`` fails the
+       straight stub of 4816396, the bent taper of 8740bf9 and a
+       default-width patch (*Clock trunk layers*).
+   * - C12
+     - The scan enable was timed in no mode
+     - high
+     - Both modes held ``scan_en`` by case analysis and the flow
+       false-pathed its setup, so its tree to 5,104 scan-enable pins in each
+       partition and 2,185 at the top was never timed. Freed in shift, the
+       partition's tree was a chain of about 50 ``sg13g2_buf_1`` of about
+       21 ns, and the top delivered the enable about 13 ns after the clock
+       where the partition assumed 10 ns.
+     - Shift mode holds only ``test_mode``. The partition gives
+       ``scan_en`` 15 ns; at the top each flop takes it against its own
+       clock, and the crossing bounds start at the registers. The flow
+       times the scan inputs in the shift window, and the partition's route
+       stage raises the drivers of long nets, which took the enable's tree
+       from about 21 ns to about 6.7 ns.
+     - Shift mode of both ``.full`` runs: setup +17.38 and +21.95 ns in the partition and +19.84 and +25.97 ns at the top, hold +0.796 and +0.274 ns and +1.048 and +0.280 ns, slow aged and fast (*Scan enable timing*).
+   * - C13
+     - Sizes were quoted from no run
+     - low
+     - README, integration notes and release notes gave 30,871 and 3,783
+       logic cells and cited the full sign-off runs, which record 38,354
+       and 3,944 cells of the synthesized netlists (``synth_cells``).
+     - Each figure is quoted from its own run and says what it counts. The
+       30,871 and 3,783 are the cells of the synthesized netlists still
+       placed in the final databases (``make instance-counts``), which
+       also counts fill, taps and the cells that the flow added.
+     - ``make instance-counts`` at a76cb12 (F52, F53).
+   * - C14
+     - The partition's fast view was optimistic at the boundary
+     - medium
+     - Flat timing read hold on ``u_beam3``'s ``res_data[5]`` at +0.033 ns
+       and the view +0.093 ns. The fast view kept the constraints' 20 fF
+       output load in each clock-to-output arc, to which the top adds its
+       own, and took the arcs from the late arrivals (+33.9 and +32.6 ps).
+       The top's own worst hold path, +0.075 ns, is another path.
+     - The fast view drops the output load and moves its clock-to-output
+       tables to the early arrivals. On the 100 result and event outputs
+       the view went from 56 to 68 ps above flat timing to 4.5 to 8.9 ps
+       below it.
+     - ``talus_dpc.full`` and ``make check-flat-timing`` at a76cb12:
+       hold +0.080 ns at the top and +0.069 ns flat, both at the fast corner (*Talus-DPC integration notes*, partition views at the
+       boundary).
+   * - C15
+     - GDS was not reproducible byte for byte
+     - low
+     - The GDS carried write times in its library and cell headers, so a
+       rebuild differed although KLayout found the layouts identical.
+     - The stream step writes no time stamps.
+     - Release run 1.2 on a fresh clone of a76cb12: the partition's GDS, DEF,
+       netlist, LEF and timing views are byte for byte those of the
+       recorded build.

@@ -278,18 +278,22 @@ every minimum delay is 0.
 Both modes share the rest: cell and net derates of 0.95 early and 1.05
 late, a 20 fF load on every output, a 0.8 ns transition limit and 0.35 ns
 on clock paths. The crossings between ``clk`` and ``reg_clk`` keep a
-7.5 ns maximum delay and no hold check. In functional mode ``scan_en`` and
-``test_mode`` are 0 by case analysis, in shift mode both are 1. The
-partition's pins are registered on both sides, and its own constraints
-give each side 4.5 ns of the period.
+7.5 ns maximum delay and no hold check, counted from the registers. In
+functional mode ``scan_en`` and ``test_mode`` are 0 by case analysis. In
+shift mode ``test_mode`` is 1 and ``scan_en`` is free, so both of its edges
+are timed, against ``clk`` for chains 0 to 3 and against ``reg_clk`` with
+the same 10 ns budget for chain 4. The partition's pins are registered on
+both sides, and its own constraints give each side 4.5 ns of the period.
+In shift the partition gives ``scan_en`` 15 ns, the top's 10 ns and about
+3 ns of the top's route to the partition pin.
 
 Scan and test
 -------------
 
 Every flip-flop is a scan flop (``sg13g2_sdfrbpq``). In shift,
-``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns.
-``scan_en`` opens every clock gate, and ``test_mode`` holds both resets
-inactive. In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are
+``test_mode`` is 1 and both clocks run at 40 ns. ``scan_en`` is 1 while the
+chains shift and opens every clock gate, and it falls before the capture
+edge. ``test_mode`` holds both resets inactive. In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are
 held low.
 
 .. list-table:: Scan chains of ``talus_dpc``
@@ -368,10 +372,131 @@ into the timer and compares the netlist's ports with the LEF's pins.
    * - timing reports
      - ``timing/LEVEL_MODE_CORNER.rpt``
      - setup and hold of each mode at the four Liberty corners
+   * - trunk report
+     - ``LEVEL_trunks.txt``
+     - every clock trunk piece below Metal4 or narrower than the trunk
+       rule, with what was counted and not listed (*Talus-DPC
+       specification*, clock trunks)
 
 After a change of the design or the flow, ``make`` rebuilds the levels,
 ``make signoff`` signs them off, and ``make handoff`` then writes the views
 again, followed by ``make check-handoff`` and ``make check-pin-order``.
+
+Partition views at the boundary
+-------------------------------
+
+The top is signed off with each ``dpc_beam`` as a Liberty view (release
+1.1 figures below, top of 8740bf9 and partition of 05dcc42). Every
+output of the view has one arc from ``clk``, and that arc holds the
+partition's clock tree, the launching register and its output buffer.
+Flat timing times the same stages cell by cell, with the wire of the two
+levels joined at the partition pins.
+
+At the fast corner the top's sign-off reads +0.075 ns of hold slack and
+flat timing +0.033 ns, but the two figures belong to different paths. The
+top's worst path stays inside the top (``u_reg_access.busy`` to the scan
+input of ``g_link[0].u_cfg_tx.remaining[0]``), and flat timing reads it at
++0.075 ns as well. Flat timing's worst path runs from ``u_beam3``'s result
+register to ``u_branch3/result_data[5]``, and the view reads that path at
++0.093 ns. The boundary path therefore differs by 60 ps between the two
+analyses.
+
+.. list-table:: Hold of ``u_beam3`` ``res_data[5]`` to ``u_branch3/result_data[5]``, fast corner (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Flat timing
+     - Top with the view
+   * - launch clock at ``clk_u_beam3_5/X``
+     - 1.066
+     - 1.066
+   * - feed wire and partition clock tree to the register
+     - 0.965
+     - in the arc
+   * - register clock to Q
+     - 0.134
+     - in the arc
+   * - output buffer
+     - 0.090
+     - in the arc
+   * - feed wire to ``u_beam3/clk``
+     - in the tree
+     - 0.003
+   * - view arc ``clk`` to ``res_data[5]``
+     - the three stages above
+     - 1.248
+   * - wire to the capturing register
+     - 0.005
+     - 0.003
+   * - data arrival
+     - 2.260
+     - 2.320
+   * - capture clock
+     - 2.328
+     - 2.328
+   * - uncertainty less reconvergence credit
+     - +0.006
+     - +0.006
+   * - library hold time
+     - -0.107
+     - -0.107
+   * - slack
+     - +0.033
+     - +0.093
+
+The whole difference is in the view's arc, which is 61 ps slower than the
+same stages timed flat. We measured each cause by timing the partition
+alone at the fast corner with the top's load on the pin. The figures
+below are after the 0.95 early derate.
+
+.. list-table:: Causes of the slower arc, fast corner
+   :header-rows: 1
+
+   * - Cause
+     - Effect on the arc
+   * - the functional constraints' 20 fF output load is kept in the arc,
+       and the top adds its own load through the table
+     - +33.9 ps
+   * - the arc is written from the late arrivals, which read the upper end
+       of the kit's pin capacitance ranges
+     - +32.6 ps
+   * - the view is written with an ideal edge at its clock pin, where the
+       top delivers 15 ps
+     - -5.5 ps
+   * - total
+     - +61.0 ps
+
+The derates do not add to the difference, because the arc is written
+without them and the top derates it once, as flat timing derates every
+stage. The joined wire differs by under 2 ps, and the capture clock,
+uncertainty and reconvergence credit are the same in both analyses. The
+insertion delays that the view carries for the top's clock balance do not
+enter the path.
+
+From release 1.2 the fast view is written without the output load and
+from the early arrivals (``flow/abstract.tcl``). Retimed with such a view,
+the top of 8740bf9 reads the same path at +0.028 ns against flat timing's
++0.033 ns,
+and it becomes the top's worst hold path at the fast corner. Over the 100
+result and event outputs of the four partitions, the view moves from 56
+to 68 ps above flat timing to 4.5 to 8.9 ps below it. Most of what
+remains is the ideal clock edge, which errs on the safe side for hold. The
+slow and typical views keep the output load, so their output arcs err on
+the safe side for setup (59 to 83 ps slower than flat timing at the slow
+corner).
+
+The checks at the partition inputs go the other way. The view carries
+them without the partition's derates, and at the fast corner it reads 27
+to 58 ps more hold slack than flat timing at ``u_beam3``'s inputs. At the
+slow corner it reads 0.09 to 0.44 ns more setup slack at the partition
+inputs, and the scan chain from ``u_beam2`` into ``u_beam3`` is at +0.345
+ns in the view against +0.180 ns flat. Flat timing is therefore the check
+for paths into the partitions.
+
+The partition's hand-off Liberty views (``build/handoff/dpc_beam/``) are
+written by a session of their own and still keep the output load and the
+late arcs at every corner, so their fast view carries the optimism above.
+The top's sign-off and flat timing do not read them.
 
 Corners and aging
 -----------------
@@ -419,19 +544,15 @@ kit's other rule sets.
 Known limits
 ------------
 
-- Thin margins: hold at the fast corner in both levels and in flat timing
-  (F3, F4, F9), the top's removal at the fast corner (F7), the top's worst
-  transition against 0.8 ns (F8, a twiddle broadcast register's input),
-  the channel width against 40 um (F40) and the channel mouths against
-  60% (F41).
+- Thin margins: setup of the partition at the slow aged corner (F1), hold
+  at the fast corner in both levels and in flat timing (F3, F4, F9), the
+  worst transitions against 0.8 ns (F8), the channel width against 40 um
+  (F40) and the channel mouths against 60% (F41).
 - The ``in_valid`` path to the output registers is among the top's
   tightest, because the RTL compares the pin in the cycle it arrives. The
   output registers are clocked 0.2 ns after the others for it.
-- The partitions' registers are clocked within 30 ps of the top's own at
-  every corner, by the latest arrival in flat timing and midway between
-  early and late arrival.
-- Each partition's clock feed ends in a default-width Metal4 stub of
-  about 2 um at the partition's pin.
+- The partitions' registers are clocked -7 to +42 ps from the top's own
+  by the latest arrival in flat timing at the slow aged corner (a76cb12).
 - The clock insertion delay is large, and under the 5% derates every port
   path pays part of it. A shallower partition tree was not tried.
 - Flat timing joins the top's wire to the partitions' at their pins. The
@@ -488,132 +609,132 @@ databases.
      - Run, commit
    * - F1
      - partition setup WNS, functional, slow aged
-     - +0.603 ns
-     - ``dpc_beam.full``, 05dcc42
+     - +0.126 ns (+0.603 ns at release 1.1)
+     - ``dpc_beam.full``, a76cb12
    * - F2
      - top setup WNS, functional, slow aged
-     - +0.306 ns (frame position to the register access's completion)
-     - ``talus_dpc.full``, 8740bf9
+     - +0.222 ns (``in_valid`` to the egress output registers; +0.306 ns at release 1.1)
+     - ``talus_dpc.full``, a76cb12
    * - F3
      - partition hold WNS, fast
-     - +0.065 ns (framer register)
-     - ``dpc_beam.full``, 05dcc42
+     - +0.069 ns (framer register; +0.065 ns at release 1.1)
+     - ``dpc_beam.full``, a76cb12
    * - F4
      - top hold WNS, fast, typical, slow aged
-     - +0.075, +0.147, +0.262 ns
-     - ``talus_dpc.full``, 8740bf9
+     - +0.080, +0.131, +0.229 ns
+     - ``talus_dpc.full``, a76cb12
    * - F5
      - top setup WNS, shift, slow aged and fast
-     - +6.317 ns (``clk`` group) and +0.727 ns (reset recovery under its 7.5 ns bound) slow aged, +4.691 ns fast
-     - ``talus_dpc.full``, 8740bf9
+     - +0.840 ns slow aged (reset recovery under its 7.5 ns bound), +4.730 ns fast; ``scan_en`` +19.84 ns and +25.97 ns
+     - ``talus_dpc.full``, a76cb12
    * - F6
      - top recovery, slow aged (``rst_n``)
-     - +0.727 ns
-     - ``talus_dpc.full``, 8740bf9
+     - +0.840 ns
+     - ``talus_dpc.full``, a76cb12
    * - F7
      - top removal, fast (from the ``reg_rst_n`` synchronizer)
-     - +0.089 ns
-     - ``talus_dpc.full``, 8740bf9
+     - +0.187 ns
+     - ``talus_dpc.full``, a76cb12
    * - F8
      - worst transition, slow aged, partition and top
-     - 0.699 ns, 0.722 ns
-     - both ``.full``, 05dcc42 and 8740bf9
+     - 0.750 ns, 0.709 ns
+     - both ``.full``, a76cb12
    * - F9
      - flat timing, slow aged setup and fast hold
-     - +0.180 ns, +0.033 ns (joined parasitics)
-     - ``make check-flat-timing``, 8740bf9
+     - +0.214 ns, +0.069 ns (joined parasitics; +0.180 and +0.033 ns at release 1.1)
+     - ``make check-flat-timing``, a76cb12
    * - F10
      - modelled transition at ``clk`` and ``reg_clk``, slow aged, typical, fast
-     - ``clk`` 0.084, 0.054, 0.037 ns; ``reg_clk`` 0.080, 0.051, 0.035 ns
-     - ``make handoff`` timing reports, 8740bf9
+     - ``clk`` 0.084, 0.053, 0.036 ns; ``reg_clk`` 0.081, 0.051, 0.035 ns
+     - ``make handoff`` timing reports, a76cb12
    * - F11
      - ``clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 5.243, 3.162, 2.199 ns
-     - ``talus_dpc.full``, 8740bf9
+     - 5.122, 3.085, 2.144 ns
+     - ``talus_dpc.full``, a76cb12
    * - F12
      - ``clk`` port skew of the top, slow aged, typical, fast (limit 0.5)
-     - 0.188, 0.107, 0.067 ns
-     - ``talus_dpc.full``, 8740bf9
+     - 0.232, 0.125, 0.085 ns
+     - ``talus_dpc.full``, a76cb12
    * - F13
      - ``reg_clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 1.761, 1.079, 0.753 ns
-     - ``talus_dpc.full``, 8740bf9
+     - 1.709, 1.049, 0.732 ns
+     - ``talus_dpc.full``, a76cb12
    * - F14
      - ``reg_clk`` port skew, slow aged, typical, fast (limit 1.2)
-     - 0.410, 0.251, 0.170 ns
-     - ``talus_dpc.full``, 8740bf9
+     - 0.372, 0.228, 0.153 ns
+     - ``talus_dpc.full``, a76cb12
    * - F15
      - partition ``clk`` mean arrival from its pin, slow aged, typical, fast
-     - 2.557, 1.543, 1.070 ns
-     - ``dpc_beam.full``, 05dcc42
+     - 2.586, 1.560, 1.081 ns
+     - ``dpc_beam.full``, a76cb12
    * - F16
      - partition port skew, slow aged, typical, fast (limit 0.5)
-     - 0.342, 0.202, 0.138 ns
-     - ``dpc_beam.full``, 05dcc42
+     - 0.244, 0.145, 0.101 ns (functional; 0.810 ns in shift against 1.2, all scan flops on ``scan_en``)
+     - ``dpc_beam.full``, a76cb12
    * - F17
      - clock slew at the registers, typical, partition and top (limit 150 ps)
-     - 64 ps, 98 ps
-     - both ``.full``, 05dcc42 and 8740bf9
+     - 65 ps, 98 ps
+     - both ``.full``, a76cb12
    * - F18
      - clock-path slew, slow aged, partition and top (limit 0.35 ns)
-     - 0.168 ns, 0.177 ns
-     - ``make check-clock-slew``, 8740bf9
+     - 0.175 ns, 0.179 ns
+     - ``make check-clock-slew``, a76cb12
    * - F20
      - top static IR drop, VDD and VSS
-     - 0.75% (9.0 mV, at ``u_beam1``), 0.71% (8.5 mV)
-     - ``talus_dpc.full``, 8740bf9
+     - 0.74% (8.9 mV, at ``u_beam1``), 0.69% (8.3 mV)
+     - ``talus_dpc.full``, a76cb12
    * - F21
      - partition static IR drop, VDD and VSS
-     - 0.058% (0.70 mV), 0.046% (0.56 mV)
-     - ``dpc_beam.full``, 05dcc42
+     - 0.053% (0.64 mV), 0.051% (0.61 mV)
+     - ``dpc_beam.full``, a76cb12
    * - F22
      - block IR drop, sum of F20 and F21 (budget 3%)
-     - 0.81% VDD, 0.76% VSS
+     - 0.80% VDD, 0.75% VSS
      - from F20 and F21
    * - F23
      - power on the workload, typical, top with four partitions and one partition
-     - 313.6 mW (about 261 mA at 1.2 V), 69.8 mW
-     - both ``.full``, 05dcc42 and 8740bf9
+     - 309.3 mW (about 258 mA at 1.2 V), 69.1 mW
+     - both ``.full``, a76cb12
    * - F30
      - partition scan chains
      - 4 chains of 1255 and 1256 flops
-     - ``make check-scan``, 8740bf9
+     - ``make check-scan``, a76cb12
    * - F31
      - top scan chains
      - 4 chains of 5538 to 5543 flops, 1 chain of 90 flops
-     - ``make check-scan``, 8740bf9
+     - ``make check-scan``, a76cb12
    * - F32
      - DRC, LVS and antennas, both levels
      - clean
-     - both ``.full``, 05dcc42 and 8740bf9
+     - both ``.full``, a76cb12
    * - F40
      - channel width between partitions (limit 40 um)
      - 39.84 um
-     - top floorplan, 8740bf9
+     - top floorplan, a76cb12
    * - F41
      - channel mouth use (limit 60% of tracks)
      - 11% to 55%
-     - ``make check-floorplan-final``, 8740bf9
+     - ``make check-floorplan-final``, a76cb12
    * - F42
      - utilization, partition routed and top with partitions and SRAMs
-     - 60.2%, 65.7%
-     - both ``.full``, 05dcc42 and 8740bf9
+     - 60.1%, 65.6%
+     - both ``.full``, a76cb12
    * - F50
      - partition mutants caught, all and control
      - 96.7% (survivors 25, 95, 104, each proved to change no output), 90.0%
-     - ``dpc_beam.full``, 05dcc42
+     - ``dpc_beam.full``, a76cb12
    * - F51
      - top mutants caught, all and control
      - 93.3% (survivors 1, proved, and 17), 100%
-     - ``talus_dpc.full``, 8740bf9
+     - ``talus_dpc.full``, a76cb12
    * - F52
      - partition logic cells (planned 17,500)
-     - 30,871
-     - ``dpc_beam.full``, 05dcc42
+     - 38,354 cells synthesized, 30,871 of them logic cells (buffers and ties aside); 42,565 placed without fill and taps, 112,359 with fill
+     - ``dpc_beam.full`` (``synth_cells``, ``logic_cells``), ``make instance-counts``, a76cb12
    * - F53
      - top's own logic cells (estimate 10,000)
-     - 3,783
-     - ``talus_dpc.full``, 8740bf9
+     - 3,944 cells synthesized, 3,783 logic cells; 10,100 placed without fill and taps, 152,276 with fill
+     - ``talus_dpc.full``, ``make instance-counts``, a76cb12
    * - F54
      - datapath error at 12 bits, rms and worst
      - 5.74 LSB and 50.9 LSB (white), 5.68 and 50.5 LSB (QPSK)

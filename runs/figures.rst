@@ -1,15 +1,15 @@
 Sign-off figures by level and mode
 ==================================
 
-Figures of the full sign-off runs ``dpc_beam.full`` at 05dcc42 and
-``talus_dpc.full`` at 8740bf9 (``report.json`` of each) and of the
-project's checks on the same databases (``make project-checks``). Sign-off
-times each level against its own extraction, the top with the partitions'
-timing views. Flat timing (``make check-flat-timing``) times the top's and
-the four partitions' netlists together on one SPEF per corner, in which
-every net that crosses a partition's edge carries the top's wire and the
+Figures of the full sign-off runs ``dpc_beam.full`` and ``talus_dpc.full``
+on the databases of a76cb12 (``report.json`` of each) and of the project's
+checks on the same databases (``make project-checks``). Sign-off times each
+level against its own extraction, the top with the partitions' timing
+views. Flat timing (``make check-flat-timing``) times the top's and the
+four partitions' netlists together on one SPEF per corner, in which every
+net that crosses a partition's edge carries the top's wire and the
 partition's. Setup and hold are the worst of register and port endpoints.
-Every TNS is 0, since no endpoint fails.
+Every TNS is 0, since no endpoint fails, at release 1.1 as at 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -20,72 +20,68 @@ Every TNS is 0, since no endpoint fails.
      - Hold WNS, slow aged / fast (ns)
      - Flat setup / hold WNS, slow aged (ns)
      - Flat setup / hold WNS, fast (ns)
-     - Worst transition, slow aged (ns, limit 0.8)
-     - Clock slew, typical (ps, limit 150)
+     - Release 1.1: setup slow aged / hold fast, sign-off and flat (ns)
    * - dpc_beam
      - func
-     - +0.603 / +1.949
-     - +0.295 / +0.065
+     - +0.126 / +1.808
+     - +0.253 / +0.069
      - (in the top's)
      - (in the top's)
-     - 0.699
-     - 64
+     - +0.603 / +0.065
    * - dpc_beam
      - shift
-     - +27.603 / +28.949
-     - +0.295 / +0.065
+     - +17.382 / +21.946
+     - +0.252 / +0.069
      - (in the top's)
      - (in the top's)
-     - 0.699
-     - 64
+     - +27.603 / +0.065
    * - talus_dpc
      - func
-     - +0.306 / +2.329
-     - +0.262 / +0.075
-     - +0.180 / +0.262
-     - +2.357 / +0.033
-     - 0.722
-     - 98
+     - +0.222 / +2.407
+     - +0.229 / +0.080
+     - +0.214 / +0.229
+     - +2.357 / +0.069
+     - +0.306 / +0.075; flat +0.180 / +0.033
    * - talus_dpc
      - shift
-     - +0.727 / +4.691
-     - +0.262 / +0.075
-     - +0.722 / +0.262
-     - +4.697 / +0.033
-     - 0.722
-     - 98
+     - +0.840 / +4.730
+     - +0.229 / +0.080
+     - +0.838 / +0.229
+     - +4.726 / +0.069
+     - +0.727 / +0.075; flat +0.722 / +0.033
 
-The top's setup in functional mode binds from the framer's frame position
-to the register access's completion flag (``u_framer.position[5]`` to
-``u_reg_access.done``). In shift mode the worst figure is the recovery of
-the core reset's synchronizer under its 7.5 ns bound (+0.727 ns); the
-``clk`` group has +6.317 ns. The top's hold at the fast corner binds on a scan
-connection, from ``u_reg_access.busy`` to the scan input of
-``g_link[0].u_cfg_tx.remaining[0]``. Flat setup in functional mode binds between ``u_beam2``'s
-``u_reorder.res_data[22]`` and a register of ``u_beam3``'s FFT (+0.180 ns),
-and flat hold at the fast corner between ``u_beam3``'s result register and
-``u_branch3/result_data[5]`` (+0.033 ns). The partition's hold at the fast
-corner binds in the framer (``u_framer.smp_data_q[19]`` to
-``u_framer.buffer[21][19]``), at the margin that its route stage repairs
-to. Its SRAM address paths, +0.007 ns at 40e6814, now have the extra
-margin of their own (design review C8).
+The partition's shift figures now include ``scan_en``, which is free in
+shift, and its worst shift setup is the enable into
+``u_fft.u_stage1.delay_read_address[5]``. The top's setup in functional
+mode binds from ``in_valid`` to the egress output registers
+(``u_egress.out_data[33]``), and in shift mode on the recovery of the core
+reset's synchronizer under its 7.5 ns bound. The top's hold at the fast
+corner binds at +0.080 ns. Flat setup in functional mode binds from
+``u_beam2``'s reorder memory read register into ``u_beam3``'s reorder
+buffer (+0.214 ns), and flat hold at the fast corner inside ``u_beam2``
+(``u_fft.u_stage4.line[129]`` to ``u_framer.buffer[0][2]``, +0.069 ns),
+which is the partition's own worst hold. The boundary path that bound flat
+hold at release 1.1 (``u_beam3``'s ``res_data[5]``, +0.033 ns) no longer
+leads.
 
 Both levels, both modes and every corner: no transition, capacitance or
-fanout miss; no clock-path slew over 0.35 ns (worst 0.168 ns in the
-partition, 0.177 ns at the top, ``make check-clock-slew``); DRC, LVS and
-antennas clean. Static IR drop: partition 0.058% VDD and 0.046% VSS, fed
-at the top's straps; top 0.75% VDD and 0.71% VSS, fed at the outline.
-Power on the workload: 69.8 mW a partition, 313.6 mW for the top with four
-partitions. Utilization: partition 60.2%, top 65.7% of the core with the
+fanout miss (worst transition 0.750 ns in the partition and 0.709 ns at
+the top); no clock-path slew over 0.35 ns (worst 0.175 ns in the
+partition, 0.179 ns at the top, ``make check-clock-slew``); DRC, LVS and
+antennas clean. Static IR drop: partition 0.053% VDD and 0.051% VSS, fed
+at the top's straps; top 0.74% VDD and 0.69% VSS, fed at the outline.
+Power on the workload: 69.1 mW a partition, 309.3 mW for the top with four
+partitions. Utilization: partition 60.1%, top 65.6% of the core with the
 partitions and SRAMs (sign-off's figure). Port skew at the slow aged
-corner: partition 0.342 ns, top 0.188 ns on ``clk`` and 0.410 ns on
-``reg_clk`` (limits 0.5 and 1.2 ns). Trunk report: empty at both levels
-(657 and 457 trunk nets, the partitions' feeds included). Scan flush: the
+corner: partition 0.244 ns in functional mode and 0.810 ns in shift, where
+every scan flop is on ``scan_en`` (limit 1.2 ns); top 0.232 ns on ``clk``
+and 0.372 ns on ``reg_clk``. Trunk report: empty at both levels (649 and
+366 trunk nets, the partitions' feeds included). Scan flush: the
 partition's 4 chains of 1255 and 1256 flops and the top's 4 chains of 5538
 to 5543 flops through the partitions and one of 90 on ``reg_clk`` all
 shift.
 
 The hand-off reports (``make handoff``, ``runs/handoff/``) give the same
-aged figures and the fresh slow corner beside them: setup +0.720 ns
-(partition) and +0.577 ns (top) in functional mode, so aging costs 0.117
-and 0.271 ns.
+aged figures and the fresh slow corner beside them: setup +0.269 ns
+(partition) and +0.460 ns (top) in functional mode, so aging costs 0.143
+and 0.239 ns (0.117 and 0.271 ns at release 1.1).

@@ -538,3 +538,123 @@ changed the design are beside this table.
      - 0
      - 0
      - dpc_beam SIGNOFF PASS (30 checks), talus_dpc SIGNOFF PASS (31 checks); final DEF, netlists, partition views and 36 text hand-off views byte-identical, SPEF differing in the date line and GDS in time stamps only (KLayout's comparison: identical); the trunk report failed the bent stub under the rule of 8740bf9 and passes at 7c15467; every other check passes and each bad case fails
+   * - trunk list probe
+     - 8740bf9, 05dcc42, 4816396 databases, report at db7eb7f
+     - both
+     - ``make check-trunks`` with the list rule
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lists of 36 (partition), 31 (top of 4816396) and 40 (top of 8740bf9): partition-pin tapers of 1.8 to 2.0 um and default-width patches at via stacks (*Clock trunk layers*)
+   * - trunk window trial
+     - 8740bf9 top, partition LEF with a Metal5 window
+     - talus_dpc
+     - trunk route session alone, six threads
+     - -
+     - -
+     - -
+     - -
+     - 0 markers
+     - window alone: one feed from Metal5, three tapered; window and a 2.4 um Metal4 block: all four feeds at 0.40 um from Metal5
+   * - scan enable probe
+     - 05dcc42 and 8740bf9 databases, shift SDC without ``scan_en``'s case analysis
+     - both
+     - sign-off timing groups
+     - +7.957 (partition ``scan_en``)
+     - 0
+     - +0.171 (fast)
+     - -
+     - -
+     - partition enable a chain of about 50 ``sg13g2_buf_1`` (about 21 ns); top's crossing bound failed 92 ``reg_clk`` scan enables until the bounds start at the registers (*Scan enable timing*)
+   * - dpc_beam flow 1.2a
+     - dc6c61a
+     - dpc_beam
+     - synthesis to views, eight threads, nets repeated at 200 um
+     - +0.406
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, but output arcs up to 0.75 ns slower; the top then missed ``scan_out[0]`` by 0.081 ns, and the 200 um rule was replaced
+   * - dpc_beam flow 1.2
+     - 3f7a40f, unchanged to a76cb12
+     - dpc_beam
+     - synthesis to views, eight threads, 439 drivers of nets over 200 um raised to drive 2
+     - +0.126
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0
+     - first build at 3f7a40f had read 0.836 ns on a 222 um net before the rule; trunk list empty
+   * - talus_dpc flow 1.2a
+     - c55b2b2
+     - talus_dpc
+     - floorplan to GDS, eight threads
+     - +0.222
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - sign-off failed one antenna net (ratio 360.6 against 200) that three repair rounds left; six rounds are allowed from a76cb12
+   * - dpc_beam.full
+     - a76cb12
+     - dpc_beam
+     - full sign-off, record written
+     - +0.126
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks and the record; 69.1 mW; ``scan_en`` +17.38 ns setup, +0.274 ns hold (fast)
+   * - dpc_beam.release
+     - a76cb12
+     - dpc_beam
+     - the same databases, ``--release``
+     - +0.126
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks
+   * - talus_dpc.full
+     - a76cb12
+     - talus_dpc
+     - full sign-off, record written
+     - +0.222
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks and the record; 309.3 mW; ``scan_en`` +19.84 ns setup, +0.280 ns hold (fast); an earlier run of the same databases failed ``levels`` while the partition's release run was being redone
+   * - talus_dpc.release
+     - a76cb12
+     - talus_dpc
+     - the same databases, ``--release``
+     - +0.222
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, the record and the partition's runs compared
+   * - project checks 1.2
+     - a76cb12
+     - both
+     - ``make -k project-checks``, ``make handoff``, ``make handoff-checks``, ``make instance-counts``
+     - +0.214 (flat)
+     - 0
+     - +0.069 (flat, fast)
+     - -
+     - -
+     - every check passes and each bad case fails; trunk lists empty (649 and 366 trunk nets); 22 views a level read back; aging costs 0.143 and 0.239 ns; 180,356 placed instances in the block without fill
+   * - release-1.2
+     - a76cb12
+     - both
+     - a fresh clone with an empty build folder, ``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the partition's DEF, netlist, LEF, timing views and GDS byte-identical to the recorded build; its sign-off failed only ``record``, since a76cb12 does not carry the 1.2 records, and ``make signoff`` stopped before the top; the top and the hand-off were not rebuilt from the clone

@@ -4,50 +4,50 @@ Status
 Sign-off
 --------
 
-Both levels are routed to GDS and pass the full sign-off command and its
-release bars: the partition on its databases of 05dcc42 (runs
-``dpc_beam.full`` and ``dpc_beam.release``) and the top on those of
-8740bf9 (``talus_dpc.full`` and ``talus_dpc.release``). Every flow stage of
-both levels was built at eight threads, as ``make`` builds them, and the
-thread count is now part of each stage's stamp. The project's own checks
-pass on the same databases (``make project-checks``), the hand-off views
-are written and read back (``make handoff``, ``make handoff-checks``), and
-``signoff/pending`` is empty. The release run from a fresh clone is in the
-run table.
+Release 1.2 rebuilds both levels at a76cb12 from their floorplans, with
+the RTL unchanged. The partition passes the full sign-off command and its
+release bars (``dpc_beam.full``, ``dpc_beam.release``), and the top
+passes them too (``talus_dpc.full``, ``talus_dpc.release``). Every flow stage was built at eight threads, the project's own
+checks pass on the same databases (``make project-checks``), the hand-off
+views are written and read back, and ``signoff/pending`` is empty. A fresh
+clone of a76cb12 rebuilt the partition byte for byte; the top's release
+run from a fresh clone is open (release notes).
 
-The flow changed at 7a4ab9b. The aged corner scales the output transition
-tables and the positive timing windows as well as the cell delays, the
-floorplans read their pins from the committed pin order files, SRAM hold is
-padded in the partition, and each partition's clock feed is a trunk net.
-The top's clock is balanced against the partitions' measured insertion
-delay, first on estimates and then on the extracted trial route (4816396),
-and every stage times the ingress at the specification's 3.0 ns. From
-8740bf9 the insertion delay is read at the clock transition that the top
-delivers to each partition's pin.
+The partition's route stage raises the driver of every net over 200 um to
+drive strength 2 (``flow/drivers.tcl``), after a transition miss that the
+global route estimate had read at half its extracted capacitance. The top
+does the same, and its detailed route runs up to six antenna repair
+rounds.
 
 Clock balance and flat timing
 -----------------------------
 
 Flat timing joins the top's wire to each partition's at its pins, on one
-merged SPEF per corner. Up to 40e6814 it read each level's own extraction,
-and the top's repair stages timed the ingress against 3.3 ns, because the
-partitions' registers were clocked 0.1 to 0.4 ns after the top's own. At
-4816396 the partitions lay within 30 ps of the top's registers midway
-between early and late arrival, but up to 62 ps after them by the latest
-arrival in flat timing, because the partitions' insertion had been
-measured at an ideal clock edge. At 8740bf9 they lie within 30 ps by both
-measures at every corner, and flat timing passes at 3.0 ns (*Clock trees,
-talus_dpc*).
+merged SPEF per corner, and passes at both corners and modes (+0.214 ns
+setup at the slow aged corner, +0.069 ns hold at the fast). The
+partitions' registers lie -7 to +42 ps from the top's own by the latest
+arrival at the slow aged corner. The partition's fast view is written
+without the output load and from the early clock-to-output arrivals, so
+the top's hold at the partition outputs agrees with flat timing
+(*Talus-DPC integration notes*, partition views at the boundary).
 
 Clock trunks
 ------------
 
 Each level routes its clock trunk alone on the clock layers and holds it as
 fixed wiring while the other nets are routed (``flow/trunk_route.tcl``,
-``scripts/trunk_hold.py``). The trunk report includes each partition's
-clock feed and is empty at both levels of 8740bf9, with pin access
-judged as a connected stub within 2.5 um of the pin from 63ca016 (*Clock
-trunk layers*).
+``scripts/trunk_hold.py``). The trunk report lists every trunk piece below
+Metal4 or narrower than the rule, and both lists are empty at a76cb12: the
+feeds land on the partitions' clock pins from Metal5 through a window in
+the partition, and the hold widens the router's default-width patches at
+via stacks (*Clock trunk layers*).
+
+Scan enable
+-----------
+
+``scan_en`` is free in shift mode at both levels and timed on both edges at
+every corner, and the flow times it in the shift window (*Scan enable
+timing*).
 
 Bench and RTL
 -------------

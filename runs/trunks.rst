@@ -2,24 +2,144 @@ Clock trunk layers
 ==================
 
 The trunk report (``scripts/check_clock_trunks.py``, ``make check-trunks``)
-lists every trunk net of a level with its length and its length below
-Metal4. A trunk net feeds only buffers, inverters, clock gates and
-partitions' clock pins, and antenna diodes on it do not make it a leaf.
-Below Metal4 a trunk net may only reach its driver and load pins, and on
-every layer a piece at default width must be such pin access: it reaches
-a pin shape, each piece touching the pin or another piece of the access,
-and lies within 2.5 um of that pin shape.
+lists every piece of a clock trunk net that lies below Metal4 or is
+narrower than the trunk rule, whatever it reaches, and the level passes
+only with an empty list. A trunk net feeds only buffers, inverters, clock
+gates and partitions' clock pins, and antenna diodes on it do not make it
+a leaf. Vias of a stack that drops straight onto a pin, their landings,
+pieces inside the net's own wire and patches that lengthen a wire at its
+full width are counted and not listed (*Talus-DPC specification*, clock
+trunks).
 
-Up to 40e6814 the flow and the report called each partition's feed, from
-the branch's last repeater to ``u_beamN/clk``, a leaf. The report also let
-each shape below Metal4 pass up to 3 um. Read with the new rule, the top of
-40e6814 fails on the four feeds:
+The trunk list (release 1.2)
+----------------------------
+
+Up to 63ca016 the report passed any default-width or low piece that
+reached a pin within 2.5 um. That allowance was raised from 1.5 um at
+60375f1 and extended to bent chains at 63ca016, each time after a failure,
+and it hid two kinds of default-width trunk metal. Read with the list at
+db7eb7f, the released databases give:
+
+.. list-table:: Trunk list before release 1.2
+   :header-rows: 1
+
+   * - Database
+     - Listed
+     - Partition pin
+     - Cell pin
+     - Port pin
+   * - partition, 05dcc42
+     - 36
+     - 0
+     - 36 patches
+     - 0
+   * - top, 4816396
+     - 31
+     - 4 tapers (7.44 um)
+     - 27 patches
+     - 0
+   * - top, 8740bf9
+     - 40
+     - 7 tapers (8.22 um)
+     - 33 patches
+     - 0
+
+The tapers are the last 1.8 to 2.0 um of each partition feed (four
+pieces on ``u_beam1`` at 8740bf9, the bent stub below):
 
 .. code-block:: text
 
-   talus_dpc clk clk_u_beam0_2_out: no non-default rule; 245.9 um on Metal2 away from its pins; 18.2 um on Metal3 away from its pins; ...
-   talus_dpc clk clk_u_beam3_5_out: no non-default rule; 8.4 um on Metal2 away from its pins; 45.6 um on Metal3 away from its pins; ...
-   check_clock_trunks: talus_dpc FAIL, 4 of 445 trunk nets below Metal4 away from their pins or not at double width
+   NEW Metal4 TAPER ( 1500000 1057560 0 ) ( 1501880 * )
+
+The detailed router narrows a wire of a net with a non-default rule to
+default width within three track pitches of a cell or block pin's access
+point, on the pin's own layer. The partition's clock pin is on Metal4 and
+the feed came in on Metal4, so the taper was on the feed itself. The
+double-width spacing to the partition's obstruction had nothing to do
+with it. The fix gives the feed another layer to land from: the partition
+keeps Metal5 clear above its clock pin and out to its east edge (a window
+of 4.34 by 2.48 um), its abstract opens the same window in the Metal5
+obstruction, and the top blocks Metal4 for 2.4 um beyond the pin. A trunk
+route of the top of 8740bf9 with the window and without the Metal4 block
+landed one feed from Metal5 and tapered the other three. With both, all
+four feeds arrive on Metal5 at 0.40 um and drop onto the pin through one
+``Via4_YX``:
+
+.. code-block:: text
+
+   u_beam2 R0 net clk_u_beam2_1_out pin 4537.90,1057.09 4539.36,1057.89 ['Metal4']
+      Metal5 4538.68,1057.36 4549.64,1057.76 w=0.40 d=0.00
+      via Via4_YX at 4538.73,1057.41 d=0.00
+
+The patches sit at via stacks under the end of a double-width wire, where
+the router adds a default-width patch that reaches 0.2 to 0.38 um beyond
+the wire:
+
+.. code-block:: text
+
+   NEW Metal4 TAPER ( 352800 988260 ) RECT ( -100 -570 100 0 )
+
+The trunk hold (``scripts/trunk_hold.py``) now widens such a patch to the
+rule's width across the wire, where the widened patch stays within the
+wire's own width and at least the rule's spacing from every other shape,
+and it writes the same wiring back at the release. Widened, the patch
+lengthens the double-width wire and the report counts it. On the
+partition of 05dcc42 the hold widened 360 patches and the list went from
+36 to 5. The five left were 0.30 by 0.40 um patches that the report read
+as narrow across their short side, although they extend the wire at its
+full width, so the report counts a patch as lengthening the wire when the
+part beyond the wire is at least the rule's width across it. The list of
+that partition is then empty, and the top of 8740bf9 keeps only its seven
+taper pieces.
+
+The databases of release 1.2 (a76cb12) were built with the window, the
+Metal4 block and the widened patches, and ``make check-trunks`` reads:
+
+.. code-block:: text
+
+   check_clock_trunks: dpc_beam counted, not listed: 6231 vias below Metal4 in stacks onto pins, 4685 landings (patches that touch only such vias on their layer), 340 patches and 0 narrow wires inside the net's own wire, 30 patches that lengthen a wire at its full width
+   check_clock_trunks: dpc_beam PASS, 0 listed, no trunk piece below Metal4 or narrower than clock_double, in build/dpc_beam/final.odb
+   check_clock_trunks: talus_dpc counted, not listed: 3168 vias below Metal4 in stacks onto pins, 2392 landings (patches that touch only such vias on their layer), 132 patches and 0 narrow wires inside the net's own wire, 22 patches that lengthen a wire at its full width
+   check_clock_trunks: talus_dpc PASS, 0 listed, no trunk piece below Metal4 or narrower than clock_double, in build/talus_dpc/final.odb
+
+.. list-table:: Trunk list of release 1.2
+   :header-rows: 1
+
+   * - Level
+     - Trunk nets
+     - Listed
+     - Partition pin
+     - Cell pin
+     - Port pin
+   * - partition
+     - 649
+     - 0
+     - 0
+     - 0
+     - 0
+   * - top
+     - 366
+     - 0
+     - 0
+     - 0
+     - 0
+
+The trunk hold widened 360 patches in the partition and 147 in the top's
+final route, and left 548 and 289, which are landings or lie inside the
+wire. The report is handed off as ``LEVEL_trunks.txt`` by ``make
+handoff``.
+
+``check-trunks-bad`` fails the straight 2 um stub of 4816396, the bent
+taper of 8740bf9 and a 0.57 by 0.20 um patch beyond a wire's end, and it
+counts a full-width patch at another stack without listing it.
+
+Pin access with a reach (up to 63ca016)
+---------------------------------------
+
+Up to 63ca016, below Metal4 a trunk net could only reach its driver and
+load pins, and on every layer a piece at default width had to be such pin
+access: it reached a pin shape, each piece touching the pin or another
+piece of the access, within 2.5 um of that pin shape.
 
 From 7a4ab9b the flow gives the feeds the trunk rule, and the trunk session
 routes them on Metal4 and above into the partition's Metal4 pin. On the top

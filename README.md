@@ -18,86 +18,68 @@ work in [Status](runs/status.rst) and the runs in [Runs](runs/runs.rst).
 
 ![Routed talus_dpc top](doc/images/talus_dpc.png)
 
-The routed top at 8740bf9, drawn from its GDS by `make pictures`:
+The routed top at a76cb12, drawn from its GDS by `make pictures`:
 `u_beam0` to `u_beam2` along the south edge, `u_beam3` in the north-west,
 the top's own logic and SRAMs in the north-middle cell, and the notch at
 the north-east corner.
 
 ## Results
 
-This is release 1.1 ([Release notes](doc/release_notes.rst)). Its figures
-come from the full sign-off runs `dpc_beam.full` (databases of 05dcc42)
-and `talus_dpc.full` (8740bf9), the release runs `dpc_beam.release` and
+This is release 1.2 ([Release notes](doc/release_notes.rst)). Its figures
+come from the full sign-off runs `dpc_beam.full` and `talus_dpc.full` on
+the databases of a76cb12, the release runs `dpc_beam.release` and
 `talus_dpc.release` on the same databases, and the project's checks on
-them. The partition's databases did not change from 05dcc42 to 8740bf9,
-and `make signoff` with `make handoff` on a fresh clone of 8740bf9 rebuilt
-both levels byte for byte, GDS time stamps aside (run release-1.1).
-The runs are listed in [Runs](runs/runs.rst), and the figures of each
-level and mode in [Sign-off figures by level and mode](runs/figures.rst).
+them. The runs are listed in [Runs](runs/runs.rst), and the figures of
+each level and mode in [Sign-off figures by level and mode](runs/figures.rst).
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Samples per beam per 256 cycles | 96 | 96 | `talus_dpc.full` (bench) | 8740bf9 |
-| Ingress-to-egress latency | constant, at most 900 cycles | 842 for every sample (spread 0) | `talus_dpc.full` (bench) | 8740bf9 |
-| Partition size | 17,500 instances planned | 30,871 logic cells at 12 bits | `dpc_beam.full` | 05dcc42 |
-| Top's own size | 10,000 instances planned | 3,783 logic cells | `talus_dpc.full` | 8740bf9 |
-| Partition utilization | 52% at the first placement | 52% at floorplan, 60.2% routed | floorplan stage, `dpc_beam.full` | 05dcc42 |
-| Partition die | at most 1,891,000 um2 | 1479.84 x 1277.64 um, 1,890,703 um2 | `dpc_beam.full` (goal) | 05dcc42 |
-| Top outline | at most 12,227,000 um2 (bounding box) | 4639.36 x 2635.34 um, 12,226,291 um2, less a 1579.84 x 1137.54 um notch (10.43 mm2) | `talus_dpc.full` (goal) | 8740bf9 |
-| Partition setup, slow aged corner, 7.5 ns | no negative slack | +0.603 ns | `dpc_beam.full` | 05dcc42 |
-| Partition hold, every corner and mode | no negative slack | +0.065 ns (fast corner, framer) | `dpc_beam.full` | 05dcc42 |
-| Partition clock slew at the registers, typical | 150 ps | 64 ps | `dpc_beam.full` | 05dcc42 |
-| Partition static IR drop, fed at the top's straps | 1.5% per rail | 0.058% VDD, 0.046% VSS | `dpc_beam.full` | 05dcc42 |
-| Partition power, workload | none | 69.8 mW | `dpc_beam.full` | 05dcc42 |
-| Partition DRC, LVS, antennas | clean | clean | `dpc_beam.full` | 05dcc42 |
-| Top setup, slow aged corner, 7.5 ns | no negative slack | +0.306 ns (frame position to the register access's completion) | `talus_dpc.full` | 8740bf9 |
-| Top hold, every corner and mode | no negative slack | +0.075 ns fast, +0.147 ns typical, +0.262 ns slow | `talus_dpc.full` | 8740bf9 |
-| Top transition | 0.8 ns | 0.722 ns worst (slow aged) | `talus_dpc.full` | 8740bf9 |
-| Top clock slew at the registers, typical | 150 ps | 98 ps | `talus_dpc.full` | 8740bf9 |
-| Top port skew, slow aged | 0.5 ns (`clk`), 1.2 ns (`reg_clk`) | 0.188 ns, 0.410 ns | `talus_dpc.full` | 8740bf9 |
-| Partitions' clock against the top's registers | within 50 ps | +7 to +20 ps latest arrival, flat, slow aged; -29 to +22 ps at every corner by both measures | finish stage, `make check-flat-timing` | 8740bf9 |
-| Top static IR drop, fed at the outline | 1.5% per rail | 0.75% VDD, 0.71% VSS | `talus_dpc.full` | 8740bf9 |
-| Block static IR drop | 3% per rail | 0.81% VDD, 0.76% VSS (sum of the levels) | both `.full` | 8740bf9 |
-| Power, workload, with four partitions | none | 313.6 mW | `talus_dpc.full` | 8740bf9 |
-| Top DRC, LVS, antennas | clean | clean | `talus_dpc.full` | 8740bf9 |
-| Top utilization | none | 65.7% of the core with the partitions and SRAMs | `talus_dpc.full` | 8740bf9 |
-| Clock-path slew, every corner and mode | 0.35 ns | 0.168 ns partition, 0.177 ns top, slow aged | `make check-clock-slew` | 8740bf9 |
-| Scan flush | every chain shifts | partition 4 chains of 1255 and 1256 flops; top 4 chains of 5538 to 5543 flops through the partitions and one of 90 on `reg_clk` | `make check-scan` | 8740bf9 |
-| Flat timing across the hierarchy, joined parasitics | no negative slack | setup +0.180 ns (slow aged), hold +0.033 ns (fast) | `make check-flat-timing` | 8740bf9 |
-| Clock trunks | none below Metal4 or at default width, pin access aside | none: partition 657 nets, top 457 nets with the four partition feeds; 0 um below Metal4 | `make check-trunks` | 8740bf9, check at 63ca016 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | pass, no TopMetal2 line is over 5 um wide (straps of 4 um) | `make check-tm2` | 8740bf9 |
-| Channel width | at most 40 um | 39.84 um | top floorplan | 8740bf9 |
-| Hand-off views | every view readable | 22 views a level pass | `make handoff-checks` | 8740bf9 |
-| Aging cost, setup at the slow corner | none | 0.117 ns partition, 0.271 ns top (aged against fresh) | `make handoff` | 8740bf9 |
-| Datapath error at 12 bits | none | 5.7 LSB rms, 51 LSB worst | `make accuracy` | 7a4ab9b |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Samples per beam per 256 cycles | 96 | 96 | `talus_dpc.full` (bench) |
+| Ingress-to-egress latency | constant, at most 900 cycles | 842 for every sample | `talus_dpc.full` (bench) |
+| Partition size | 17,500 instances planned | 38,354 cells synthesized, 30,871 of them logic (buffers and ties aside); 42,565 placed without fill | `dpc_beam.full`, `make instance-counts` |
+| Top's own size | 10,000 instances planned | 3,944 cells synthesized, 3,783 logic; 10,100 placed without fill | `talus_dpc.full`, `make instance-counts` |
+| Whole block | about 80,000 placed instances | 180,356 placed without fill (601,708 with fill), 127,267 of them from synthesis | `make instance-counts` |
+| Partition die | at most 1,891,000 um2 | 1479.84 x 1277.64 um, 1,890,703 um2 | `dpc_beam.full` (goal) |
+| Top outline | at most 12,227,000 um2 (bounding box) | 4639.36 x 2635.34 um, 12,226,291 um2, less a 1579.84 x 1137.54 um notch | `talus_dpc.full` (goal) |
+| Setup, slow aged corner, 7.5 ns | no negative slack | partition +0.126 ns, top +0.222 ns | both `.full` |
+| Hold, every corner and mode | no negative slack | partition +0.069 ns, top +0.080 ns (fast) | both `.full` |
+| Scan enable in shift, every corner | no negative slack | setup +17.38 ns partition, +19.84 ns top; hold +0.274 ns partition, +0.280 ns top (fast) | both `.full` |
+| Flat timing, joined parasitics | no negative slack | setup +0.214 ns (slow aged), hold +0.069 ns (fast) | `make check-flat-timing` |
+| Transition | 0.8 ns | 0.750 ns partition, 0.709 ns top (slow aged) | both `.full` |
+| Clock slew at the registers, typical | 150 ps | 65 ps partition, 98 ps top | both `.full` |
+| Static IR drop | 1.5% per level, 3% for the block | partition 0.053% VDD, 0.051% VSS; top 0.74% VDD, 0.69% VSS; sum 0.80% and 0.75% | both `.full` |
+| Power, workload | none | 69.1 mW partition, 309.3 mW with four partitions | both `.full` |
+| DRC, LVS, antennas | clean | clean at both levels | both `.full` |
+| Clock trunks | none below Metal4 or at default width | none listed: partition 649 trunk nets, top 366 with the four partition feeds | `make check-trunks` |
+| Scan flush | every chain shifts | partition 4 chains of 1255 and 1256 flops; top 4 chains of 5538 to 5543 flops through the partitions and one of 90 on `reg_clk` | `make check-scan` |
+| Datapath error at 12 bits | none | 5.7 LSB rms, 51 LSB worst | `make accuracy` (model at 7a4ab9b) |
 
 ## Closed and open
 
 Closed:
 
-- Both levels pass the full sign-off command and its release bars, with
-  no extra bench and an empty `signoff/pending`.
-- Every project check passes on the final databases, and each of their bad
-  cases fails. The trunk report includes each partition's clock feed, and
-  flat timing joins the top's wire to the partitions'.
-- The top's clock is balanced against each partition's insertion delay,
-  measured at the clock edge that the top delivers to its pin. By flat
-  timing every partition is within 30 ps of the top's registers at every
-  corner, and every stage times the ingress at the specification's 3.0 ns.
-- The hand-off views of both levels are written by `make handoff` and read
-  back by `make handoff-checks`.
+- Both levels pass the full sign-off command and its release bars, with an
+  empty `signoff/pending`, and every project check passes, each with a bad
+  case that fails.
+- The trunk report lists every trunk piece below Metal4 or narrower than
+  the trunk rule, and both lists are empty. Each partition feed lands on
+  the partition's clock pin from Metal5 at full width.
+- `scan_en` is timed in shift mode at both levels, on both edges and at
+  every corner.
+- The partition's fast view agrees with flat timing at the boundary.
 - Four of the five surviving mutants are proved to change no output.
 
 Open:
 
-- Top mutant 17 (`u_beam2`'s block parity) stays a survivor, with neither
-  a test nor a proof. It changes `res_data` only for an ingress pattern
-  that breaks the rule of 96 valid cycles a frame (*Surviving mutants*).
-- The cadence check compares each frame with the first and counts no
+- Top mutant 17 (`u_beam2`'s block parity) stays a survivor. It changes
+  `res_data` only for an ingress pattern that breaks the rule of 96 valid
+  cycles a frame (*Surviving mutants*), and the cadence check counts no
   samples, so such a pattern raises no cadence error (design review C10).
-- The partition is 1.8 times its planned size, and the 12-bit datapath
-  leaves an error of about 5.7 LSB rms (*Talus-DPC specification*,
-  datapath accuracy).
+- The partition is 1.8 times its planned 17,500 instances in logic cells
+  and 2.4 times in placed cells without fill, and the 12-bit datapath
+  leaves an error of about 5.7 LSB rms
+  (*Talus-DPC specification*, datapath accuracy).
+- The release run from a fresh clone of a76cb12 had not finished when these records were written (*Release notes*).
 - The thin margins and the other limits are listed in *Talus-DPC
   integration notes* and the release notes.
 
@@ -121,6 +103,7 @@ holds every result and is rebuilt by `make` from the committed files.
 | `make synth` | Netlists of both levels |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command on both levels and the project's own checks; hours, outside CI |
 | `make project-checks` | Scan flush, clock-path slew, clock trunks, TopMetal2 spacing and flat timing on the final databases, each with a bad case that must fail |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, pin file and timing reports of both levels in `build/handoff/`, from the final databases |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, pin file, timing and trunk reports of both levels in `build/handoff/`, from the final databases |
 | `make handoff-checks` | Every hand-off view read back and the committed pin order files against each level's LEF, each with its bad case |
+| `make instance-counts` | Placed instances of each level and of the whole block by kind |
 | `make help` | The flow's other targets |
