@@ -43,7 +43,7 @@ each level and mode in [Sign-off figures by level and mode](runs/figures.rst).
 | Top outline | at most 12,227,000 um2 (bounding box) | 4639.36 x 2635.34 um, 12,226,291 um2, less a 1579.84 x 1137.54 um notch | `talus_dpc.full` (goal) |
 | Setup, slow aged corner, 7.5 ns | no negative slack | partition +0.126 ns, top +0.222 ns | both `.full` |
 | Hold, every corner and mode | no negative slack | partition +0.069 ns, top +0.080 ns (fast) | both `.full` |
-| Scan enable in shift, every corner | no negative slack | setup +17.38 ns partition, +19.84 ns top; hold +0.274 ns partition, +0.280 ns top (fast) | both `.full` |
+| Scan enable in shift, every corner | no negative slack | setup +17.38 ns partition, +19.84 ns top; hold +0.274 ns partition, +0.280 ns top (fast) | extraction of both `.full` (*Scan enable timing*) |
 | Flat timing, joined parasitics | no negative slack | setup +0.214 ns (slow aged), hold +0.069 ns (fast) | `make check-flat-timing` |
 | Transition | 0.8 ns | 0.750 ns partition, 0.709 ns top (slow aged) | both `.full` |
 | Clock slew at the registers, typical | 150 ps | 65 ps partition, 98 ps top | both `.full` |
@@ -79,7 +79,9 @@ Open:
   and 2.4 times in placed cells without fill, and the 12-bit datapath
   leaves an error of about 5.7 LSB rms
   (*Talus-DPC specification*, datapath accuracy).
-- The release run from a fresh clone of a76cb12 had not finished when these records were written (*Release notes*).
+- The release run from a fresh clone rebuilt the partition byte for byte
+  and stopped at its record comparison, so the top's is open (*Release
+  notes*).
 - The thin margins and the other limits are listed in *Talus-DPC
   integration notes* and the release notes.
 
