@@ -278,11 +278,11 @@ every minimum delay is 0.
 Both modes share the rest: cell and net derates of 0.95 early and 1.05
 late, a 20 fF load on every output, a 0.8 ns transition limit and 0.35 ns
 on clock paths. The crossings between ``clk`` and ``reg_clk`` keep a
-7.5 ns maximum delay and no hold check, counted from the registers. In
-functional mode ``scan_en`` and ``test_mode`` are 0 by case analysis. In
-shift mode ``test_mode`` is 1 and ``scan_en`` is free, so both of its edges
-are timed, against ``clk`` for chains 0 to 3 and against ``reg_clk`` with
-the same 10 ns budget for chain 4. The partition's pins are registered on
+7.5 ns maximum delay and no hold check, counted in shift mode from the
+registers. In functional mode ``scan_en`` and ``test_mode`` are 0 by case
+analysis. In shift mode ``test_mode`` is 1 and ``scan_en`` is free, so both
+of its edges are timed, against ``clk`` for chains 0 to 3 and against
+``reg_clk`` with the same 10 ns budget for chain 4. The partition's pins are registered on
 both sides, and its own constraints give each side 4.5 ns of the period.
 In shift the partition gives ``scan_en`` 15 ns, the top's 10 ns and about
 3 ns of the top's route to the partition pin.
