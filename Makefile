@@ -184,7 +184,7 @@ BEAM_INSERTION := $(foreach corner,slow typ fast,$(BEAM)/insertion_$(corner).jso
 
 # $(call beam_view,CORNER,EXTRA_OUTPUT)
 define beam_view
-$(call openroad_stage,$(BEAM),abstract_$(1),flow/abstract.tcl,$(BEAM)/final.odb $(BEAM_SETUP) flow/extract.tcl,$(BEAM)/dpc_beam_$(1).lib $(BEAM)/insertion_$(1).json $(2),DESIGN=dpc_beam CORNER=$(1))
+$(call openroad_stage,$(BEAM),abstract_$(1),flow/abstract.tcl,$(BEAM)/final.odb $(BEAM_SETUP) flow/extract.tcl flow/timing_views.tcl,$(BEAM)/dpc_beam_$(1).lib $(BEAM)/insertion_$(1).json $(2),DESIGN=dpc_beam CORNER=$(1))
 endef
 
 .PHONY: beam-abstract

@@ -12,34 +12,9 @@ source $flow_dir/setup.tcl
 source $flow_dir/extract.tcl
 
 # CONSTRAINTS
-# The views are written from a copy of the functional constraints without
-# set_driving_cell, because write_timing_model would count the clock port's
-# driving cell into every arc. scan_en and test_mode are left free so that
-# the view keeps the scan and test arcs that the top's shift mode times.
-# The fast view also goes without set_load. write_timing_model keeps that
-# load in each clock-to-output delay and the top adds its own through the
-# table, so the output buffer is charged twice, which is optimistic at the
-# hold corner. The slow and typical views keep it, as it only adds
-# pessimism to setup.
-set dropped {set_driving_cell}
-if {$corner eq "fast"} {
-  lappend dropped set_load
-}
-set sdc $build_dir/abstract_$corner.sdc
-set channel [open constraints/$design/func.sdc]
-set lines [split [read $channel] "\n"]
-close $channel
-set channel [open $sdc w]
-foreach line $lines {
-  if {[lindex [split [string trim $line]] 0] ni $dropped} {
-    puts $channel $line
-  }
-}
-close $channel
-set ::clock_tree_built 1
-read_sdc $sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
+# The view's copy of the functional constraints (timing_views.tcl).
+source $flow_dir/timing_views.tcl
+view_constraints constraints/$design/func.sdc $build_dir/abstract_$corner.sdc $corner
 
 # PARASITICS
 file mkdir $build_dir/spef_$corner
@@ -104,65 +79,9 @@ set view $build_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $view
 
 # EARLY CLOCK-TO-OUTPUT
-# write_timing_model writes one clock-to-output arc per output from the late
-# arrivals. Even without derates these are slower than the early ones,
-# because late timing reads the upper end of the kit's pin capacitance
-# ranges. The fast view is moved to the early arrivals for hold. Its setup
-# then reads optimistic by the same amount, and the flow times setup at the
-# slow corner.
-proc output_arrival {port side edge} {
-  set path [lindex [find_timing_paths -to $port -path_delay ${side}_$edge] 0]
-  if {$path eq ""} {
-    error "abstract: no clocked arrival at [get_full_name $port] ($side $edge)"
-  }
-  return [expr {[$path data_arrival_time] * 1e9}]
-}
+# The fast view is moved to the early arrivals for hold (timing_views.tcl).
 if {$corner eq "fast"} {
-  unset_timing_derate
-  set shifts {}
-  foreach port [all_outputs] {
-    foreach edge {rise fall} {
-      set early [output_arrival $port min $edge]
-      set late [output_arrival $port max $edge]
-      dict set shifts [get_full_name $port] $edge [expr {$early - $late}]
-    }
-  }
-
-  set channel [open $view]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set pin ""
-  set type ""
-  set table ""
-  set moved 0
-  set spread 0.0
-  set rewritten {}
-  foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-      set type ""
-    }
-    regexp {^\s*timing_type : (\w+);} $line -> type
-    regexp {^\s*(\w+)\((?:scalar|template_\d+)\) \{} $line -> table
-    if {$type eq "rising_edge" && $table in {cell_rise cell_fall}
-        && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
-      if {![dict exists $shifts $pin]} {
-        error "abstract: the clock-to-output arc of $pin has no arrival"
-      }
-      set shift [dict get $shifts $pin [string range $table 5 end]]
-      set values [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}]
-      set line "$head[join $values ,]$tail"
-      set spread [expr {min($spread, $shift)}]
-      incr moved
-    }
-    lappend rewritten $line
-  }
-  if {$moved != 2 * [llength [all_outputs]]} {
-    error "abstract: $moved clock-to-output tables moved for [llength [all_outputs]] outputs"
-  }
-  set channel [open $view w]
-  puts -nonewline $channel [join $rewritten "\n"]
-  close $channel
-  puts "abstract: $corner clock-to-output moved to the early arrivals in $moved tables, by up to [format %.1f [expr {-$spread * 1000}]] ps"
+  move_to_early_outputs $view abstract
 }
 
 # CLOCK PIN WINDOW

@@ -67,7 +67,7 @@ $(call handoff_openroad,$(1),spef,flow/handoff/spef.tcl,$(BUILD)/$(1)/final.odb 
   ODB=$(BUILD)/$(1)/final.odb OUT_MAX=$(HANDOFF)/$(1)/$(1)_max.spef OUT_NOM=$(HANDOFF)/$(1)/$(1)_nom.spef OUT_MIN=$(HANDOFF)/$(1)/$(1)_min.spef)
 $(foreach corner,$(HANDOFF_CORNERS),
 $(call handoff_openroad,$(1),liberty_$(corner),flow/handoff/liberty.tcl,\
-  $(call handoff_session_inputs,$(1),$(corner)) constraints/$(1)/func.sdc scripts/handoff_liberty.py,\
+  $(call handoff_session_inputs,$(1),$(corner)) constraints/$(1)/func.sdc flow/timing_views.tcl scripts/handoff_liberty.py,\
   $(call handoff_lib,$(1),$(corner)),$(call handoff_session_env,$(1),$(corner)) OUT=$(HANDOFF)/work/$(1)/timing_model_$(corner).lib,\
   $(PYTHON) scripts/handoff_liberty.py --power VDD --ground VSS $(HANDOFF)/work/$(1)/timing_model_$(corner).lib $(call handoff_lib,$(1),$(corner))))
 $(foreach mode,$(HANDOFF_MODES),
@@ -139,9 +139,10 @@ check-handoff-bad:
 	head -n 200 $(call handoff_lib,dpc_beam,typ) > $(HANDOFF_BAD)/dpc_beam_$(LIBRARY_CORNER_typ).lib
 	awk '/^  PIN scan_out\[0\]$$/ {skip = 1} !skip {print} /^  END scan_out\[0\]$$/ {skip = 0}' \
 	  $(HANDOFF)/dpc_beam/dpc_beam.lef > $(HANDOFF_BAD)/dpc_beam.lef
+	head -n -1 $(HANDOFF)/dpc_beam/dpc_beam_trunks.txt > $(HANDOFF_BAD)/dpc_beam_trunks.txt
 	$(call handoff_case,views,$(call check_handoff_command,dpc_beam,$(HANDOFF_BAD)/views,\
-	  --only lef liberty netlist pins --replace $(HANDOFF_BAD)/dpc_beam.lef $(HANDOFF_BAD)/dpc_beam_$(LIBRARY_CORNER_typ).lib \
-	  $(HANDOFF_BAD)/absent/dpc_beam_pins.csv))
+	  --only lef liberty netlist pins trunks --replace $(HANDOFF_BAD)/dpc_beam.lef $(HANDOFF_BAD)/dpc_beam_$(LIBRARY_CORNER_typ).lib \
+	  $(HANDOFF_BAD)/absent/dpc_beam_pins.csv $(HANDOFF_BAD)/dpc_beam_trunks.txt))
 	ODB=$(BUILD)/talus_dpc/final.odb OUT=$(HANDOFF_BAD)/talus_dpc.lef openroad -exit -no_init tests/cases/handoff/raw_abstract.tcl \
 	  > $(HANDOFF_BAD)/raw_abstract.log 2>&1 || { tail -n 5 $(HANDOFF_BAD)/raw_abstract.log; exit 1; }
 	$(call handoff_case,outline,$(call check_handoff_command,talus_dpc,$(HANDOFF_BAD)/outline,\

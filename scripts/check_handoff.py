@@ -8,7 +8,8 @@
 The LEF and the netlists are read by openroad, the Liberty, the netlist with
 its constraints and the parasitics by sta, the GDS by klayout. Each mode's
 constraints, timed with the maximum extraction and the aged views, must give
-the worst slack of the mode's aged timing report. A view that is missing,
+the worst slack of the mode's aged timing report. The trunk report must be
+whole, with as many rows as its verdict lists. A view that is missing,
 empty, unreadable or at odds with another view fails, and so does a tool
 that warns, fails or stops early. Exits 1 on any failure.
 """
@@ -23,7 +24,7 @@ from pathlib import Path
 CORNERS = ["slow_1p08V_125C_aged", "slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODES = ["func", "shift"]
 RC_CORNERS = ["max", "nom", "min"]
-GROUPS = ["gds", "lef", "liberty", "netlist", "spef", "sdc", "pins", "timing"]
+GROUPS = ["gds", "lef", "liberty", "netlist", "spef", "sdc", "pins", "timing", "trunks"]
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 FILL_DATATYPE = 22
 EMPTY_CELLS = ("RM_IHPSG13_1P_BITKIT_16x2_", "RM_IHPSG13_2P_BITKIT_16x2_")
@@ -43,6 +44,7 @@ def view_paths(level, folder):
         "sdc": [folder / f"{level}_{mode}.sdc" for mode in MODES],
         "pins": [folder / f"{level}_pins.csv"],
         "timing": [folder / "timing" / f"{level}_{mode}_{corner}.rpt" for mode in MODES for corner in CORNERS],
+        "trunks": [folder / f"{level}_trunks.txt"],
     }
 
 
@@ -549,6 +551,45 @@ def check_timing(results, path, level, mode, corner):
         results.settle(path.name, f"setup WNS {worst['setup']} ns, hold WNS {worst['hold']} ns")
 
 
+TRUNK_COLUMNS = ["level", "port", "net", "layer", "kind", "length_um", "width_um", "nearest_pin", "pin_kind", "distance_um", "note"]
+TRUNK_FIGURES = re.compile(r"^check_clock_trunks: (\S+) (\d+) trunk nets, ([0-9.]+) um of trunk wire, ([0-9.]+) um of it below Metal4")
+TRUNK_COUNTED = re.compile(r"^check_clock_trunks: (\S+) counted, not listed: ")
+TRUNK_SUMMARY = re.compile(r"^check_clock_trunks: (\S+) (PASS|FAIL), (\d+) listed")
+
+
+def check_trunks(results, path, level):
+    """The trunk report as check_clock_trunks.py writes it: the column header,
+    one row of the level for each listed piece, then its figures, its counts
+    and its verdict, which must agree with the rows."""
+    lines = path.read_text(errors="replace").splitlines()
+    failures = []
+    if not lines or lines[0].split() != TRUNK_COLUMNS:
+        failures.append("the first line is not the column header")
+    tail = [TRUNK_FIGURES.match(line) for line in lines[-3:-2]] + [TRUNK_COUNTED.match(line) for line in lines[-2:-1]] \
+        + [TRUNK_SUMMARY.match(line) for line in lines[-1:]]
+    if len(lines) < 4 or not all(tail):
+        failures.append("it does not end in the figures, counts and verdict lines")
+    else:
+        figures, counted, summary = tail
+        rows = lines[1:-3]
+        if {figures.group(1), counted.group(1), summary.group(1)} != {level}:
+            failures.append("its summary lines name another level")
+        if int(figures.group(2)) == 0:
+            failures.append("no trunk nets")
+        listed = int(summary.group(3))
+        if len(rows) != listed:
+            failures.append(f"{len(rows)} rows for {listed} listed")
+        if (summary.group(2) == "PASS") != (listed == 0):
+            failures.append(f"verdict {summary.group(2)} with {listed} listed")
+        strays = [row for row in rows if row.split()[:1] != [level]]
+        if strays:
+            failures.append(f"{len(strays)} rows do not start with the level, the first: {strays[0][:80]}")
+    for failure in failures:
+        results.fail(path.name, failure)
+    if not failures:
+        results.settle(path.name, f"{figures.group(2)} trunk nets, {listed} pieces listed, verdict {summary.group(2)}")
+
+
 def main():
     if len(sys.argv) == 3 and sys.argv[1] == "--dump":
         request = json.loads(Path(sys.argv[2]).read_text())
@@ -659,7 +700,7 @@ def main():
             if have(path):
                 check_spef(results, path, args, netlist, args.work)
 
-    # PIN ORDER AND REPORTS
+    # PIN ORDER, REPORTS AND TRUNK LIST
     for path in views.get("pins", []):
         if have(path):
             check_pins(results, path, lef_pins)
@@ -667,6 +708,9 @@ def main():
         for path, (mode, corner) in zip(views["timing"], [(mode, corner) for mode in MODES for corner in CORNERS]):
             if have(path):
                 check_timing(results, path, args.level, mode, corner)
+    for path in views.get("trunks", []):
+        if have(path):
+            check_trunks(results, path, args.level)
 
     checked = sum(len(paths) for paths in views.values())
     failed = len(results.failed)
