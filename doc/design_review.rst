@@ -363,3 +363,23 @@ for release 1.2, whose RTL is unchanged. C10 stays open.
      - Release run 1.2 on a fresh clone of a76cb12: the partition's GDS, DEF,
        netlist, LEF and timing views are byte for byte those of the
        recorded build.
+   * - C16
+     - The hand-off fast Liberty views kept the optimism of C14
+     - medium
+     - The hand-off views were written by a script of their own, which kept
+       the 20 fF output load and the late arcs in the fast view, so a chip
+       team timing hold at either level's outputs with it read up to 60 ps
+       too much slack (C14). The early move of the partition's timing view
+       also took both arrivals from any start point: at the top's
+       ``reg_irq`` the late one came from the input ``test_mode``, 5.25 ns
+       after the register's.
+     - One set of procedures (``flow/timing_views.tcl``) writes the
+       partition's timing views and the hand-off views. Their fast views
+       drop the output load and move each clock-to-output arc by the early
+       minus the late arrival from the arc's own clock, with paths from
+       input ports cut.
+     - ``make handoff`` at 92d688d on the databases of a76cb12: the
+       partition's timing views are byte for byte those of a76cb12, its
+       hand-off fast view equals them in every table, and the top's moves
+       its arcs by up to 0.58 ns (*Talus-DPC integration notes*, partition
+       views at the boundary).

@@ -474,7 +474,7 @@ insertion delays that the view carries for the top's clock balance do not
 enter the path.
 
 From release 1.2 the fast view is written without the output load and
-from the early arrivals (``flow/abstract.tcl``). Retimed with such a view,
+from the early arrivals (``flow/timing_views.tcl``). Retimed with such a view,
 the top of 8740bf9 reads the same path at +0.028 ns against flat timing's
 +0.033 ns,
 and it becomes the top's worst hold path at the fast corner. Over the 100
@@ -493,10 +493,21 @@ inputs, and the scan chain from ``u_beam2`` into ``u_beam3`` is at +0.345
 ns in the view against +0.180 ns flat. Flat timing is therefore the check
 for paths into the partitions.
 
-The partition's hand-off Liberty views (``build/handoff/dpc_beam/``) are
-written by a session of their own and still keep the output load and the
-late arcs at every corner, so their fast view carries the optimism above.
-The top's sign-off and flat timing do not read them.
+The hand-off Liberty views of both levels (``build/handoff/LEVEL/``) are
+written by the same procedures as the partition's timing views
+(``flow/timing_views.tcl``): the fast view without the output load and with
+its clock-to-output arcs at the early arrivals. Each arc is moved by the
+early minus the late arrival from its own clock, with paths from input
+ports cut, since the top's ``reg_irq`` otherwise read its late arrival from
+``test_mode`` (5.25 ns after the register's, in a trial of the move without
+the cut). The partition's hand-off fast
+view equals its timing view in every timing table. The top's hand-off fast
+view moves its arcs by up to 0.58 ns, at ``reg_rdata``, where the register
+read multiplexer joins short and long paths, so its setup at the fast
+corner reads that much optimistic. Setup is judged at the slow corner,
+whose views keep the late arcs and the load. These figures are from
+``make handoff`` at 92d688d on the databases of a76cb12; the top's hand-off
+hold at the fast corner stays +0.080 ns there.
 
 Corners and aging
 -----------------

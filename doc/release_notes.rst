@@ -29,6 +29,10 @@ Changes from release 1.1
   partition outputs agrees with flat timing (C14).
 - GDS is written without time stamps, so a rebuild gives the same bytes
   (C15).
+- The hand-off fast Liberty views of both levels are written like the
+  partition's timing view, without the output load and from the early
+  arrivals of each arc's own clock (C16). ``make handoff-checks`` also
+  reads the trunk report back, and its bad case fails a report cut short.
 - The partition's route stage raises the driver of every net over 200 um
   to drive strength 2, after a transition miss on a 222 um net. Both levels
   are rebuilt from their floorplans. The RTL is unchanged.
@@ -54,8 +58,9 @@ Figures
 -------
 
 The databases of release 1.2 are those of a76cb12 at both levels. The
-later commits change documents and records only. Release 1.1's figures are
-given beside them.
+later commits change the scripts of the hand-off views and their check
+(92d688d), which leave the flow's outputs unchanged, and documents and
+records. Release 1.1's figures are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -174,9 +179,12 @@ Known weaknesses
   0.8 ns, the channels 39.84 um against a 40 um limit and the busiest
   channel mouth 55% of its tracks against 60%.
 - The partition's view carries its input checks without the partition's
-  derates, so flat timing is the check for paths into the partitions, and
-  the partition's hand-off Liberty still keeps the output load and late
-  arcs (*Talus-DPC integration notes*, partition views at the boundary).
+  derates, so flat timing is the check for paths into the partitions
+  (*Talus-DPC integration notes*, partition views at the boundary).
+- The fast Liberty views carry one clock-to-output arc an output at its
+  early arrival, so setup at the fast corner reads optimistic by the
+  spread of an output's paths: up to 0.58 ns at the top's ``reg_rdata``.
+  Setup is judged at the slow corner.
 - Mutation check survivors. Partition mutants 25, 95 and 104 and top
   mutant 1 are proved to change no output (``make mutant-proofs``); top
   mutant 17 is not.

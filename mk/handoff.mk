@@ -150,13 +150,15 @@ check-handoff-bad:
 
 # RUN EXCERPTS
 # The summary and the worst setup path of each level, mode and corner, for
-# the run records. HANDOFF_COMMIT names the commit of the databases.
+# the run records. HANDOFF_COMMIT names the commit of the databases, and
+# HANDOFF_VIEWS_COMMIT the later commit whose scripts wrote the views, if any.
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
+HANDOFF_VIEWS_COMMIT ?= $(HANDOFF_COMMIT)
 HANDOFF_EXCERPTS ?= runs/handoff
 
 .PHONY: handoff-excerpts
 handoff-excerpts:
-	$(PYTHON) scripts/handoff_excerpts.py --commit $(HANDOFF_COMMIT) --out $(HANDOFF_EXCERPTS) \
+	$(PYTHON) scripts/handoff_excerpts.py --commit $(HANDOFF_COMMIT) --views-commit $(HANDOFF_VIEWS_COMMIT) --out $(HANDOFF_EXCERPTS) \
 	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(HANDOFF)/$(level)/timing)
 
 .PHONY: handoff-checks

@@ -648,6 +648,16 @@ changed the design are beside this table.
      - -
      - -
      - every check passes and each bad case fails; trunk lists empty (649 and 366 trunk nets); 22 views a level read back; aging costs 0.143 and 0.239 ns; 180,356 placed instances in the block without fill
+   * - handoff views 1.2
+     - 92d688d
+     - both
+     - ``make handoff`` and ``make handoff-checks`` on the databases of a76cb12, after the hand-off fast views were written like the partition's timing view
+     - +0.126, +0.222 (slow aged)
+     - 0
+     - +0.069, +0.080 (fast)
+     - -
+     - -
+     - 23 views a level read back, the trunk report included; the partition's timing views byte-identical to a76cb12's and its hand-off fast view equal to them in every table; the top's hand-off fast view moves its arcs by up to 0.58 ns and its fast setup reads +2.407 ns (+2.320 before)
    * - release-1.2
      - a76cb12
      - both

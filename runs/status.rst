@@ -29,7 +29,9 @@ partitions' registers lie -7 to +42 ps from the top's own by the latest
 arrival at the slow aged corner. The partition's fast view is written
 without the output load and from the early clock-to-output arrivals, so
 the top's hold at the partition outputs agrees with flat timing
-(*Talus-DPC integration notes*, partition views at the boundary).
+(*Talus-DPC integration notes*, partition views at the boundary). From
+92d688d the hand-off fast Liberty of both levels is written by the same
+procedures, and the partition's equals its timing view in every table.
 
 Clock trunks
 ------------

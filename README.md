@@ -66,7 +66,8 @@ Closed:
   the partition's clock pin from Metal5 at full width.
 - `scan_en` is timed in shift mode at both levels, on both edges and at
   every corner.
-- The partition's fast view agrees with flat timing at the boundary.
+- The partition's fast view agrees with flat timing at the boundary, and
+  the hand-off fast Liberty of both levels is written the same way.
 - Four of the five surviving mutants are proved to change no output.
 
 Open:
