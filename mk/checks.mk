@@ -158,3 +158,33 @@ check-tm2-bad:
 	$(call expect_failure,tm2_spacing,$(PYTHON) scripts/check_tm2_spacing.py $(CHECKS)/tm2/bad.gds)
 
 project-checks: check-tm2 check-tm2-bad
+
+# STRICT ANTENNAS
+# Sign-off's antenna check reads each partition as an abstract without gate
+# area, and the kit's deck counts a diode that only a higher metal joins. The
+# kit's deck made strict about diodes runs on each level's GDS, partitions
+# and SRAMs included, and any gate that it reports fails.
+BEAM_FINAL_GDS ?= $(BEAM)/final.gds
+ANTENNA_STRICT = $(PYTHON) scripts/check_antenna_strict.py
+
+.PHONY: check-antenna-strict check-antenna-strict-bad
+check-antenna-strict:
+	status=0; \
+	$(ANTENNA_STRICT) --gds $(BEAM_FINAL_GDS) --top dpc_beam --work $(CHECKS)/antenna/dpc_beam || status=1; \
+	$(ANTENNA_STRICT) --gds $(TOP_FINAL_GDS) --top talus_dpc --work $(CHECKS)/antenna/talus_dpc || status=1; \
+	exit $$status
+
+# An inverter alone, and with a 300 um Metal1 wire that runs into a diode,
+# must pass; the same wire without the diode, or with the diode joined only
+# through Metal2, must fail.
+check-antenna-strict-bad:
+	@mkdir -p $(CHECKS)/antenna/cases $(CHECKS)/cases/check_antenna_strict
+	$(PYTHON) $(CASES)/check_antenna_strict/make_cases.py $(CHECKS)/antenna/cases
+	$(ANTENNA_STRICT) --gds $(CHECKS)/antenna/cases/good.gds --top antenna_case --work $(CHECKS)/antenna/cases/good
+	$(ANTENNA_STRICT) --gds $(CHECKS)/antenna/cases/diode_below.gds --top antenna_case --work $(CHECKS)/antenna/cases/diode_below
+	$(call expect_failure,check_antenna_strict/long_wire,$(ANTENNA_STRICT) --gds $(CHECKS)/antenna/cases/long_wire.gds \
+	  --top antenna_case --work $(CHECKS)/antenna/cases/long_wire)
+	$(call expect_failure,check_antenna_strict/diode_above,$(ANTENNA_STRICT) --gds $(CHECKS)/antenna/cases/diode_above.gds \
+	  --top antenna_case --work $(CHECKS)/antenna/cases/diode_above)
+
+project-checks: check-antenna-strict check-antenna-strict-bad

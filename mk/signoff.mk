@@ -6,7 +6,7 @@
 # Each project check must exist: a missing script fails the target.
 
 SIGNOFF_CHECK_SCRIPTS := scripts/check_scan_flush.py scripts/check_clock_slew.py scripts/check_clock_trunks.py \
-  scripts/check_flat_timing.py scripts/merge_spef.py scripts/check_tm2_spacing.py
+  scripts/check_flat_timing.py scripts/merge_spef.py scripts/check_tm2_spacing.py scripts/check_antenna_strict.py
 
 .PHONY: signoff signoff-beam signoff-top signoff-scripts
 signoff: signoff-beam signoff-top signoff-scripts
