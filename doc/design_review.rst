@@ -283,7 +283,7 @@ Release 1.2 review
 
 Release 1.1 was read again as a chip team reads a hand-off, with
 ``make signoff`` run once on a fresh clone. The findings below were fixed
-for release 1.2, whose RTL is unchanged. C10 stays open.
+for release 1.2, whose RTL is unchanged. C10 and C17 stay open.
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +383,30 @@ for release 1.2, whose RTL is unchanged. C10 stays open.
        hand-off fast view equals them in every table, and the top's moves
        its arcs by up to 0.58 ns (*Talus-DPC integration notes*, partition
        views at the boundary).
+   * - C17
+     - Antennas across the partition edge are checked by no deck that
+       sees them
+     - high
+     - Sign-off's antenna check reads each partition as an abstract
+       without gate area, and the kit's deck counts a protection diode on
+       every layer, even where only a higher metal joins it to the gate.
+       The kit's deck made strict about diodes (``make
+       check-antenna-strict``) reports, on the 1.2 databases, five gates
+       behind partition inputs at the top: ``u_beam0``'s ``hold16447``,
+       ``hold16477``, ``hold16487`` and ``hold16505`` on ``tw_data[1]``,
+       ``[20]``, ``[9]`` and ``[23]`` (799.2, 761.7, 572.6, 390.4) and
+       ``u_beam1``'s ``input15694`` on ``smp_data[20]`` (337.3), each
+       cumulative to Metal4 against 200. The top's diode for each
+       partition input is legalized away from the pin, 44 um on
+       ``tw_data[1]`` and about 300 um on ``smp_data[20]``, and on both
+       nets it joins the wire only through Metal5. The same deck reports
+       two SRAM input gates inside the partition (243.9 and 225.6 to
+       Metal3) and one top hold cell (202.6 to Metal2). The kit's own deck
+       reports nothing on the top's GDS.
+     - Open. The diodes need sites beside the partition pins kept free
+       from placement, so that they join the wire below Metal4, and the
+       partition's nets into its SRAMs a diode of their own; both levels
+       are then rebuilt.
+     - ``make check-antenna-strict``, which fails at c83f697 on the
+       databases of a76cb12; its cases pass a diode joined on Metal1 and
+       fail one joined only through Metal2.

@@ -579,7 +579,11 @@ Known limits
 - DRC does not check density, and the GDS has no metal fill. The SRAMs are
   black boxes in DRC and LVS, and at the top so are the partitions, which
   pass in their own run. The top's antenna check skips the partitions'
-  inputs, whose LEF has no gate area.
+  inputs, whose LEF has no gate area. The kit's deck made strict about
+  diodes (``make check-antenna-strict``) reports five gates behind
+  partition inputs at the top at 337.3 to 799.2 against 200, two SRAM input
+  gates in the partition at 243.9 and 225.6 and one top hold cell at 202.6,
+  on the databases of a76cb12 (*Talus-DPC design review*, C17).
 - Equivalence is proved with ``scan_en`` and ``test_mode`` at 0, without
   the scan outputs. Scan is checked by a flush simulation of every chain.
   There is no ATPG pattern set and no fault coverage figure, and only the

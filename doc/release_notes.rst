@@ -164,6 +164,14 @@ Open
   frame's pattern and counts no samples, so a host that sends 95 or 97
   valid cycles a frame gets no cadence error and corrupted results
   (design review C10).
+- Antennas across the partition edge (design review C17). The kit's deck
+  made strict about diodes (``make check-antenna-strict``, part of ``make
+  project-checks`` from c83f697) fails on the 1.2 databases: five gates
+  behind partition inputs at the top reach 337.3 to 799.2 against 200,
+  because their diodes were legalized away from the pins and join the
+  wire only through Metal5, and two SRAM input gates in the partition
+  (243.9, 225.6) and one top hold cell (202.6) exceed it too. Sign-off's
+  antenna check and the kit's own deck pass both levels.
 - The memory arrays have no test access, and no ATPG pattern set or fault
   coverage figure exists.
 - No dynamic IR drop or electromigration analysis has been run, and the

@@ -658,6 +658,16 @@ changed the design are beside this table.
      - -
      - -
      - 23 views a level read back, the trunk report included; the partition's timing views byte-identical to a76cb12's and its hand-off fast view equal to them in every table; the top's hand-off fast view moves its arcs by up to 0.58 ns and its fast setup reads +2.407 ns (+2.320 before)
+   * - antenna strict
+     - c83f697
+     - both
+     - ``make check-antenna-strict`` and its cases on the databases of a76cb12; the kit's own ``antenna.drc`` once on the top's GDS beside it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - FAIL: partition 4 gate shapes at 2 SRAM input pins (243.9, 225.6); top 16 shapes: those, 5 gates behind partition inputs (799.2, 761.7, 572.6, 390.4, 337.3) and one hold cell (202.6); the cases pass and fail as meant; the kit's deck reports nothing on the top (12 min, the strict deck 12 min on the top and 6 on the partition)
    * - release-1.2
      - a76cb12
      - both

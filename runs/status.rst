@@ -19,6 +19,17 @@ global route estimate had read at half its extracted capacitance. The top
 does the same, and its detailed route runs up to six antenna repair
 rounds.
 
+Strict antennas
+---------------
+
+From c83f697 ``make project-checks`` runs the kit's antenna deck made strict
+about diodes on both levels' GDS (``make check-antenna-strict``). On the
+databases of a76cb12 it fails: five gates behind partition inputs at the
+top (337.3 to 799.2 against 200), whose diodes were legalized away from the
+pins and join the wire only through Metal5, two SRAM input gates in the
+partition (243.9, 225.6) and one top hold cell (202.6). Sign-off's antenna
+check and the kit's own deck pass both levels (design review C17).
+
 Clock balance and flat timing
 -----------------------------
 

@@ -59,8 +59,9 @@ each level and mode in [Sign-off figures by level and mode](runs/figures.rst).
 Closed:
 
 - Both levels pass the full sign-off command and its release bars, with an
-  empty `signoff/pending`, and every project check passes, each with a bad
-  case that fails.
+  empty `signoff/pending`, and every project check of release 1.2 passes,
+  each with a bad case that fails. The strict antenna check added after it
+  does not (see Open).
 - The trunk report lists every trunk piece below Metal4 or narrower than
   the trunk rule, and both lists are empty. Each partition feed lands on
   the partition's clock pin from Metal5 at full width.
@@ -83,6 +84,12 @@ Open:
 - The release run from a fresh clone rebuilt the partition byte for byte
   and stopped at its record comparison, so the top's is open (*Release
   notes*).
+- The strict antenna check (`make check-antenna-strict`) fails on the 1.2
+  databases, so `make project-checks` and `make signoff` fail: five gates
+  behind partition inputs at the top reach up to 799 against 200, as their
+  diodes join the wire only through Metal5, and three gates elsewhere
+  exceed 200 slightly (design review C17). Sign-off's antenna check and
+  the kit's deck pass.
 - The thin margins and the other limits are listed in *Talus-DPC
   integration notes* and the release notes.
 
@@ -105,7 +112,7 @@ holds every result and is rebuilt by `make` from the committed files.
 | `make mutant-proofs` | The tests and proofs for the surviving mutants |
 | `make synth` | Netlists of both levels |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command on both levels and the project's own checks; hours, outside CI |
-| `make project-checks` | Scan flush, clock-path slew, clock trunks, TopMetal2 spacing and flat timing on the final databases, each with a bad case that must fail |
+| `make project-checks` | Scan flush, clock-path slew, clock trunks, TopMetal2 spacing, flat timing and strict antennas on the final databases, each with a bad case that must fail |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, pin file, timing and trunk reports of both levels in `build/handoff/`, from the final databases |
 | `make handoff-checks` | Every hand-off view read back and the committed pin order files against each level's LEF, each with its bad case |
 | `make instance-counts` | Placed instances of each level and of the whole block by kind |
