@@ -360,9 +360,10 @@ for release 1.2, whose RTL is unchanged. C10 and C17 stay open.
      - The GDS carried write times in its library and cell headers, so a
        rebuild differed although KLayout found the layouts identical.
      - The stream step writes no time stamps.
-     - Release run 1.2 on a fresh clone of a76cb12: the partition's GDS, DEF,
-       netlist, LEF and timing views are byte for byte those of the
-       recorded build.
+     - Release run 1.2 on a fresh clone of 92d688d: both levels' GDS, DEF
+       and netlists, the partition's LEF and timing views and every
+       hand-off view are byte for byte those of the recorded build, the
+       SPEF apart from its date.
    * - C16
      - The hand-off fast Liberty views kept the optimism of C14
      - medium

@@ -144,19 +144,22 @@ records. Release 1.1's figures are given beside them.
 Release run
 -----------
 
-A fresh clone of a76cb12 with an empty build folder ran ``make signoff``
-at eight threads. It rebuilt the partition's final DEF, netlist, LEF,
-timing views and GDS byte for byte, GDS included now that it carries no
-time stamps. Its sign-off of the partition then failed only the record
-comparison, since a76cb12 does not carry the records of release 1.2, and
-``make signoff`` stopped before the top. The release run on the commit
-that carries these notes has not been made, so the top's rebuild from a
-fresh clone and the comparison of its views are open.
+A fresh clone of 92d688d with an empty build folder and an empty HOME ran
+``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight
+threads in 99 minutes, and all three passed: both levels SIGNOFF PASS,
+every project check of that commit, and every hand-off view read back. It
+rebuilt both levels' synthesized and final netlists, DEF and GDS, the
+partition's LEF and timing views and every hand-off view byte for byte,
+GDS included now that it carries no time stamps; the SPEF differs in its
+*DATE line only. Every sign-off figure equals the recorded runs' but the
+simulations' run times. 92d688d differs from a76cb12 in the scripts of the
+hand-off views and in documents and records. An earlier fresh clone of
+a76cb12 had rebuilt the partition byte for byte and stopped at its record
+comparison, as that commit does not carry the records of release 1.2.
 
 Open
 ----
 
-- The release run of the top from a fresh clone (see above).
 - Top mutant 17 (``u_beam2``'s block parity) is a survivor, with neither a
   test nor a proof. It changes ``res_data`` only outside the rule of 96
   valid cycles a frame.

@@ -668,7 +668,7 @@ changed the design are beside this table.
      - -
      - -
      - FAIL: partition 4 gate shapes at 2 SRAM input pins (243.9, 225.6); top 16 shapes: those, 5 gates behind partition inputs (799.2, 761.7, 572.6, 390.4, 337.3) and one hold cell (202.6); the cases pass and fail as meant; the kit's deck reports nothing on the top (12 min, the strict deck 12 min on the top and 6 on the partition)
-   * - release-1.2
+   * - release-1.2 (a76cb12)
      - a76cb12
      - both
      - a fresh clone with an empty build folder, ``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight threads
@@ -678,3 +678,13 @@ changed the design are beside this table.
      - -
      - -
      - the partition's DEF, netlist, LEF, timing views and GDS byte-identical to the recorded build; its sign-off failed only ``record``, since a76cb12 does not carry the 1.2 records, and ``make signoff`` stopped before the top; the top and the hand-off were not rebuilt from the clone
+   * - release-1.2
+     - 92d688d
+     - both
+     - a fresh clone with an empty build folder and an empty HOME, ``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight threads (99 min, beside other runs)
+     - +0.126, +0.222
+     - 0
+     - +0.069, +0.080 (fast)
+     - 0
+     - 0
+     - all three exit 0: both levels SIGNOFF PASS, every project check of 92d688d passes and each bad case fails, 23 views a level read back; the synthesized and final netlists, DEF, GDS, the partition's LEF and timing views and every hand-off view byte-identical to the recorded build, the SPEF apart from its *DATE line; every sign-off figure equal but the simulations' run times

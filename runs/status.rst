@@ -7,11 +7,15 @@ Sign-off
 Release 1.2 rebuilds both levels at a76cb12 from their floorplans, with
 the RTL unchanged. The partition passes the full sign-off command and its
 release bars (``dpc_beam.full``, ``dpc_beam.release``), and the top
-passes them too (``talus_dpc.full``, ``talus_dpc.release``). Every flow stage was built at eight threads, the project's own
-checks pass on the same databases (``make project-checks``), the hand-off
-views are written and read back, and ``signoff/pending`` is empty. A fresh
-clone of a76cb12 rebuilt the partition byte for byte; the top's release
-run from a fresh clone is open (release notes).
+passes them too (``talus_dpc.full``, ``talus_dpc.release``). Every flow
+stage was built at eight threads, the project's own checks of release 1.2
+pass on the same databases, the hand-off views are written and read back,
+and ``signoff/pending`` is empty. A fresh clone of 92d688d with an empty
+build folder ran ``make signoff``, ``make handoff`` and ``make
+handoff-checks`` in 99 minutes, all passing, and rebuilt both levels and
+every hand-off view byte for byte, the SPEF apart from its date (release
+notes, release run). The strict antenna check added after it fails on
+these databases (below).
 
 The partition's route stage raises the driver of every net over 200 um to
 drive strength 2 (``flow/drivers.tcl``), after a transition miss that the

@@ -29,8 +29,11 @@ This is release 1.2 ([Release notes](doc/release_notes.rst)). Its figures
 come from the full sign-off runs `dpc_beam.full` and `talus_dpc.full` on
 the databases of a76cb12, the release runs `dpc_beam.release` and
 `talus_dpc.release` on the same databases, and the project's checks on
-them. The runs are listed in [Runs](runs/runs.rst), and the figures of
-each level and mode in [Sign-off figures by level and mode](runs/figures.rst).
+them. A fresh clone of 92d688d rebuilt both levels and every hand-off view
+byte for byte and passed `make signoff`, `make handoff` and `make
+handoff-checks` (run `release-1.2`). The runs are listed in
+[Runs](runs/runs.rst), and the figures of each level and mode in [Sign-off
+figures by level and mode](runs/figures.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,9 +84,6 @@ Open:
   and 2.4 times in placed cells without fill, and the 12-bit datapath
   leaves an error of about 5.7 LSB rms
   (*Talus-DPC specification*, datapath accuracy).
-- The release run from a fresh clone rebuilt the partition byte for byte
-  and stopped at its record comparison, so the top's is open (*Release
-  notes*).
 - The strict antenna check (`make check-antenna-strict`) fails on the 1.2
   databases, so `make project-checks` and `make signoff` fail: five gates
   behind partition inputs at the top reach up to 799 against 200, as their
