@@ -30,6 +30,79 @@ proc add_diode {net x y} {
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
 }
+# A diode beside a partition input must join the wire below the layer that
+# carries it to the pin, so it takes the free row site nearest the pin
+# outside the partition's halo and is held there (FIRM): the legalizer moves
+# the cells it covers instead. Legalized from the pin's side with the full
+# reach, diodes had landed up to 300 um away and joined through Metal5.
+set diode_sites {}
+proc site_free {x0 y0 x1 y1} {
+  global block diode_sites
+  foreach site $diode_sites {
+    lassign $site a b c d
+    if {$x0 < $c && $a < $x1 && $y0 < $d && $b < $y1} {
+      return 0
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1} {
+      return 0
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    if {$x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+proc add_pin_diode {net east y} {
+  global block diode_master diode_sites diodes
+  set width [$diode_master getWidth]
+  set height [$diode_master getHeight]
+  set start [expr {$east + [ord::microns_to_dbu 2.0]}]
+  # rows by distance from the pin, then columns outward from the edge
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $start || [$box xMin] > $start + [ord::microns_to_dbu 45]} {
+      continue
+    }
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend rows [list [expr {abs($centre - $y)}] $row]
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    lassign $entry distance row
+    if {$distance > [ord::microns_to_dbu 20]} {
+      break
+    }
+    set box [$row getBBox]
+    set pitch [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set first [expr {$origin + int(ceil(double(max($start, [$box xMin]) - $origin) / $pitch)) * $pitch}]
+    for {set x $first} {$x + $width <= [$box xMax] && $x < $start + [ord::microns_to_dbu 45]} {incr x $pitch} {
+      if {[site_free $x [$box yMin] [expr {$x + $width}] [expr {[$box yMin] + $height}]]} {
+        set diode [odb::dbInst_create $block $diode_master "partition_diode_[incr diodes]"]
+        $diode setOrient [$row getOrient]
+        $diode setLocation $x [$box yMin]
+        $diode setPlacementStatus FIRM
+        [$diode findITerm A] connect $net
+        lappend diode_sites [list $x [$box yMin] [expr {$x + $width}] [expr {[$box yMin] + $height}]]
+        return $diode
+      }
+    }
+  }
+  error "diodes: no free site within 20 um of a partition pin at [ord::dbu_to_microns $y] um ([$net getName])"
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "dpc_beam"} {
     continue
@@ -41,7 +114,8 @@ foreach inst [$block getInsts] {
       continue
     }
     if {[$iterm isInputSignal]} {
-      add_diode $net [expr {$east + 6000}] [[$iterm getBBox] yMin]
+      set pin_box [$iterm getBBox]
+      set diode [add_pin_diode $net $east [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
       continue
     }
     foreach load [$net getITerms] {
@@ -52,7 +126,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "diodes: $diodes beside partition pins and the gates they drive"
+puts "diodes: $diodes beside partition pins and the gates they drive, [llength $diode_sites] of them held on sites beside the pins"
 global_connect
 
 # WEAK DRIVERS ON LONG NETS
