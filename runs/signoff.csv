@@ -19,17 +19,17 @@ talus_dpc,bench_beam_samples_per_256,96
 talus_dpc,bench_cycles,79935
 talus_dpc,bench_latency_max_cycles,842
 talus_dpc,bench_latency_min_cycles,842
-talus_dpc,cell_area_um2,251302
+talus_dpc,cell_area_um2,251323
 talus_dpc,core_area_um2,1.21249e+07
 talus_dpc,die_area_um2,1.22263e+07
 talus_dpc,excepted_endpoints,2537
 talus_dpc,exceptions,17
-talus_dpc,hold_slack_ns,0.080223
+talus_dpc,hold_slack_ns,0.080924
 talus_dpc,latency_spread_cycles,0
 talus_dpc,max_delays_ns,7.5
 talus_dpc,period_ns,7.5
-talus_dpc,power_mw,309.343
-talus_dpc,setup_slack_ns,0.221553
+talus_dpc,power_mw,309.333
+talus_dpc,setup_slack_ns,0.287035
 talus_dpc,synth_cells,3944
 talus_dpc,timed_endpoints,12760
-talus_dpc,wire_length_um,1.80512e+06
+talus_dpc,wire_length_um,1.79975e+06
