@@ -112,8 +112,10 @@ check-flat-timing:
 # first takes 7 ns of the 7.5 ns cycle as setup uncertainty. The second
 # leaves out the top's wire of a twiddle broadcast net, so that its driver is
 # partly annotated, and reads a list of unannotated drivers without the input
-# SRAM's. The third puts 1 Mohm in series with the same wire at the partition
-# pin, which fails only if the partition's flop sees the top's wire.
+# SRAM's. The third puts 10 Mohm in series with the same wire at the
+# partition pin, which fails only if the partition's flop sees the top's wire:
+# about 30 ns into the partition's input, where 1 Mohm (about 3 ns) stopped
+# failing once the top buffered that net.
 .PHONY: check-flat-timing-bad
 check-flat-timing-bad:
 	$(call expect_failure,check_flat_timing,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
@@ -123,7 +125,7 @@ check-flat-timing-bad:
 	$(call expect_failure,check_flat_timing/dropped_wire,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
 	  --top-spef $(CHECKS)/cases/flat_dropped.spef --unannotated $(CASES)/check_flat_timing/dropped_wire/unannotated.txt \
 	  --work $(CHECKS)/cases/flat_dropped)
-	$(PYTHON) $(CASES)/check_flat_timing/edit_top_spef.py $(FLAT_CASE) --add-ohms 1e6 $(CHECKS)/cases/flat_resistive.spef
+	$(PYTHON) $(CASES)/check_flat_timing/edit_top_spef.py $(FLAT_CASE) --add-ohms 1e7 $(CHECKS)/cases/flat_resistive.spef
 	$(call expect_failure,check_flat_timing/resistive_wire,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
 	  --top-spef $(CHECKS)/cases/flat_resistive.spef --work $(CHECKS)/cases/flat_resistive)
 
