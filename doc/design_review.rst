@@ -283,7 +283,8 @@ Release 1.2 review
 
 Release 1.1 was read again as a chip team reads a hand-off, with
 ``make signoff`` run once on a fresh clone. The findings below were fixed
-for release 1.2, whose RTL is unchanged. C10 and C17 stay open.
+for release 1.2, whose RTL is unchanged. C10 stays open, and C17 stays
+open for two SRAM pins inside the partition.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +328,7 @@ for release 1.2, whose RTL is unchanged. C10 and C17 stay open.
        times the scan inputs in the shift window, and the partition's route
        stage raises the drivers of long nets, which took the enable's tree
        from about 21 ns to about 6.7 ns.
-     - Shift mode of both ``.full`` runs: setup +17.38 and +21.95 ns in the partition and +19.84 and +25.97 ns at the top, hold +0.796 and +0.274 ns and +1.048 and +0.280 ns, slow aged and fast (*Scan enable timing*).
+     - Shift mode of both ``.full`` runs at a76cb12: setup +17.38 and +21.95 ns in the partition and +19.84 and +25.97 ns at the top, hold +0.796 and +0.274 ns and +1.048 and +0.280 ns, slow aged and fast; on the top of 180844d +19.79 and +25.95 ns, +1.124 and +0.314 ns (*Scan enable timing*).
    * - C13
      - Sizes were quoted from no run
      - low
@@ -392,7 +393,7 @@ for release 1.2, whose RTL is unchanged. C10 and C17 stay open.
        without gate area, and the kit's deck counts a protection diode on
        every layer, even where only a higher metal joins it to the gate.
        The kit's deck made strict about diodes (``make
-       check-antenna-strict``) reports, on the 1.2 databases, five gates
+       check-antenna-strict``) reports, on the databases of a76cb12, five gates
        behind partition inputs at the top: ``u_beam0``'s ``hold16447``,
        ``hold16477``, ``hold16487`` and ``hold16505`` on ``tw_data[1]``,
        ``[20]``, ``[9]`` and ``[23]`` (799.2, 761.7, 572.6, 390.4) and
@@ -404,10 +405,14 @@ for release 1.2, whose RTL is unchanged. C10 and C17 stay open.
        two SRAM input gates inside the partition (243.9 and 225.6 to
        Metal3) and one top hold cell (202.6 to Metal2). The kit's own deck
        reports nothing on the top's GDS.
-     - Open. The diodes need sites beside the partition pins kept free
-       from placement, so that they join the wire below Metal4, and the
-       partition's nets into its SRAMs a diode of their own; both levels
-       are then rebuilt.
-     - ``make check-antenna-strict``, which fails at c83f697 on the
-       databases of a76cb12; its cases pass a diode joined on Metal1 and
-       fail one joined only through Metal2.
+     - The top holds each partition-input diode on the nearest free row
+       site beside the pin, outside the partition's halo, and the
+       legalizer moves the cells it covers instead. The top was rebuilt
+       from its clock tree (180844d). The two SRAM input gates inside the
+       partition stay open: they need a diode of their own and a rebuild
+       of both levels.
+     - ``make check-antenna-strict`` at 180844d: no gate behind a partition
+       input and no top cell reported at the top, the partition's two SRAM
+       gates (243.9, 225.6) still reported, so the check fails; its cases
+       pass a diode joined on Metal1 and fail one joined only through
+       Metal2.

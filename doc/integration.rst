@@ -502,12 +502,13 @@ ports cut, since the top's ``reg_irq`` otherwise read its late arrival from
 ``test_mode`` (5.25 ns after the register's, in a trial of the move without
 the cut). The partition's hand-off fast
 view equals its timing view in every timing table. The top's hand-off fast
-view moves its arcs by up to 0.58 ns, at ``reg_rdata``, where the register
-read multiplexer joins short and long paths, so its setup at the fast
-corner reads that much optimistic. Setup is judged at the slow corner,
-whose views keep the late arcs and the load. These figures are from
-``make handoff`` at 92d688d on the databases of a76cb12; the top's hand-off
-hold at the fast corner stays +0.080 ns there.
+view moves its arcs by up to 0.61 ns on the top of 180844d (``make
+handoff`` at ad312ca; 0.58 ns on the top of a76cb12 at 92d688d, at
+``reg_rdata``, where the register read multiplexer joins short and long
+paths), so its setup at the fast corner reads that much optimistic. Setup
+is judged at the slow corner, whose views keep the late arcs and the load.
+The top's hand-off hold at the fast corner is +0.081 ns, as in its
+sign-off.
 
 Corners and aging
 -----------------
@@ -562,8 +563,8 @@ Known limits
 - The ``in_valid`` path to the output registers is among the top's
   tightest, because the RTL compares the pin in the cycle it arrives. The
   output registers are clocked 0.2 ns after the others for it.
-- The partitions' registers are clocked -7 to +42 ps from the top's own
-  by the latest arrival in flat timing at the slow aged corner (a76cb12).
+- The partitions' registers are clocked -27 to +17 ps from the top's own
+  by the latest arrival in flat timing at the slow aged corner (180844d).
 - The clock insertion delay is large, and under the 5% derates every port
   path pays part of it. A shallower partition tree was not tried.
 - Flat timing joins the top's wire to the partitions' at their pins. The
@@ -579,11 +580,12 @@ Known limits
 - DRC does not check density, and the GDS has no metal fill. The SRAMs are
   black boxes in DRC and LVS, and at the top so are the partitions, which
   pass in their own run. The top's antenna check skips the partitions'
-  inputs, whose LEF has no gate area. The kit's deck made strict about
-  diodes (``make check-antenna-strict``) reports five gates behind
-  partition inputs at the top at 337.3 to 799.2 against 200, two SRAM input
-  gates in the partition at 243.9 and 225.6 and one top hold cell at 202.6,
-  on the databases of a76cb12 (*Talus-DPC design review*, C17).
+  inputs, whose LEF has no gate area; the top holds a diode on a site
+  beside each partition input pin instead. The kit's deck made strict about
+  diodes (``make check-antenna-strict``) finds no gate behind a partition
+  input on the top of 180844d (up to 799.2 against 200 on the top of
+  a76cb12), and reports two SRAM input gates inside the partition at 243.9
+  and 225.6 (*Talus-DPC design review*, C17).
 - Equivalence is proved with ``scan_en`` and ``test_mode`` at 0, without
   the scan outputs. Scan is checked by a flush simulation of every chain.
   There is no ATPG pattern set and no fault coverage figure, and only the
@@ -628,56 +630,56 @@ databases.
      - ``dpc_beam.full``, a76cb12
    * - F2
      - top setup WNS, functional, slow aged
-     - +0.222 ns (``in_valid`` to the egress output registers; +0.306 ns at release 1.1)
-     - ``talus_dpc.full``, a76cb12
+     - +0.287 ns (``in_valid`` to the egress output registers; +0.306 ns at release 1.1)
+     - ``talus_dpc.full``, 180844d
    * - F3
      - partition hold WNS, fast
      - +0.069 ns (framer register; +0.065 ns at release 1.1)
      - ``dpc_beam.full``, a76cb12
    * - F4
      - top hold WNS, fast, typical, slow aged
-     - +0.080, +0.131, +0.229 ns
-     - ``talus_dpc.full``, a76cb12
+     - +0.081, +0.130, +0.225 ns
+     - ``talus_dpc.full``, 180844d
    * - F5
      - top setup WNS, shift, slow aged and fast
-     - +0.840 ns slow aged (reset recovery under its 7.5 ns bound), +4.730 ns fast; ``scan_en`` +19.84 ns and +25.97 ns
-     - ``talus_dpc.full``, a76cb12
+     - +0.959 ns slow aged (reset recovery under its 7.5 ns bound), +4.785 ns fast; ``scan_en`` +19.79 ns and +25.95 ns
+     - ``talus_dpc.full``, 180844d
    * - F6
      - top recovery, slow aged (``rst_n``)
-     - +0.840 ns
-     - ``talus_dpc.full``, a76cb12
+     - +0.959 ns
+     - ``talus_dpc.full``, 180844d
    * - F7
      - top removal, fast (from the ``reg_rst_n`` synchronizer)
-     - +0.187 ns
-     - ``talus_dpc.full``, a76cb12
+     - +0.205 ns
+     - ``talus_dpc.full``, 180844d
    * - F8
      - worst transition, slow aged, partition and top
-     - 0.750 ns, 0.709 ns
-     - both ``.full``, a76cb12
+     - 0.750 ns, 0.748 ns
+     - ``dpc_beam.full``, a76cb12; ``talus_dpc.full``, 180844d
    * - F9
      - flat timing, slow aged setup and fast hold
-     - +0.214 ns, +0.069 ns (joined parasitics; +0.180 and +0.033 ns at release 1.1)
-     - ``make check-flat-timing``, a76cb12
+     - +0.282 ns, +0.069 ns (joined parasitics; +0.180 and +0.033 ns at release 1.1)
+     - ``make check-flat-timing``, 180844d
    * - F10
      - modelled transition at ``clk`` and ``reg_clk``, slow aged, typical, fast
-     - ``clk`` 0.084, 0.053, 0.036 ns; ``reg_clk`` 0.081, 0.051, 0.035 ns
-     - ``make handoff`` timing reports, a76cb12
+     - ``clk`` 0.083, 0.053, 0.036 ns; ``reg_clk`` 0.080, 0.051, 0.035 ns
+     - ``make handoff`` timing reports, ad312ca on the top of 180844d
    * - F11
      - ``clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 5.122, 3.085, 2.144 ns
-     - ``talus_dpc.full``, a76cb12
+     - 5.113, 3.079, 2.141 ns
+     - ``talus_dpc.full``, 180844d
    * - F12
      - ``clk`` port skew of the top, slow aged, typical, fast (limit 0.5)
-     - 0.232, 0.125, 0.085 ns
-     - ``talus_dpc.full``, a76cb12
+     - 0.238, 0.123, 0.084 ns
+     - ``talus_dpc.full``, 180844d
    * - F13
      - ``reg_clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 1.709, 1.049, 0.732 ns
-     - ``talus_dpc.full``, a76cb12
+     - 1.719, 1.054, 0.736 ns
+     - ``talus_dpc.full``, 180844d
    * - F14
      - ``reg_clk`` port skew, slow aged, typical, fast (limit 1.2)
-     - 0.372, 0.228, 0.153 ns
-     - ``talus_dpc.full``, a76cb12
+     - 0.372, 0.228, 0.154 ns
+     - ``talus_dpc.full``, 180844d
    * - F15
      - partition ``clk`` mean arrival from its pin, slow aged, typical, fast
      - 2.586, 1.560, 1.081 ns
@@ -688,28 +690,28 @@ databases.
      - ``dpc_beam.full``, a76cb12
    * - F17
      - clock slew at the registers, typical, partition and top (limit 150 ps)
-     - 65 ps, 98 ps
-     - both ``.full``, a76cb12
+     - 65 ps, 83 ps
+     - ``dpc_beam.full``, a76cb12; ``talus_dpc.full``, 180844d
    * - F18
      - clock-path slew, slow aged, partition and top (limit 0.35 ns)
-     - 0.175 ns, 0.179 ns
-     - ``make check-clock-slew``, a76cb12
+     - 0.175 ns, 0.180 ns
+     - ``make check-clock-slew``, 180844d
    * - F20
      - top static IR drop, VDD and VSS
      - 0.74% (8.9 mV, at ``u_beam1``), 0.69% (8.3 mV)
-     - ``talus_dpc.full``, a76cb12
+     - ``talus_dpc.full``, 180844d
    * - F21
      - partition static IR drop, VDD and VSS
      - 0.053% (0.64 mV), 0.051% (0.61 mV)
      - ``dpc_beam.full``, a76cb12
    * - F22
      - block IR drop, sum of F20 and F21 (budget 3%)
-     - 0.80% VDD, 0.75% VSS
+     - 0.80% VDD, 0.74% VSS
      - from F20 and F21
    * - F23
      - power on the workload, typical, top with four partitions and one partition
      - 309.3 mW (about 258 mA at 1.2 V), 69.1 mW
-     - both ``.full``, a76cb12
+     - ``talus_dpc.full``, 180844d; ``dpc_beam.full``, a76cb12
    * - F30
      - partition scan chains
      - 4 chains of 1255 and 1256 flops
@@ -717,11 +719,11 @@ databases.
    * - F31
      - top scan chains
      - 4 chains of 5538 to 5543 flops, 1 chain of 90 flops
-     - ``make check-scan``, a76cb12
+     - ``make check-scan``, 180844d
    * - F32
      - DRC, LVS and antennas, both levels
      - clean
-     - both ``.full``, a76cb12
+     - ``dpc_beam.full``, a76cb12; ``talus_dpc.full``, 180844d
    * - F40
      - channel width between partitions (limit 40 um)
      - 39.84 um
@@ -729,11 +731,11 @@ databases.
    * - F41
      - channel mouth use (limit 60% of tracks)
      - 11% to 55%
-     - ``make check-floorplan-final``, a76cb12
+     - ``make check-floorplan-final``, 180844d
    * - F42
      - utilization, partition routed and top with partitions and SRAMs
      - 60.1%, 65.6%
-     - both ``.full``, a76cb12
+     - ``dpc_beam.full``, a76cb12; ``talus_dpc.full``, 180844d
    * - F50
      - partition mutants caught, all and control
      - 96.7% (survivors 25, 95, 104, each proved to change no output), 90.0%
@@ -741,15 +743,15 @@ databases.
    * - F51
      - top mutants caught, all and control
      - 93.3% (survivors 1, proved, and 17), 100%
-     - ``talus_dpc.full``, a76cb12
+     - ``talus_dpc.full``, 180844d
    * - F52
      - partition logic cells (planned 17,500)
      - 38,354 cells synthesized, 30,871 of them logic cells (buffers and ties aside); 42,565 placed without fill and taps, 112,359 with fill
      - ``dpc_beam.full`` (``synth_cells``, ``logic_cells``), ``make instance-counts``, a76cb12
    * - F53
      - top's own logic cells (estimate 10,000)
-     - 3,944 cells synthesized, 3,783 logic cells; 10,100 placed without fill and taps, 152,276 with fill
-     - ``talus_dpc.full``, ``make instance-counts``, a76cb12
+     - 3,944 cells synthesized, 3,783 logic cells; 10,099 placed without fill and taps, 152,258 with fill
+     - ``talus_dpc.full``, ``make instance-counts``, 180844d
    * - F54
      - datapath error at 12 bits, rms and worst
      - 5.74 LSB and 50.9 LSB (white), 5.68 and 50.5 LSB (QPSK)

@@ -1,8 +1,8 @@
 Talus-DPC release 1.2
 =====================
 
-Commit: the commit that carries these notes. Its layouts are the databases
-of both levels at a76cb12.
+Commit: the commit that carries these notes. Its layouts are the
+partition's database at a76cb12 and the top's at 180844d.
 
 Release 1.2 is the third hand-off of ``talus_dpc``, the four-beam delay and
 Doppler precompensator, as a hard block for IHP SG13G2 at 133 MHz (7.5 ns)
@@ -33,6 +33,11 @@ Changes from release 1.1
   partition's timing view, without the output load and from the early
   arrivals of each arc's own clock (C16). ``make handoff-checks`` also
   reads the trunk report back, and its bad case fails a report cut short.
+- The top holds each diode for a partition input on a free site beside
+  the pin, so that it joins the wire below Metal4: the kit's antenna deck
+  made strict about diodes had read up to 799 against 200 at gates behind
+  partition inputs, whose diodes had been legalized up to about 300 um
+  away (C17). ``make check-antenna-strict`` runs that deck on both levels.
 - The partition's route stage raises the driver of every net over 200 um
   to drive strength 2, after a transition miss on a 222 um net. Both levels
   are rebuilt from their floorplans. The RTL is unchanged.
@@ -57,10 +62,12 @@ Contents
 Figures
 -------
 
-The databases of release 1.2 are those of a76cb12 at both levels. The
-later commits change the scripts of the hand-off views and their check
-(92d688d), which leave the flow's outputs unchanged, and documents and
-records. Release 1.1's figures are given beside them.
+The partition of release 1.2 is the database of a76cb12, and the top is
+that of 180844d, rebuilt from its clock tree with the diodes held beside
+the partition pins. The commits between them change the scripts of the
+hand-off views and their check (92d688d), which leave the flow's outputs
+unchanged, and documents and records. Release 1.1's figures are given
+beside them.
 
 .. list-table::
    :header-rows: 1
@@ -77,27 +84,27 @@ records. Release 1.1's figures are given beside them.
      - ``dpc_beam.full``, ``dpc_beam.release``, ``talus_dpc.full``, ``talus_dpc.release``
    * - setup WNS, slow aged, functional
      - +0.126 ns
-     - +0.222 ns
+     - +0.287 ns
      - +0.603, +0.306 ns
      - the ``.full`` runs
    * - setup WNS, fresh slow, functional
      - +0.269 ns
-     - +0.460 ns
+     - +0.520 ns
      - +0.720, +0.577 ns
      - ``make handoff``
    * - hold WNS, fast
      - +0.069 ns
-     - +0.080 ns
+     - +0.081 ns
      - +0.065, +0.075 ns
      - the ``.full`` runs
    * - flat timing, setup slow aged and hold fast
      -
-     - +0.214 ns, +0.069 ns
+     - +0.282 ns, +0.069 ns
      - +0.180, +0.033 ns
      - ``make check-flat-timing``
    * - ``scan_en`` in shift, setup slow aged and hold fast
      - +17.38 ns, +0.274 ns
-     - +19.84 ns, +0.280 ns
+     - +19.79 ns, +0.314 ns
      - not timed
      - sign-off's extraction (*Scan enable timing*)
    * - trunk list
@@ -122,7 +129,7 @@ records. Release 1.1's figures are given beside them.
      - the ``.full`` runs
    * - placed instances without fill, with fill
      - 42,565, 112,359
-     - 10,100, 152,276; block 180,356 and 601,708 (plan about 80,000)
+     - 10,099, 152,258; block 180,355 and 601,690 (plan about 80,000)
      - not counted
      - ``make instance-counts``
    * - die (goal)
@@ -167,14 +174,14 @@ Open
   frame's pattern and counts no samples, so a host that sends 95 or 97
   valid cycles a frame gets no cadence error and corrupted results
   (design review C10).
-- Antennas across the partition edge (design review C17). The kit's deck
-  made strict about diodes (``make check-antenna-strict``, part of ``make
-  project-checks`` from c83f697) fails on the 1.2 databases: five gates
-  behind partition inputs at the top reach 337.3 to 799.2 against 200,
-  because their diodes were legalized away from the pins and join the
-  wire only through Metal5, and two SRAM input gates in the partition
-  (243.9, 225.6) and one top hold cell (202.6) exceed it too. Sign-off's
-  antenna check and the kit's own deck pass both levels.
+- Antennas at two SRAM pins (design review C17). The kit's deck made
+  strict about diodes (``make check-antenna-strict``, part of ``make
+  project-checks``) reports two SRAM input gates inside the partition at
+  243.9 and 225.6 against 200, cumulative to Metal3, so ``make
+  project-checks`` and ``make signoff`` fail. The top's gates behind
+  partition inputs, up to 799.2 on the top of a76cb12, and a top hold
+  cell at 202.6 are clean on the top of 180844d. Sign-off's antenna check
+  and the kit's own deck pass both levels.
 - The memory arrays have no test access, and no ATPG pattern set or fault
   coverage figure exists.
 - No dynamic IR drop or electromigration analysis has been run, and the
@@ -185,8 +192,8 @@ Known weaknesses
 
 - Thin margins. The partition's setup at the slow aged corner is
   +0.126 ns. Hold at the fast corner is +0.069 ns in the partition and in
-  flat timing and +0.080 ns at the top, the top's removal at the fast
-  corner +0.187 ns, the worst transitions 0.750 and 0.709 ns against
+  flat timing and +0.081 ns at the top, the top's removal at the fast
+  corner +0.205 ns, the worst transitions 0.750 and 0.748 ns against
   0.8 ns, the channels 39.84 um against a 40 um limit and the busiest
   channel mouth 55% of its tracks against 60%.
 - The partition's view carries its input checks without the partition's
@@ -194,7 +201,8 @@ Known weaknesses
   (*Talus-DPC integration notes*, partition views at the boundary).
 - The fast Liberty views carry one clock-to-output arc an output at its
   early arrival, so setup at the fast corner reads optimistic by the
-  spread of an output's paths: up to 0.58 ns at the top's ``reg_rdata``.
+  spread of an output's paths: up to 0.61 ns at the top (0.58 ns at
+  ``reg_rdata`` on the top of a76cb12).
   Setup is judged at the slow corner.
 - Mutation check survivors. Partition mutants 25, 95 and 104 and top
   mutant 1 are proved to change no output (``make mutant-proofs``); top

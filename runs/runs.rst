@@ -688,3 +688,53 @@ changed the design are beside this table.
      - 0
      - 0
      - all three exit 0: both levels SIGNOFF PASS, every project check of 92d688d passes and each bad case fails, 23 views a level read back; the synthesized and final netlists, DEF, GDS, the partition's LEF and timing views and every hand-off view byte-identical to the recorded build, the SPEF apart from its *DATE line; every sign-off figure equal but the simulations' run times
+   * - top-diodes
+     - 180844d
+     - talus_dpc
+     - route to GDS from the clock-tree database of a76cb12, with each partition-input diode held on a free site beside its pin (284 held, 400 diodes in all); built in a scratch copy with the route stage as committed, then taken as the build
+     - +0.287
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - the strict antenna deck on its GDS reports only the partition's two SRAM pins (4 gate shapes); sign-off in the same copy: SIGNOFF PASS
+   * - talus_dpc.full
+     - 180844d
+     - talus_dpc
+     - full sign-off, record written
+     - +0.287
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks and the record; 309.3 mW; IR 0.74% VDD, 0.69% VSS; worst transition 0.748 ns; ``scan_en`` +19.79 ns setup, +0.314 ns hold (fast)
+   * - talus_dpc.release
+     - 180844d
+     - talus_dpc
+     - the same databases, ``--release``
+     - +0.287
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, the record and the partition's runs compared
+   * - project checks 1.2
+     - 180844d
+     - both
+     - ``make -k project-checks`` and ``make instance-counts`` on the partition of a76cb12 and the top of 180844d
+     - +0.282 (flat)
+     - 0
+     - +0.069 (flat, fast)
+     - -
+     - -
+     - every check passes but the strict antenna check (the partition's two SRAM pins, 243.9 and 225.6); the flat timing case with 1 Mohm at ``u_beam1``'s ``tw_data[7]`` passed, as the top now buffers that net, and fails at 10 Mohm from ad312ca (-47.4 ns); 366 trunk nets, none listed; 180,355 placed instances in the block without fill
+   * - handoff views 1.2
+     - ad312ca
+     - both
+     - ``make handoff``, ``make handoff-checks`` and ``make handoff-excerpts`` on the partition of a76cb12 and the top of 180844d
+     - +0.126, +0.287 (slow aged)
+     - 0
+     - +0.069, +0.081 (fast)
+     - -
+     - -
+     - 23 views a level read back; fresh slow setup +0.269 and +0.520 ns, so aging costs 0.143 and 0.233 ns; the top's hand-off fast view moves its arcs by up to 0.61 ns

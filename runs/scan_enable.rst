@@ -72,11 +72,12 @@ Fix
 Release 1.2
 -----------
 
-On the databases of a76cb12, an OpenSTA session on sign-off's own
-extraction and netlist of each level, with the shift constraints, reports
-the worst path from ``scan_en``:
+On the partition of a76cb12 and the top of 180844d, an OpenSTA session on
+sign-off's own extraction and netlist of each level (``dpc_beam.full``,
+``talus_dpc.full``), with the shift constraints, reports the worst path
+from ``scan_en``:
 
-.. list-table:: ``scan_en`` in shift mode at a76cb12 (ns)
+.. list-table:: ``scan_en`` in shift mode, partition of a76cb12 and top of 180844d (ns)
    :header-rows: 1
 
    * - Level
@@ -97,21 +98,24 @@ the worst path from ``scan_en``:
      - +0.274 (``u_config_rx.beat[4]``)
    * - talus_dpc
      - slow aged
-     - +19.842 (``u_beam2/scan_en``)
-     - +1.048
+     - +19.788 (``u_beam2/scan_en``)
+     - +1.124
    * - talus_dpc
      - typical
-     - +23.881
-     - +0.541
+     - +23.853
+     - +0.587
    * - talus_dpc
      - fast
-     - +25.969
-     - +0.280 (``u_branch0/tw_q1[9]``)
+     - +25.950
+     - +0.314 (``u_branch0/tw_q1[9]``)
 
 The worst shift setup of the partition is this path, and the top's worst
-shift setup stays the reset recovery under its 7.5 ns bound (+0.840 ns).
+shift setup stays the reset recovery under its 7.5 ns bound (+0.959 ns).
 Shift mode now puts all 5,022 partition scan flops on port paths, and the
 partition's shift port skew is 0.810 ns against the 1.2 ns limit for 40 ns.
 The top's early sign-off on its synthesized netlist, where scan is not yet
 inserted, applies the two hold exceptions of ``scan_en`` only once the
 ``reg_clk`` flops have scan-enable pins.
+
+On the top of a76cb12 the same session read setup +19.842, +23.881 and
++25.969 ns and hold +1.048, +0.541 and +0.280 ns.

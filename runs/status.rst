@@ -4,18 +4,15 @@ Status
 Sign-off
 --------
 
-Release 1.2 rebuilds both levels at a76cb12 from their floorplans, with
-the RTL unchanged. The partition passes the full sign-off command and its
-release bars (``dpc_beam.full``, ``dpc_beam.release``), and the top
-passes them too (``talus_dpc.full``, ``talus_dpc.release``). Every flow
-stage was built at eight threads, the project's own checks of release 1.2
-pass on the same databases, the hand-off views are written and read back,
-and ``signoff/pending`` is empty. A fresh clone of 92d688d with an empty
-build folder ran ``make signoff``, ``make handoff`` and ``make
-handoff-checks`` in 99 minutes, all passing, and rebuilt both levels and
-every hand-off view byte for byte, the SPEF apart from its date (release
-notes, release run). The strict antenna check added after it fails on
-these databases (below).
+Release 1.2 rebuilt both levels from their floorplans at a76cb12, with
+the RTL unchanged, and the top again from its clock tree at 180844d, with
+the diodes for the partitions' inputs held beside the pins. The partition
+passes the full sign-off command and its release bars (``dpc_beam.full``,
+``dpc_beam.release``), and the top passes them too (``talus_dpc.full``,
+``talus_dpc.release``). Every flow stage was built at eight threads, the
+hand-off views are written and read back, ``signoff/pending`` is empty,
+and the project's own checks pass but the strict antenna check (below).
+The fresh-clone release run is in the release notes.
 
 The partition's route stage raises the driver of every net over 200 um to
 drive strength 2 (``flow/drivers.tcl``), after a transition miss that the
@@ -26,21 +23,23 @@ rounds.
 Strict antennas
 ---------------
 
-From c83f697 ``make project-checks`` runs the kit's antenna deck made strict
-about diodes on both levels' GDS (``make check-antenna-strict``). On the
-databases of a76cb12 it fails: five gates behind partition inputs at the
-top (337.3 to 799.2 against 200), whose diodes were legalized away from the
-pins and join the wire only through Metal5, two SRAM input gates in the
-partition (243.9, 225.6) and one top hold cell (202.6). Sign-off's antenna
-check and the kit's own deck pass both levels (design review C17).
+``make project-checks`` runs the kit's antenna deck made strict about
+diodes on both levels' GDS (``make check-antenna-strict``). On the
+databases of a76cb12 it reported five gates behind partition inputs at the
+top (337.3 to 799.2 against 200), whose diodes had been legalized away from
+the pins and joined the wire only through Metal5, two SRAM input gates in
+the partition (243.9, 225.6) and one top hold cell (202.6). On the top of
+180844d, whose diodes sit beside the pins, only the partition's two SRAM
+gates remain, so the check still fails. Sign-off's antenna check and the
+kit's own deck pass both levels (design review C17).
 
 Clock balance and flat timing
 -----------------------------
 
 Flat timing joins the top's wire to each partition's at its pins, on one
-merged SPEF per corner, and passes at both corners and modes (+0.214 ns
-setup at the slow aged corner, +0.069 ns hold at the fast). The
-partitions' registers lie -7 to +42 ps from the top's own by the latest
+merged SPEF per corner, and passes at both corners and modes (+0.282 ns
+setup at the slow aged corner, +0.069 ns hold at the fast, 180844d). The
+partitions' registers lie -27 to +17 ps from the top's own by the latest
 arrival at the slow aged corner. The partition's fast view is written
 without the output load and from the early clock-to-output arrivals, so
 the top's hold at the partition outputs agrees with flat timing
@@ -54,7 +53,8 @@ Clock trunks
 Each level routes its clock trunk alone on the clock layers and holds it as
 fixed wiring while the other nets are routed (``flow/trunk_route.tcl``,
 ``scripts/trunk_hold.py``). The trunk report lists every trunk piece below
-Metal4 or narrower than the rule, and both lists are empty at a76cb12: the
+Metal4 or narrower than the rule, and both lists are empty at a76cb12 and
+on the top of 180844d: the
 feeds land on the partitions' clock pins from Metal5 through a window in
 the partition, and the hold widens the router's default-width patches at
 via stacks (*Clock trunk layers*).

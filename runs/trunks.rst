@@ -92,8 +92,8 @@ part beyond the wire is at least the rule's width across it. The list of
 that partition is then empty, and the top of 8740bf9 keeps only its seven
 taper pieces.
 
-The databases of release 1.2 (a76cb12) were built with the window, the
-Metal4 block and the widened patches, and ``make check-trunks`` reads:
+The databases of a76cb12 were built with the window, the Metal4 block and
+the widened patches, and ``make check-trunks`` reads:
 
 .. code-block:: text
 
@@ -101,6 +101,10 @@ Metal4 block and the widened patches, and ``make check-trunks`` reads:
    check_clock_trunks: dpc_beam PASS, 0 listed, no trunk piece below Metal4 or narrower than clock_double, in build/dpc_beam/final.odb
    check_clock_trunks: talus_dpc counted, not listed: 3168 vias below Metal4 in stacks onto pins, 2392 landings (patches that touch only such vias on their layer), 132 patches and 0 narrow wires inside the net's own wire, 22 patches that lengthen a wire at its full width
    check_clock_trunks: talus_dpc PASS, 0 listed, no trunk piece below Metal4 or narrower than clock_double, in build/talus_dpc/final.odb
+
+The top of release 1.2 was rebuilt from its clock tree at 180844d; its
+report reads 366 trunk nets, 0 listed, with 3168 stack vias, 2397 landings,
+131 covered patches and 25 wire-end patches counted.
 
 .. list-table:: Trunk list of release 1.2
    :header-rows: 1

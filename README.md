@@ -18,7 +18,7 @@ work in [Status](runs/status.rst) and the runs in [Runs](runs/runs.rst).
 
 ![Routed talus_dpc top](doc/images/talus_dpc.png)
 
-The routed top at a76cb12, drawn from its GDS by `make pictures`:
+The routed top at 180844d, drawn from its GDS by `make pictures`:
 `u_beam0` to `u_beam2` along the south edge, `u_beam3` in the north-west,
 the top's own logic and SRAMs in the north-middle cell, and the notch at
 the north-east corner.
@@ -26,10 +26,10 @@ the north-east corner.
 ## Results
 
 This is release 1.2 ([Release notes](doc/release_notes.rst)). Its figures
-come from the full sign-off runs `dpc_beam.full` and `talus_dpc.full` on
-the databases of a76cb12, the release runs `dpc_beam.release` and
-`talus_dpc.release` on the same databases, and the project's checks on
-them. A fresh clone of 92d688d rebuilt both levels and every hand-off view
+come from the full sign-off runs `dpc_beam.full` on the partition of
+a76cb12 and `talus_dpc.full` on the top of 180844d, the release runs
+`dpc_beam.release` and `talus_dpc.release` on the same databases, and the
+project's checks on them. A fresh clone of 92d688d rebuilt both levels and every hand-off view
 byte for byte and passed `make signoff`, `make handoff` and `make
 handoff-checks` (run `release-1.2`). The runs are listed in
 [Runs](runs/runs.rst), and the figures of each level and mode in [Sign-off
@@ -40,17 +40,17 @@ figures by level and mode](runs/figures.rst).
 | Samples per beam per 256 cycles | 96 | 96 | `talus_dpc.full` (bench) |
 | Ingress-to-egress latency | constant, at most 900 cycles | 842 for every sample | `talus_dpc.full` (bench) |
 | Partition size | 17,500 instances planned | 38,354 cells synthesized, 30,871 of them logic (buffers and ties aside); 42,565 placed without fill | `dpc_beam.full`, `make instance-counts` |
-| Top's own size | 10,000 instances planned | 3,944 cells synthesized, 3,783 logic; 10,100 placed without fill | `talus_dpc.full`, `make instance-counts` |
-| Whole block | about 80,000 placed instances | 180,356 placed without fill (601,708 with fill), 127,267 of them from synthesis | `make instance-counts` |
+| Top's own size | 10,000 instances planned | 3,944 cells synthesized, 3,783 logic; 10,099 placed without fill | `talus_dpc.full`, `make instance-counts` |
+| Whole block | about 80,000 placed instances | 180,355 placed without fill (601,690 with fill), 127,267 of them from synthesis | `make instance-counts` |
 | Partition die | at most 1,891,000 um2 | 1479.84 x 1277.64 um, 1,890,703 um2 | `dpc_beam.full` (goal) |
 | Top outline | at most 12,227,000 um2 (bounding box) | 4639.36 x 2635.34 um, 12,226,291 um2, less a 1579.84 x 1137.54 um notch | `talus_dpc.full` (goal) |
-| Setup, slow aged corner, 7.5 ns | no negative slack | partition +0.126 ns, top +0.222 ns | both `.full` |
-| Hold, every corner and mode | no negative slack | partition +0.069 ns, top +0.080 ns (fast) | both `.full` |
-| Scan enable in shift, every corner | no negative slack | setup +17.38 ns partition, +19.84 ns top; hold +0.274 ns partition, +0.280 ns top (fast) | extraction of both `.full` (*Scan enable timing*) |
-| Flat timing, joined parasitics | no negative slack | setup +0.214 ns (slow aged), hold +0.069 ns (fast) | `make check-flat-timing` |
-| Transition | 0.8 ns | 0.750 ns partition, 0.709 ns top (slow aged) | both `.full` |
-| Clock slew at the registers, typical | 150 ps | 65 ps partition, 98 ps top | both `.full` |
-| Static IR drop | 1.5% per level, 3% for the block | partition 0.053% VDD, 0.051% VSS; top 0.74% VDD, 0.69% VSS; sum 0.80% and 0.75% | both `.full` |
+| Setup, slow aged corner, 7.5 ns | no negative slack | partition +0.126 ns, top +0.287 ns | both `.full` |
+| Hold, every corner and mode | no negative slack | partition +0.069 ns, top +0.081 ns (fast) | both `.full` |
+| Scan enable in shift, every corner | no negative slack | setup +17.38 ns partition, +19.79 ns top; hold +0.274 ns partition, +0.314 ns top (fast) | extraction of both `.full` (*Scan enable timing*) |
+| Flat timing, joined parasitics | no negative slack | setup +0.282 ns (slow aged), hold +0.069 ns (fast) | `make check-flat-timing` |
+| Transition | 0.8 ns | 0.750 ns partition, 0.748 ns top (slow aged) | both `.full` |
+| Clock slew at the registers, typical | 150 ps | 65 ps partition, 83 ps top | both `.full` |
+| Static IR drop | 1.5% per level, 3% for the block | partition 0.053% VDD, 0.051% VSS; top 0.74% VDD, 0.69% VSS; sum 0.80% and 0.74% | both `.full` |
 | Power, workload | none | 69.1 mW partition, 309.3 mW with four partitions | both `.full` |
 | DRC, LVS, antennas | clean | clean at both levels | both `.full` |
 | Clock trunks | none below Metal4 or at default width | none listed: partition 649 trunk nets, top 366 with the four partition feeds | `make check-trunks` |
@@ -62,9 +62,11 @@ figures by level and mode](runs/figures.rst).
 Closed:
 
 - Both levels pass the full sign-off command and its release bars, with an
-  empty `signoff/pending`, and every project check of release 1.2 passes,
-  each with a bad case that fails. The strict antenna check added after it
-  does not (see Open).
+  empty `signoff/pending`, and every project check passes but the strict
+  antenna check (see Open), each with a bad case that fails.
+- The top's diodes for the partitions' inputs sit on sites beside the
+  pins, so the strict antenna deck finds no gate behind a partition input
+  (up to 799 against 200 before, design review C17).
 - The trunk report lists every trunk piece below Metal4 or narrower than
   the trunk rule, and both lists are empty. Each partition feed lands on
   the partition's clock pin from Metal5 at full width.
@@ -84,12 +86,10 @@ Open:
   and 2.4 times in placed cells without fill, and the 12-bit datapath
   leaves an error of about 5.7 LSB rms
   (*Talus-DPC specification*, datapath accuracy).
-- The strict antenna check (`make check-antenna-strict`) fails on the 1.2
-  databases, so `make project-checks` and `make signoff` fail: five gates
-  behind partition inputs at the top reach up to 799 against 200, as their
-  diodes join the wire only through Metal5, and three gates elsewhere
-  exceed 200 slightly (design review C17). Sign-off's antenna check and
-  the kit's deck pass.
+- The strict antenna check (`make check-antenna-strict`) fails on two
+  SRAM input pins inside the partition (243.9 and 225.6 against 200), so
+  `make project-checks` and `make signoff` fail (design review C17).
+  Sign-off's antenna check and the kit's deck pass.
 - The thin margins and the other limits are listed in *Talus-DPC
   integration notes* and the release notes.
 
