@@ -361,10 +361,10 @@ open for two SRAM pins inside the partition.
      - The GDS carried write times in its library and cell headers, so a
        rebuild differed although KLayout found the layouts identical.
      - The stream step writes no time stamps.
-     - Release run 1.2 on a fresh clone of 92d688d: both levels' GDS, DEF
-       and netlists, the partition's LEF and timing views and every
-       hand-off view are byte for byte those of the recorded build, the
-       SPEF apart from its date.
+     - Release runs 1.2 on fresh clones of 92d688d and ad312ca: both
+       levels' GDS, DEF and netlists, the partition's LEF and timing views
+       and every hand-off view are byte for byte those of the recorded
+       build, the SPEF apart from its date.
    * - C16
      - The hand-off fast Liberty views kept the optimism of C14
      - medium

@@ -151,9 +151,21 @@ beside them.
 Release run
 -----------
 
-A fresh clone of 92d688d with an empty build folder and an empty HOME ran
-``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight
-threads in 99 minutes, and all three passed: both levels SIGNOFF PASS,
+A fresh clone of ad312ca, which carries the top of 180844d, with an empty
+build folder and an empty HOME ran ``make signoff``, ``make handoff`` and
+``make handoff-checks`` at eight threads in 107 minutes. Both levels passed
+sign-off (SIGNOFF PASS), every hand-off view was read back, and every
+project check passed but the strict antenna check, which failed on the
+partition's two SRAM pins as in the recorded build, so ``make signoff``
+exited 2. The rebuilt netlists, DEF and GDS of both levels, the
+partition's LEF and timing views and every hand-off view are byte for byte
+those of the recorded build, the SPEF apart from its *DATE line, and every
+sign-off figure equals the recorded runs' but the simulations' run times.
+
+Before the top was rebuilt, a fresh clone of 92d688d with an empty build
+folder and an empty HOME ran ``make signoff``, ``make handoff`` and
+``make handoff-checks`` at eight threads in 99 minutes, and all three
+passed: both levels SIGNOFF PASS,
 every project check of that commit, and every hand-off view read back. It
 rebuilt both levels' synthesized and final netlists, DEF and GDS, the
 partition's LEF and timing views and every hand-off view byte for byte,

@@ -678,7 +678,7 @@ changed the design are beside this table.
      - -
      - -
      - the partition's DEF, netlist, LEF, timing views and GDS byte-identical to the recorded build; its sign-off failed only ``record``, since a76cb12 does not carry the 1.2 records, and ``make signoff`` stopped before the top; the top and the hand-off were not rebuilt from the clone
-   * - release-1.2
+   * - release-1.2 (92d688d)
      - 92d688d
      - both
      - a fresh clone with an empty build folder and an empty HOME, ``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight threads (99 min, beside other runs)
@@ -738,3 +738,13 @@ changed the design are beside this table.
      - -
      - -
      - 23 views a level read back; fresh slow setup +0.269 and +0.520 ns, so aging costs 0.143 and 0.233 ns; the top's hand-off fast view moves its arcs by up to 0.61 ns
+   * - release-1.2
+     - ad312ca
+     - both
+     - a fresh clone with an empty build folder and an empty HOME, ``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight threads (107 min)
+     - +0.126, +0.287
+     - 0
+     - +0.069, +0.081 (fast)
+     - 0
+     - 0
+     - both levels SIGNOFF PASS; every project check passes but the strict antenna check (the partition's two SRAM pins), so ``make signoff`` exits 2; ``make handoff`` and ``make handoff-checks`` pass; netlists, DEF and GDS of both levels, the partition's LEF and timing views and every hand-off view byte-identical to the recorded build, the SPEF apart from *DATE; every sign-off figure equal but the simulations' run times

@@ -12,7 +12,9 @@ passes the full sign-off command and its release bars (``dpc_beam.full``,
 ``talus_dpc.release``). Every flow stage was built at eight threads, the
 hand-off views are written and read back, ``signoff/pending`` is empty,
 and the project's own checks pass but the strict antenna check (below).
-The fresh-clone release run is in the release notes.
+A fresh clone of ad312ca rebuilt both levels and every hand-off view byte
+for byte in 107 minutes, with only the strict antenna check failing
+(release notes, release run).
 
 The partition's route stage raises the driver of every net over 200 um to
 drive strength 2 (``flow/drivers.tcl``), after a transition miss that the

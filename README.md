@@ -29,9 +29,9 @@ This is release 1.2 ([Release notes](doc/release_notes.rst)). Its figures
 come from the full sign-off runs `dpc_beam.full` on the partition of
 a76cb12 and `talus_dpc.full` on the top of 180844d, the release runs
 `dpc_beam.release` and `talus_dpc.release` on the same databases, and the
-project's checks on them. A fresh clone of 92d688d rebuilt both levels and every hand-off view
-byte for byte and passed `make signoff`, `make handoff` and `make
-handoff-checks` (run `release-1.2`). The runs are listed in
+project's checks on them. A fresh clone of ad312ca rebuilt both levels and every hand-off view
+byte for byte; both levels passed sign-off, and `make signoff` failed only
+on the strict antenna check (run `release-1.2`, 107 min). The runs are listed in
 [Runs](runs/runs.rst), and the figures of each level and mode in [Sign-off
 figures by level and mode](runs/figures.rst).
 
