@@ -29,6 +29,11 @@ handoff_spef = $(HANDOFF)/$(1)/$(1)_$(RC_CORNER_$(2)).spef
 # $(call handoff_report,LEVEL,MODE,CORNER)
 handoff_report = $(HANDOFF)/$(1)/timing/$(1)_$(2)_$(LIBRARY_CORNER_$(3)).rpt
 
+# The database that each level's views are written from. The released top
+# is the ECO's: release 1.3's routed top with the cadence count added.
+HANDOFF_DB_dpc_beam = $(BEAM)
+HANDOFF_DB_talus_dpc = $(ECO_TOP)
+
 HANDOFF_PARTITIONS_dpc_beam :=
 HANDOFF_PARTITIONS_talus_dpc := dpc_beam
 HANDOFF_SUPPLY_LAYER_dpc_beam := TopMetal1
@@ -45,9 +50,9 @@ $(call stage,$(HANDOFF)/work/$(1)/stamps/$(2).json,$(3) $(4),$(5),$(HANDOFF)/wor
 endef
 
 # $(call handoff_session_env,LEVEL,CORNER)
-handoff_session_env = DESIGN=$(1) CORNER=$(2) ODB=$(BUILD)/$(1)/final.odb KIT_DIR=$(HANDOFF_KIT) \
+handoff_session_env = DESIGN=$(1) CORNER=$(2) ODB=$(HANDOFF_DB_$(1))/final.odb KIT_DIR=$(HANDOFF_KIT) \
   SPEF=$(call handoff_spef,$(1),$(2)) PARTITION_LIBS="$(call handoff_partition_libs,$(1),$(2))" WORK=$(HANDOFF)/work/$(1)
-handoff_session_inputs = $(BUILD)/$(1)/final.odb $(call handoff_spef,$(1),$(2)) $(call handoff_partition_libs,$(1),$(2)) \
+handoff_session_inputs = $(HANDOFF_DB_$(1))/final.odb $(call handoff_spef,$(1),$(2)) $(call handoff_partition_libs,$(1),$(2)) \
   flow/handoff/load.tcl flow/setup.tcl flow/wire_rc.tcl $(HANDOFF_KIT)/kit.stamp $(HANDOFF_KIT)/lib/sg13g2_stdcell_$(LIBRARY_CORNER_$(2)).lib
 
 # The trunk report is handed off whether its list is empty or not, so its
@@ -57,14 +62,14 @@ handoff_session_inputs = $(BUILD)/$(1)/final.odb $(call handoff_spef,$(1),$(2)) 
 # has filler cells and no metal fill.
 # $(call handoff_views,LEVEL)
 define handoff_views
-$(call stage,$(HANDOFF)/work/$(1)/stamps/gds.json,$(BUILD)/$(1)/final.gds,$(HANDOFF)/$(1)/$(1).gds,$(HANDOFF)/work/$(1)/logs/gds.log,\
-  mkdir -p $(HANDOFF)/$(1) && cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds)
-$(call stage,$(HANDOFF)/work/$(1)/stamps/lef.json,$(BUILD)/$(1)/final.odb scripts/handoff_lef.py,$(HANDOFF)/$(1)/$(1).lef,$(HANDOFF)/work/$(1)/logs/lef.log,\
-  mkdir -p $(HANDOFF)/$(1) && openroad -python -exit -no_init scripts/handoff_lef.py $(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1).lef > $(HANDOFF)/work/$(1)/logs/lef.log 2>&1)
-$(call handoff_openroad,$(1),netlist,flow/handoff/netlist.tcl,$(BUILD)/$(1)/final.odb,$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v,\
-  ODB=$(BUILD)/$(1)/final.odb OUT=$(HANDOFF)/$(1)/$(1).v OUT_SUPPLY=$(HANDOFF)/$(1)/$(1)_pg.v)
-$(call handoff_openroad,$(1),spef,flow/handoff/spef.tcl,$(BUILD)/$(1)/final.odb flow/extract.tcl,$(foreach rc,$(HANDOFF_RC),$(HANDOFF)/$(1)/$(1)_$(rc).spef),\
-  ODB=$(BUILD)/$(1)/final.odb OUT_MAX=$(HANDOFF)/$(1)/$(1)_max.spef OUT_NOM=$(HANDOFF)/$(1)/$(1)_nom.spef OUT_MIN=$(HANDOFF)/$(1)/$(1)_min.spef)
+$(call stage,$(HANDOFF)/work/$(1)/stamps/gds.json,$(HANDOFF_DB_$(1))/final.gds,$(HANDOFF)/$(1)/$(1).gds,$(HANDOFF)/work/$(1)/logs/gds.log,\
+  mkdir -p $(HANDOFF)/$(1) && cp $(HANDOFF_DB_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds)
+$(call stage,$(HANDOFF)/work/$(1)/stamps/lef.json,$(HANDOFF_DB_$(1))/final.odb scripts/handoff_lef.py,$(HANDOFF)/$(1)/$(1).lef,$(HANDOFF)/work/$(1)/logs/lef.log,\
+  mkdir -p $(HANDOFF)/$(1) && openroad -python -exit -no_init scripts/handoff_lef.py $(HANDOFF_DB_$(1))/final.odb $(HANDOFF)/$(1)/$(1).lef > $(HANDOFF)/work/$(1)/logs/lef.log 2>&1)
+$(call handoff_openroad,$(1),netlist,flow/handoff/netlist.tcl,$(HANDOFF_DB_$(1))/final.odb,$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v,\
+  ODB=$(HANDOFF_DB_$(1))/final.odb OUT=$(HANDOFF)/$(1)/$(1).v OUT_SUPPLY=$(HANDOFF)/$(1)/$(1)_pg.v)
+$(call handoff_openroad,$(1),spef,flow/handoff/spef.tcl,$(HANDOFF_DB_$(1))/final.odb flow/extract.tcl,$(foreach rc,$(HANDOFF_RC),$(HANDOFF)/$(1)/$(1)_$(rc).spef),\
+  ODB=$(HANDOFF_DB_$(1))/final.odb OUT_MAX=$(HANDOFF)/$(1)/$(1)_max.spef OUT_NOM=$(HANDOFF)/$(1)/$(1)_nom.spef OUT_MIN=$(HANDOFF)/$(1)/$(1)_min.spef)
 $(foreach corner,$(HANDOFF_CORNERS),
 $(call handoff_openroad,$(1),liberty_$(corner),flow/handoff/liberty.tcl,\
   $(call handoff_session_inputs,$(1),$(corner)) constraints/$(1)/func.sdc flow/timing_views.tcl scripts/handoff_liberty.py,\
@@ -72,14 +77,14 @@ $(call handoff_openroad,$(1),liberty_$(corner),flow/handoff/liberty.tcl,\
   $(PYTHON) scripts/handoff_liberty.py --power VDD --ground VSS $(HANDOFF)/work/$(1)/timing_model_$(corner).lib $(call handoff_lib,$(1),$(corner))))
 $(foreach mode,$(HANDOFF_MODES),
 $(call handoff_openroad,$(1),sdc_$(mode),flow/handoff/sdc.tcl,\
-  $(BUILD)/$(1)/final.odb $(call handoff_spef,$(1),slow) $(call handoff_partition_libs,$(1),slow) constraints/$(1)/$(mode).sdc /opt/signoff/sdc.tcl $(HANDOFF_KIT)/kit.stamp,\
+  $(HANDOFF_DB_$(1))/final.odb $(call handoff_spef,$(1),slow) $(call handoff_partition_libs,$(1),slow) constraints/$(1)/$(mode).sdc /opt/signoff/sdc.tcl $(HANDOFF_KIT)/kit.stamp,\
   $(HANDOFF)/$(1)/$(1)_$(mode).sdc,$(call handoff_session_env,$(1),slow) MODE=$(mode) OUT=$(HANDOFF)/$(1)/$(1)_$(mode).sdc))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
 $(call handoff_openroad,$(1),timing_$(mode)_$(corner),flow/handoff/timing.tcl,\
   $(call handoff_session_inputs,$(1),$(corner)) constraints/$(1)/$(mode).sdc /opt/signoff/sdc.tcl,\
   $(call handoff_report,$(1),$(mode),$(corner)),$(call handoff_session_env,$(1),$(corner)) MODE=$(mode) OUT=$(call handoff_report,$(1),$(mode),$(corner)))))
-$(call stage,$(HANDOFF)/work/$(1)/stamps/trunks.json,$(BUILD)/$(1)/final.odb scripts/check_clock_trunks.py,$(HANDOFF)/$(1)/$(1)_trunks.txt,$(HANDOFF)/work/$(1)/logs/trunks.log,\
-  mkdir -p $(HANDOFF)/$(1) && openroad -python -exit -no_init scripts/check_clock_trunks.py --odb $(BUILD)/$(1)/final.odb $(TRUNK_ARGS_$(1)) \
+$(call stage,$(HANDOFF)/work/$(1)/stamps/trunks.json,$(HANDOFF_DB_$(1))/final.odb scripts/check_clock_trunks.py,$(HANDOFF)/$(1)/$(1)_trunks.txt,$(HANDOFF)/work/$(1)/logs/trunks.log,\
+  mkdir -p $(HANDOFF)/$(1) && openroad -python -exit -no_init scripts/check_clock_trunks.py --odb $(HANDOFF_DB_$(1))/final.odb $(TRUNK_ARGS_$(1)) \
   --report $(HANDOFF)/$(1)/$(1)_trunks.txt > $(HANDOFF)/work/$(1)/logs/trunks.log 2>&1 || test $$? -eq 1)
 @if [ -f constraints/$(1)/pins.csv ]; then \
   $(STAGE) --stamp $(HANDOFF)/work/$(1)/stamps/pins.json --inputs constraints/$(1)/pins.csv --outputs $(HANDOFF)/$(1)/$(1)_pins.csv \
@@ -107,7 +112,7 @@ HANDOFF_CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(BE
 
 # $(call check_handoff_command,LEVEL,WORK,EXTRA)
 define check_handoff_command
-$(PYTHON) scripts/check_handoff.py --level $(1) --views $(HANDOFF)/$(1) --def $(BUILD)/$(1)/final.def \
+$(PYTHON) scripts/check_handoff.py --level $(1) --views $(HANDOFF)/$(1) --def $(HANDOFF_DB_$(1))/final.def \
   --tech-lef $(HANDOFF_TECH_LEF) $(foreach lef,$(HANDOFF_CELL_LEFS),--lef $(lef)) --kit $(HANDOFF_KIT) --supply-layer $(HANDOFF_SUPPLY_LAYER_$(1)) \
   $(foreach partition,$(HANDOFF_PARTITIONS_$(1)),--partition $(HANDOFF)/$(partition)) --work $(2) $(3)
 endef
@@ -143,7 +148,7 @@ check-handoff-bad:
 	$(call handoff_case,views,$(call check_handoff_command,dpc_beam,$(HANDOFF_BAD)/views,\
 	  --only lef liberty netlist pins trunks --replace $(HANDOFF_BAD)/dpc_beam.lef $(HANDOFF_BAD)/dpc_beam_$(LIBRARY_CORNER_typ).lib \
 	  $(HANDOFF_BAD)/absent/dpc_beam_pins.csv $(HANDOFF_BAD)/dpc_beam_trunks.txt))
-	ODB=$(BUILD)/talus_dpc/final.odb OUT=$(HANDOFF_BAD)/talus_dpc.lef openroad -exit -no_init tests/cases/handoff/raw_abstract.tcl \
+	ODB=$(HANDOFF_DB_talus_dpc)/final.odb OUT=$(HANDOFF_BAD)/talus_dpc.lef openroad -exit -no_init tests/cases/handoff/raw_abstract.tcl \
 	  > $(HANDOFF_BAD)/raw_abstract.log 2>&1 || { tail -n 5 $(HANDOFF_BAD)/raw_abstract.log; exit 1; }
 	$(call handoff_case,outline,$(call check_handoff_command,talus_dpc,$(HANDOFF_BAD)/outline,\
 	  --only lef --replace $(HANDOFF_BAD)/talus_dpc.lef))

@@ -1,6 +1,8 @@
 # SIGN-OFF
 # Both levels from synthesis to GDS and views, the top's ECO on the routed
-# top, the sign-off command on each, and the project's own checks. Stages that are current are not rebuilt.
+# top, the sign-off command on each, and the project's own checks on the
+# release's levels and on the ECO's top. Stages that are current are not
+# rebuilt.
 # Every project check runs even where an earlier one fails, and the target
 # then fails.
 # Each project check must exist: a missing script fails the target.
@@ -10,7 +12,7 @@ SIGNOFF_CHECK_SCRIPTS := scripts/check_scan_flush.py scripts/check_clock_slew.py
 
 .PHONY: signoff signoff-beam signoff-top signoff-scripts
 signoff: signoff-beam signoff-top signoff-eco signoff-scripts
-	$(MAKE) -k project-checks
+	$(MAKE) -k project-checks eco-checks
 
 signoff-scripts:
 	@for script in $(SIGNOFF_CHECK_SCRIPTS); do \

@@ -75,8 +75,9 @@ ci: kit ci-model
 	$(MAKE) early-signoff
 
 # DOCUMENT PICTURES
-# The committed picture under doc/images is made by this target.
+# The committed picture under doc/images is made by this target, from the
+# released top: the ECO's GDS.
 .PHONY: pictures
-pictures: $(TOP)/final.gds
-	GDS=$(TOP)/final.gds PNG=doc/images/talus_dpc.png WIDTH=900 LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+pictures: eco-gds
+	GDS=$(ECO_TOP)/final.gds PNG=doc/images/talus_dpc.png WIDTH=900 LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  klayout -zz -r scripts/layout_picture.py
