@@ -3,7 +3,9 @@
 # that eco-src writes, synthesized as top-synth does. The registers whose
 # next state changed get their new logic, new registers join the scan
 # chains, and only the nets whose pins changed are routed again, with every
-# other net held as it is.
+# other net held as it is. A new clock trunk net (a new clock gate's output
+# that feeds only buffers) is routed first, alone on the clock layers, and
+# held while the other changed nets are routed, as the release's trunk is.
 
 ECO_SRC ?= $(BUILD)/eco/src
 ECO_TOP ?= $(BUILD)/eco/talus_dpc
@@ -47,12 +49,21 @@ eco-route: eco-synth $(ECO_BASE)/final.odb $(ECO_BASE)/final.v beam-abstract
 	  $(ECO_TOP)/eco_held.odb,$(ECO_TOP)/logs/hold.log,\
 	  $(OPENROAD_PYTHON) scripts/eco_hold.py hold $(ECO_TOP)/eco_global.odb $(ECO_TOP)/placed_cells.txt $(ECO_TOP)/eco_held.odb \
 	  > $(ECO_TOP)/logs/hold.log 2>&1)
-	$(call stage,$(ECO_TOP)/stamps/route.json,flow/eco/route.tcl scripts/eco_route.py scripts/eco_hold.py $(ECO_TOP)/eco_held.odb \
+	$(call openroad_stage,$(ECO_TOP),trunk,flow/eco/trunk.tcl,$(ECO_TOP)/eco_held.odb $(ECO_TOP)/eco.guide flow/trunk_guides.tcl $(TOP_SETUP),\
+	  $(ECO_TOP)/trunk_routed.odb,$(ECO_ENV) TRUNK_IN=$(ECO_TOP)/eco_held.odb TRUNK_OUT=$(ECO_TOP)/trunk_routed.odb)
+	$(call stage,$(ECO_TOP)/stamps/trunk_hold.json,$(ECO_TOP)/trunk_routed.odb scripts/eco_hold.py scripts/trunk_hold.py,\
+	  $(ECO_TOP)/trunk_held.odb,$(ECO_TOP)/logs/trunk_hold.log,\
+	  $(OPENROAD_PYTHON) scripts/eco_hold.py trunk $(ECO_TOP)/trunk_routed.odb $(ECO_TOP)/trunk_held.odb > $(ECO_TOP)/logs/trunk_hold.log 2>&1)
+	$(call stage,$(ECO_TOP)/stamps/route.json,flow/eco/route.tcl scripts/eco_route.py scripts/eco_hold.py $(ECO_TOP)/trunk_held.odb \
 	  $(ECO_TOP)/eco.guide flow/trunk_guides.tcl $(TOP_SETUP),$(ECO_TOP)/routed_held.odb,$(ECO_TOP)/logs/route.log,\
-	  $(PYTHON) scripts/eco_route.py --eco-dir $(ECO_TOP) --threads $(NUM_CORES) > $(ECO_TOP)/logs/route.log 2>&1)
-	$(call stage,$(ECO_TOP)/stamps/release.json,$(ECO_TOP)/routed_held.odb $(ECO_TOP)/eco_global.odb scripts/eco_hold.py scripts/trunk_hold.py,\
-	  $(ECO_TOP)/routed.odb,$(ECO_TOP)/logs/release.log,\
-	  $(OPENROAD_PYTHON) scripts/eco_hold.py release $(ECO_TOP)/routed_held.odb $(ECO_TOP)/eco_global.odb $(ECO_TOP)/routed.odb > $(ECO_TOP)/logs/release.log 2>&1)
+	  $(PYTHON) scripts/eco_route.py --eco-dir $(ECO_TOP) --held $(ECO_TOP)/trunk_held.odb --threads $(NUM_CORES) > $(ECO_TOP)/logs/route.log 2>&1)
+	$(call stage,$(ECO_TOP)/stamps/release.json,$(ECO_TOP)/routed_held.odb $(ECO_TOP)/eco_global.odb $(ECO_TOP)/trunk_routed.odb \
+	  scripts/eco_hold.py scripts/trunk_hold.py,$(ECO_TOP)/routed_released.odb,$(ECO_TOP)/logs/release.log,\
+	  $(OPENROAD_PYTHON) scripts/eco_hold.py release $(ECO_TOP)/routed_held.odb $(ECO_TOP)/eco_global.odb $(ECO_TOP)/routed_released.odb \
+	  $(ECO_TOP)/trunk_routed.odb > $(ECO_TOP)/logs/release.log 2>&1)
+	$(call stage,$(ECO_TOP)/stamps/trunk_patches.json,$(ECO_TOP)/routed_released.odb scripts/trunk_patches.py scripts/trunk_hold.py,\
+	  $(ECO_TOP)/routed.odb,$(ECO_TOP)/logs/trunk_patches.log,\
+	  $(OPENROAD_PYTHON) scripts/trunk_patches.py $(ECO_TOP)/routed_released.odb $(ECO_TOP)/routed.odb > $(ECO_TOP)/logs/trunk_patches.log 2>&1)
 	$(call openroad_stage,$(ECO_TOP),finish,flow/eco/finish.tcl,\
 	  $(ECO_TOP)/routed.odb $(ECO_TOP)/fill.txt $(TOP_SETUP) flow/extract.tcl flow/report_timing.tcl,\
 	  $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v,$(ECO_ENV))

@@ -2,7 +2,8 @@
 
     openroad -python -exit -no_init scripts/eco_hold.py hold GLOBAL_ODB NEW_CELLS HELD_ODB
     openroad -python -exit -no_init scripts/eco_hold.py free HELD_ODB DRC_REPORT OUT_ODB
-    openroad -python -exit -no_init scripts/eco_hold.py release ROUTED_ODB GLOBAL_ODB OUT_ODB
+    openroad -python -exit -no_init scripts/eco_hold.py trunk TRUNK_ODB OUT_ODB
+    openroad -python -exit -no_init scripts/eco_hold.py release ROUTED_ODB GLOBAL_ODB OUT_ODB [TRUNK_ODB]
 
 hold: each signal or clock net of GLOBAL_ODB that still has its wiring gets
 a special copy of it, shape for shape, and becomes a special net without
@@ -11,13 +12,20 @@ to the detailed router, which keeps the held ones as they are. Without
 this, the router routes every net of the top again. A net with wiring on
 Metal1 or Metal2 over a cell named in NEW_CELLS (one a line) is not held
 but routed again, since its wiring, laid over fill, would leave the new
-cell's pins without access. The clock trunks are always held.
+cell's pins without access; over a new cell on a new clock trunk net,
+Metal3 counts too, since the trunk reaches its pin by a via stack from
+Metal4. The clock trunks are always held.
+
+trunk: each new clock trunk net that flow/eco/trunk.tcl routed in TRUNK_ODB
+(a net with the clock_double rule that is not held) is held in the same way,
+so that the router leaves it as it is.
 
 free: each held net that the router's report names goes back to the
-router, without wiring, for another round.
+router, without wiring, for another round. The new trunk stays held.
 
 release: each net that was held gets its regular wiring back from
-GLOBAL_ODB, and loses its special copy.
+GLOBAL_ODB, and each new trunk net from TRUNK_ODB, and loses its special
+copy.
 """
 import re
 import sys
@@ -29,6 +37,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from trunk_hold import RECT_OPCODE, patches, read  # noqa: E402
 
 HELD = "eco_held"
+TRUNK = "eco_trunk"
+RULE = "clock_double"
 DECODED = {odb.dbWireDecoder.PATH, odb.dbWireDecoder.RULE, odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT,
            odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA, odb.dbWireDecoder.RECT, odb.dbWireDecoder.END_DECODE}
 
@@ -101,10 +111,14 @@ def routed_nets(block):
 
 
 ACCESS_LAYERS = ("Metal1", "Metal2")
+# A new cell on a new clock trunk net is reached by a via stack up to the
+# trunk's lowest layer, Metal4.
+TRUNK_ACCESS_LAYERS = ("Metal1", "Metal2", "Metal3")
 MARGIN = 200  # database units around a new cell
 
 
-def new_cell_boxes(block, names_path):
+def new_cell_boxes(block, names_path, trunk_only=False):
+    """The boxes of the cells named in names_path, with a margin, or of those of them on a trunk net only."""
     boxes = []
     for line in Path(names_path).read_text().split("\n"):
         name = line.strip().strip("{}")
@@ -113,9 +127,13 @@ def new_cell_boxes(block, names_path):
         inst = block.findInst(name)
         if inst is None:
             raise SystemExit(f"eco_hold: no cell {name}")
+        if trunk_only and not any(iterm.getNet() is not None and iterm.getNet().getNonDefaultRule() is not None
+                                  and iterm.getNet().getNonDefaultRule().getName() == RULE
+                                  for iterm in inst.getITerms()):
+            continue
         box = inst.getBBox()
         boxes.append((box.xMin() - MARGIN, box.yMin() - MARGIN, box.xMax() + MARGIN, box.yMax() + MARGIN))
-    if not boxes:
+    if not boxes and not trunk_only:
         raise SystemExit(f"eco_hold: no cell in {names_path}")
     return boxes
 
@@ -132,7 +150,7 @@ def box_index(boxes):
     return index
 
 
-def over_new_cell(wire, index):
+def over_new_cell(wire, index, access_layers=ACCESS_LAYERS):
     paths, path, shape = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
     paths.begin(wire)
     while paths.getNextPath(path):
@@ -143,7 +161,7 @@ def over_new_cell(wire, index):
                 layers = {via_box.getTechLayer().getName() for via_box in via.getBoxes() if via_box.getTechLayer()}
             else:
                 layers = {shape.layer.getName()}
-            if not layers & set(ACCESS_LAYERS):
+            if not layers & set(access_layers):
                 continue
             rect = box.getBox()
             for x in range(rect.xMin() // BIN, rect.xMax() // BIN + 1):
@@ -157,9 +175,11 @@ def over_new_cell(wire, index):
 def hold(global_path, new_cells_path, held_path):
     db, block = read(global_path)
     boxes = box_index(new_cell_boxes(block, new_cells_path))
+    trunk_boxes = box_index(new_cell_boxes(block, new_cells_path, trunk_only=True))
     freed = 0
     for net in list(routed_nets(block)):
-        if net.getNonDefaultRule() is None and over_new_cell(net.getWire(), boxes):
+        if net.getNonDefaultRule() is None and (over_new_cell(net.getWire(), boxes)
+                                                or over_new_cell(net.getWire(), trunk_boxes, TRUNK_ACCESS_LAYERS)):
             odb.dbWire.destroy(net.getWire())
             freed += 1
     nets = shapes = 0
@@ -167,30 +187,47 @@ def hold(global_path, new_cells_path, held_path):
             if net.getSigType() in ("SIGNAL", "CLOCK") and not net.isSpecial() and net.getWire() is None
             and len(net.getITerms()) + len(net.getBTerms()) > 1]
     for net in list(routed_nets(block)):
-        wire = net.getWire()
-        swire = odb.dbSWire.create(net, "ROUTED")
-        paths, path, shape = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
-        paths.begin(wire)
-        while paths.getNextPath(path):
-            while paths.getNextShape(shape):
-                box = shape.shape
-                if box.isVia():
-                    via = box.getTechVia() or box.getBlockVia()
-                    odb.dbSBox.create(swire, via, shape.point.getX(), shape.point.getY(), "NONE")
-                else:
-                    odb.dbSBox.create(swire, shape.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-                shapes += 1
-        for layer, box in patches(wire):
-            odb.dbSBox.create(swire, layer, *box, "NONE")
-            shapes += 1
-        odb.dbWire.destroy(wire)
-        for guide in list(net.getGuides()):
-            odb.dbGuide.destroy(guide)
-        net.setSpecial()
-        odb.dbBoolProperty.create(net, HELD, True)
+        shapes += hold_net(net, HELD)
         nets += 1
     if not left:
         raise SystemExit("eco_hold: no net is left to route")
+    drop_pin_access(db, block)
+    odb.write_db(db, held_path)
+    print(f"eco_hold: {freed} nets over new cells freed to be routed again")
+    print(f"eco_hold: held {nets} nets with {shapes} shapes, {len(left)} nets left to route")
+
+
+def hold_net(net, name):
+    """Gives the net a special copy of its wiring, shape for shape, and takes its wiring and guides.
+
+    The net is marked with the property name. Returns the count of shapes."""
+    wire = net.getWire()
+    swire = odb.dbSWire.create(net, "ROUTED")
+    shapes = 0
+    paths, path, shape = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                odb.dbSBox.create(swire, via, shape.point.getX(), shape.point.getY(), "NONE")
+            else:
+                odb.dbSBox.create(swire, shape.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+            shapes += 1
+    for layer, box in patches(wire):
+        odb.dbSBox.create(swire, layer, *box, "NONE")
+        shapes += 1
+    odb.dbWire.destroy(wire)
+    for guide in list(net.getGuides()):
+        odb.dbGuide.destroy(guide)
+    net.setSpecial()
+    odb.dbBoolProperty.create(net, name, True)
+    return shapes
+
+
+def drop_pin_access(db, block):
+    """Drops the pin access of the session that wrote the database: the router fails on an earlier session's."""
     patterns = max(inst.getPinAccessIdx() for inst in block.getInsts()) + 1
     used = {inst.getMaster().getName() for inst in block.getInsts()}
     for inst in block.getInsts():
@@ -205,9 +242,25 @@ def hold(global_path, new_cells_path, held_path):
                 for mpin in mterm.getMPins():
                     for index in range(patterns):
                         mpin.clearPinAccess(index)
-    odb.write_db(db, held_path)
-    print(f"eco_hold: {freed} nets over new cells freed to be routed again")
-    print(f"eco_hold: held {nets} nets with {shapes} shapes, {len(left)} nets left to route")
+
+
+def trunk(trunk_path, out_path):
+    db, block = read(trunk_path)
+    nets = shapes = 0
+    for net in list(routed_nets(block)):
+        rule = net.getNonDefaultRule()
+        if rule is None or rule.getName() != RULE:
+            continue
+        shapes += hold_net(net, TRUNK)
+        nets += 1
+    unrouted = [net.getName() for net in block.getNets()
+                if net.getNonDefaultRule() is not None and net.getNonDefaultRule().getName() == RULE
+                and not net.isSpecial() and net.getWire() is None]
+    if unrouted:
+        raise SystemExit(f"eco_hold: trunk nets without wiring: {' '.join(unrouted)}")
+    drop_pin_access(db, block)
+    odb.write_db(db, out_path)
+    print(f"eco_hold: held {nets} new trunk nets with {shapes} shapes")
 
 
 def free(held_path, report_path, out_path):
@@ -228,16 +281,23 @@ def free(held_path, report_path, out_path):
     return len(freed)
 
 
-def release(routed_path, global_path, out_path):
+def release(routed_path, global_path, out_path, trunk_path=None):
     db, block = read(routed_path)
-    _, source = read(global_path)
-    nets = 0
+    sources = {HELD: (global_path, read(global_path)[1])}
+    if trunk_path is not None:
+        sources[TRUNK] = (trunk_path, read(trunk_path)[1])
+    nets = trunks = 0
     for net in block.getNets():
-        if odb.dbBoolProperty.find(net, HELD) is None:
+        kinds = [kind for kind in (HELD, TRUNK) if odb.dbBoolProperty.find(net, kind) is not None]
+        if not kinds:
             continue
+        kind = kinds[0]
+        if kind not in sources:
+            raise SystemExit(f"eco_hold: {net.getName()} is a held trunk net, and no trunk database was given")
+        path, source = sources[kind]
         wired = source.findNet(net.getName())
         if wired is None or wired.getWire() is None:
-            raise SystemExit(f"eco_hold: no wiring for {net.getName()} in {global_path}")
+            raise SystemExit(f"eco_hold: no wiring for {net.getName()} in {path}")
         items = decode(wired.getWire())
         for swire in list(net.getSWires()):
             odb.dbSWire.destroy(swire)
@@ -247,12 +307,15 @@ def release(routed_path, global_path, out_path):
         wire = encode(net, items)
         if decode(wire) != items:
             raise SystemExit(f"eco_hold: the wiring of {net.getName()} did not copy whole")
-        odb.dbProperty.destroy(odb.dbBoolProperty.find(net, HELD))
-        nets += 1
+        odb.dbProperty.destroy(odb.dbBoolProperty.find(net, kind))
+        if kind == TRUNK:
+            trunks += 1
+        else:
+            nets += 1
     if nets == 0:
         raise SystemExit("eco_hold: no held net")
     odb.write_db(db, out_path)
-    print(f"eco_hold: released {nets} nets with their wiring")
+    print(f"eco_hold: released {nets} nets and {trunks} new trunk nets with their wiring")
 
 
 def main(argv):
@@ -260,7 +323,9 @@ def main(argv):
         hold(*argv[1:])
     elif len(argv) == 4 and argv[0] == "free":
         free(*argv[1:])
-    elif len(argv) == 4 and argv[0] == "release":
+    elif len(argv) == 3 and argv[0] == "trunk":
+        trunk(*argv[1:])
+    elif len(argv) in (4, 5) and argv[0] == "release":
         release(*argv[1:])
     else:
         raise SystemExit(__doc__)

@@ -21,10 +21,11 @@ def main():
     parser = argparse.ArgumentParser(description="Detailed route of the ECO's changed nets, in rounds: the held "
                                      "nets that the router's violations name are routed again in the next round.")
     parser.add_argument("--eco-dir", type=Path, required=True)
+    parser.add_argument("--held", type=Path, required=True, help="the database with every net but the changed ones held")
     parser.add_argument("--threads", type=int, required=True)
     args = parser.parse_args()
 
-    held = args.eco_dir / "eco_held.odb"
+    held = args.held
     report = args.eco_dir / "route_drc.rpt"
     for round_number in range(1, ROUNDS + 1):
         environment = dict(os.environ, ECO_DIR=str(args.eco_dir), ROUTE_ODB=str(held))

@@ -536,7 +536,10 @@ proc connect_clock_leaf {iterm reference} {
 }
 
 # A new clock gate with more sinks than the fanout limit drives them
-# through buffers of its own, each beside the flops it clocks.
+# through buffers of its own, each beside the flops it clocks. The gate's
+# output then feeds only buffers, so it is a clock trunk net and takes the
+# trunk rule, as the release's trunk nets do; flow/eco/trunk.tcl routes it
+# on the clock layers.
 proc split_gated_clocks {} {
   global eco_cells max_fanout
   set block [ord::get_db_block]
@@ -578,6 +581,7 @@ proc split_gated_clocks {} {
       $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       $buffer setPlacementStatus PLACED
     }
+    assign_ndr -ndr clock_double -net [$net getName]
   }
   puts "eco: $buffers clock buffers behind new clock gates"
 }
