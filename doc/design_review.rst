@@ -279,8 +279,9 @@ C9 from 8740bf9 on. C10 is open.
      - The patched bench's ``cadence`` run (95 and 97 valid cycles in frame
        0, a later frame that breaks the pattern, and 96 in a pattern no
        other run uses, each with the error bit, the stop and the first
-       output after a restart); ``talus_dpc_eco.full`` (*Cadence count
-       ECO, talus_dpc*).
+       output after a restart); ``talus_dpc_eco.full`` and
+       ``talus_dpc_eco.release`` and ``make eco-checks`` on the ECO of
+       6a3a271 (*Cadence count ECO, talus_dpc*).
 
 
 Release 1.2 review
@@ -524,3 +525,36 @@ closed at both levels. C10 is closed by the ECO of release 1.4.
        0.29 ns.
      - ``make check-flat-timing-bad``: the case fails at -0.149 ns on the
        top of eba28e8 (-0.219 ns on the top of d349ef8).
+
+
+Release 1.4 review
+------------------
+
+The ECO of release 1.4 was put through the project's checks of the top
+before its release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 8 27 26 20
+
+   * - #
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C24
+     - The ECO routed its new clock gate's output as a plain net
+     - medium
+     - The new clock gate drives its ten flops through two clock buffers,
+       so its output is a clock trunk net, but the ECO gave it no rule and
+       routed it with the other changed nets: the trunk report listed 16
+       pieces at default width, some on Metal2, on the ECO of f862fbe,
+       whose own sign-off had passed.
+     - The net takes the trunk rule and is routed alone on Metal4 to
+       TopMetal1 before the other changed nets, and held while they are
+       routed (``flow/eco/trunk.tcl``, ``scripts/eco_hold.py trunk``); a
+       held net with Metal3 over a cell on the new trunk is routed again.
+       ``make signoff`` now runs the project checks on the ECO's top.
+     - ``make eco-checks`` on the ECO of 6a3a271: trunk report empty
+       (*Cadence count ECO, talus_dpc*).

@@ -12,8 +12,11 @@ in *Talus-DPC specification*.
 Measured figures are not repeated in the text. They are collected in the
 figures table at the end, each with the run and commit that produced it,
 so that they can be refreshed when the layouts are rebuilt. The figures
-recorded there come from the sign-off runs of release 1.3, on the
-partition's database built at d349ef8 and the top's at eba28e8.
+recorded there are release 1.4's: the partition's come from its sign-off
+run on the database built at d349ef8, and the top's from the sign-off run
+and the project's checks of the ECO built at 6a3a271 on release 1.3's top
+of eba28e8. The ECO moves no cell and changes no port, pin or outline, so
+the floorplan figures are release 1.3's top's.
 
 Outline
 -------
@@ -505,8 +508,8 @@ ports cut, since the top's ``reg_irq`` otherwise read its late arrival from
 ``test_mode`` (5.25 ns after the register's, in a trial of the move without
 the cut). The partition's hand-off fast
 view equals its timing view in every timing table. The top's hand-off fast
-view moves its arcs by up to 0.62 ns on the top of eba28e8 (``make
-handoff``; 0.58 ns on the top of a76cb12, at ``reg_rdata``, where the
+view moves its arcs by up to 0.62 ns on the ECO's top of 6a3a271, as on
+release 1.3's top (``make handoff``; 0.58 ns on the top of a76cb12, at ``reg_rdata``, where the
 register read multiplexer joins short and long paths), so its setup at the
 fast corner reads that much optimistic. Setup is judged at the slow corner,
 whose views keep the late arcs and the load. The top's hand-off hold at
@@ -565,8 +568,9 @@ Known limits
 - The ``in_valid`` path to the output registers is among the top's
   tightest, because the RTL compares the pin in the cycle it arrives. The
   output registers are clocked 0.2 ns after the others for it.
-- The partitions' registers are clocked -17 to +11 ps from the top's own
-  by the latest arrival in flat timing at the slow aged corner (eba28e8).
+- The partitions' registers are clocked -19 to +10 ps from the top's own
+  by their mean late arrival in flat timing at the slow aged corner (the
+  ECO of 6a3a271; -17 to +11 ps on release 1.3's top).
 - The clock insertion delay is large, and under the 5% derates every port
   path pays part of it. A shallower partition tree was not tried.
 - Flat timing joins the top's wire to the partitions' at their pins. The
@@ -632,56 +636,56 @@ databases.
      - ``dpc_beam.full``, d349ef8
    * - F2
      - top setup WNS, functional, slow aged
-     - +0.139 ns (``u_beam3`` to ``scan_out[0]``; +0.287 ns at release 1.2)
-     - ``talus_dpc.full``, eba28e8
+     - +0.065 ns (``u_reg_access.address[3]`` to ``u_sequencer.blocks_left[3]``; +0.139 ns at release 1.3)
+     - ``talus_dpc_eco.full``, 6a3a271
    * - F3
      - partition hold WNS, fast
      - +0.039 ns in shift (``smp_data[2]``), +0.083 ns functional (+0.069 ns at release 1.2)
      - ``dpc_beam.full``, d349ef8
    * - F4
      - top hold WNS, fast, typical, slow aged
-     - +0.075, +0.170, +0.288 ns
-     - ``talus_dpc.full``, eba28e8
+     - +0.070, +0.134, +0.242 ns (+0.075, +0.170, +0.288 ns at release 1.3)
+     - ``talus_dpc_eco.full``, 6a3a271
    * - F5
      - top setup WNS, shift, slow aged and fast
-     - +0.900 ns slow aged (the bound of ``rst_n`` to its synchronizer), +4.751 ns fast; ``scan_en`` +19.08 ns and +25.78 ns
-     - ``talus_dpc.full``, eba28e8
+     - +0.897 ns slow aged (the bound of ``rst_n`` to its synchronizer), +4.744 ns fast; ``scan_en`` +19.08 ns and +25.77 ns
+     - ``talus_dpc_eco.full``, 6a3a271
    * - F6
      - top bound of ``rst_n`` to its synchronizer, slow aged
-     - +0.900 ns
-     - ``talus_dpc.full``, eba28e8
+     - +0.897 ns
+     - ``talus_dpc_eco.full``, 6a3a271
    * - F7
      - top removal, fast (from the ``reg_rst_n`` synchronizer)
      - +0.156 ns
-     - ``talus_dpc.full``, eba28e8
+     - ``talus_dpc_eco.full``, 6a3a271
    * - F8
      - worst transition, slow aged, partition and top
      - 0.664 ns (``_65958_/GATE``), 0.550 ns (``u_egress.out_data[86]``)
-     - ``dpc_beam.full``, d349ef8; ``talus_dpc.full``, eba28e8
+     - ``dpc_beam.full``, d349ef8; ``talus_dpc_eco.full``, 6a3a271
    * - F9
      - flat timing, slow aged setup and fast hold
-     - +0.142 ns, +0.075 ns (joined parasitics; +0.282 and +0.069 ns at release 1.2)
-     - ``make check-flat-timing``, eba28e8
+     - +0.065 ns, +0.070 ns (joined parasitics; +0.142 and +0.075 ns at release 1.3)
+     - ``make eco-checks``, 6a3a271
    * - F10
      - modelled transition at ``clk`` and ``reg_clk``, slow aged, typical, fast
      - ``clk`` 0.082, 0.053, 0.036 ns; ``reg_clk`` 0.081, 0.052, 0.035 ns
-     - ``make handoff`` timing reports, eba28e8
+     - ``make handoff`` timing reports, 6a3a271 (``clk``) and eba28e8 (``reg_clk``, whose port net the ECO does not touch)
    * - F11
      - ``clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 5.099, 3.077, 2.142 ns
-     - ``talus_dpc.full``, eba28e8
+     - 5.101, 3.078, 2.143 ns
+     - ``talus_dpc_eco.full``, 6a3a271
    * - F12
      - ``clk`` port skew of the top, slow aged, typical, fast (limit 0.5)
-     - 0.213, 0.102, 0.057 ns
-     - ``talus_dpc.full``, eba28e8
+     - 0.211, 0.101, 0.056 ns
+     - ``talus_dpc_eco.full``, 6a3a271
    * - F13
      - ``reg_clk`` mean arrival at the top's port registers, slow aged, typical, fast
      - 1.756, 1.078, 0.753 ns
-     - ``talus_dpc.full``, eba28e8
+     - ``talus_dpc_eco.full``, 6a3a271
    * - F14
      - ``reg_clk`` port skew, slow aged, typical, fast (limit 1.2)
      - 0.412, 0.253, 0.172 ns
-     - ``talus_dpc.full``, eba28e8
+     - ``talus_dpc_eco.full``, 6a3a271
    * - F15
      - partition ``clk`` mean arrival from its pin, slow aged, typical, fast
      - 2.563, 1.546, 1.072 ns
@@ -693,15 +697,15 @@ databases.
    * - F17
      - clock slew at the registers, typical, partition and top (limit 150 ps)
      - 75 ps, 89 ps
-     - ``dpc_beam.full``, d349ef8; ``talus_dpc.full``, eba28e8
+     - ``dpc_beam.full``, d349ef8; ``talus_dpc_eco.full``, 6a3a271
    * - F18
      - clock-path slew, slow aged, partition and top (limit 0.35 ns)
      - 0.172 ns, 0.255 ns (``u_twiddle_ram`` clock pin)
-     - ``make check-clock-slew``, eba28e8
+     - ``make eco-checks``, 6a3a271
    * - F20
      - top static IR drop, VDD and VSS
      - 0.75% (8.97 mV, at ``u_beam1``), 0.69% (8.26 mV)
-     - ``talus_dpc.full``, eba28e8
+     - ``talus_dpc_eco.full``, 6a3a271
    * - F21
      - partition static IR drop, VDD and VSS, fed at ``u_beam3``'s crossings
      - 0.050% (0.60 mV), 0.048% (0.58 mV); at ``u_beam0``'s 0.049% and 0.048%
@@ -712,24 +716,24 @@ databases.
      - from F20 and F21
    * - F23
      - power on the workload, typical, top with four partitions and one partition
-     - 311.9 mW (about 260 mA at 1.2 V), 69.4 mW
-     - ``talus_dpc.full``, eba28e8; ``dpc_beam.full``, d349ef8
+     - 312.0 mW (about 260 mA at 1.2 V), 69.4 mW
+     - ``talus_dpc_eco.full``, 6a3a271; ``dpc_beam.full``, d349ef8
    * - F30
      - partition scan chains
      - 4 chains of 1255 and 1256 flops
-     - ``make check-scan``, eba28e8
+     - ``make eco-checks``, 6a3a271
    * - F31
      - top scan chains
-     - 4 chains of 5538 to 5543 flops, 1 chain of 90 flops
-     - ``make check-scan``, eba28e8
+     - 4 chains of 5538, 5544, 5548 and 5543 flops, 1 chain of 90 flops
+     - ``make eco-checks``, 6a3a271
    * - F32
      - DRC and LVS, both levels
      - clean
-     - ``dpc_beam.full``, d349ef8; ``talus_dpc.full``, eba28e8
+     - ``dpc_beam.full``, d349ef8; ``talus_dpc_eco.full``, 6a3a271
    * - F33
      - antennas, both levels: sign-off's check, the kit's deck, the kit's deck made strict about diodes
      - 0 nets, 0 gates, 0 gates at each level
-     - the ``.full`` runs; the kit's deck by hand; ``make check-antenna-strict``, eba28e8
+     - ``dpc_beam.full``, d349ef8, and ``talus_dpc_eco.full``; the kit's deck by hand; ``make eco-checks``, 6a3a271
    * - F40
      - channel width between partitions (limit 40 um)
      - 39.84 um
@@ -741,23 +745,23 @@ databases.
    * - F42
      - utilization, partition routed and top with partitions and SRAMs
      - 60.1%, 65.7%
-     - ``dpc_beam.full``, d349ef8; ``talus_dpc.full``, eba28e8
+     - ``dpc_beam.full``, d349ef8; ``talus_dpc_eco.full``, 6a3a271
    * - F50
      - partition mutants caught, all and control
      - 96.7% (survivors 25, 95, 104, each proved to change no output), 90.0%
      - ``dpc_beam.full``, d349ef8
    * - F51
      - top mutants caught, all and control
-     - 93.3% (survivors 1, proved, and 17), 100%
-     - ``talus_dpc.full``, eba28e8
+     - 93.3% (survivors 1, proved, and 17), 100%, on the patched RTL
+     - ``talus_dpc_eco.full``, 6a3a271
    * - F52
      - partition logic cells (planned 17,500)
      - 38,354 cells synthesized, 30,871 of them logic cells (buffers and ties aside); 42,641 placed without fill and taps, 112,264 with fill
      - ``dpc_beam.full`` (``synth_cells``) and ``make instance-counts`` (the rest), eba28e8
    * - F53
      - top's own logic cells (estimate 10,000)
-     - 3,944 cells synthesized, 3,783 logic cells; 10,648 placed without fill and taps, 152,989 with fill
-     - ``talus_dpc.full`` (``synth_cells``) and ``make instance-counts`` (the rest), eba28e8
+     - 4,019 cells synthesized, 3,861 logic cells; 10,740 placed without fill and taps, 153,018 with fill
+     - ``talus_dpc_eco.full`` (``synth_cells``) and ``make instance-counts`` (the rest), 6a3a271
    * - F54
      - datapath error at 12 bits, rms and worst
      - 5.74 LSB and 50.9 LSB (white), 5.68 and 50.5 LSB (QPSK)

@@ -1,19 +1,54 @@
-Talus-DPC release 1.3
+Talus-DPC release 1.4
 =====================
 
 Commit: the commit that carries these notes. Its layouts are the
-partition's database built at d349ef8 and the top's at eba28e8.
+partition's database built at d349ef8, unchanged from release 1.3, and the
+top built as an ECO at 6a3a271 on release 1.3's routed top of eba28e8.
 
-Release 1.3 is the fourth hand-off of ``talus_dpc``, the four-beam delay and
+Release 1.4 is the fifth hand-off of ``talus_dpc``, the four-beam delay and
 Doppler precompensator, as a hard block for IHP SG13G2 at 133 MHz (7.5 ns)
 at the slow corner with a 5% aging derate. It holds four hardened copies of
 the partition ``dpc_beam``, the dwell sequencer, the twiddle table, the
-ingress and egress pipelines and the register port. It is signed off: both
-levels pass the sign-off command and its release bars, and every project
-check passes.
+ingress and egress pipelines and the register port. It is signed off: the
+partition, release 1.3's top and the ECO's top pass the sign-off command
+and its release bars, and every project check passes on the release's
+levels and on the ECO's top.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
+
+- The cadence check counts frame 0's valid cycles (design review C10). A
+  frame 0 of other than 96 valid cycles is a cadence error: the block
+  stops in the first cycle of frame 1 with ``cadence_err`` set, ``out_valid``
+  never rises for that start, and a restart counts a new frame 0
+  (*Talus-DPC interface*, cadence). Release 1.3 counted no samples, so a
+  host that sent 95 or 97 valid cycles in every frame got corrupted
+  results with no flag.
+- The change is an ECO on release 1.3's routed top. The RTL, model and
+  bench changes are ``eco/cadence_count.patch``, applied to a copy of the
+  sources; ``rtl/``, ``tb/`` and release 1.3's flow are unchanged, and
+  ``make`` still rebuilds release 1.3's databases. The ECO adds 10
+  registers, a clock gate with two clock buffers, and the logic of one
+  substituted net, places them with every release cell locked, joins the
+  new registers to the scan chains, and routes only the changed nets and
+  those whose wire lay over a new cell. The new clock gate's output is a
+  clock trunk net and is routed alone on Metal4 to TopMetal1 under the
+  trunk rule.
+- Against the ECO's targets: 82 cells added (at most 100), 0 removed (at
+  most 20), 0 resized, 0 moved, 184 nets rerouted (at most 200). The ECO
+  has its own sign-off configuration (``signoff/talus_dpc_eco.toml``) with
+  the top's limits and a ``[frozen]`` table against release 1.3's top.
+- The patched bench adds frames of 95 and 97 valid cycles, a later frame
+  that breaks the pattern and a frame 0 of exactly 96 in an arrangement
+  that no other run uses; each checks the error bit, the stop and the
+  first output after a restart (*Cadence count ECO, talus_dpc*).
+- ``make handoff`` writes the ECO's top as the released top, ``make
+  signoff`` runs the ECO and its sign-off and the project checks on it
+  (``make eco-checks``), and ``make instance-counts`` and the picture take
+  the ECO's top.
+
+Changes in release 1.3
+----------------------
 
 - Every SRAM input that logic drives, at both levels, has a diode held on
   the nearest free site in front of its pin, so the kit's antenna deck
@@ -54,7 +89,11 @@ Contents
   pin order file of each level.
 - The flow from RTL to GDS for both levels, and the sign-off configuration
   of each.
-- The hand-off views of both levels from ``make handoff``: GDS, LEF,
+- The cadence-count ECO: its patch in ``eco/``, its flow
+  (``mk/eco_flow.mk``, ``flow/eco``, ``scripts/eco_*``) and its sign-off
+  configuration.
+- The hand-off views of both levels from ``make handoff``, the top's from
+  the ECO's database: GDS, LEF,
   Liberty at the aged slow, fresh slow, typical and fast corners, netlists
   with and without supply pins, SPEF at max, nominal and min RC, the SDC of
   each mode, the pin file, the timing reports and the trunk report.
@@ -64,85 +103,96 @@ Contents
 Figures
 -------
 
-Release 1.2's figures are given beside them.
+The partition is release 1.3's. The top's figures are the ECO's, with
+release 1.3's top beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Partition
-     - Top
-     - Release 1.2 (partition, top)
+     - Partition (d349ef8)
+     - Top (ECO, 6a3a271)
+     - Release 1.3 top (eba28e8)
      - Run
    * - sign-off verdict, full and release
      - SIGNOFF PASS
      - SIGNOFF PASS
      - PASS, PASS
-     - ``dpc_beam.full``, ``dpc_beam.release``, ``talus_dpc.full``, ``talus_dpc.release``
+     - ``dpc_beam.full``, ``dpc_beam.release``, ``talus_dpc_eco.full``, ``talus_dpc_eco.release``
+   * - ECO changes: cells added, removed, resized, moved; nets rerouted
+     -
+     - 82, 0, 0, 0; 184 (targets 100, 20, 0, 0; 200)
+     -
+     - ``talus_dpc_eco.full`` (frozen, goals)
    * - project checks
      - every check passes
+     - every check passes on the ECO's top
      - every check passes
-     - all but the strict antenna check
-     - ``make project-checks``
+     - ``make project-checks``, ``make eco-checks``
    * - setup WNS, slow aged, functional
      - +0.336 ns
+     - +0.065 ns
      - +0.139 ns
-     - +0.126, +0.287 ns
      - the ``.full`` runs
    * - setup WNS, fresh slow, functional
      - +0.746 ns
      - +0.321 ns
-     - +0.269, +0.520 ns
+     - +0.321 ns
      - ``make handoff``
    * - hold WNS, fast
      - +0.039 ns (shift), +0.083 ns (functional)
+     - +0.070 ns
      - +0.075 ns
-     - +0.069, +0.081 ns
      - the ``.full`` runs
+   * - setup and hold TNS, every corner and mode
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - ``make handoff`` timing reports
    * - flat timing, setup slow aged and hold fast
      -
+     - +0.065 ns, +0.070 ns
      - +0.142 ns, +0.075 ns
-     - +0.282, +0.069 ns
-     - ``make check-flat-timing``
+     - ``make eco-checks``, ``make check-flat-timing``
    * - ``scan_en`` in shift, setup slow aged and hold fast
      - +17.14 ns, +0.349 ns
+     - +19.08 ns, +0.272 ns
      - +19.08 ns, +0.355 ns
-     - +17.38 and +0.274 ns, +19.79 and +0.314 ns
      - sign-off's extraction (*Scan enable timing*)
    * - worst transition, slow aged
      - 0.664 ns
      - 0.550 ns
-     - 0.750, 0.748 ns
+     - 0.550 ns
      - the ``.full`` runs
    * - antennas: sign-off, the kit's deck, the strict deck
      - 0, 0, 0
      - 0, 0, 0
-     - 0, 0 and 2 gates; 0, 0 and the partition's 2
-     - the ``.full`` runs, the kit's deck by hand, ``make check-antenna-strict``
+     - 0, 0, 0
+     - the ``.full`` runs, the kit's deck by hand, ``make check-antenna-strict`` and ``make eco-checks``
    * - trunk list
      - empty (643 trunk nets)
+     - empty (460 trunk nets)
      - empty (459 trunk nets)
-     - empty, empty
-     - ``make check-trunks``
+     - ``make check-trunks``, ``make eco-checks``
    * - static IR drop, VDD and VSS
      - 0.050%, 0.048% (at ``u_beam3``'s feeds)
      - 0.75%, 0.69%
-     - 0.053% and 0.051% (at ``u_beam0``'s), 0.74% and 0.69%
+     - 0.75%, 0.69%
      - the ``.full`` runs
    * - power on the workload, typical
      - 69.4 mW
-     - 311.9 mW with four partitions
-     - 69.1, 309.3 mW
+     - 312.0 mW with four partitions
+     - 311.9 mW
      - the ``.full`` runs
    * - cells synthesized, logic cells (plan)
      - 38,354, 30,871 (17,500)
-     - 3,944, 3,783 (10,000)
-     - the same
-     - the ``.full`` runs, ``make instance-counts``
+     - 4,019, 3,861 (10,000)
+     - 3,944, 3,783
+     - the ``.full`` runs
    * - placed instances without fill, with fill
      - 42,641, 112,264
-     - 10,648, 152,989; block 181,208 and 602,041 (plan about 80,000)
-     - 42,565 and 112,359; 10,099 and 152,258
+     - 10,740, 153,018; block 181,300 and 602,070 (plan about 80,000)
+     - 10,648, 152,989; block 181,208 and 602,041
      - ``make instance-counts``
    * - die (goal)
      - 1479.84 x 1277.64 um, 1,890,703 um2 (1,891,000)
@@ -152,8 +202,8 @@ Release 1.2's figures are given beside them.
    * - latency, every sample
      -
      - 842 cycles
-     - the same
-     - ``talus_dpc.full`` bench
+     - 842 cycles
+     - ``talus_dpc_eco.full`` bench
    * - datapath error at 12 bits, rms and worst
      - 5.7 LSB, 51 LSB
      -
@@ -163,29 +213,18 @@ Release 1.2's figures are given beside them.
 Release run
 -----------
 
-A fresh clone of a3fe58c, the release commit, with an empty build folder
-and an empty HOME ran ``make signoff``, ``make handoff`` and ``make
-handoff-checks`` at eight threads in 120 minutes, beside other runs. All
-three passed: both levels SIGNOFF PASS, every project check passed and each
-of its bad cases failed, and every hand-off view was read back. Both
-levels' synthesized and final netlists, DEF and GDS, the partition's LEF,
-timing views and insertion delays, and every hand-off view are byte for
-byte those of the recorded build, except 18 hand-off timing and trunk
-reports, which differ only in the build folder's path that they print.
+A fresh clone of 6a3a271 with an empty build folder and an empty HOME
+runs ``make signoff``, ``make handoff`` and ``make handoff-checks``; its
+outcome is recorded here when it ends.
 
 Open
 ----
 
-- The cadence check of release 1.3 compares each frame's ``in_valid`` with
-  the first frame's pattern and counts no samples, so a host that sends 95
-  or 97 valid cycles a frame gets no cadence error and corrupted results
-  (design review C10). The ECO of release 1.4 adds the count and passes
-  its own sign-off (*Cadence count ECO, talus_dpc*), but release 1.4 has
-  not been released.
 - Top mutant 17 (``u_beam2``'s block parity) is a survivor, with neither a
   test nor a proof. It changes ``res_data`` only outside the rule of 96
-  valid cycles a frame, and ``make mutant17-side`` finds no difference in
-  6,000 seeds inside it.
+  valid cycles a frame, which release 1.4 now stops with the cadence
+  error, and ``make eco-mutant17-side`` finds no difference in 6,000 seeds
+  at 96 on the patched RTL.
 - The memory arrays have no test access, and no ATPG pattern set or fault
   coverage figure exists.
 - No dynamic IR drop or electromigration analysis has been run, and the
@@ -194,11 +233,13 @@ Open
 Known weaknesses
 ----------------
 
-- Thin margins. Flat setup at the slow aged corner is +0.142 ns, on the
-  scan chain from ``u_beam2`` into ``u_beam3``, which the functional mode
-  times at 7.5 ns, and the top's setup +0.139 ns on ``scan_out[0]``. Hold
-  at the fast corner is +0.039 ns in the partition in shift, +0.075 ns at
-  the top and in flat timing, the top's removal at the fast corner
+- Thin margins. The top's setup at the slow aged corner is +0.065 ns, in
+  sign-off and in flat timing, on the sequencer path from
+  ``u_reg_access.address[3]`` to ``u_sequencer.blocks_left[3]``, four of
+  whose nets the ECO routed again (release 1.3: +0.139 ns). Hold at the
+  fast corner is +0.039 ns in the partition in shift, +0.070 ns at the top
+  and in flat timing, from the ECO's ``miscount`` register to
+  ``u_egress.out_data[94]``'s scan input, the top's removal at the fast corner
   +0.156 ns, the top's clock-path slew 0.255 ns against 0.35 ns, the
   channels 39.84 um against a 40 um limit and the busiest channel mouth
   55% of its tracks against 60%.

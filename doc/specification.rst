@@ -350,7 +350,10 @@ The RTL, model and bench changes are patches under ``eco/``, applied to a
 copy of the sources, and the ECO script synthesizes the patched RTL, copies
 the changed registers' fan-in cones into the routed database with every
 release cell locked, routes only the nets whose pins changed, and has a
-sign-off configuration of its own (``signoff/talus_dpc_eco.toml``). The
+sign-off configuration of its own (``signoff/talus_dpc_eco.toml``). A new
+clock gate's output that feeds only buffers is a clock trunk net and keeps
+the trunk rules of the release's trunk: double width, on Metal4 and above.
+The project's checks of the top run on the ECO's database too. The
 partitions are release 1.3's. The ECO's targets are ceilings on the
 changes that sign-off's frozen check counts against release 1.3's top:
 

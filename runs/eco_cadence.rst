@@ -42,77 +42,126 @@ which the scan insertion put next to each other; the repair now pads hold
 in up to four rounds on updated timing. Both of these runs were made in
 scratch folders and are not in the run table.
 
+The first complete ECO (f862fbe) passed its own sign-off, but the project's
+trunk report on its database listed 16 pieces of ``eco_gate_1_clock``, the
+new clock gate's output, which feeds only the gate's two clock buffers and
+is therefore a trunk net: it had no rule, default-width wire on Metal4 and
+Metal5 and short runs on Metal2. From 6a3a271 the net takes the
+``clock_double`` rule, ``flow/eco/trunk.tcl`` routes it alone on Metal4 to
+TopMetal1 before the other changed nets, ``scripts/eco_hold.py trunk``
+holds it while they are routed, and the release stage gives it back its
+wiring from the trunk route. Its first trunk route met a short on Metal3
+with the held net ``_0518_``, whose wire crossed ``eco_clock_buffer_2``
+where the trunk's via stack comes down to the pin; a held net with Metal3
+over a cell on the new trunk is now routed again with the changed nets, as
+one with Metal1 or Metal2 over any new cell already was. The ECO route then
+needed two rounds (6 violations against held nets in the first, 0 in the
+second), and ``scripts/trunk_patches.py`` found no narrow patch.
+
 .. list-table:: Flow figures (extracted), release 1.3 top and ECO
    :header-rows: 1
 
    * - Figure
      - Release 1.3 (eba28e8)
      - ECO (f862fbe)
+     - ECO (6a3a271)
    * - setup WNS, slow aged / typical / fast (ns)
      - +0.162 / +1.502 / +2.250
      - +0.078 / +1.502 / +2.250
+     - +0.065 / +1.502 / +2.250
    * - hold WNS, slow aged / typical / fast (ns)
      - +0.287 / +0.170 / +0.075
      - +0.238 / +0.131 / +0.068
+     - +0.241 / +0.134 / +0.070
+   * - setup and hold TNS, every corner (ns)
+     - 0, 0
+     - 0, 0
+     - 0, 0
    * - transition, capacitance, fanout misses
+     - 0, 0, 0
      - 0, 0, 0
      - 0, 0, 0
    * - scan chains (``make eco-check-scan``)
      - 5538, 5543, 5539, 5543, 90 flops
      - 5538, 5544, 5548, 5543, 90 flops, flushed
-   * - cells placed by the edits and the clock tree, nets routed by the ECO
-     - -
-     - 65, 112
+     - 5538, 5544, 5548, 5543, 90 flops, flushed
 
-The ECO's worst setup path at the slow aged corner runs from ``in_valid``
-through one new ``and2`` gate into the egress output registers, and a
-sequencer path (``u_reg_access.address[3]`` to ``blocks_left[3]``), two of
-whose nets the ECO taps and routed again, fell from over 0.24 ns to about
-+0.09 ns.
+The worst setup path at the slow aged corner runs from
+``u_reg_access.address[3]`` to ``u_sequencer.blocks_left[3]``. Four of its
+nets (``_0478_``, ``_1004_``, ``_1005_`` and ``net8253``) were routed again
+by the ECO, being held nets whose wire lay over a new cell, and are
+longer than in release 1.3 (52 to 104 um, 102 to 233 um, 67 to 121 um and
+65 to 75 um of wire); the path had over 0.24 ns of slack in release 1.3.
+The worst hold path at the fast corner runs from the new ``miscount``
+register to ``u_egress.out_data[94]``'s scan input.
 
 Sign-off of the ECO (``signoff/talus_dpc_eco.toml``, which includes the
-top's limits) on f862fbe, ``talus_dpc_eco.full`` with the record written:
+top's limits) on 6a3a271, ``talus_dpc_eco.full`` with the record written:
 SIGNOFF PASS, 31 checks; ``talus_dpc_eco.release`` on the same database:
 SIGNOFF PASS, 32 checks. Its frozen check finds no change of ports, pins,
 pin order, outline or placement against release 1.3's top, and the clock
 tree's changes are those that ``except`` names (the new clock gate, its
-buffers and the new flops).
+buffers and the new flops). TNS is 0 at every corner and mode in both the
+sign-off runs and the hand-off timing reports (*Hand-off timing of
+talus_dpc*), since no endpoint has negative slack.
 
 .. list-table:: ECO targets and sign-off figures
    :header-rows: 1
 
    * - Figure
      - Target
-     - ``talus_dpc_eco.full``
+     - ``talus_dpc_eco.full``, 6a3a271
+     - f862fbe, for comparison
    * - cells added
      - at most 100
+     - 82
      - 82
    * - cells removed
      - at most 20
      - 0
+     - 0
    * - cells resized
+     - 0
      - 0
      - 0
    * - cells moved
      - 0
      - 0
+     - 0
    * - nets rerouted
      - at most 200
+     - 184
      - 179
    * - setup WNS, functional, slow aged / fast (ns)
      - no negative slack
-     - +0.095 / +2.283 (release 1.3: +0.139 / +2.275)
+     - +0.065 / +2.282 (release 1.3: +0.139 / +2.275)
+     - +0.095 / +2.283
    * - hold WNS, functional, slow aged / fast (ns)
      - no negative slack
-     - +0.238 / +0.068 (release 1.3: +0.288 / +0.075)
+     - +0.242 / +0.070 (release 1.3: +0.288 / +0.075)
+     - +0.238 / +0.068
    * - shift mode, setup WNS slow aged / hold WNS fast (ns)
      - no negative slack
-     - +0.897 / +0.068 (release 1.3: +0.900 / +0.075)
+     - +0.897 / +0.070 (release 1.3: +0.900 / +0.075)
+     - +0.897 / +0.068
+   * - flat timing, setup WNS slow aged / hold WNS fast (ns)
+     - no negative slack
+     - +0.065 / +0.070 (release 1.3: +0.142 / +0.075)
+     - not run
    * - worst transition, slow aged
      - 0.8 ns
      - 0.550 ns, as in release 1.3
+     - 0.550 ns
 
-Not run on the ECO's database: the project's other checks of the top
-(``make eco-checks``: clock-path slew, trunks, flat timing, TopMetal2
-spacing, strict antennas), the hand-off views, and a fresh-clone run of
-``make signoff`` with the ECO; the scan flush ran (``make eco-check-scan``).
+The project's checks on the ECO's database (``make eco-checks``, 6a3a271):
+scan flush of five chains (5538, 5544, 5548, 5543 and 90 flops), clock-path
+slew 0.255 ns against 0.35 ns, trunk report empty (460 trunk nets, one of
+them the ECO's), flat timing passing at every corner and mode (its worst
+setup path is the sign-off one, its worst hold path the same
+``miscount`` path), final floorplan, TopMetal2 spacing and strict antennas
+at both levels: every check passes.
+
+On f862fbe's database the trunk report failed as described above; scan
+flush, clock-path slew, flat timing, final floorplan and TopMetal2 spacing
+passed, and the strict antenna check of its top was stopped unfinished when
+the ECO was routed again.

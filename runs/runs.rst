@@ -968,3 +968,73 @@ changed the design are beside this table.
      - 0
      - 0
      - all three exit 0: both levels SIGNOFF PASS, every project check passes and each bad case fails, every view read back; netlists, DEF, GDS, the partition's LEF, timing views and insertion delays and every hand-off view byte-identical to the recorded build, but 18 reports that print the build folder's path
+   * - eco-checks (first ECO)
+     - f862fbe
+     - talus_dpc
+     - ``make eco-checks`` on the ECO's database
+     - +0.095 (flat)
+     - 0
+     - +0.068 (flat, fast)
+     - -
+     - -
+     - trunk report FAIL: 16 pieces of ``eco_gate_1_clock`` (no rule, default width, Metal2); scan flush, clock-path slew, flat timing, final floorplan and TopMetal2 pass; the top's strict antenna check stopped unfinished
+   * - eco-route (trunk)
+     - 6a3a271
+     - talus_dpc
+     - ECO from the edits to GDS at eight threads, the new trunk routed alone on Metal4 to TopMetal1 (5 min 22 s from the edit stage)
+     - +0.065
+     - 0
+     - +0.070 (fast)
+     - -
+     - 0 router markers
+     - trunk route: 1 net, 0 markers after freeing ``_0518_``; ECO route 6 violations, then 0; eco check matches at every endpoint
+   * - talus_dpc_eco.full
+     - 6a3a271
+     - talus_dpc
+     - full sign-off of the ECO, record written (``-j 6``, 18 min)
+     - +0.065
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks; frozen: no port, pin, outline or placement change; 82 cells added, 0 removed, resized or moved, 184 nets rerouted; 312.0 mW
+   * - talus_dpc_eco.release
+     - 6a3a271
+     - talus_dpc
+     - the same database, ``--release`` (``-j 6``, 12 min)
+     - +0.065
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - SIGNOFF PASS, 32 checks, the record and the partition's runs compared
+   * - eco-checks
+     - 6a3a271
+     - both
+     - ``make eco-checks`` on the partition and the ECO's top (25 min)
+     - +0.065 (flat)
+     - 0
+     - +0.070 (flat, fast)
+     - -
+     - -
+     - every check passes: scan flush (5538, 5544, 5548, 5543 and 90 flops), clock-path slew 0.255 ns, trunk report empty (460 trunk nets), flat timing, final floorplan, TopMetal2 spacing, strict antennas at both levels
+   * - handoff (ECO top)
+     - 6a3a271
+     - both
+     - ``make handoff`` and ``make handoff-checks``; the partition's views current from eba28e8
+     - +0.065
+     - 0
+     - +0.070 (fast)
+     - -
+     - -
+     - every view of both levels read back, each bad case fails; fresh slow setup +0.321 ns at the top; ``scan_en`` hold +0.272 ns (fast) on sign-off's extraction (*Scan enable timing*)
+   * - antenna-kit-deck (ECO top)
+     - 6a3a271
+     - talus_dpc
+     - the kit's ``antenna.drc`` by hand on the ECO's GDS (``input``, ``topcell``, ``report``; 14 min)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - no item in the report

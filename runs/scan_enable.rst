@@ -119,3 +119,14 @@ inserted, applies the two hold exceptions of ``scan_en`` only once the
 
 On the top of a76cb12 the same session read setup +19.842, +23.881 and
 +25.969 ns and hold +1.048, +0.541 and +0.280 ns.
+
+Release 1.4
+-----------
+
+The same session on sign-off's extraction of the ECO's top
+(``talus_dpc_eco.full``, 6a3a271) reads setup +19.076 ns at the slow aged
+corner and +25.769 ns at the fast one, both at ``u_beam3/scan_en``, and
+hold +0.964 ns and +0.272 ns, both at the new ``u_framer.frame_count[8]``
+register's scan enable, which the ECO joined to the nearest copy of the
+enable's tree. The typical corner was not read. On release 1.3's top the
+session read setup +19.08 ns and hold +0.355 ns at the fast corner.

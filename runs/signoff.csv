@@ -42,12 +42,12 @@ talus_dpc_eco,core_area_um2,1.21249e+07
 talus_dpc_eco,die_area_um2,1.22263e+07
 talus_dpc_eco,excepted_endpoints,2548
 talus_dpc_eco,exceptions,17
-talus_dpc_eco,hold_slack_ns,0.06797
+talus_dpc_eco,hold_slack_ns,0.069631
 talus_dpc_eco,latency_spread_cycles,0
 talus_dpc_eco,max_delays_ns,7.5
 talus_dpc_eco,period_ns,7.5
 talus_dpc_eco,power_mw,311.963
-talus_dpc_eco,setup_slack_ns,0.094741
+talus_dpc_eco,setup_slack_ns,0.06545
 talus_dpc_eco,synth_cells,4019
 talus_dpc_eco,timed_endpoints,12823
-talus_dpc_eco,wire_length_um,1.96758e+06
+talus_dpc_eco,wire_length_um,1.96744e+06

@@ -4,6 +4,15 @@ Status
 Sign-off
 --------
 
+Release 1.4 is release 1.3's two levels with the cadence-count ECO on the
+top, built at 6a3a271. The partition, release 1.3's top and the ECO's top
+pass the full sign-off command and its release bars (``dpc_beam.full``,
+``dpc_beam.release``, ``talus_dpc.full``, ``talus_dpc.release``,
+``talus_dpc_eco.full``, ``talus_dpc_eco.release``), every project check
+passes on the release's levels and on the ECO's top, and the hand-off views
+of the partition and the ECO's top are written and read back.
+The fresh-clone run of the release is in the release notes.
+
 Release 1.3 rebuilt both levels from their floorplans at d349ef8, with the
 RTL unchanged. The top was routed again from its ECO stage at eba28e8,
 with the router's last narrow trunk patches squared, diodes in front of
@@ -73,10 +82,16 @@ Release 1.4 adds the count of frame 0's valid cycles (design review C10)
 as an ECO on release 1.3's routed top: a patch under ``eco/`` for the RTL,
 model and bench, and ``make eco-route`` on the database. The patched bench
 and model pass, the ECO's netlist matches the resynthesized RTL at every
-endpoint, its scan chains flush, and ``talus_dpc_eco.full`` passes with
-82 cells added and 179 nets rerouted against its targets (*Cadence count
-ECO, talus_dpc*). Its other project checks, hand-off views and a
-fresh-clone run have not been run.
+endpoint, and ``talus_dpc_eco.full`` and ``talus_dpc_eco.release`` pass on
+the ECO of 6a3a271, with 82 cells added, none of the release's removed,
+resized or moved, and 184 nets rerouted against its targets. Every project
+check passes on its database (``make eco-checks``): the scan chains flush,
+and the new clock gate's output, a trunk net, is routed alone on Metal4 to
+TopMetal1 under the trunk rule, as the trunk report asks; on the first ECO
+(f862fbe) that report listed it. The ECO costs the top's setup 0.074 ns
+(+0.065 ns against +0.139 ns, on a sequencer path four of whose nets it
+routed again) and hold 0.005 ns (+0.070 ns) (*Cadence count ECO,
+talus_dpc*). ``make handoff`` writes the ECO's top as the released top.
 
 Bench and RTL
 -------------
@@ -89,9 +104,9 @@ bench (``make run-lists`` keeps ``tb/runs.txt`` and both lists in step).
 SBY proves that four of the five survivors of the mutation check change no
 output, and top mutant 17 stays a survivor. It changes ``res_data`` only
 for an ingress pattern that breaks the rule of 96 valid cycles a frame,
-which the cadence check does not detect, and ``make mutant17-side`` finds
-no difference in 6,000 seeds inside the rule (*Surviving mutants*, design
-review C10).
+which release 1.4's cadence check stops before any output, and ``make
+mutant17-side`` and ``make eco-mutant17-side`` find no difference in 6,000
+seeds inside the rule (*Surviving mutants*, design review C10).
 
 The RTL was frozen at 158b3b6 and has changed once since, at cf1506f, for
 the failing bench run ``restart``. A stop and a soon restart in a clipping
