@@ -42,6 +42,36 @@ which the scan insertion put next to each other; the repair now pads hold
 in up to four rounds on updated timing. Both of these runs were made in
 scratch folders and are not in the run table.
 
+Bench
+-----
+
+The patched bench's ``cadence`` run holds four new tests after the
+existing cadence test, each from a power-on reset with the ``unity`` case:
+
+- ``frame_short`` and ``frame_long``: the 8-cycle strobe pattern with one
+  valid cycle taken out of or added to frame 0 and every later frame (95
+  and 97 valid cycles). Each checks that the cadence error is raised in
+  the first cycle of frame 1, that no sample leaves, and that a restart
+  with 96 valid cycles gives a full first block.
+- ``frame_break``: a 16-cycle pattern of 96 valid cycles in which one valid
+  cycle of frame 5 moves one cycle later, so that frame still holds 96.
+  It checks that a full block left before the move, that the error stops
+  the block, and the first block after a restart.
+- ``frame_exact``: 12 valid cycles in every 32, ending each frame with a
+  valid cycle, an arrangement of exactly 96 that no other run uses. It runs
+  the case through and checks the first block after a restart.
+
+In ``talus_dpc_eco.full`` (6a3a271) and ``talus_dpc_eco.release`` the
+bench's 16 items pass, the ``cadence`` run among them (83,091 cycles, the
+last block's latency 842 cycles), and the workload measures 96 samples a
+beam per 256 cycles with a latency of 842 cycles for every sample.
+``make eco-run-lists eco-model-check eco-bench`` on f862fbe passed the
+patched model's 15 tests and the twelve runs; the RTL patch has not
+changed since.
+
+Trunk of the new clock gate
+---------------------------
+
 The first complete ECO (f862fbe) passed its own sign-off, but the project's
 trunk report on its database listed 16 pieces of ``eco_gate_1_clock``, the
 new clock gate's output, which feeds only the gate's two clock buffers and
@@ -57,6 +87,9 @@ over a cell on the new trunk is now routed again with the changed nets, as
 one with Metal1 or Metal2 over any new cell already was. The ECO route then
 needed two rounds (6 violations against held nets in the first, 0 in the
 second), and ``scripts/trunk_patches.py`` found no narrow patch.
+
+Timing and sign-off
+-------------------
 
 .. list-table:: Flow figures (extracted), release 1.3 top and ECO
    :header-rows: 1
