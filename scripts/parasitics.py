@@ -1,3 +1,4 @@
+import hashlib
 import os
 import re
 import subprocess
@@ -43,12 +44,26 @@ def spef(level, odb, corner, extracted=False):
     return scaled, f"extracted, capacitance x{scale}"
 
 
+def digest(path):
+    """The SHA-256 of a file's content."""
+    hasher = hashlib.sha256()
+    with open(path, "rb") as source:
+        for chunk in iter(lambda: source.read(1 << 20), b""):
+            hasher.update(chunk)
+    return hasher.hexdigest()
+
+
 def extract(level, odb):
-    """The database extracted with the kit's nominal rules."""
+    """The database extracted with the kit's nominal rules.
+
+    The extraction is kept under the database's name and the start of its
+    content's digest, so that another database of the same name and level
+    (the release's top and the ECO's, both final.odb) is never served the
+    other's parasitics, whichever was written last."""
     work = EXTRACTED / level
     work.mkdir(parents=True, exist_ok=True)
-    extracted = work / f"{Path(odb).stem}.spef"
-    if extracted.is_file() and extracted.stat().st_mtime >= Path(odb).stat().st_mtime:
+    extracted = work / f"{Path(odb).stem}_{digest(odb)[:16]}.spef"
+    if extracted.is_file():
         return extracted
     log = extracted.with_suffix(".log")
     partial = extracted.with_suffix(".part")
