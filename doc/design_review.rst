@@ -558,3 +558,21 @@ before its release.
        ``make signoff`` now runs the project checks on the ECO's top.
      - ``make eco-checks`` on the ECO of 6a3a271: trunk report empty
        (*Cadence count ECO, talus_dpc*).
+   * - C25
+     - Two databases of one name shared an extraction
+     - medium
+     - The project's checks keep their own extraction of each database by
+       level and file name, reused while it is newer than the database.
+       The release's top and the ECO's are both ``final.odb``. In a fresh
+       clone of 6a3a271 the ECO was routed before ``make project-checks``
+       extracted the release's top, so ``make eco-checks`` read the
+       release's parasitics for the ECO: clock slew stopped with 5 clock
+       drivers unannotated, and flat timing with SPEF lines that named a
+       net the ECO had replaced. Both stopped as unable to run, so
+       ``make signoff`` failed; nothing passed on the wrong parasitics.
+     - ``scripts/parasitics.py`` names each extraction by the database's
+       name and the start of its content's SHA-256, so a database is only
+       ever served its own.
+     - On that clone's databases, with the fix, both checks pass with the
+       figures of the recorded build (*Cadence count ECO, talus_dpc*).
+

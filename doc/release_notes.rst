@@ -213,9 +213,18 @@ release 1.3's top beside them.
 Release run
 -----------
 
-A fresh clone of 6a3a271 with an empty build folder and an empty HOME
-runs ``make signoff``, ``make handoff`` and ``make handoff-checks``; its
-outcome is recorded here when it ends.
+A fresh clone of 6a3a271 with an empty build folder and an empty HOME ran
+``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight
+threads in 159 minutes. It rebuilt release 1.3's levels, the ECO and every
+hand-off view byte for byte, except 18 hand-off reports that print the
+build folder's path; the three sign-off runs passed, and so did ``make
+handoff`` and ``make handoff-checks``. ``make signoff`` failed all the
+same: the ECO's clock slew and flat timing checks were served the release
+top's extraction of the same file name and stopped as unable to run
+(design review C25). The cache is keyed by content from 65239c7, and the
+two checks then passed on that clone's databases. A fresh clone of
+65239c7 has been started with the same three targets; its outcome is not
+recorded here.
 
 Open
 ----

@@ -198,3 +198,24 @@ On f862fbe's database the trunk report failed as described above; scan
 flush, clock-path slew, flat timing, final floorplan and TopMetal2 spacing
 passed, and the strict antenna check of its top was stopped unfinished when
 the ECO was routed again.
+
+Fresh-clone runs
+----------------
+
+A fresh clone of 6a3a271 with an empty build folder and an empty HOME ran
+``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight
+threads in 159 minutes. Both levels of release 1.3 and the ECO were
+rebuilt byte for byte: the synthesized and final netlists, DEF and GDS of
+both levels and of the ECO, the ECO's database, the partition's LEF, timing
+views and insertion delays, and every hand-off view but 18 reports that
+print the build folder's path. ``dpc_beam``, ``talus_dpc`` and
+``talus_dpc_eco`` each passed sign-off, every release project check passed
+and each of its bad cases failed, and ``make handoff`` and ``make
+handoff-checks`` passed. ``make signoff`` still failed (exit 2): in
+``make eco-checks`` the clock slew and flat timing checks of the ECO's top
+stopped as unable to run, because they were served the release top's
+extraction of the same file name, written after the ECO was routed
+(design review C25). With ``scripts/parasitics.py`` keyed by the
+database's content (65239c7), the two checks on that clone's databases
+passed: clock-path slew 0.255 ns, flat setup +0.065 ns and hold +0.070 ns,
+as in the recorded build.

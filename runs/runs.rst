@@ -1038,3 +1038,23 @@ changed the design are beside this table.
      - -
      - 0
      - no item in the report
+   * - release-1.4 (first)
+     - 6a3a271
+     - both
+     - a fresh clone with an empty build folder and an empty HOME, ``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight threads (159 min)
+     - +0.336, +0.065
+     - 0
+     - +0.039, +0.070
+     - 0
+     - 0
+     - ``make signoff`` exit 2: the ECO's clock slew and flat timing could not run on the release top's extraction of the same name (C25); three sign-off runs PASS, release project checks pass, handoff and handoff-checks pass; every database and view byte-identical to the recorded build but 18 reports that print the build path
+   * - eco-checks (extraction fix)
+     - 65239c7
+     - talus_dpc
+     - ``make check-clock-slew check-flat-timing`` on the ECO's top in the clone of the first release run, with the fixed extraction cache (4 min)
+     - +0.065 (flat)
+     - 0
+     - +0.070 (flat, fast)
+     - -
+     - -
+     - both pass: clock-path slew 0.255 ns; flat timing every corner and mode as in the recorded build

@@ -33,7 +33,11 @@ ECO's top ([Release notes](doc/release_notes.rst)). The released top is the
 ECO's. The partition's figures come from `dpc_beam.full` on the partition
 built at d349ef8, the top's from `talus_dpc_eco.full` on the ECO built at
 6a3a271 on the top of eba28e8, and from the project's checks on them.
-A fresh-clone run of the release with the ECO is recorded in the release notes. The runs are listed in [Runs](runs/runs.rst), and the
+A fresh clone of 6a3a271 rebuilt every database and view byte for byte
+and passed its three sign-off runs, `make handoff` and `make
+handoff-checks`, but `make signoff` failed on a stale extraction in the
+project's checks (design review C25), fixed at 65239c7; a fresh-clone run
+of 65239c7 has not completed. The runs are listed in [Runs](runs/runs.rst), and the
 figures of each level and mode in [Sign-off figures by level and
 mode](runs/figures.rst).
 
