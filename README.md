@@ -90,6 +90,9 @@ straps in the partition's grid (C19), the partition's input minimum delay
 
 Open:
 
+- `make signoff` has not yet passed from a fresh clone of the release:
+  the run of 6a3a271 failed on the stale extraction fixed at 65239c7 (C25),
+  and the run of 65239c7 has not completed.
 - Top mutant 17 (`u_beam2`'s block parity) stays a survivor. It changes
   `res_data` only for a frame of 95 or 97 valid cycles, which the ECO now
   stops, and no simulation under the checked rule shows a difference
