@@ -687,7 +687,7 @@ changed the design are beside this table.
      - +0.069, +0.080 (fast)
      - 0
      - 0
-     - all three exit 0: both levels SIGNOFF PASS, every project check of 92d688d passes and each bad case fails, 23 views a level read back; the synthesized and final netlists, DEF, GDS, the partition's LEF and timing views and every hand-off view byte-identical to the recorded build, the SPEF apart from its *DATE line; every sign-off figure equal but the simulations' run times
+     - all three exit 0: both levels SIGNOFF PASS, every project check of 92d688d passes and each bad case fails, 23 views a level read back; the synthesized and final netlists, DEF, GDS, the partition's LEF and timing views and every hand-off view byte-identical to the recorded build, the SPEF apart from its ``*DATE`` line; every sign-off figure equal but the simulations' run times
    * - top-diodes
      - 180844d
      - talus_dpc
@@ -747,7 +747,7 @@ changed the design are beside this table.
      - +0.069, +0.081 (fast)
      - 0
      - 0
-     - both levels SIGNOFF PASS; every project check passes but the strict antenna check (the partition's two SRAM pins), so ``make signoff`` exits 2; ``make handoff`` and ``make handoff-checks`` pass; netlists, DEF and GDS of both levels, the partition's LEF and timing views and every hand-off view byte-identical to the recorded build, the SPEF apart from *DATE; every sign-off figure equal but the simulations' run times
+     - both levels SIGNOFF PASS; every project check passes but the strict antenna check (the partition's two SRAM pins), so ``make signoff`` exits 2; ``make handoff`` and ``make handoff-checks`` pass; netlists, DEF and GDS of both levels, the partition's LEF and timing views and every hand-off view byte-identical to the recorded build, the SPEF apart from ``*DATE``; every sign-off figure equal but the simulations' run times
    * - strict-antenna trace
      - 881459d
      - dpc_beam
