@@ -223,8 +223,18 @@ same: the ECO's clock slew and flat timing checks were served the release
 top's extraction of the same file name and stopped as unable to run
 (design review C25). The cache is keyed by content from 65239c7, and the
 two checks then passed on that clone's databases. A fresh clone of
-65239c7 has been started with the same three targets; its outcome is not
-recorded here.
+65239c7, after which only documents and run records changed, with an
+empty build folder and an empty HOME
+then ran the same three targets at eight threads in 179 minutes, and all
+three passed: the three sign-off runs SIGNOFF PASS, every project check on
+the release's levels and on the ECO's top passed and each bad case failed,
+and every hand-off view was read back. Its databases and views are byte
+for byte those of the recorded build, except 18 hand-off reports that
+print the build folder's path. That clone had no locked limits beside it, so its three sign-off
+runs did not compare the lock (``lock`` not applicable); ``signoff run
+--only lock`` on each configuration in the clone afterwards, with the
+limits in place, passed, and the first clone, on the same databases,
+compared the lock in its full runs.
 
 Open
 ----

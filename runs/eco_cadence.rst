@@ -219,3 +219,16 @@ extraction of the same file name, written after the ECO was routed
 database's content (65239c7), the two checks on that clone's databases
 passed: clock-path slew 0.255 ns, flat setup +0.065 ns and hold +0.070 ns,
 as in the recorded build.
+
+A fresh clone of 65239c7, with the same empty build folder and HOME, then
+ran the same three targets at eight threads in 179 minutes, and all three
+passed: ``dpc_beam``, ``talus_dpc`` and ``talus_dpc_eco`` SIGNOFF PASS,
+every project check on the release's levels and on the ECO's top passed
+(clock-path slew 0.255 ns, flat setup +0.065 ns and hold +0.070 ns on the
+ECO), each bad case failed, and every hand-off view was read back. Its
+databases and views are byte for byte those of the recorded build, except
+18 hand-off reports that print the build folder's path. That clone had no locked limits beside it, so its three sign-off
+runs did not compare the lock (``lock`` not applicable); ``signoff run
+--only lock`` on each configuration in the clone afterwards, with the
+limits in place, passed, and the first clone, on the same databases,
+compared the lock in its full runs.

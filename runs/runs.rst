@@ -1058,3 +1058,13 @@ changed the design are beside this table.
      - -
      - -
      - both pass: clock-path slew 0.255 ns; flat timing every corner and mode as in the recorded build
+   * - release-1.4
+     - 65239c7
+     - both
+     - a fresh clone with an empty build folder and an empty HOME, ``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight threads (179 min)
+     - +0.336, +0.065
+     - 0
+     - +0.039, +0.070
+     - 0
+     - 0
+     - all three exit 0: three sign-off runs PASS, every project check on the release's levels and the ECO's top passes and each bad case fails, every view read back; every database and view byte-identical to the recorded build but 18 reports that print the build path; the lock was not compared in the clone (no limits beside it), and ``signoff run --only lock`` on the three configurations afterwards passed

@@ -13,8 +13,9 @@ passes on the release's levels and on the ECO's top, and the hand-off views
 of the partition and the ECO's top are written and read back.
 A fresh clone of 6a3a271 rebuilt every database and view byte for byte,
 but its ``make signoff`` failed in ``make eco-checks`` on a stale
-extraction (design review C25), fixed at 65239c7; a fresh clone of
-65239c7 has not completed (release notes, release run).
+extraction (design review C25), fixed at 65239c7. A fresh clone of 65239c7 passed ``make signoff``,
+``make handoff`` and ``make handoff-checks`` in 179 minutes, byte for
+byte (release notes, release run).
 
 Release 1.3 rebuilt both levels from their floorplans at d349ef8, with the
 RTL unchanged. The top was routed again from its ECO stage at eba28e8,

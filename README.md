@@ -36,8 +36,8 @@ built at d349ef8, the top's from `talus_dpc_eco.full` on the ECO built at
 A fresh clone of 6a3a271 rebuilt every database and view byte for byte
 and passed its three sign-off runs, `make handoff` and `make
 handoff-checks`, but `make signoff` failed on a stale extraction in the
-project's checks (design review C25), fixed at 65239c7; a fresh-clone run
-of 65239c7 has not completed. The runs are listed in [Runs](runs/runs.rst), and the
+project's checks (design review C25), fixed at 65239c7. A fresh clone of 65239c7 then passed `make signoff`,
+`make handoff` and `make handoff-checks` in 179 min, byte for byte. The runs are listed in [Runs](runs/runs.rst), and the
 figures of each level and mode in [Sign-off figures by level and
 mode](runs/figures.rst).
 
@@ -90,9 +90,6 @@ straps in the partition's grid (C19), the partition's input minimum delay
 
 Open:
 
-- `make signoff` has not yet passed from a fresh clone of the release:
-  the run of 6a3a271 failed on the stale extraction fixed at 65239c7 (C25),
-  and the run of 65239c7 has not completed.
 - Top mutant 17 (`u_beam2`'s block parity) stays a survivor. It changes
   `res_data` only for a frame of 95 or 97 valid cycles, which the ECO now
   stops, and no simulation under the checked rule shows a difference
