@@ -51,6 +51,60 @@ set regions [branch_pins 0]
 set top_pins [concat {*}[dict values $regions]]
 set block [ord::get_db_block]
 
+# OpenSTA drops a net's parasitics once a pin is connected to it or taken
+# off it, and reading them back leaves out a pin that the file doesn't
+# name. A buffer put in front of a branch head so left the whole trunk net
+# that fed the head without its wire, and the nets stayed so after the edit
+# was undone. On the trial route of e89ef8d the plan read the heads behind
+# an inserted buffer 10 to 21 ps early; on the final route the regions and
+# partitions behind one came 45 to 72 ps later than the plan had read them,
+# while u_beam0, behind none, came 10 ps later, and flat timing put
+# u_beam0's registers 50.4 ps ahead of the top's own. After each edit the
+# trial route's parasitics are therefore read again, with each inserted
+# buffer's input named in place of the input of the head that it feeds,
+# since the buffer sits beside the head.
+set spef_text {}
+foreach corner [sta::scenes] {
+  set channel [open $build_dir/spef_trial/$corner.spef]
+  dict set spef_text $corner [read $channel]
+  close $channel
+}
+set spef_heads {}
+foreach name [concat [dict keys $regions] {u_beam0 u_beam1 u_beam2 u_beam3}] {
+  if {![regexp -line "^(\\*\[0-9\]+) clk_${name}_1\$" [dict get $spef_text slow] -> id]} {
+    error "eco plan: clk_${name}_1 is not in the trial route's parasitics"
+  }
+  dict set spef_heads $name $id
+}
+proc reannotate {} {
+  global spef_text spef_heads build_dir block
+  set map {}
+  dict for {name id} $spef_heads {
+    if {[$block findInst clk_${name}_delayeco_1] ne "NULL"} {
+      lappend map "$id:A " "clk_${name}_delayeco_1:A "
+    }
+  }
+  dict for {corner text} $spef_text {
+    set file $build_dir/spef_trial/plan_$corner.spef
+    set channel [open $file w]
+    puts -nonewline $channel [string map $map $text]
+    close $channel
+    read_spef -corner $corner $file
+  }
+}
+proc edit_annotated {name edit} {
+  edit_branch $name $edit
+  if {[lsearch -exact $edit insert] >= 0} {
+    reannotate
+  }
+}
+proc undo_annotated {name master edit} {
+  undo_edit $name $master
+  if {[lsearch -exact $edit insert] >= 0} {
+    reannotate
+  }
+}
+
 # The best edit of each partition against the top's mean, as a dict of
 # partition and {edit error}.
 proc choose_edits {} {
@@ -61,9 +115,9 @@ proc choose_edits {} {
     set master [[[$block findInst clk_${name}_1] getMaster] getName]
     set best {}
     foreach edit $edits {
-      edit_branch $name $edit
+      edit_annotated $name $edit
       set error [expr {[partition_late $name] - $mean}]
-      undo_edit $name $master
+      undo_annotated $name $master $edit
       if {$best eq "" || abs($error) < abs([lindex $best 1])} {
         set best [list $edit $error]
       }
@@ -86,10 +140,12 @@ if {[worst_error $chosen] > $balance_target} {
   foreach name [dict keys $regions] {
     edit_branch $name {insert sg13g2_buf_16}
   }
+  reannotate
   set delayed [choose_edits]
   foreach name [dict keys $regions] master $masters {
     undo_edit $name $master
   }
+  reannotate
   if {[worst_error $delayed] < [worst_error $chosen]} {
     set chosen $delayed
     set region_edit {insert sg13g2_buf_16}
@@ -143,6 +199,111 @@ foreach end $ends {
   }
   lappend plan [list pad_hold $name $chosen]
   puts [format "eco plan: hold %s %.3f ns, setup %.3f ns: %s" $name $slack $setup $chosen]
+}
+
+# Setup: a path under the margin at the slow corner whose net runs more
+# than 1000 um to its one load gets a repeater halfway along that net. The
+# scan exits of u_beam1 to u_beam3 leave their partitions on the east edge
+# and reach their ports on the west edge through the channels between the
+# partitions, where the router gave one net of about 1460 um from the east
+# channel round the corner into the middle one. On the top of e89ef8d that
+# net cost scan_out[0] 0.55 ns in its load buffer alone, and sign-off read
+# +0.197 ns where the trial route had read +0.266 ns, against the +0.2 ns
+# target. The margin of 0.35 ns keeps the target with twice that loss. The
+# repeater goes to the point halfway along the net's L from the driver that
+# lies on a row: the channels hold rows, the partitions don't.
+set setup_margin 0.35
+set long_net 1000.0
+set row_boxes [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]
+}]
+proc on_row {x y} {
+  global row_boxes
+  foreach box $row_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+# The point halfway along the L from (x0 y0) to (x1 y1) that runs first in
+# x (x_first 1) or first in y.
+proc l_midpoint {x0 y0 x1 y1 x_first} {
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set half [expr {($dx + $dy) / 2.0}]
+  set sx [expr {$x1 >= $x0 ? 1 : -1}]
+  set sy [expr {$y1 >= $y0 ? 1 : -1}]
+  if {$x_first} {
+    if {$half <= $dx} {
+      return [list [expr {$x0 + $sx * $half}] $y0]
+    }
+    return [list $x1 [expr {$y0 + $sy * ($half - $dx)}]]
+  }
+  if {$half <= $dy} {
+    return [list $x0 [expr {$y0 + $sy * $half}]]
+  }
+  return [list [expr {$x0 + $sx * ($half - $dy)}] $y1]
+}
+set repeated {}
+foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+  -slack_max $setup_margin] {
+  set path [$end path]
+  set slack [expr {[$end slack] * 1e9}]
+  foreach pin [$path pins] {
+    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $repeated [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] != 1 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    lassign [iterm_centre $driver] x0 y0
+    lassign [iterm_centre [lindex $loads 0]] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length <= $long_net} {
+      continue
+    }
+    set point ""
+    foreach x_first {0 1} {
+      set candidate [l_midpoint $x0 $y0 $x1 $y1 $x_first]
+      if {[on_row {*}$candidate]} {
+        set point $candidate
+        break
+      }
+    }
+    set name [$net getName]
+    dict set repeated $name 1
+    if {$point eq ""} {
+      lappend unmet [format "setup %s: %.3f ns, net %s of %.0f um has no row halfway" \
+        [get_full_name [$path pin]] $slack $name $length]
+      continue
+    }
+    lassign $point x y
+    lappend plan [list buffer_net $name sg13g2_buf_8 [format %.2f $x] [format %.2f $y]]
+    puts [format "eco plan: setup %s %.3f ns, net %s of %.0f um: sg13g2_buf_8 at %.2f %.2f" \
+      [get_full_name [$path pin]] $slack $name $length $x $y]
+  }
 }
 
 # Transition: a net with a pin over 90% of the 0.8 ns limit at either
