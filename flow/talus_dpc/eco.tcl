@@ -48,6 +48,13 @@ global_route -start_incremental
 # Cells are resized here against that extraction, whose nets are still
 # this database's, before the planned edits change any. Buffering would
 # add wire that the extraction does not hold.
+# The margin is 0.35 ns: on the top of e89ef8d the scan exit from u_beam3
+# to scan_out[0] read +0.266 ns on the trial route, was not repaired under
+# a margin of 0.25 ns, and sign-off read it at +0.197 ns against the
+# +0.2 ns target. Of that 0.07 ns, 0.03 ns came with the final route and
+# 0.04 ns from the port budget's reference register, which sign-off picks
+# with one corner loaded and the flow with two. Sized at 0.35 ns on the
+# same trial route, the exit read +0.379 ns, with 18 cells resized.
 set ::clock_tree_built 1
 read_constraints $design
 set_propagated_clock [all_clocks]
@@ -57,7 +64,7 @@ foreach corner [sta::scenes] {
 # The in_valid check keeps its 0.55 ns for the cadence ECO, as in the route
 # stage.
 set_input_delay {*}[at_mean_arrival clk] -max 3.55 [get_ports in_valid]
-repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+repair_timing -setup -setup_margin 0.35 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -skip_buffer_removal -verbose
 set_input_delay {*}[at_mean_arrival clk] -max 3.0 [get_ports in_valid]
 report_worst_slack -max
