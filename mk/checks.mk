@@ -104,7 +104,7 @@ FLAT_TIMING = $(PYTHON) scripts/check_flat_timing.py --top-netlist $(TOP_FINAL_V
   --top-odb $(TOP_FINAL_ODB) --partition-odb $(BEAM_FINAL_ODB) --jobs $(CHECK_THREADS) --extracted
 FLAT_CASE_PIN := u_beam1:tw_data[7]
 FLAT_CASE = --odb $(TOP_FINAL_ODB) --corner typ_1p20V_25C --extracted --pin '$(FLAT_CASE_PIN)'
-FLAT_SLOW_CASE_PIN := u_beam3:scan_out[0]
+FLAT_SLOW_CASE_PIN := u_beam3:scan_out[1]
 FLAT_SLOW_CASE = --odb $(TOP_FINAL_ODB) --corner slow_1p08V_125C_aged --extracted --pin '$(FLAT_SLOW_CASE_PIN)'
 
 check-flat-timing:
@@ -120,12 +120,15 @@ check-flat-timing:
 # input, where 1 Mohm (about 3 ns) stopped failing once the top buffered
 # that net. A defect of some kohm cannot fail that path (its README). The
 # fourth runs at the slow aged corner and puts 25 kohm at u_beam3's
-# scan_out[0], on the flat worst setup path of e89ef8d (u_beam3's chain out
-# to scan_out[0], +0.254 ns), which it turns to -0.195 ns. On release 1.4's
-# top the same case sat at u_beam3's scan_in[2], whose path the rebuilt
-# clock left with too much slack to fail. The fifth runs at the fast corner
-# with 0.15 ns of hold uncertainty in place of 0.05 ns. It turned the flat
-# worst hold to -0.025 ns on release 1.3's top and -0.030 ns on release
+# scan_out[1], on the flat worst setup path of aeeee88 (u_beam3's chain out
+# to scan_out[1], +0.295 ns), which it turns to -0.208 ns. At scan_out[0],
+# the flat worst path of e89ef8d, where it turned +0.254 ns to -0.195 ns,
+# the top of aeeee88 read +0.069 ns with it, since that top's repair sized
+# the exit's buffers up; on release 1.4's top the case sat at u_beam3's
+# scan_in[2], whose path the rebuilt clock left with too much slack to
+# fail. The fifth runs at the fast corner with 0.15 ns of hold uncertainty
+# in place of 0.05 ns. It turned the flat worst hold to -0.025 ns on
+# release 1.3's top and -0.030 ns on release
 # 1.4's ECO, on different paths, so its expected lines name no path.
 .PHONY: check-flat-timing-bad
 check-flat-timing-bad:
