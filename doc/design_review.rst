@@ -737,3 +737,21 @@ own databases.
        integration notes, which also give the reset route's margin.
      - Sign-off's ``sdc``, ``constrained`` and ``slack`` checks on both
        tops.
+   * - K8
+     - The top's repair plan measured clock edits on trunk nets without
+       their wire
+     - medium
+     - OpenSTA drops a net's parasitics once a pin joins or leaves it, so
+       each buffer that the plan tried in front of a branch head left the
+       trunk net feeding that head unwired, also after the edit was
+       undone. The plan read the branches behind an inserted buffer 45 to
+       72 ps early, and flat timing put ``u_beam0``, behind none, 50.4 ps
+       ahead of the top's registers on the ECO's top of e89ef8d. Found by
+       timing the release's edits on the trial route in a probe session,
+       not by review.
+     - The plan reads the trial route's parasitics again after each edit
+       that inserts a buffer, with the buffer's input named in place of
+       the head's, and its hold and transition steps read them too.
+     - ``make project-checks`` at aeeee88: the partitions' registers -4.7
+       to +13.1 ps from the top's own in flat timing (*Clock trees,
+       talus_dpc*).

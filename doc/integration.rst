@@ -14,7 +14,7 @@ figures table at the end, each with the run and commit that produced it,
 so that they can be refreshed when the layouts are rebuilt. The figures
 are release 1.5's: the partition's come from its sign-off run on the
 database built at b9358b6, and the top's from the sign-off run of the
-cadence-count ECO applied at e89ef8d to the top built at e89ef8d. A figure
+cadence-count ECO applied at aeeee88 to the top built at aeeee88. A figure
 that was not measured again on release 1.5 names the release and the
 commit that it comes from. The ECO moves no cell and changes no port, pin
 or outline, and the floorplan of both levels is that of release 1.4.
@@ -233,10 +233,10 @@ the first register and no hold check. The bound ignores clock latency, so it
 ends 7.5 ns after the clock edge at the pin, while the pin is launched at
 the mean arrival. Only the rest of the cycle after that arrival is left for
 the route. On the released ECO top at the slow aged corner, ``clk`` reaches
-its registers 2.990 ns after the edge on average (F11), which leaves 4.510
+its registers 2.992 ns after the edge on average (F11), which leaves 4.508
 ns. Sign-off launches ``rst_n`` at the late arrival of the register nearest
-the mean (3.173 ns), the route to the synchronizer takes 0.724 ns and the
-recovery time 0.297 ns, and 3.306 ns remain (F6, from the timing reports of
+the mean (3.174 ns), the route to the synchronizer takes 0.733 ns and the
+recovery time 0.299 ns, and 3.293 ns remain (F6, from the timing reports of
 ``talus_dpc_eco.full``). Release 1.4's ECO top, with its clock at 5.101 ns,
 left 0.897 ns. A chip reset that is released later than the block's mean
 clock arrival must stay within that margin. ``reg_rst_n`` keeps 5.008 ns in
@@ -433,10 +433,10 @@ partition pins. On release 1.4's ECO top, sign-off and flat timing both read
 +0.070 ns of hold slack at the fast corner, on the same path inside the top
 (``u_framer.miscount`` to the scan input of ``u_egress.out_data[94]``;
 ``talus_dpc_eco.full`` and ``make eco-checks``, 6a3a271). On the rebuilt top
-before the ECO, sign-off reads +0.062 ns of hold at the fast corner inside
-the top (``u_branch1/result_data[13]`` to ``u_egress.data_q2[37]``), and
-flat timing +0.047 ns at the input ``in_data[82]`` (``talus_dpc.full`` and
-``make project-checks``, e89ef8d).
+before the ECO, sign-off reads +0.056 ns of hold at the fast corner inside
+the top (``u_branch1/result_data[14]`` to ``u_egress.data_q2[38]``), and
+flat timing +0.056 ns on the same path (``talus_dpc.full`` and ``make
+project-checks``, aeeee88).
 
 The comparison below was made on release 1.1 (top of 8740bf9, partition of
 05dcc42). There the top's sign-off read +0.075 ns of hold slack at the fast
@@ -682,56 +682,56 @@ marked with its release.
      - ``dpc_beam.full``, b9358b6
    * - F2
      - top setup WNS, functional, slow aged
-     - +0.197 ns (``u_beam3/scan_out[0]`` to ``scan_out[0]``; +0.196 ns on the top before the ECO, +0.065 ns at release 1.4)
-     - ``talus_dpc_eco.full``, e89ef8d
+     - +0.210 ns (``u_beam3/scan_out[1]`` to ``scan_out[1]``; +0.209 ns on the top before the ECO, +0.197 ns on the ECO's top of e89ef8d, +0.065 ns at release 1.4)
+     - ``talus_dpc_eco.full``, aeeee88
    * - F3
      - partition hold WNS, fast
      - +0.060 ns in shift (``smp_data[6]``), +0.073 ns functional (+0.039 and +0.083 ns at release 1.4)
      - ``dpc_beam.full``, b9358b6
    * - F4
      - top hold WNS, fast, typical, slow aged
-     - +0.064, +0.124, +0.204 ns (+0.070, +0.134, +0.242 ns at release 1.4)
-     - ``talus_dpc_eco.full``, e89ef8d
+     - +0.059, +0.123, +0.202 ns (+0.070, +0.134, +0.242 ns at release 1.4)
+     - ``talus_dpc_eco.full``, aeeee88
    * - F5
      - top setup WNS, shift, slow aged and fast
-     - +3.306 ns slow aged (the bound of ``rst_n`` to its synchronizer), +5.714 ns fast (+0.897 and +4.744 ns at release 1.4)
-     - ``talus_dpc_eco.full``, e89ef8d
+     - +3.293 ns slow aged (the bound of ``rst_n`` to its synchronizer), +5.713 ns fast (+0.897 and +4.744 ns at release 1.4)
+     - ``talus_dpc_eco.full``, aeeee88
    * - F6
      - top bound of ``rst_n`` to its synchronizer, slow aged
-     - +3.306 ns (+0.897 ns at release 1.4)
-     - ``talus_dpc_eco.full``, e89ef8d
+     - +3.293 ns (+0.897 ns at release 1.4)
+     - ``talus_dpc_eco.full``, aeeee88
    * - F7
      - top removal, fast (from the ``reg_rst_n`` synchronizer)
      - +0.192 ns (+0.156 ns at release 1.4)
-     - ``talus_dpc_eco.full``, e89ef8d
+     - ``talus_dpc_eco.full``, aeeee88
    * - F8
      - worst transition, slow aged, partition and top
-     - 0.701 ns (``_66006_/GATE``), 0.715 ns (``eco_logic_13/A``); 0.664 and 0.550 ns at release 1.4
-     - ``dpc_beam.full``, b9358b6; ``talus_dpc_eco.full``, e89ef8d
+     - 0.701 ns (``_66006_/GATE``, limit 0.8 ns); on the top the pin worst against its limit is ``u_twiddle_ram/g_narrow.u_macro/A_DIN[21]``, 0.424 ns against 0.595 ns; 0.664 and 0.550 ns at release 1.4
+     - ``dpc_beam.full``, b9358b6; ``talus_dpc_eco.full``, aeeee88
    * - F9
      - flat timing, slow aged setup and fast hold
-     - +0.252 ns, +0.049 ns on the ECO's top, +0.254 and +0.047 ns on the top before it (joined parasitics; +0.065 and +0.070 ns on release 1.4's ECO top)
-     - ``make eco-checks``, 7dece1b; ``make project-checks``, e89ef8d
+     - +0.256 ns, +0.058 ns on the ECO's top, +0.295 and +0.056 ns on the top before it (joined parasitics; +0.065 and +0.070 ns on release 1.4's ECO top)
+     - ``make eco-checks`` and ``make project-checks``, aeeee88
    * - F10
      - modelled transition at ``clk`` and ``reg_clk``, slow aged, typical, fast
      - ``clk`` 0.085, 0.054, 0.037 ns; ``reg_clk`` 0.081, 0.051, 0.035 ns
-     - timing reports of ``talus_dpc_eco.full``, e89ef8d
+     - timing reports of ``talus_dpc_eco.full``, aeeee88
    * - F11
      - ``clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 2.990, 1.845, 1.307 ns (5.101, 3.078, 2.143 ns at release 1.4)
-     - ``talus_dpc_eco.full``, e89ef8d
+     - 2.992, 1.845, 1.306 ns (5.101, 3.078, 2.143 ns at release 1.4)
+     - ``talus_dpc_eco.full``, aeeee88
    * - F12
      - ``clk`` port skew of the top, slow aged, typical, fast (limit 0.5)
-     - 0.265, 0.158, 0.113 ns
-     - ``talus_dpc_eco.full``, e89ef8d
+     - 0.266, 0.158, 0.113 ns
+     - ``talus_dpc_eco.full``, aeeee88
    * - F13
      - ``reg_clk`` mean arrival at the top's port registers, slow aged, typical, fast
      - 1.285, 0.798, 0.558 ns (1.756, 1.078, 0.753 ns at release 1.4)
-     - ``talus_dpc_eco.full``, e89ef8d
+     - ``talus_dpc_eco.full``, aeeee88
    * - F14
      - ``reg_clk`` port skew, slow aged, typical, fast (limit 1.2)
      - 0.368, 0.226, 0.152 ns
-     - ``talus_dpc_eco.full``, e89ef8d
+     - ``talus_dpc_eco.full``, aeeee88
    * - F15
      - partition ``clk`` mean arrival from its pin, slow aged, typical, fast
      - 1.520, 0.938, 0.658 ns (2.563, 1.546, 1.072 ns at release 1.4)
@@ -742,20 +742,20 @@ marked with its release.
      - ``dpc_beam.full``, b9358b6
    * - F17
      - clock slew at the registers, typical, partition and top (limit 150 ps)
-     - 44 ps, 114 ps (75 and 89 ps at release 1.4)
-     - ``dpc_beam.full``, b9358b6; ``talus_dpc_eco.full``, e89ef8d
+     - 44 ps, 118 ps (75 and 89 ps at release 1.4)
+     - ``dpc_beam.full``, b9358b6; ``talus_dpc_eco.full``, aeeee88
    * - F18
      - clock-path slew, slow aged, partition and top (limit 0.35 ns)
-     - 0.173 ns, 0.213 ns (``eco_clock_buffer_2/A`` on the ECO's top; 0.185 ns before the ECO; 0.172 and 0.255 ns at release 1.4)
-     - ``make eco-checks``, 7dece1b
+     - 0.173 ns, 0.196 ns (``eco_clock_buffer_2/A`` on the ECO's top; 0.190 ns before the ECO; 0.172 and 0.255 ns at release 1.4)
+     - ``make eco-checks``, aeeee88
    * - F19
-     - top output setup slack at ``scan_out[0]`` from ``u_beam3``, functional, slow aged
-     - +0.197 ns (+0.142 ns at release 1.4)
-     - ``talus_dpc_eco.full``, e89ef8d
+     - top output setup slack at the scan exits from ``u_beam3``, functional, slow aged: the worst, ``scan_out[1]``
+     - +0.210 ns (+0.197 ns at ``scan_out[0]`` on the ECO's top of e89ef8d, +0.142 ns at release 1.4)
+     - ``talus_dpc_eco.full``, aeeee88
    * - F20
      - top static IR drop, VDD and VSS
-     - 0.66% (7.97 mV), 0.59% (7.13 mV); 0.75% and 0.69% at release 1.4
-     - ``talus_dpc_eco.full``, e89ef8d
+     - 0.67% (7.98 mV), 0.59% (7.13 mV); 0.75% and 0.69% at release 1.4
+     - ``talus_dpc_eco.full``, aeeee88
    * - F21
      - partition static IR drop, VDD and VSS, fed at ``u_beam3``'s crossings
      - 0.057% (0.69 mV), 0.042% (0.51 mV); at ``u_beam0``'s 0.049% and 0.048% at release 1.4
@@ -766,44 +766,44 @@ marked with its release.
      - from F20 and F21
    * - F23
      - power on the workload, typical, top with four partitions and one partition
-     - 269.7 mW (about 225 mA at 1.2 V), 60.0 mW (312.0 and 69.4 mW at release 1.4)
-     - ``talus_dpc_eco.full``, e89ef8d; ``dpc_beam.full``, b9358b6
+     - 269.8 mW (about 225 mA at 1.2 V), 60.0 mW (312.0 and 69.4 mW at release 1.4)
+     - ``talus_dpc_eco.full``, aeeee88; ``dpc_beam.full``, b9358b6
    * - F24
      - clock power on the workload, typical: one partition, the top's own cells, the flat block with four partitions
-     - 15.19 mW, 10.78 mW (24.55 and 15.26 mW at release 1.4); the flat block 71.54 mW (113.45 mW at release 1.4), ``make clock-report``, e89ef8d
-     - ``dpc_beam.full``, b9358b6; ``talus_dpc_eco.full``, e89ef8d; ``make clock-report``, 6a3a271
+     - 15.19 mW, 10.81 mW (24.55 and 15.26 mW at release 1.4); the flat block 71.58 mW (113.45 mW at release 1.4), ``make clock-report``, aeeee88
+     - ``dpc_beam.full``, b9358b6; ``talus_dpc_eco.full``, aeeee88; ``make clock-report``, 6a3a271
    * - F25
      - partitions' registers against the top's own, mean arrival, slow aged
-     - -51 to -9 ps at the finish stage, midway; -50 to -5 ps in flat timing by the latest arrival on the top before the ECO and -50.4 to -4.1 ps on the ECO's top; ``u_beam0`` the earliest (-19 to +10 ps flat at release 1.4)
-     - ``finish.log`` and ``make project-checks``, e89ef8d; ``make eco-checks``, 7dece1b
+     - -10 to +8 ps at the finish stage, midway; -4.7 to +13.1 ps in flat timing by the latest arrival on the top before the ECO and -4.4 to +12.2 ps on the ECO's top; ``u_beam3`` the latest (-50.4 to -4.1 ps on the ECO's top of e89ef8d, -19 to +10 ps flat at release 1.4)
+     - ``finish.log``, ``make project-checks`` and ``make eco-checks``, aeeee88
    * - F30
      - partition scan chains
      - 4 chains of 1255 and 1256 flops
-     - ``make project-checks``, e89ef8d (partition of b9358b6)
+     - ``make project-checks``, aeeee88 (partition of b9358b6)
    * - F31
      - top scan chains
      - 4 chains of 5539, 5547, 5544 and 5543 flops and 1 chain of 90 flops on the ECO's top; 5538, 5543, 5539 and 5543 before the ECO
-     - ``make eco-checks``, 7dece1b; ``make project-checks``, e89ef8d
+     - ``make eco-checks`` and ``make project-checks``, aeeee88
    * - F32
      - DRC and LVS, both levels
      - clean
-     - ``dpc_beam.full``, b9358b6; ``talus_dpc_eco.full``, e89ef8d
+     - ``dpc_beam.full``, b9358b6; ``talus_dpc_eco.full``, aeeee88
    * - F33
      - antennas, both levels: sign-off's check, the kit's deck, the kit's deck made strict about diodes
      - 0 nets at each level by sign-off's check; the strict deck 0 gates in the partition, the top and the ECO's top; the kit's deck by hand 0 gates at each level at release 1.4, not run on release 1.5
-     - ``dpc_beam.full``, b9358b6, and ``talus_dpc_eco.full``, 7dece1b; ``make project-checks``, e89ef8d; ``make eco-checks``, 7dece1b; the kit's deck by hand, 6a3a271
+     - ``dpc_beam.full``, b9358b6, and ``talus_dpc_eco.full``, aeeee88; ``make project-checks`` and ``make eco-checks``, aeeee88; the kit's deck by hand, 6a3a271
    * - F40
      - channel width between partitions (limit 40 um)
      - 39.84 um
-     - top floorplan of eba28e8, which ``make check-floorplan-final`` passes at e89ef8d
+     - top floorplan of eba28e8, which ``make check-floorplan-final`` passes at aeeee88
    * - F41
      - channel mouth use (limit 60% of tracks)
      - 11% to 55%
-     - ``make check-floorplan-final``, e89ef8d
+     - ``make check-floorplan-final``, e89ef8d (same floorplan at aeeee88)
    * - F42
      - utilization, partition routed and top with partitions and SRAMs
      - 58.8%, 65.6% (60.1% and 65.7% at release 1.4)
-     - ``dpc_beam.full``, b9358b6; ``talus_dpc_eco.full``, e89ef8d
+     - ``dpc_beam.full``, b9358b6; ``talus_dpc_eco.full``, aeeee88
    * - F50
      - partition mutants caught, all and control
      - 96.7% (survivors 25, 95, 104, each proved to change no output), 90.0%
@@ -811,15 +811,15 @@ marked with its release.
    * - F51
      - top mutants caught, all and control
      - 93.3% (survivors 1, proved, and 17), 100%, on the patched RTL
-     - ``talus_dpc_eco.full``, e89ef8d
+     - ``talus_dpc_eco.full``, aeeee88
    * - F52
      - partition logic cells (planned 17,500)
      - 38,354 cells synthesized, 30,871 of them logic cells (buffers and ties aside); 42,333 placed without fill and taps and 113,771 with fill (42,641 and 112,264 at release 1.4)
-     - ``dpc_beam.full`` and ``make instance-counts``, b9358b6 and 7dece1b
+     - ``dpc_beam.full`` and ``make instance-counts``, b9358b6 and aeeee88
    * - F53
      - top's own logic cells (estimate 10,000)
-     - 4,019 cells synthesized, 3,861 logic cells; 9,983 placed without fill and taps and 152,782 with fill on the ECO's top (10,740 and 153,018 at release 1.4)
-     - ``talus_dpc_eco.full`` (``synth_cells``) and ``make instance-counts``, 7dece1b
+     - 4,019 cells synthesized, 3,861 logic cells; 9,991 placed without fill and taps and 152,775 with fill on the ECO's top (10,740 and 153,018 at release 1.4)
+     - ``talus_dpc_eco.full`` (``synth_cells``) and ``make instance-counts``, aeeee88
    * - F54
      - datapath error at 12 bits, rms and worst
      - 5.74 LSB and 50.9 LSB (white), 5.68 and 50.5 LSB (QPSK)

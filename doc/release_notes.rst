@@ -2,9 +2,8 @@ Talus-DPC release 1.5
 =====================
 
 Commit: the commit that carries these notes. Its layouts are the
-partition's database built at b9358b6, the top built at e89ef8d on that
-partition, and the cadence-count ECO applied at e89ef8d to that top and
-finished again at 7dece1b.
+partition's database built at b9358b6, the top built at aeeee88 on that
+partition, and the cadence-count ECO applied at aeeee88 to that top.
 
 Release 1.5 is the sixth hand-off of ``talus_dpc``, the four-beam delay and
 Doppler precompensator, as a hard block for IHP SG13G2 at 133 MHz (7.5 ns)
@@ -15,18 +14,16 @@ and the testbench are release 1.4's. Release 1.5 rebuilds the clock trees of
 both levels for insertion delay, rebuilds both levels from their floorplans,
 and applies the cadence-count ECO again to the rebuilt top with the ECO flow
 reworked after review. The partition passes the sign-off command and its
-release bars (``dpc_beam.full``, ``dpc_beam.release``), the rebuilt top
-passes the sign-off command and its release bars (``talus_dpc.full``,
-``talus_dpc.release``), and the ECO's top passes the full sign-off command
-(``talus_dpc_eco.full``, 31 checks). ``make handoff`` and ``make
-handoff-checks`` pass, and so does every check of ``make project-checks``
-and ``make eco-checks`` with each bad case failing. The ECO's top was
-finished again at 7dece1b, which gives its database back the level's
-routing layers, and passes ``talus_dpc_eco.full`` and ``.release`` on that
-database. Release 1.5 is not signed off by the
-project's rule all the same: no ``make signoff`` from a clean checkout has
-run to the end (*Release run*), and two targets of the specification are
-missed by a few ps (*Open*).
+release bars (``dpc_beam.full``, ``dpc_beam.release``), the top rebuilt at
+aeeee88 passes the sign-off command and its release bars (``talus_dpc.full``,
+``talus_dpc.release``), and so does the ECO's top on it
+(``talus_dpc_eco.full``, ``talus_dpc_eco.release``). ``make handoff`` and
+``make handoff-checks`` pass, and so does every check of ``make
+project-checks`` and ``make eco-checks``, with each bad case failing. The
+top built first at e89ef8d missed the setup target by 4 ps and the clock
+balance by 0.4 ps; the top of aeeee88 meets both (*Clock trees,
+talus_dpc*). Release 1.5 is signed off by the project's rule only once a
+``make signoff`` from a clean checkout has run to the end (*Release run*).
 
 Changes from release 1.4
 ------------------------
@@ -48,11 +45,23 @@ Changes from release 1.4
   route's extraction trims each partition's branch head last. The mean
   arrival at the top's registers fell from 5.099 to 2.989 ns at the slow
   aged corner (finish stage, midway), 20 to 25 buffers below the pin
-  instead of 35 to 39, with 591 clock buffers instead of 773 and 206 hold
-  cells instead of 403 (*Clock trees, talus_dpc*).
-- The top's ECO stage resizes cells against the trial route's extraction.
-  The global route's estimate had read the worst path 0.2 ns better than
-  extraction, and the final route missed setup by 0.024 ns without it.
+  instead of 35 to 39, with 592 clock buffers instead of 773 and 208 hold
+  cells instead of 403 (*Clock trees, talus_dpc*; the top of aeeee88).
+- The top's ECO stage resizes cells against the trial route's extraction,
+  to a setup margin of 0.35 ns. The global route's estimate had read the
+  worst path 0.2 ns better than extraction, and the final route missed
+  setup by 0.024 ns without it; with a 0.25 ns margin the top of e89ef8d
+  closed at +0.196 ns, 4 ps short of the target, on a scan exit that the
+  trial route had read at +0.266 ns.
+- The top's repair plan reads the trial route's parasitics again after each
+  clock edit that inserts a buffer (design review K8). OpenSTA had dropped
+  the wire of the trunk net feeding each head once a buffer was tried on
+  it, so the plan read the branches behind a buffer 45 to 72 ps early and
+  left ``u_beam0`` 50.4 ps ahead of the top's registers in flat timing on
+  the top of e89ef8d. On the top of aeeee88 the partitions lie -4.7 to +13.1
+  ps from the top's registers. A repeater halfway along the scan exits'
+  long channel nets was tried at 1703184 and withdrawn: it cost
+  ``scan_out[2]`` 0.21 ns.
 - The partition's hold is repaired against the shift mode's zero minimum
   input delay as well as the functional 0.1 ns. The first rebuilt
   partition missed hold in shift by 6 ps at ``tw_data[23]``, and a 0.1 ns
@@ -87,7 +96,8 @@ Changes from release 1.4
   folder it points to.
 - *Talus-DPC specification* gives the clock targets of this release
   (clocking, clock tree depth), and *Talus-DPC design review* records the
-  review of that section (D1 to D5) and of release 1.4 (K1 to K7).
+  review of that section (D1 to D5) and of release 1.4 (K1 to K7), and the
+  repair plan's fault found on the first rebuilt top (K8).
 
 Changes in release 1.4
 ----------------------
@@ -181,8 +191,7 @@ Figures
 Release 1.4's figures are those of the partition built at d349ef8 and of
 the ECO built at 6a3a271 on the top of eba28e8. Release 1.5's are those of
 the partition built at b9358b6 (``dpc_beam.full``) and of the ECO applied
-at e89ef8d to the top built at e89ef8d (``talus_dpc_eco.full``, with the
-frozen exceptions of 0ced615), with the
+at aeeee88 to the top built at aeeee88 (``talus_dpc_eco.full``), with the
 top before the ECO (``talus_dpc.full``) where it is named. Arrivals are
 mean arrivals at the slow aged corner, and power is on the workload at the
 typical corner.
@@ -200,23 +209,23 @@ typical corner.
      - the ``.full`` and ``.release`` runs
    * - ECO changes: cells added, removed, resized, moved; nets rerouted
      - 82, 0, 0, 0; 184 (targets 100, 20, 0, 0; 200)
-     - 73, 0, 0, 0; 106 (targets 100, 0, 0, 0; 120)
+     - 73, 0, 0, 0; 105 (targets 100, 0, 0, 0; 120)
      - ``talus_dpc_eco.full`` (frozen, goals)
    * - setup WNS, slow aged: partition, top before the ECO, ECO's top
      - +0.336, +0.139, +0.065 ns
-     - +0.445, +0.196, +0.197 ns
+     - +0.445, +0.209, +0.210 ns
      - the ``.full`` runs
    * - hold WNS, fast: partition (shift), top before the ECO, ECO's top
      - +0.039, +0.075, +0.070 ns
-     - +0.060, +0.062, +0.064 ns
+     - +0.060, +0.056, +0.059 ns
      - the ``.full`` runs
    * - flat timing, setup slow aged and hold fast
      - +0.065, +0.070 ns (ECO's top)
-     - +0.254, +0.047 ns (top before the ECO)
-     - ``make project-checks``
+     - +0.295, +0.056 ns (top before the ECO); +0.256, +0.058 ns (ECO's top)
+     - ``make project-checks``, ``make eco-checks``
    * - ``clk`` mean arrival, slow aged: partition from its pin, top's registers
      - 2.563, 5.101 ns
-     - 1.520, 2.990 ns
+     - 1.520, 2.992 ns
      - ``dpc_beam.full``, ``talus_dpc_eco.full``
    * - buffers from the clock pin to a register: partition, top
      - 18 to 24, 35 to 39
@@ -224,27 +233,27 @@ typical corner.
      - ``make clock-report`` (*Clock trees, talus_dpc*)
    * - partitions' registers against the top's own, flat, slow aged, latest arrival
      - -19 to +10 ps
-     - -50 to -5 ps (top before the ECO)
-     - ``make project-checks``
+     - -4.7 to +13.1 ps (top before the ECO), -4.4 to +12.2 ps (ECO's top)
+     - ``make project-checks``, ``make eco-checks``
    * - clock power on the workload: partition, top's own cells, flat block
      - 24.55, 15.26, 113.45 mW
-     - 15.19, 10.78 mW, flat block 71.54 mW (113.45 mW at release 1.4, ``make clock-report``)
+     - 15.19, 10.81 mW, flat block 71.58 mW (113.45 mW at release 1.4, ``make clock-report``)
      - ``dpc_beam.full``, ``talus_dpc_eco.full``, ``make clock-report``
    * - power on the workload: partition, top with four partitions
      - 69.4, 312.0 mW
-     - 60.0, 269.7 mW
+     - 60.0, 269.8 mW
      - the ``.full`` runs
    * - clock slew at the registers, typical: partition, top
      - 75, 89 ps
-     - 44, 114 ps
+     - 44, 118 ps
      - the ``.full`` runs
    * - clock-path transition, slow aged: partition, top
      - 0.172, 0.255 ns
-     - 0.173, 0.185 ns (top before the ECO)
+     - 0.173, 0.190 ns (top before the ECO), 0.196 ns (ECO's top)
      - ``make project-checks``
-   * - worst transition, slow aged: partition, top
+   * - worst transition against its limit, slow aged: partition, top
      - 0.664, 0.550 ns
-     - 0.701, 0.715 ns
+     - 0.701 ns (limit 0.8), 0.424 ns at an SRAM input (limit 0.595)
      - the ``.full`` runs
    * - static IR drop, VDD and VSS: partition, top
      - 0.050%, 0.048%; 0.75%, 0.69%
@@ -256,7 +265,7 @@ typical corner.
      - the ``.full`` runs
    * - trunk list: partition, top
      - empty (643 and 460 trunk nets)
-     - empty (363 and 272 trunk nets, top before the ECO)
+     - empty (363 and 273 trunk nets, top before the ECO)
      - ``make project-checks``
    * - cells synthesized, logic cells: partition, top
      - 38,354, 30,871; 4,019, 3,861
@@ -276,8 +285,10 @@ at eight threads, with the locked limits beside the clone) is recorded in
 *Runs* when it ends. Clones of e89ef8d and 0ced615 were stopped by hand
 when later commits corrected the ECO's frozen exceptions and moved a flat
 timing bad case, and the clone of f0d26bb was stopped when the ECO's
-finish stage changed at 7dece1b. No fresh clone of the release commit has
-run to the end.
+finish stage changed at 7dece1b. The clone of 187add5 was stopped when the
+top was rebuilt at aeeee88, and the clone of aeeee88 when the flat timing
+slow case was found no longer to fail on that top (moved at 63e49d9). No
+fresh clone of the release commit has run to the end.
 
 Release 1.4 remains buildable from c030e4b, its last commit. Its release
 runs are recorded below.
@@ -308,9 +319,6 @@ Open
 ----
 
 - The fresh-clone run of the release commit has not been run to the end.
-- The top misses the +0.2 ns setup target by 3 to 4 ps, and the flat clock
-  balance puts ``u_beam0`` 49.5 ps (base) and 50.4 ps (ECO) ahead of the
-  top's registers against 50 ps. Both stand in ``signoff/pending``.
 - Top mutant 17 (``u_beam2``'s block parity) is a survivor, with neither a
   test nor a proof. It changes ``res_data`` only outside the rule of 96
   valid cycles a frame, which the cadence error stops, and ``make
@@ -324,13 +332,14 @@ Open
 Known weaknesses
 ----------------
 
-- Thin margins. The top's setup at the slow aged corner is +0.197 ns on the
-  ECO's top and +0.196 ns before the ECO (``u_beam3`` to ``scan_out[0]``),
-  below the +0.2 ns target. Hold at the fast corner is +0.060 ns in the
-  partition in shift, +0.064 ns at the ECO's top and +0.047 ns in flat
-  timing before the ECO. The partitions' registers come up to 50 ps ahead of
-  the top's own in flat timing. The channels are 39.84 um against a 40 um
-  limit and the busiest channel mouth 55% of its tracks against 60%.
+- Thin margins. The top's setup at the slow aged corner is +0.210 ns on the
+  ECO's top and +0.209 ns before the ECO (``u_beam3`` to ``scan_out[1]``),
+  9 to 10 ps over the +0.2 ns target. Hold at the fast corner is +0.060 ns
+  in the partition in shift, +0.059 ns at the ECO's top and +0.056 ns in
+  flat timing before the ECO. The partitions' registers lie within 13.1 ps
+  of the top's own in flat timing, ``u_beam3`` the latest. The channels are
+  39.84 um against a 40 um limit and the busiest channel mouth 55% of its
+  tracks against 60%.
 - The partitions' inputs keep the 0.1 ns functional minimum input delay
   derived at release 1.2, and the rebuilt trees move the earliest launch
   into them. Flat timing at the fast corner holds every such crossing

@@ -395,49 +395,128 @@ without it (d7b1671).
 
    * - Figure
      - Release 1.4 (top of eba28e8)
-     - Release 1.5 (e89ef8d)
+     - First rebuild (e89ef8d)
+     - Release 1.5 (aeeee88)
    * - mean arrival at the top's registers, slow aged, typical, fast
      - 5.099, 3.077, 2.142 ns
      - 2.989, 1.844, 1.307 ns
+     - 2.991, 1.844, 1.306 ns
    * - partitions' clock pins, slow aged, late
      - 2.71 to 2.76 ns
      - 1.57 to 1.62 ns
+     - 1.61 to 1.64 ns
    * - buffers from the pin to a register
      - 35 to 39
+     - 20 to 25
      - 20 to 25
    * - clock buffers
      - 773: trunk 37, branch chains 97 ``sg13g2_buf_4``, gate chains 100 ``sg13g2_buf_4``, builder 539
      - 591: trunk 65, branch trims 6, gate trims 27 ``sg13g2_buf_4``, builder 493 (leaves on ``sg13g2_buf_8``)
+     - 592: trunk 65, branch trims 7, gate trims 27 ``sg13g2_buf_4``, builder 493
    * - hold cells
      - 403
      - 206
+     - 208
    * - clock power of the top's own cells, workload, typical
      - 15.25 mW (total 311.9 mW)
      - 10.77 mW (total 269.7 mW)
+     - 10.80 mW (total 269.7 mW)
    * - setup WNS, slow aged
      - +0.139 ns
      - +0.196 ns (``u_beam3`` to ``scan_out[0]``)
+     - +0.209 ns (``u_beam3`` to ``scan_out[1]``)
    * - hold WNS, fast
      - +0.075 ns
      - +0.062 ns
+     - +0.056 ns
    * - port skew, sign-off's worst figure
      - 0.412 ns
+     - 0.368 ns
      - 0.368 ns
    * - flat timing: setup slow aged, hold fast
      - +0.142, +0.075 ns
      - +0.254, +0.047 ns
+     - +0.295, +0.056 ns
    * - flat timing: partitions against the top's registers, late mean, slow aged
      - -17 to +11 ps
      - -50 to -4 ps
+     - -4.7 to +13.1 ps
 
 Arrivals, depth, buffers and hold cells are from ``make clock-report``;
 power, setup, hold and port skew from the sign-off runs
 (``talus_dpc.full``), and the flat rows from ``make check-flat-timing``.
-The worst setup path is now the scan chain's exit from ``u_beam3`` to
-``scan_out[0]``, which keeps the data pins' 3.75 ns budget in functional
-mode, 4 ps short of the release's +0.2 ns target. The
-partitions' registers come in 0.009 to 0.051 ns ahead of the top's own at
-the finish stage (midway, slow aged). ``u_beam0``'s branch is the earliest:
-the trial route's extraction put it 0.003 ns after the top's mean with its
-head resized to ``sg13g2_buf_4``, and the final route, after the ECO
-stage's repairs, moved it 0.054 ns earlier.
+On the first rebuild (e89ef8d) the worst setup path was the scan chain's
+exit from ``u_beam3`` to ``scan_out[0]``, which keeps the data pins' 3.75
+ns budget in functional mode, 4 ps short of the release's +0.2 ns target,
+and the partitions' registers came in 0.009 to 0.051 ns ahead of the top's
+own at the finish stage (midway, slow aged). ``u_beam0``'s branch was the
+earliest: the trial route's extraction had put it 0.003 ns after the top's
+mean with its head resized to ``sg13g2_buf_4``, and the final route came
+0.054 ns earlier. The next section finds the cause and gives the rebuild
+of aeeee88, whose figures are the last column.
+
+Balance on the trial route's wire, and setup at the scan exits (aeeee88)
+------------------------------------------------------------------------
+
+The top of e89ef8d missed two targets by a few ps: setup +0.196 ns on the
+scan exit from ``u_beam3`` to ``scan_out[0]`` against +0.2 ns, and flat
+timing put ``u_beam0``'s registers 50.4 ps ahead of the top's own on the
+ECO's top against 50 ps. The top was rebuilt twice from the trial route's
+repair plan (``flow/talus_dpc/eco_plan.tcl``), with the clock trees, the
+placement and the trial route unchanged.
+
+The balance miss came from the plan's own measure. OpenSTA drops a net's
+parasitics once a pin is connected to it or taken off it, so a buffer
+tried in front of a branch head left the trunk net that fed the head
+without its wire, and the net stayed so after the edit was undone. The
+plan read ``u_beam0``'s branch 0.003 ns after the top's mean; on the final
+route the regions and partitions behind an inserted buffer came 45 to 72
+ps later than the plan had read them, while ``u_beam0``, behind none, came
+10 ps later. Timed again with the trial route's parasitics read back after
+the edits (a probe session on the trial route of e89ef8d), the release's
+own edits give the final route's arrivals within 4 to 16 ps:
+
+.. code-block:: text
+
+   branch     plan at e89ef8d   parasitics read again   final route of e89ef8d
+   top mean   3.0996            3.1650                  3.1719 ns
+   u_beam0    3.1119            3.1310                  3.1222 ns
+   u_beam1    3.1020            3.1636                  3.1664 ns
+   u_beam2    3.0975            3.1637                  3.1678 ns
+   u_beam3    3.0934            3.1420                  3.1393 ns
+
+The plan now reads the parasitics again after each edit that inserts a
+buffer, with the buffer's input named in place of the head's, and so its
+hold and transition steps, which had run on the same unwired trunk nets,
+read the trial route's wire too.
+
+Two setup repairs were judged at the finish stage:
+
+- 1703184: a repeater halfway along each net of more than 1000 um on a path
+  under 0.35 ns at the trial route. Three nets qualified, one for each of
+  the scan exits of ``scan_out[0]``, ``[2]`` and ``[3]``, each about 1460
+  um from the east channel round the corner into the middle one. The
+  repeater gained ``scan_out[0]`` 6 ps and cost ``scan_out[2]`` 0.21 ns:
+  the split net came out longer (331 fF against 238 fF) and each half paid
+  a buffer. Setup at the finish stage fell to +0.085 ns. Withdrawn.
+- aeeee88: the ECO stage sizes cells against the trial route's extraction
+  to a margin of 0.35 ns instead of 0.25 ns. Of the exit's loss from the
+  trial route to sign-off (+0.266 to +0.197 ns), 0.03 ns came with the
+  final route and 0.04 ns from the port budget's reference register, which
+  sign-off picks with one corner loaded and the flow with two. Sized on the
+  trial route of e89ef8d (a probe session), the exit read +0.379 ns with 18
+  cells resized; in the rebuild 18 cells were resized, and the finish stage
+  read +0.263 ns.
+
+.. code-block:: text
+
+   eco plan: clock balance within 0.015 ns, regions {insert sg13g2_buf_16}
+   figures: final slow setup_wns 0.263 setup_tns 0.00 hold_wns 0.202 hold_tns 0.00
+   figures: final fast setup_wns 2.370 setup_tns 0.00 hold_wns 0.056 hold_tns 0.00
+   balance: slow u_beam0 -0.005 ns against the top's registers
+   balance: slow u_beam1 -0.010 ns against the top's registers
+   balance: slow u_beam2 -0.009 ns against the top's registers
+   balance: slow u_beam3 +0.008 ns against the top's registers
+
+The new balance clocks ``u_beam3`` 0.048 ns later than at e89ef8d, which the
+partition's scan exits pay: their worst is now ``scan_out[1]``.

@@ -261,37 +261,55 @@ check, whose fanout buffers in the release are ``sg13g2_buf_1``:
    base e89ef8d's flow without margin (b9358b6): ECO setup -0.025 ns at u_egress.out_data[36]
    0.3 ns of margin on in_valid (b2c64aa):      ECO setup +0.109 ns at u_egress.out_data[58], base +0.294 ns
    0.55 ns of margin (e89ef8d):                 ECO setup +0.237 ns at the final stage, base +0.236 ns
+   the top rebuilt from its repair plan (aeeee88): ECO setup +0.256 ns at the check, base +0.263 ns
 
-.. list-table:: The ECO on the rebuilt top (e89ef8d), against release 1.4's
+.. list-table:: The ECO on the rebuilt tops (e89ef8d, aeeee88), against release 1.4's
    :header-rows: 1
 
    * - Figure
      - Release 1.4 (6a3a271 on eba28e8)
-     - Release 1.5 (e89ef8d)
+     - First rebuilt top (e89ef8d)
+     - Release 1.5 (aeeee88)
    * - cells added, removed, resized, moved
      - 82, 0, 0, 0
+     - 73, 0, 0, 0
      - 73, 0, 0, 0
    * - nets rerouted (target)
      - 184 (200)
      - 106, every one with changed pins (120)
+     - 105, every one with changed pins (120)
    * - setup WNS, slow aged, ECO and base
      - +0.065, +0.139 ns
      - +0.197, +0.196 ns
+     - +0.210, +0.209 ns
+   * - setup lost against the base (``make check-eco-setup``)
+     - -
+     - -0.001 ns (7dece1b)
+     - 0.007 ns
    * - hold WNS, fast, ECO and base
      - +0.070, +0.075 ns
      - +0.064, +0.062 ns
+     - +0.059, +0.056 ns
    * - new gate's branch against its partners, slow aged, typical, fast
      - +0.275, +0.171, +0.127 ns
      - -0.011, -0.022, -0.029 ns
+     - -0.029, -0.032, -0.035 ns
    * - sign-off
      - SIGNOFF PASS, 31 checks
      - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 32 checks
 
-Figures are from ``talus_dpc_eco.full`` and ``talus_dpc.full`` at e89ef8d,
-the ECO's finish log and ``reroutes.rpt``. The 73 added cells are 52 logic
+Figures are from ``talus_dpc_eco.full`` and ``talus_dpc.full`` at each
+commit, the ECO's finish log, ``reroutes.rpt`` and ``make eco-checks``. The 73 added cells are 52 logic
 cells, the gate, its two buffers, 10 registers, the repair and tap buffers
 and one antenna diode. No changed net missed hold by 0.1 ns, so the ECO
 added no delay cell, and the frozen exceptions now list the diode and no
 delay cells: the first sign-off of this ECO failed its frozen check on
-both. The worst setup path of both tops is the same scan exit from
-``u_beam3`` to ``scan_out[0]``, 3 ps short of the +0.2 ns target.
+both. On the top of aeeee88 the worst setup path of both tops is the scan
+exit from ``u_beam3`` to ``scan_out[1]``. The ECO's worst register path,
+from ``u_framer.position[0]`` to ``g_link[0].u_cfg_tx.payload[38]``, reads
++0.256 ns against +0.320 ns on its base; the cause of that 0.064 ns was not
+traced. On the top of e89ef8d the worst path was the exit to
+``scan_out[0]``, 3 ps short of the +0.2 ns target. The new gate's branch
+comes 0.029 ns ahead of its partners on the top of aeeee88, against 0.011
+ns on the top of e89ef8d.

@@ -1228,3 +1228,53 @@ changed the design are beside this table.
      - -
      - -
      - picture of the ECO's top; 179,311 placed without fill (607,862 with); partition IR drop fed at each copy's place 0.058% VDD and 0.043% VSS at most (``u_beam0`` to ``u_beam2``), 0.057% and 0.042% at ``u_beam3``
+   * - top-clock-9
+     - 1703184
+     - talus_dpc
+     - trial route's repair plan to the finish stage
+     - +0.085
+     - 0
+     - +0.075
+     - 0
+     - -
+     - the plan reads the trial route's parasitics again after each clock edit: balance -0.011 to +0.008 ns at the finish stage (slow aged, midway; -0.051 to -0.009 at e89ef8d); repeaters on the three scan-exit nets of about 1460 um gained ``scan_out[0]`` 6 ps and cost ``scan_out[2]`` 0.21 ns (331 fF of split net against 238 fF); withdrawn
+   * - top-clock-10
+     - aeeee88
+     - talus_dpc
+     - trial route's repair plan to GDS, and the ECO on it to GDS
+     - +0.263
+     - 0
+     - +0.056
+     - 0
+     - -
+     - the ECO stage sizes to a 0.35 ns margin on the trial route (18 cells resized); balance -0.010 to +0.008 ns at the finish stage; ``u_beam3`` clocked 0.048 ns later than at e89ef8d, so the worst path is ``u_beam3`` to ``scan_out[1]``; ECO: 73 cells added, 105 nets rerouted, gate branch -0.029 ns
+   * - release-1.5 checks (aeeee88)
+     - aeeee88, 63e49d9
+     - both
+     - ``talus_dpc.full`` and ``.release``, ``talus_dpc_eco.full`` and ``.release``, ``make project-checks``, ``make eco-checks``, ``make clock-report``, ``make handoff``, ``make handoff-checks`` on the top of aeeee88
+     - +0.209, ECO +0.210
+     - 0
+     - +0.056, ECO +0.059
+     - 0
+     - 0
+     - SIGNOFF PASS on all four runs (31, 31, 32 and 32 checks); flat timing +0.295 and +0.056 ns, ECO +0.256 and +0.058 ns; partitions -4.7 to +13.1 ps from the top's registers (ECO -4.4 to +12.2 ps); every project check passes and every bad case fails but the flat slow case, which read +0.069 ns at ``scan_out[0]`` and moved to ``scan_out[1]`` at 63e49d9 (-0.208 ns); ECO setup lost 0.007 ns; ``make clock-report``: top 2.991 ns midway, 20 to 25 buffers deep, 592 clock buffers, 208 hold cells, flat clock power 71.58 mW (total 269.45 mW); hand-off and its checks pass
+   * - release-1.5 fresh clones (stopped)
+     - 187add5, aeeee88
+     - both
+     - fresh clones beside the locked limits, empty build folder and HOME, ``make signoff``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff lock`` passed in each; the clone of 187add5 was stopped when the top was rebuilt at aeeee88, and the clone of aeeee88 when the flat slow bad case was found no longer to fail (moved at 63e49d9); neither ran to the end
+   * - release-1.5 records (aeeee88)
+     - 63e49d9
+     - both
+     - ``make pictures``, ``make instance-counts``, ``make handoff-excerpts`` on the databases of b9358b6 and aeeee88, ``make check-flat-timing-bad``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - picture of the ECO's top; 179,319 placed without fill (607,855 with); every flat timing bad case fails, the slow case at ``scan_out[1]`` with -0.208 ns

@@ -5,24 +5,23 @@ Sign-off
 --------
 
 Release 1.5 rebuilds the clock trees of both levels, with the RTL, the
-function and the bench unchanged. The partition was built at b9358b6 and the
-top at e89ef8d, and the cadence-count ECO was applied again to the rebuilt
-top at e89ef8d with the ECO flow reworked after review. The partition passes
-the full sign-off command and its release bars (``dpc_beam.full`` with 29
-checks, ``dpc_beam.release`` with 30). The top before the ECO passes the
-full sign-off command (``talus_dpc.full``, 30 checks) and its release bars
-(``talus_dpc.release``, 31 checks), and the ECO's top passes the full
-sign-off command (``talus_dpc_eco.full``, 31 checks), after its frozen
-exceptions were corrected at 0ced615 for one antenna diode and no hold delay
-cells. On the release's levels the project checks pass (scan flush,
-clock-path slew, trunks, flat timing, final floorplan, TopMetal2 spacing,
-strict antennas), and every bad case fails; the flat timing slow case moved
-to the new worst path at f0d26bb, since at ``u_beam3``'s ``scan_in[2]`` it
-no longer failed. ``make handoff`` and ``make handoff-checks`` pass. The
-fresh-clone run of the release commit has not been run to the end: clones
-of e89ef8d, 0ced615 and f0d26bb were stopped by hand when later commits
-changed the ECO's frozen exceptions, a bad case and the ECO's stored
-routing layers.
+function and the bench unchanged. The partition was built at b9358b6. The
+top was built at e89ef8d and again from its trial route's repair plan at
+aeeee88, and the cadence-count ECO was applied to the top of aeeee88 with
+the ECO flow reworked after review. The partition passes the full sign-off
+command and its release bars (``dpc_beam.full`` with 29 checks,
+``dpc_beam.release`` with 30). The top of aeeee88 before the ECO passes the
+full sign-off command and its release bars (``talus_dpc.full`` and
+``talus_dpc.release``, 31 checks each), and so does the ECO's top
+(``talus_dpc_eco.full`` and ``talus_dpc_eco.release``, 32 checks each). On
+the release's levels the project checks pass (scan flush, clock-path slew,
+trunks, flat timing, final floorplan, TopMetal2 spacing, strict antennas),
+and so do the ECO's checks on its top, and every bad case fails; the flat
+timing slow case moved to ``scan_out[1]`` at 63e49d9, since at
+``scan_out[0]`` the top of aeeee88 read +0.069 ns with it. ``make handoff``
+and ``make handoff-checks`` pass. The release is signed off by the
+project's rule once a fresh-clone ``make signoff`` of the release commit
+has run to the end (*Runs*, release-1.5).
 
 Release 1.4 was release 1.3's two levels with the cadence-count ECO on the
 top, built at 6a3a271, and a fresh clone of 65239c7 passed ``make
@@ -45,19 +44,22 @@ release 1.4, through 7 to 12 buffers instead of 18 to 24. Its clock power on
 the workload fell from 24.55 to 15.19 mW and its setup rose from +0.336 to
 +0.445 ns (``dpc_beam.full``, b9358b6; *Clock tree, dpc_beam*). The top's
 trunk has repeaters at most 1000 um apart and no padding chains, and its
-registers come in at 2.989 ns at the slow aged corner, midway, against 5.099
-ns (finish stage of the top built at e89ef8d; *Clock trees, talus_dpc*).
-Sign-off reads the top's own clock power at 10.77 mW before the ECO and
-10.78 mW with it, against 15.26 mW on release 1.4's ECO top, and the total
-power of the block at 269.7 mW against 312.0 mW. The clock power of the flat
-block with four partitions is 71.54 mW against 113.45 mW on release 1.4
+registers come in at 2.991 ns at the slow aged corner, midway, against 5.099
+ns (finish stage of the top built at aeeee88; *Clock trees, talus_dpc*).
+Sign-off reads the top's own clock power at 10.80 mW before the ECO and
+10.81 mW with it, against 15.26 mW on release 1.4's ECO top, and the total
+power of the block at 269.8 mW against 312.0 mW. The clock power of the flat
+block with four partitions is 71.58 mW against 113.45 mW on release 1.4
 (``make clock-report``), 37% lower. Against the targets of the
-specification, the partition's 1.520 ns and the top's 2.990 ns are within
-1.6 and 3.2 ns, the worst clock-path transition is 0.185 ns, and both trunk
-reports are empty. The top misses the +0.2 ns setup target by 4 ps before
-the ECO (+0.196 ns from ``u_beam3`` to ``scan_out[0]``) and by 3 ps with it
-(+0.197 ns on the same path), and the flat balance of the top before the ECO
-reaches -50 ps at ``u_beam0`` against the 50 ps target.
+specification, the partition's 1.520 ns and the top's 2.992 ns are within
+1.6 and 3.2 ns, the worst clock-path transition is 0.196 ns, both trunk
+reports are empty, setup is +0.209 ns on the top and +0.210 ns on the ECO's
+top (``u_beam3`` to ``scan_out[1]``), and flat timing puts the partitions'
+registers -4.7 to +13.1 ps from the top's own. The top first built at
+e89ef8d had missed the setup target by 4 ps (+0.196 ns at ``scan_out[0]``)
+and the balance by 0.4 ps (``u_beam0`` 50.4 ps early on its ECO's top):
+its repair plan measured the clock edits on trunk nets whose wire OpenSTA
+had dropped (design review K8).
 
 Antennas
 --------
@@ -65,7 +67,7 @@ Antennas
 Sign-off's antenna check passes both levels of release 1.5 (0 nets), and the
 kit's deck made strict about diodes (``make check-antenna-strict``) finds no
 gate in the partition or on the rebuilt top (``make project-checks``,
-e89ef8d) or on the ECO's top (``make eco-checks``, 7dece1b). The kit's deck
+aeeee88) or on the ECO's top (``make eco-checks``, aeeee88). The kit's deck
 was not run by hand on release 1.5; it found no gate at either level of
 release 1.4. On release 1.2 the strict deck reported two SRAM input
 gates inside the partition, whose Metal3 runs joined their drivers only
@@ -77,22 +79,23 @@ Clock balance and flat timing
 -----------------------------
 
 Flat timing joins the top's wire to each partition's at its pins, on one
-merged SPEF per corner. On the rebuilt top of e89ef8d before the ECO, flat
+merged SPEF per corner. On the rebuilt top of aeeee88 before the ECO, flat
 timing passes at every corner and mode (``make project-checks``), with
-+0.254 ns setup at the slow aged corner from ``u_beam3``'s
-``u_reorder_ram.u_sram/a_wdata_q[31]`` to ``scan_out[0]`` and +0.047 ns hold
-at the fast corner from ``in_data[82]`` to ``u_ingress.data_q1[82]``. By the
-latest arrival at the slow aged corner the partitions' registers lie 5 to 50
-ps ahead of the top's own (3.171 ns), ``u_beam0`` the earliest. Flat timing
-of the ECO's top (``make eco-checks``) passes with +0.252 ns setup and
-+0.049 ns hold, and puts ``u_beam0`` 50.4 ps ahead of the top's registers,
-0.4 ps past the 50 ps target (``signoff/pending``). At the finish stage
-of the rebuilt top the partitions' registers lie 9 to 51 ps ahead of the
-top's own at the slow aged corner, midway (``u_beam0`` the earliest). On
-release 1.4's ECO top of 6a3a271, flat timing passed at every corner and
-mode with +0.065 ns setup and +0.070 ns hold, and the partitions lay -19 to
-+9 ps from the top's registers by the latest arrival. The partition's fast
-view is written without the output load and from the early clock-to-output
++0.295 ns setup at the slow aged corner from ``u_beam3``'s
+``u_reorder.buffer[22][21]`` to ``scan_out[1]`` and +0.056 ns hold at the
+fast corner from ``u_branch1/result_data[14]`` to ``u_egress.data_q2[38]``.
+By the latest arrival at the slow aged corner the partitions' registers lie
+-4.7 to +13.1 ps from the top's own (3.173 ns), ``u_beam3`` the latest.
+Flat timing of the ECO's top (``make eco-checks``) passes with +0.256 ns
+setup and +0.058 ns hold, and puts the partitions -4.4 to +12.2 ps from the
+top's registers. At the finish stage of the rebuilt top the partitions'
+registers lie -10 to +8 ps from the top's own at the slow aged corner,
+midway. On the top of e89ef8d the same checks had put ``u_beam0`` 50.4 ps
+ahead on the ECO's top, 0.4 ps past the 50 ps target. On release 1.4's ECO
+top of 6a3a271, flat timing passed at every corner and mode with +0.065 ns
+setup and +0.070 ns hold, and the partitions lay -19 to +9 ps from the
+top's registers by the latest arrival. The partition's fast view is
+written without the output load and from the early clock-to-output
 arrivals, and the hand-off fast Liberty of both levels is written by the
 same procedures.
 
@@ -103,7 +106,7 @@ Each level routes its clock trunk alone on the clock layers and holds it as
 fixed wiring while the other nets are routed (``flow/trunk_route.tcl``,
 ``scripts/trunk_hold.py``). The trunk report lists every trunk piece below
 Metal4 or narrower than the rule. Both lists are empty on release 1.5's
-levels (363 trunk nets in the partition, 272 at the top of e89ef8d before
+levels (363 trunk nets in the partition, 273 at the top of aeeee88 before
 the ECO; ``make project-checks``). The hold widens the router's
 default-width patches at via stacks, and on the routed top
 ``scripts/trunk_patches.py`` squares those that it could not widen without
@@ -129,16 +132,16 @@ the new gate's tap chosen by clock arrival, one ``[frozen]`` exception for
 each kind of added cell, and the release's cells held in repair. On the
 rebuilt top the ECO adds 73 cells by sign-off's count (among them a clock
 gate, 10 registers and one antenna diode), removes, resizes and moves none,
-and reroutes 106 nets, each for a changed pin (``reroutes.rpt``). The new
-gate's branch is 0.011 ns ahead of its partner registers at the slow aged
-corner. Sign-off reads +0.197 ns of setup on the ECO's top against +0.196 ns
-before it. On the ECO's top every project check passes (7dece1b): scan
-flush (chains of 5539 to 5547 flops and 90), clock-path slew (0.213 ns at
+and reroutes 105 nets, each for a changed pin (``reroutes.rpt``). The new
+gate's branch is 0.029 ns ahead of its partner registers at the slow aged
+corner. Sign-off reads +0.210 ns of setup on the ECO's top against +0.209 ns
+before it. On the ECO's top every project check passes (aeeee88): scan
+flush (chains of 5539 to 5547 flops and 90), clock-path slew (0.196 ns at
 ``eco_clock_buffer_2/A``), trunks, flat timing, final floorplan, TopMetal2
-spacing, strict antennas, and the setup lost against the base, -0.001 ns.
-The final floorplan check first failed there because the ECO's database
-kept its routing session's signal layers (Metal2 to Metal5), and the ECO's
-finish stage now gives back the level's. ``make handoff`` writes the ECO's top
+spacing, strict antennas, and the setup lost against the base, 0.007 ns.
+On the top of e89ef8d the final floorplan check first failed because the
+ECO's database kept its routing session's signal layers (Metal2 to
+Metal5), and the ECO's finish stage now gives back the level's. ``make handoff`` writes the ECO's top
 as the released top (*Cadence count ECO, talus_dpc*).
 
 Bench and RTL
