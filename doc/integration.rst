@@ -790,8 +790,8 @@ marked with its release.
      - ``dpc_beam.full``, b9358b6; ``talus_dpc_eco.full``, aeeee88
    * - F33
      - antennas, both levels: sign-off's check, the kit's deck, the kit's deck made strict about diodes
-     - 0 nets at each level by sign-off's check; the strict deck 0 gates in the partition, the top and the ECO's top; the kit's deck by hand 0 gates at each level at release 1.4, not run on release 1.5
-     - ``dpc_beam.full``, b9358b6, and ``talus_dpc_eco.full``, aeeee88; ``make project-checks`` and ``make eco-checks``, aeeee88; the kit's deck by hand, 6a3a271
+     - 0 nets at each level by sign-off's check; the strict deck 0 gates in the partition, the top and the ECO's top; the kit's deck by hand 0 items on the partition's GDS and on the ECO's top (0 gates at each level at release 1.4)
+     - ``dpc_beam.full``, b9358b6, and ``talus_dpc_eco.full``, aeeee88; ``make project-checks`` and ``make eco-checks``, aeeee88; the kit's deck by hand on the GDS of b9358b6 and aeeee88
    * - F40
      - channel width between partitions (limit 40 um)
      - 39.84 um

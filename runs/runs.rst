@@ -1278,3 +1278,13 @@ changed the design are beside this table.
      - -
      - -
      - picture of the ECO's top; 179,319 placed without fill (607,855 with); every flat timing bad case fails, the slow case at ``scan_out[1]`` with -0.208 ns
+   * - antenna-kit-deck (release 1.5)
+     - 29b3dd7
+     - both
+     - the kit's ``antenna.drc`` by hand on the partition's GDS of b9358b6 and the ECO's top of aeeee88 (``input``, ``topcell``, ``report``; 6 and 11 min)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - no item in either report

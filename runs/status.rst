@@ -67,9 +67,9 @@ Antennas
 Sign-off's antenna check passes both levels of release 1.5 (0 nets), and the
 kit's deck made strict about diodes (``make check-antenna-strict``) finds no
 gate in the partition or on the rebuilt top (``make project-checks``,
-aeeee88) or on the ECO's top (``make eco-checks``, aeeee88). The kit's deck
-was not run by hand on release 1.5; it found no gate at either level of
-release 1.4. On release 1.2 the strict deck reported two SRAM input
+aeeee88) or on the ECO's top (``make eco-checks``, aeeee88). The kit's own
+deck, run by hand on the partition's GDS and on the ECO's top with its
+partitions, reports no item (6 and 11 minutes), as at release 1.4. On release 1.2 the strict deck reported two SRAM input
 gates inside the partition, whose Metal3 runs joined their drivers only
 through Metal4. Every SRAM input that logic drives, at both levels, now has
 a diode held in front of its pin, as each partition input at the top has

@@ -44,7 +44,8 @@ Release 1.5 is not yet signed off by the project's rule until a `make
 signoff` from a clean checkout has run to the end (run `release-1.5`).
 Release 1.4 remains buildable from c030e4b, and its fresh clone of 65239c7
 passed `make signoff`, `make handoff` and `make handoff-checks` in 179 min,
-byte for byte. The runs are listed in
+byte for byte; that clone had no locked limits beside it, so its sign-off
+runs did not compare the lock. The runs are listed in
 [Runs](runs/runs.rst), and the figures of each level and mode in [Sign-off
 figures by level and mode](runs/figures.rst).
 
@@ -71,7 +72,7 @@ figures by level and mode](runs/figures.rst).
 | Static IR drop | 1.5% per level, 3% for the block | partition 0.057% VDD, 0.042% VSS (fed at `u_beam3`); top 0.66% VDD, 0.59% VSS; sum 0.72% VDD, 0.64% VSS | `dpc_beam.full`, `talus_dpc_eco.full` |
 | Power, workload | none | 60.0 mW partition, 269.8 mW with four partitions (release 1.4: 69.4 and 312.0 mW) | `dpc_beam.full`, `talus_dpc_eco.full` |
 | DRC, LVS | clean | clean at both levels | `dpc_beam.full`, `talus_dpc_eco.full` |
-| Antennas | clean | sign-off's check 0 nets at both levels; the kit's deck made strict about diodes 0 gates in the partition, the top and the ECO's top; the kit's deck by hand 0 gates at both levels on release 1.4, not run on release 1.5 | `dpc_beam.full`, `talus_dpc_eco.full`, `make project-checks`, `make eco-checks` (aeeee88) |
+| Antennas | clean | sign-off's check 0 nets at both levels; the kit's deck made strict about diodes 0 gates in the partition, the top and the ECO's top; the kit's deck by hand 0 items on the partition's GDS and on the ECO's top with its partitions (release 1.4: 0 gates) | `dpc_beam.full`, `talus_dpc_eco.full`, `make project-checks`, `make eco-checks`, the kit's deck by hand (aeeee88) |
 | Clock trunks | none below Metal4 or at default width | none listed: partition 363 trunk nets, top 273 before the ECO, and the ECO's top | `make project-checks`, `make eco-checks` (aeeee88) |
 | Scan flush | every chain shifts | partition 4 chains of 1255 and 1256 flops; the ECO's top 4 chains of 5539 to 5547 flops through the partitions and one of 90 on `reg_clk` | `make project-checks`, `make eco-checks` (aeeee88) |
 | Datapath error at 12 bits | none | 5.7 LSB rms, 51 LSB worst | `make accuracy` (model at 7a4ab9b) |
