@@ -22,8 +22,8 @@ aeeee88 passes the sign-off command and its release bars (``talus_dpc.full``,
 project-checks`` and ``make eco-checks``, with each bad case failing. The
 top built first at e89ef8d missed the setup target by 4 ps and the clock
 balance by 0.4 ps; the top of aeeee88 meets both (*Clock trees,
-talus_dpc*). Release 1.5 is signed off by the project's rule only once a
-``make signoff`` from a clean checkout has run to the end (*Release run*).
+talus_dpc*). A fresh clone of 63e49d9 passed ``make signoff``, ``make
+handoff`` and ``make handoff-checks`` (*Release run*).
 
 Changes from release 1.4
 ------------------------
@@ -287,8 +287,20 @@ when later commits corrected the ECO's frozen exceptions and moved a flat
 timing bad case, and the clone of f0d26bb was stopped when the ECO's
 finish stage changed at 7dece1b. The clone of 187add5 was stopped when the
 top was rebuilt at aeeee88, and the clone of aeeee88 when the flat timing
-slow case was found no longer to fail on that top (moved at 63e49d9). No
-fresh clone of the release commit has run to the end.
+slow case was found no longer to fail on that top (moved at 63e49d9).
+
+A fresh clone of 63e49d9, after which only documents and run records
+changed, with an empty build folder, an empty HOME and the locked limits
+beside it, ran ``make signoff``, ``make handoff`` and ``make
+handoff-checks`` at eight threads in 151 minutes, and all three passed:
+``signoff lock`` and the three sign-off runs passed (SIGNOFF PASS for
+``dpc_beam``, ``talus_dpc`` and ``talus_dpc_eco``, each comparing the
+lock), every project check on the release's levels and on the ECO's top
+passed and each bad case failed, the clock report and its bad case ran,
+and every hand-off view was read back. Its databases and hand-off views are
+byte for byte those of the recorded build,
+except nine of the partition's hand-off reports that print the build
+folder's path and the SPEF's date line.
 
 Release 1.4 remains buildable from c030e4b, its last commit. Its release
 runs are recorded below.
@@ -318,7 +330,6 @@ compared the lock in its full runs.
 Open
 ----
 
-- The fresh-clone run of the release commit has not been run to the end.
 - Top mutant 17 (``u_beam2``'s block parity) is a survivor, with neither a
   test nor a proof. It changes ``res_data`` only outside the rule of 96
   valid cycles a frame, which the cadence error stops, and ``make

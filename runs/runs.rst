@@ -1288,3 +1288,13 @@ changed the design are beside this table.
      - -
      - 0
      - no item in either report
+   * - release-1.5
+     - 63e49d9
+     - both
+     - a fresh clone beside the locked limits, an empty build folder and an empty HOME, ``signoff lock``, ``make signoff``, ``make handoff`` and ``make handoff-checks`` at eight threads (151 min)
+     - +0.445, +0.209, ECO +0.210
+     - 0
+     - +0.060, +0.056, ECO +0.059
+     - 0
+     - 0
+     - lock passes; ``dpc_beam``, ``talus_dpc`` and ``talus_dpc_eco`` SIGNOFF PASS (30, 31 and 32 checks); every project and ECO check passes and every bad case fails; hand-off and its checks pass; databases and hand-off views byte for byte those of the recorded build, except nine of the partition's hand-off reports that print the build folder's path and the SPEF's date line; the README's figures stand

@@ -19,9 +19,12 @@ trunks, flat timing, final floorplan, TopMetal2 spacing, strict antennas),
 and so do the ECO's checks on its top, and every bad case fails; the flat
 timing slow case moved to ``scan_out[1]`` at 63e49d9, since at
 ``scan_out[0]`` the top of aeeee88 read +0.069 ns with it. ``make handoff``
-and ``make handoff-checks`` pass. The release is signed off by the
-project's rule once a fresh-clone ``make signoff`` of the release commit
-has run to the end (*Runs*, release-1.5).
+and ``make handoff-checks`` pass. A fresh clone of 63e49d9 with the locked
+limits beside it passed ``make signoff``, ``make handoff`` and ``make
+handoff-checks`` in 151 minutes, and its databases and hand-off views
+are byte for byte those of the recorded build,
+except nine of the partition's hand-off reports that print the build
+folder's path and the SPEF's date line (*Runs*, release-1.5).
 
 Release 1.4 was release 1.3's two levels with the cadence-count ECO on the
 top, built at 6a3a271, and a fresh clone of 65239c7 passed ``make

@@ -40,8 +40,12 @@ released top is the ECO's. On the release's levels `make project-checks`,
 handoff-checks` pass, and every bad case fails; the flat timing slow case
 moved to the new worst path at 63e49d9, since at `scan_out[0]` it no longer
 failed. The flat clock power of the block fell from 113.45 to 71.58 mW.
-Release 1.5 is not yet signed off by the project's rule until a `make
-signoff` from a clean checkout has run to the end (run `release-1.5`).
+A fresh clone of 63e49d9 with an empty build folder and an empty HOME,
+with the locked limits beside it so that `lock` was compared, passed `make
+signoff`, `make handoff` and `make handoff-checks` at eight threads in
+151 min; its databases and hand-off views are byte for byte those of the recorded build,
+except nine of the partition's hand-off reports that print the build
+folder's path and the SPEF's date line (run `release-1.5`).
 Release 1.4 remains buildable from c030e4b, and its fresh clone of 65239c7
 passed `make signoff`, `make handoff` and `make handoff-checks` in 179 min,
 byte for byte; that clone had no locked limits beside it, so its sign-off
@@ -114,8 +118,6 @@ cadence error (design review C10), as an ECO on the routed top
 
 Open:
 
-- No `make signoff` from a clean checkout of the release commit has run to
-  the end, so release 1.5 is not signed off by the project's rule.
 - The top's setup margin is 9 to 10 ps over the +0.2 ns target, on the scan
   exit from `u_beam3` to `scan_out[1]`, whose partition is clocked 13 ps
   after the top's registers.
