@@ -343,6 +343,34 @@ def run(plan, samples, width=DATAPATH_WIDTH, twiddles=None):
     return outputs, clips
 
 
+# INGRESS
+
+FRAME = 256
+LATENCY = 842
+
+
+def cadence_stop(valid):
+    """Cycle of the first cadence error, counted from the first valid cycle, or None.
+
+    valid holds in_valid from the first valid cycle after arming on. Frame 0
+    must hold exactly KEPT valid cycles, which is judged in the first cycle
+    of frame 1, and every later cycle must repeat frame 0's pattern.
+    """
+    for cycle in range(FRAME, len(valid)):
+        if cycle == FRAME and sum(valid[:FRAME]) != KEPT:
+            return cycle
+        if valid[cycle] != valid[cycle % FRAME]:
+            return cycle
+    return None
+
+
+def output_cycles(valid):
+    """Cycles, counted as in cadence_stop, in which out_valid is high."""
+    stop = cadence_stop(valid)
+    last = len(valid) + LATENCY if stop is None else stop
+    return [cycle + LATENCY for cycle, bit in enumerate(valid[:stop]) if bit and cycle + LATENCY <= last]
+
+
 # CASE FILES
 
 def read_hex(path):

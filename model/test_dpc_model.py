@@ -355,6 +355,44 @@ def test_schedule_plan():
     assert [dpc.quarter_turns(3, j) for j in range(5)] == [0, 1, 2, 3, 0]
 
 
+# INGRESS
+
+def repeated(positions, period, frames):
+    return [int(cycle % period in positions) for cycle in range(frames * dpc.FRAME)]
+
+
+def test_cadence_count():
+    strobe = repeated((0, 3, 5), 8, 8)
+    assert dpc.cadence_stop(strobe) is None
+    outputs = dpc.output_cycles(strobe)
+    assert outputs[0] == dpc.LATENCY and len(outputs) == sum(strobe)
+
+    # 95 and 97 valid cycles in every frame repeat frame 0 and stop the block
+    # at the end of frame 0, before any output
+    for change in (-1, 1):
+        faulty = list(strobe)
+        for frame in range(8):
+            position = frame * dpc.FRAME + 8 * 16 + (3 if change < 0 else 2)
+            faulty[position] = int(change > 0)
+        assert sum(faulty[:dpc.FRAME]) == dpc.KEPT + change
+        assert dpc.cadence_stop(faulty) == dpc.FRAME
+        assert dpc.output_cycles(faulty) == []
+
+    # a valid cycle moved in frame 5 keeps its count and stops the block there
+    sixteen = repeated((0, 2, 4, 6, 9, 13), 16, 8)
+    moved = list(sixteen)
+    moved[5 * dpc.FRAME + 36] = 0
+    moved[5 * dpc.FRAME + 37] = 1
+    assert sum(moved[5 * dpc.FRAME:6 * dpc.FRAME]) == dpc.KEPT
+    assert dpc.cadence_stop(moved) == 5 * dpc.FRAME + 36
+    assert dpc.output_cycles(moved)[-1] <= 5 * dpc.FRAME + 36
+
+    # 96 with the last cycle of frame 0 valid
+    exact = repeated((0, 1, 2, 7, 8, 13, 19, 20, 25, 29, 30, 31), 32, 8)
+    assert sum(exact[:dpc.FRAME]) == dpc.KEPT and exact[dpc.FRAME - 1]
+    assert dpc.cadence_stop(exact) is None
+
+
 def main():
     tests = [(name, function) for name, function in sorted(globals().items())
              if name.startswith("test_") and callable(function)]

@@ -27,18 +27,15 @@ module dpc_beam
   assign scan_out = '0;
 
   // RESET
-  // The pin clears one register, which releases the partition's reset a
-  // cycle later. The reset tree then has a whole cycle instead of the
-  // pin's input budget. Scan holds it inactive, as at the top.
+  // The pin is registered, and the register drives the partition's reset a
+  // cycle later, in step with clk at both edges. The reset tree then has a
+  // whole cycle instead of the pin's input budget. Scan holds it inactive,
+  // as at the top.
   logic reset_q;
   logic core_rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_q <= 1'b0;
-    end else begin
-      reset_q <= 1'b1;
-    end
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
   end
 
   assign core_rst_n = reset_q | test_mode;

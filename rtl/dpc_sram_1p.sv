@@ -17,14 +17,11 @@ module dpc_sram_1p #(
   logic [7:0]       address_q;
   logic [WIDTH-1:0] wdata_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_q <= 1'b0;
-      write_q <= 1'b0;
-    end else begin
-      enable_q <= enable;
-      write_q <= enable & write;
-    end
+  // The controls are cleared by a synchronous reset, so that the macro's
+  // control inputs change only at clock edges, in reset too.
+  always_ff @(posedge clk) begin
+    enable_q <= rst_n & enable;
+    write_q <= rst_n & enable & write;
   end
 
   always_ff @(posedge clk) begin

@@ -27,18 +27,13 @@ module dpc_sram_2p #(
   logic [7:0]  b_address_q;
   logic [31:0] b_wdata_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a_enable_q <= 1'b0;
-      a_write_q <= 1'b0;
-      b_enable_q <= 1'b0;
-      b_write_q <= 1'b0;
-    end else begin
-      a_enable_q <= a_enable;
-      a_write_q <= a_enable & (a_write | ~A_READS);
-      b_enable_q <= b_enable;
-      b_write_q <= b_enable & b_write & B_WRITES;
-    end
+  // The controls are cleared by a synchronous reset, so that the macro's
+  // control inputs change only at clock edges, in reset too.
+  always_ff @(posedge clk) begin
+    a_enable_q <= rst_n & a_enable;
+    a_write_q <= rst_n & a_enable & (a_write | ~A_READS);
+    b_enable_q <= rst_n & b_enable;
+    b_write_q <= rst_n & b_enable & b_write & B_WRITES;
   end
 
   always_ff @(posedge clk) begin

@@ -97,16 +97,13 @@ module dpc_top_branch (
   end
 
   // RESET COPY
-  // All four copies leave reset in the same cycle. Scan holds them inactive
-  // like the synchronizer output.
+  // All four copies enter and leave reset in the same cycle, one cycle after
+  // the core reset, in step with clk. Scan holds them inactive like the
+  // synchronizer output.
   logic reset_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_q <= 1'b0;
-    end else begin
-      reset_q <= 1'b1;
-    end
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
   end
 
   assign beam_rst_n = reset_q | test_mode;

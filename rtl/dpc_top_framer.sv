@@ -50,6 +50,7 @@ module dpc_top_framer
   logic [255:0] pattern;
   logic         checking;
   logic         mismatch;
+  logic         miscount;
   logic         halt;
 
   assign active = state != STOPPED;
@@ -60,7 +61,7 @@ module dpc_top_framer
   // in the very next cycle. Only the run state, the control sources and the
   // egress valid use it; everything else follows the run state a cycle later.
   assign mismatch = running & checking & (in_valid ^ pattern[CHECK_TAP]);
-  assign halt = stop | mismatch;
+  assign halt = stop | mismatch | miscount;
   assign first_sample = (state == ARMED) & sample_valid & ~stop;
 
   always_comb begin
@@ -97,7 +98,7 @@ module dpc_top_framer
       cadence_error <= 1'b0;
     end else begin
       state <= state_next;
-      cadence_error <= mismatch;
+      cadence_error <= mismatch | miscount;
     end
   end
 
@@ -120,6 +121,7 @@ module dpc_top_framer
   logic       capturing;
   logic       egress_open;
   logic [9:0] elapsed;
+  logic [8:0] frame_count;              // valid cycles of frame 0 so far
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,6 +159,31 @@ module dpc_top_framer
       capturing <= 1'b0;
       checking <= 1'b0;
       egress_open <= 1'b0;
+    end
+  end
+
+  // FRAME 0 COUNT
+  // Frame 0 must hold exactly 96 valid cycles, judged in the first cycle of
+  // frame 1. The verdict is registered a cycle early, while the last valid
+  // cycle of frame 0 is still at the pin, so the stop comes from a register
+  // and not from the in_valid pin. A stop in that cycle clears the verdict,
+  // because the block no longer runs when it would be used.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else if (first_sample) begin
+      frame_count <= 9'd1;
+    end else if (capturing & sample_valid) begin
+      frame_count <= frame_count + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      miscount <= 1'b0;
+    end else begin
+      miscount <= running & ~stop & capturing & (elapsed == CHECK_START)
+                & (frame_count + 9'(sample_valid) + 9'(in_valid) != 9'(NEW_SAMPLES));
     end
   end
 

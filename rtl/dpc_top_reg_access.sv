@@ -11,7 +11,7 @@ module dpc_top_reg_access (
   output logic             busy,
   output logic             done,
   output logic [31:0]      rdata,
-  output logic             dwell_status,
+  output logic             dwell_status,      // interrupt level: STATUS.cadence_err or STATUS.dwell
 
   // run state
   output logic             start,
@@ -180,7 +180,20 @@ module dpc_top_reg_access (
     end
   end
 
-  assign dwell_status = sticky[4];
+  // INTERRUPT LEVEL
+  // The OR of the two bits is registered, so that the reg_clk synchronizer
+  // samples a single flop and never a gate that two bits can glitch.
+  logic irq_level;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_level <= 1'b0;
+    end else begin
+      irq_level <= sticky[0] | sticky[4];
+    end
+  end
+
+  assign dwell_status = irq_level;
 
   // READ DATA
   logic [31:0] register_value;

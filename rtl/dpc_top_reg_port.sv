@@ -19,13 +19,14 @@ module dpc_top_reg_port (
   input  logic        core_busy,
   input  logic        core_done,
   input  logic [31:0] core_rdata,
-  input  logic        core_dwell
+  input  logic        core_dwell        // interrupt level on clk, registered
 );
 
   // SYNCHRONIZERS
-  // The completion synchronizer is also cleared by the core reset, so that
-  // reg_ack falls as soon as the core is reset and an access that the reset
-  // undid is acknowledged only after its second performance. Busy comes up
+  // The completion synchronizer and the held acknowledgement are also
+  // cleared by the core reset, so that reg_ack falls as soon as the core is
+  // reset and an access that the reset undid is acknowledged only after its
+  // second performance. Busy comes up
   // as set after a reset of this side, so that a request is presented only
   // once the core is seen idle; an access that the core had begun before
   // that reset then finishes without an acknowledgement.
@@ -52,8 +53,9 @@ module dpc_top_reg_port (
     .sync_out(done_seen)
   );
 
-  // The dwell level is followed through a reset of this side and only
-  // masked, so that reg_irq returns as soon as that reset is released.
+  // The interrupt level is followed through a reset of this side and only
+  // masked, so that reg_irq returns as soon as that reset is released. The
+  // synchronizer keeps its dwell name, which its flops carry in the layout.
   dpc_sync u_dwell_sync (
     .clk(reg_clk),
     .rst_n(core_rst_n),
@@ -69,6 +71,10 @@ module dpc_top_reg_port (
   // soon as its completion is seen, so that the core returns to idle while
   // the host is still reacting to reg_ack. This keeps back-to-back accesses
   // at six reg_clk cycles, and a full reload of a bank within 64 blocks.
+  // A core reset undoes the access and clears acked with the completion, so
+  // reg_ack falls at once. While that reset lasts, the request follows the
+  // open transaction, so that the core, once out of reset, performs again
+  // an access whose reg_req the host still holds, and none that it dropped.
   logic accept;
   logic pending;
   logic acked;
@@ -79,7 +85,6 @@ module dpc_top_reg_port (
     if (!rst_n) begin
       pending <= 1'b0;
       request <= 1'b0;
-      acked <= 1'b0;
     end else begin
       if (accept) begin
         pending <= 1'b1;
@@ -88,9 +93,18 @@ module dpc_top_reg_port (
       end
       if (accept) begin
         request <= 1'b1;
+      end else if (!core_rst_n) begin
+        request <= pending & reg_req;
       end else if (done_seen) begin
         request <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge reg_clk or negedge completion_rst_n) begin
+    if (!completion_rst_n) begin
+      acked <= 1'b0;
+    end else begin
       acked <= pending & (acked | done_seen);
     end
   end
@@ -107,9 +121,7 @@ module dpc_top_reg_port (
 
   // ACKNOWLEDGE
   // reg_ack rises in the cycle in which the completion is seen and is then
-  // held by acked until the host drops reg_req. A core reset before that
-  // cycle clears the completion, and the request stays with the core for a
-  // second performance. The read data is sampled until the acknowledgement
+  // held by acked until the host drops reg_req. The read data is sampled until the acknowledgement
   // is held and is stable from the cycle before the completion is seen.
   logic [31:0] read_data;
 

@@ -24,13 +24,18 @@ module talus_dpc
 );
 
   // RESETS
-  // The core reset is also synchronized to reg_clk, where it clears the
-  // completion and dwell synchronizers of the register port.
+  // The core reset asserts and releases in step with clk, so that no
+  // register on clk, and no SRAM control input behind one, changes between
+  // clock edges. It is also synchronized to reg_clk, where it asserts at
+  // once and clears the completion and dwell synchronizers of the register
+  // port.
   logic core_rst_n;
   logic port_rst_n;
   logic core_port_rst_n;
 
-  dpc_reset_sync u_core_reset (
+  dpc_reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_core_reset (
     .clk(clk),
     .async_rst_n(rst_n),
     .test_mode(test_mode),

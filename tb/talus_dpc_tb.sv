@@ -319,6 +319,7 @@ module talus_dpc_tb;
   bit [255:0] captured = '0;
   bit cadence_expected = 1'b0;
   longint cadence_at = NEVER;
+  realtime cadence_time = 0.0;
   longint soft_from = NEVER;
   longint hard_at = NEVER;
   bit dropped = 1'b0;
@@ -389,6 +390,8 @@ module talus_dpc_tb;
   endfunction
 
   // IRQ MODEL
+  // reg_irq follows STATUS.dwell or STATUS.cadence_err, so release_cycles also holds the cycle of
+  // each cadence error.
   longint release_cycles [$];
   int release_index = 0;
   bit irq_checking = 1'b0;
@@ -499,9 +502,10 @@ module talus_dpc_tb;
           if (now - t0 < FRAME) begin
             captured[position] = valid;
             accepted = valid;
-          end else if (valid != captured[position]) begin
+          end else if (valid != captured[position] || (now - t0 == FRAME && pattern_count(captured) != KEPT)) begin
             if (!cadence_expected)
-              fail($sformatf("stimulus left its own captured pattern at frame position %0d", position));
+              fail($sformatf("stimulus left its own captured pattern at frame position %0d, or frame 0 held %0d valid cycles",
+                             position, pattern_count(captured)));
             cadence_at = now;
             trace_note("stimulus leaves the captured pattern");
             soft_from = now;
@@ -510,7 +514,8 @@ module talus_dpc_tb;
             running_known = 1'b0;
             truncate_events(now, now + CADENCE_STOP);
             add_event(CADENCE_ERR, now, now + 12);
-            irq_unknown = 1'b1;
+            cadence_time = $realtime;
+            release_cycles.push_back(now);
           end else begin
             accepted = valid;
           end
@@ -666,6 +671,7 @@ module talus_dpc_tb;
   } access_t;
 
   bit port_lock = 1'b0;
+  realtime last_ack_time = 0.0;
   int port_urgent_waiting = 0;
   realtime host_edge_time = -1.0;
   bit host_write_current = 1'b0;
@@ -757,6 +763,7 @@ module talus_dpc_tb;
     if (!result.aborted) begin
       result.data = reg_rdata;
       result.ack_cycle = now;
+      last_ack_time = $realtime;
       access_count++;
       access_edges_total += edges;
       if (bound_check && edges > limit && core_reset_from == core_resets_before && rst_n)
@@ -803,8 +810,10 @@ module talus_dpc_tb;
   logic previous_req = 1'b0;
   logic [31:0] held_rdata = '0;
   bit port_checking = 1'b0;
+  realtime reg_edge_time = 0.0;
 
   always @(posedge reg_clk) begin : port_monitor
+    reg_edge_time = $realtime;
     if (!reg_rst_n)
       reg_edges_since_reset = 0;
     else
@@ -839,8 +848,8 @@ module talus_dpc_tb;
     if (irq_checking && !irq_unknown && reg_rst_n && reg_edges_since_reset >= 3 && rst_n
         && now - core_reset_to > irq_settle_cycles()) begin
       if (now >= irq_settle && reg_irq != irq_model)
-        fail($sformatf("reg_irq is %0b, STATUS.dwell should be %0b (last release at cycle %0d)", reg_irq, irq_model,
-                       release_index > 0 ? release_cycles[release_index - 1] : -1));
+        fail($sformatf("reg_irq is %0b, STATUS.dwell or STATUS.cadence_err should give %0b (last set at cycle %0d)",
+                       reg_irq, irq_model, release_index > 0 ? release_cycles[release_index - 1] : -1));
     end
     previous_ack = reg_ack;
     previous_req = reg_req;
@@ -1985,7 +1994,7 @@ module talus_dpc_tb;
     stream_end();
     read_and_clear_status("after the full run");
 
-    // EXTRA VALID BEFORE THE FIRST FULL FRAME ENDS IS NO ERROR; ONE IN FRAME 1 IS
+    // EXTRA VALID IN FRAME 1
     cadence_restart(burst_pattern(0, KEPT));
     cadence_expected = 1'b1;
     extra_cycle = FRAME + 120;
@@ -2012,6 +2021,298 @@ module talus_dpc_tb;
     stop_block();
     stream_end();
     read_and_clear_status("after the start into a running stream");
+  endtask
+
+  // FRAME 0 COUNT AND A LATER BROKEN FRAME
+  // A frame 0 without exactly 96 valid cycles stops the block in the first cycle of frame 1,
+  // before any sample leaves, even when every later frame repeats it. Each test ends with
+  // a restart whose first block is checked.
+  task automatic frame_restart(bit [255:0] pattern, string what);
+    cadence_restart(pattern);
+    while (out_count < KEPT && epoch_live)
+      @(posedge clk);
+    if (out_count < KEPT)
+      fail({what, ": no full block after the restart"});
+    stop_block();
+    stream_end();
+    read_and_clear_status({what, ": after the restart"});
+  endtask
+
+  task automatic test_frame(string kind);
+    bit [255:0] strobe = strobe_pattern(8, 0, 3, 5);
+    bit [255:0] sixteen = strobe_pattern(16, 0, 2, 4, 6, 9, 13);
+    bit [255:0] pattern;
+    longint moved;
+    power_on_reset();
+    load_case(case_name);
+    load_memories();
+
+    case (kind)
+      "short", "long": begin
+        string what;
+        pattern = strobe;
+        if (kind == "short")
+          pattern[8 * 16 + 3] = 1'b0;
+        else
+          pattern[8 * 16 + 2] = 1'b1;
+        what = $sformatf("%0d valid cycles in every frame", pattern_count(pattern));
+        cadence_restart(pattern);
+        cadence_expected = 1'b1;
+        expect_cadence_stop(what);
+        if (cadence_at != t0 + FRAME)
+          fail($sformatf("%s: the error was expected in the first cycle of frame 1", what));
+        if (out_count != 0)
+          fail($sformatf("%s: %0d samples came out", what, out_count));
+        frame_restart(strobe, what);
+      end
+
+      // One valid cycle of frame 5 moves a cycle later, so the frame still holds 96.
+      "break": begin
+        cadence_restart(sixteen);
+        moved = cadence_cycle(sixteen, 1'b1, 5 * FRAME);
+        if (sixteen[(moved + 1) % FRAME])
+          fail("the moved valid cycle has no free cycle after it");
+        cadence_expected = 1'b1;
+        drop_cycle = moved;
+        extra_cycle = moved + 1;
+        while (stream_cycle < moved - FRAME)
+          @(posedge clk);
+        expect_cadence_stop("a valid cycle moved in frame 5");
+        if (out_count < KEPT)
+          fail("no full block before the moved valid cycle");
+        frame_restart(sixteen, "a valid cycle moved in frame 5");
+      end
+
+      // Twelve valid cycles in every 32, with the last cycle of each frame valid.
+      default: begin
+        pattern = listed_pattern(32, '{0, 1, 2, 7, 8, 13, 19, 20, 25, 29, 30, 31});
+        if (pattern_count(pattern) != KEPT || !pattern[FRAME - 1])
+          fail("the exact pattern must hold 96 valid cycles and end its frame with one");
+        run_case(pattern, 0);
+        frame_restart(pattern, "96 valid cycles ending the frame");
+      end
+    endcase
+  endtask
+
+  // INTERRUPT ON A CADENCE ERROR
+  // reg_irq is STATUS.cadence_err or STATUS.dwell, registered on clk and passed on by two reg_clk
+  // stages, so it follows a STATUS bit within one clk cycle and three reg_clk cycles, and never
+  // before the second reg_clk edge after the registered level. The test clears one bit at a time,
+  // which the IRQ model does not follow, so it checks reg_irq itself.
+  task automatic expect_irq(bit level, realtime level_time, bit early_check, string what);
+    realtime deadline = level_time + 3.0 * reg_period;
+    while (reg_irq !== level && $realtime <= deadline)
+      @(reg_irq or posedge reg_clk);
+    if (reg_irq !== level)
+      fail($sformatf("%s: reg_irq not %0b within three reg_clk cycles", what, level));
+    else if (early_check && $realtime <= level_time + reg_period)
+      fail($sformatf("%s: reg_irq %0b %0.2f ns after the registered level, before the second reg_clk edge",
+                     what, level, $realtime - level_time));
+  endtask
+
+  task automatic expect_irq_steady(bit level, realtime end_time, string what);
+    while (reg_irq === level && $realtime < end_time)
+      @(reg_irq or posedge reg_clk);
+    if (reg_irq !== level)
+      fail($sformatf("%s: reg_irq is %0b, it should stay %0b", what, reg_irq, level));
+  endtask
+
+  task automatic expect_status_bits(logic [11:0] expected, string what);
+    logic [31:0] word;
+    reg_read_word(STATUS, word);
+    if (word[11:0] != expected)
+      fail($sformatf("%s: STATUS bits 11:0 are %03h, expected %03h", what, word[11:0], expected));
+  endtask
+
+  // A write clears its bits before it is acknowledged, so the bound is taken from the acknowledgement.
+  function automatic realtime after_ack(int reg_cycles);
+    return last_ack_time + clk_period + reg_cycles * reg_period;
+  endfunction
+
+  function automatic longint next_release();
+    for (int n = 0; n < plan_count; n++) begin
+      longint release_at = t0 + longint'(FRAME) * plan_first[n] + PIN_DEPTH + RELEASE_POSITION;
+      if (release_at > now)
+        return release_at;
+    end
+    return NEVER;
+  endfunction
+
+  task automatic wait_first_release(string what);
+    longint release_at;
+    while (!t0_seen)
+      @(posedge clk);
+    release_at = next_release();
+    wait_cycle(release_at + 2);
+    expect_irq(1'b1, $realtime + clk_period, 1'b0, {what, ": STATUS.dwell set in frame 0"});
+  endtask
+
+  // The strobe slips by one cycle, so the stream leaves its pattern.
+  task automatic interrupt_error(string what, bit rise_check);
+    longint deadline = now + 4 * FRAME;
+    longint release_at = next_release();
+    if (rise_check && reg_irq)
+      fail({what, ": reg_irq high before the cadence error"});
+    cadence_expected = 1'b1;
+    slip_cycle = stream_cycle + 37;
+    while (cadence_at == NEVER && now < deadline)
+      @(posedge clk);
+    if (cadence_at == NEVER) begin
+      fail({what, ": the stimulus never left its pattern"});
+      return;
+    end
+    if (rise_check) begin
+      if (cadence_at + 16 > release_at)
+        fail({what, ": the error came too close to a release, the test proves nothing"});
+      expect_irq(1'b1, cadence_time + 2.0 * clk_period, 1'b1, what);
+    end
+    block_running = 1'b0;
+    wait_cycles(16);
+    running_known = 1'b1;
+    running_expected = 1'b0;
+    cadence_expected = 1'b0;
+  endtask
+
+  task automatic test_interrupt();
+    bit [255:0] strobe = strobe_pattern(8, 0, 3, 5);
+    string kinds [3] = '{"core reset", "port reset", "both resets"};
+    access_t result;
+    realtime reset_end;
+    power_on_reset();
+    load_case(case_name);
+    load_memories();
+    irq_checking = 1'b0;
+    if (plan_count < 2 || plan_first[1] < 6)
+      fail("the interrupt test needs a first dwell of at least six blocks");
+
+    // RAISED BY A CADENCE ERROR IN MID-TRAFFIC
+    cadence_restart(strobe);
+    while (out_count < KEPT / 2)
+      @(posedge clk);
+    clear_status();
+    expect_irq(1'b0, after_ack(0), 1'b0, "STATUS cleared while running");
+    interrupt_error("a cadence error in mid-traffic", 1'b1);
+    expect_status_bits(12'h001, "after a cadence error in mid-traffic");
+
+    // CADENCE_ERR CLEARED WITH DWELL CLEAR
+    reg_write_word(STATUS, 32'h001);
+    expect_irq(1'b0, after_ack(0), 1'b0, "cadence_err cleared, dwell clear");
+    expect_status_bits(12'h000, "after clearing cadence_err");
+
+    // CADENCE_ERR CLEARED WITH DWELL SET
+    cadence_restart(strobe);
+    wait_first_release("the second start");
+    interrupt_error("a cadence error with dwell set", 1'b0);
+    reg_write_word(STATUS, 32'h001);
+    expect_irq_steady(1'b1, after_ack(4), "cadence_err cleared, dwell set");
+    expect_status_bits(12'h010, "after clearing cadence_err with dwell set");
+    reg_write_word(STATUS, 32'h010);
+    expect_irq(1'b0, after_ack(0), 1'b0, "dwell cleared as well");
+
+    // RESETS IN MID-TRAFFIC WITH CADENCE_ERR ALONE SET
+    // Each pass stops on a cadence error, starts again without a clear and clears only
+    // STATUS.dwell after its release, so the block runs while cadence_err holds reg_irq.
+    foreach (kinds[k]) begin
+      string what = {kinds[k], " in mid-traffic"};
+      cadence_restart(strobe);
+      while (!t0_seen)
+        @(posedge clk);
+      wait_cycle(t0 + FRAME + 16);
+      interrupt_error({what, ": first start"}, 1'b0);
+      cadence_restart(strobe);
+      wait_first_release(what);
+      reg_write_word(STATUS, 32'h010);
+      expect_irq_steady(1'b1, after_ack(4), {what, ": dwell cleared, cadence_err set"});
+      while (out_count < KEPT / 2 && epoch_live)
+        @(posedge clk);
+      if (now > t0 + longint'(FRAME) * (plan_first[1] - 1))
+        fail({what, ": the reset came too close to the next dwell, the test proves nothing"});
+
+      case (k)
+        0: begin
+          fork
+            core_reset_pulse(0.37 * clk_period);
+            begin
+              @(negedge rst_n);
+              #(clk_period / 10.0);
+              if (reg_irq !== 1'b0)
+                fail({what, ": reg_irq not low at once"});
+            end
+          join
+        end
+        1: begin
+          fork
+            port_reset_pulse(0.29 * reg_period);
+            begin
+              @(negedge reg_rst_n);
+              #(reg_period / 10.0);
+              if (reg_irq !== 1'b0)
+                fail({what, ": reg_irq not low at once"});
+            end
+          join
+        end
+        default: begin
+          fork
+            both_reset_pulse(0.43 * clk_period);
+            begin
+              @(negedge rst_n);
+              #(clk_period / 10.0);
+              if (reg_irq !== 1'b0)
+                fail({what, ": reg_irq not low at once"});
+            end
+          join
+        end
+      endcase
+      reset_end = $realtime;
+
+      // ACCESS IN THE FIRST CYCLE AFTER THE RESET
+      @(posedge reg_clk);
+      host_edge_time = $realtime;
+      if (k == 1) begin
+        fork
+          reg_access(1'b0, STATUS, '0, 1'b0, 0, result);
+          expect_irq(1'b1, reset_end, 1'b1, {what, ": reg_irq back with cadence_err"});
+        join
+        if (result.aborted || result.data[11:0] != 12'h001 || !result.data[RUNNING])
+          fail($sformatf("%s: first access after the reset reads STATUS %08h, expected cadence_err and running",
+                         what, result.data));
+        stop_block();
+        clear_status();
+      end else begin
+        reg_access(1'b0, STATUS, '0, 1'b0, 0, result);
+        if (result.aborted || result.data != 32'h0)
+          fail($sformatf("%s: first access after the reset reads STATUS %08h, expected zero", what, result.data));
+        expect_irq_steady(1'b0, reset_end + clk_period + 4.0 * reg_period, {what, ": reg_irq after the reset"});
+      end
+      stream_end();
+    end
+
+    // CORE RESET RELEASED AT EACH PHASE OF REG_CLK
+    // Each release follows a clk edge closely and comes a sixteenth of a reg_clk cycle later
+    // against reg_clk than the one before. With reg_clk under 1.5 clk cycles, the synchronizer
+    // can sample the interrupt level before the level's first clk edge after the reset, so a
+    // level that is not low in reset would reach reg_irq.
+    for (int phase = 0; phase < 16; phase++) begin
+      realtime gap_from = phase * reg_period / 16.0;
+      realtime gap;
+      int tries = 0;
+      core_reset_begin();
+      wait_cycles(4);
+      do begin
+        @(posedge clk);
+        gap = reg_edge_time + reg_period - ($realtime + 0.05 * clk_period);
+        if (gap <= 0.0)
+          gap += reg_period;
+        tries++;
+      end while ((gap < gap_from || gap >= gap_from + reg_period / 16.0) && tries < 4000);
+      if (tries >= 4000)
+        fail($sformatf("no clk edge found for a core reset release %0.2f ns before a reg_clk edge", gap_from));
+      #(0.05 * clk_period);
+      core_reset_end();
+      reset_end = $realtime;
+      expect_irq_steady(1'b0, reset_end + clk_period + 4.0 * reg_period,
+                        $sformatf("core reset released %0.2f ns before a reg_clk edge", gap));
+    end
   endtask
 
   // SATURATION WITH A CLEAR BETWEEN TWO EVENTS
@@ -2612,6 +2913,11 @@ module talus_dpc_tb;
         "register": test_register();
         "reset": if (i == 0) test_reset(); else fail("the reset test begins from a random state, so it must come first");
         "cadence": test_cadence();
+        "frame_short": test_frame("short");
+        "frame_long": test_frame("long");
+        "frame_break": test_frame("break");
+        "frame_exact": test_frame("exact");
+        "interrupt": test_interrupt();
         "saturation": test_saturation();
         "sweep": test_schedule_sweep();
         "strobes": test_patterns("strobes");

@@ -71,8 +71,10 @@ if {[llength $top_scan_enables] > 0} {
 # RESETS
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$register_port 0.0 [get_ports reg_rst_n]
-# Both resets assert asynchronously and are released through synchronizers,
-# so their route keeps a bound and no hold check.
+# rst_n enters a two-stage synchronizer on clk for both edges and, for its
+# release, one on reg_clk, which it clears at once; reg_rst_n asserts at
+# once and is released through a synchronizer on reg_clk. Both pins are
+# asynchronous, so their route keeps a bound and no hold check.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # Reset release is timed behind the synchronizers, so the pins need no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
