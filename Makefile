@@ -345,17 +345,11 @@ include mk/formal.mk
 
 include mk/mutant17.mk
 
-include mk/eco_src.mk
-
-include mk/metal_src.mk
-
-include mk/eco_flow.mk
+# The cadence-count ECO and the metal-only change of releases 1.4 to 1.6
+# (mk/eco_*.mk, mk/metal_*.mk, flow/eco, flow/metal, eco/) ran on the tops
+# of those releases and are not part of this build. They run at e1070c9.
 
 include mk/clock.mk
-
-include mk/metal_checks.mk
-
-include mk/metal_flow.mk
 
 include mk/spares.mk
 

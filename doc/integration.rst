@@ -341,7 +341,8 @@ Scan and test
 Every flip-flop is a scan flop (``sg13g2_sdfrbpq``). In shift, ``test_mode``
 is 1 and both clocks run at 40 ns. ``scan_en`` is 1 while the chains shift
 and opens every clock gate, and it falls before the capture edge.
-``test_mode`` holds both resets inactive. In functional use ``scan_en``,
+``test_mode`` holds the synchronized resets inactive, and ``rst_n`` and
+``reg_rst_n`` are held high while the chains shift. In functional use ``scan_en``,
 ``test_mode`` and ``scan_in`` are held low.
 
 .. list-table:: Scan chains of ``talus_dpc``

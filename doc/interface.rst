@@ -100,7 +100,7 @@ Ports
      - in
      - 1
      -
-     - Test mode: resets held inactive, clock gates open
+     - Test mode: synchronized resets held inactive
    * - ``scan_in``
      - in
      - 5
@@ -146,8 +146,11 @@ The port is a four-phase handshake on ``reg_clk``. The host raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and
 holds them until ``reg_ack`` rises. The block raises ``reg_ack`` once the
 access is performed, with ``reg_rdata`` for a read. The host then drops
-``reg_req``, and the block drops ``reg_ack`` before it accepts the next
-request. ``reg_rdata`` is zero outside an acknowledged read.
+``reg_req``, and the block drops ``reg_ack`` at the first ``reg_clk`` edge
+that samples ``reg_req`` low, before it accepts the next request.
+``reg_rdata`` is zero outside an acknowledged read.
+
+In these rules, running includes armed (``STATUS.running``).
 
 An ordinary access is acknowledged within 8 ``reg_clk`` cycles of
 ``reg_req``. The exceptions are a twiddle-table read while running, which
@@ -193,16 +196,20 @@ writes to them do nothing.
      - w
      - beam ``b``, bank ``k``, bin ``n`` at ``0x400 + 256b + 128k + n``; reads return zero
 
+While stopped, ``SEQUENCE`` and ``STATUS.bank`` keep their last values (0
+after a core reset). A start sets them to 0.
+
 ``CTRL``:
 
 - ``run`` (bit 0). Writing 1 while stopped starts the block; the write is
   acknowledged once the block is armed. Writing 0 stops it. Hardware clears
   it on a cadence error. Writing 1 while running does nothing.
 - ``commit`` (bit 1). Writing 1 marks the bank that the running dwell does
-  not use as loaded for the next dwell. It reads 1 until a dwell change
-  takes it. Writing 0 does nothing. A start clears it, so a write of
-  ``run = 1`` and ``commit = 1`` together starts the block with a commit
-  pending. A stop leaves a pending commit in place.
+  not use as loaded for the next dwell. It reads 1 until the bank decision
+  at frame position 224 of the dwell's last frame takes it. Writing 0 does
+  nothing. A start clears it, so a write of ``run = 1`` and ``commit = 1``
+  together starts the block with a commit pending. A stop leaves in place a
+  commit that the decision has not taken.
 
 ``STATUS`` bits 0 to 11 are sticky, set by hardware and cleared by writing
 1. Where hardware sets a bit in the cycle that a write clears it, the bit
@@ -219,7 +226,7 @@ stays set.
      - frame 0 does not hold 96 valid cycles, or the ingress leaves the captured pattern; drives ``reg_irq``
    * - 1
      - ``no_commit``
-     - a dwell starts without a committed bank
+     - a dwell change finds no committed bank
    * - 2
      - ``coef_refused``
      - a coefficient write addressed a bank that the datapath may still read
@@ -242,10 +249,9 @@ stays set.
 Interrupt
 ~~~~~~~~~
 
-``reg_irq`` is high while ``STATUS.cadence_err`` or ``STATUS.dwell`` is set
-(from release 1.6, a metal-only change on release 1.5's top). Earlier
-releases raise it for ``STATUS.dwell`` alone, so a host written for them
-must now also clear ``cadence_err`` after a cadence error.
+``reg_irq`` is high while ``STATUS.cadence_err`` or ``STATUS.dwell`` is set.
+Releases before 1.6 raise it for ``STATUS.dwell`` alone, so a host written
+for them must now also clear ``cadence_err`` after a cadence error.
 
 The OR of the two bits is registered on ``clk`` and passed to ``reg_clk``
 through a two-stage synchronizer. The registered level reaches ``reg_irq``
@@ -312,7 +318,8 @@ Schedule
 A write to the low word of an entry is held in a staging register. A write
 to the high word stores the high word and the staging register in one SRAM
 write, so the sequencer fetches an entry either wholly old or wholly new.
-Reads return the stored halves. The sequencer fetches the next entry in the
+A high write leaves the staging register unchanged. Reads return the stored
+halves. The sequencer fetches the next entry in the
 first frame of every dwell; ``SEQUENCE`` shows which. A write to an entry
 after its fetch takes effect on the next pass through the schedule.
 
@@ -323,8 +330,10 @@ Each word is ``{re[15:0], im[15:0]}`` in Q2.14. While stopped every bank
 may be written. While running, a bank may be written only when the datapath
 no longer reads it: the bank of the running dwell is never writable, and
 after a dwell change the old bank becomes writable at the release that sets
-``STATUS.dwell``. A write to a bank that the datapath may still read is
-acknowledged, not performed, and sets ``STATUS.coef_refused``.
+``STATUS.dwell``. After a start, the other bank is writable at once, since
+the first dwell has no old bank. A write to a bank that the datapath may
+still read is acknowledged, not performed, and sets
+``STATUS.coef_refused``.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -356,8 +365,19 @@ Requests that meet
 Resets
 ------
 
-Both resets assert asynchronously and release through two-stage
-synchronizers. ``test_mode`` holds both inactive.
+``rst_n`` passes a two-stage synchronizer on ``clk`` at both edges, so the
+core enters and leaves reset in step with ``clk``. The top's registers on
+``clk`` are cleared just after the second rising ``clk`` edge after
+``rst_n`` falls, or the third where the fall comes too close to the first.
+Each partition receives a registered copy and registers it again, so its
+registers are cleared two edges later. Each SRAM's control inputs follow
+one edge after the registers of their level, so no control input of a
+memory changes between ``clk`` edges. The release passes the same stages.
+``reg_rst_n``, and the copy of ``rst_n`` that the register port keeps on
+``reg_clk``, assert at once and are released through two-stage
+synchronizers on ``reg_clk``. ``test_mode`` holds the synchronized resets
+inactive, and ``rst_n`` and ``reg_rst_n`` are held high while the chains
+shift.
 
 .. list-table::
    :header-rows: 1
@@ -367,29 +387,43 @@ synchronizers. ``test_mode`` holds both inactive.
      - Clears
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - the core: framer, sequencer, partitions, register state on ``clk``, the request and completion synchronizers on ``clk``
+     - the core: framer, sequencer, partitions, register state on ``clk``, the request and completion synchronizers on ``clk``; on ``reg_clk`` the completion synchronizers and the held acknowledgement
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - the register port's ``reg_clk`` side: ``reg_ack``, ``reg_rdata``, ``reg_irq`` and the synchronizers on ``reg_clk``
 
-Assertion is asynchronous at every level, down to each partition's own
-reset register, so the lengths only have to outlast the release: two
-synchronizer stages, the registered copy of the core reset that each
-partition receives and the partition's own register. Memory contents
+The first stage samples ``rst_n`` low at one edge at least when it stays
+low for two ``clk`` cycles, and every later stage then holds its level in
+reset for as many cycles as the first. The minimum of four cycles keeps a
+margin of two. ``clk`` must run during a core reset. Memory contents
 survive both resets.
 
 A core reset alone stops the block as a write of ``run = 0`` does and
 clears every register on ``clk``, including ``CTRL``, ``STATUS`` and the
-schedule staging register. It also clears the completion synchronizers on
-``reg_clk`` through a synchronizer of its own, so ``reg_ack`` falls at once. An access in flight is performed again after the
-reset if ``reg_req`` is still high; its first performance was undone by the
-reset, so a write lands once. While the core is in reset ``reg_ack`` stays
-low and no access is performed.
+schedule staging register. Until the core enters reset the block runs on:
+``out_valid`` can be high at the first two rising ``clk`` edges after
+``rst_n`` falls and is low from the third, and samples taken before the
+reset are lost with the rest of the core's state.
+
+On ``reg_clk`` the core reset clears the completion synchronizers and the
+held acknowledgement at once, so ``reg_ack`` and ``reg_rdata`` fall as
+``rst_n`` falls and stay low while the core is in reset, and no access is
+performed. An access in flight, or one acknowledged whose ``reg_req`` the
+host still holds, is performed again after the reset and acknowledged
+then. Its first performance was undone by the reset, so a write lands
+once. ``reg_req`` counts as still high if the register port samples it
+high at its last ``reg_clk`` edge before the third rising ``clk`` edge
+after ``rst_n`` rises, where the core, out of reset, first samples the
+request. An access whose ``reg_req`` is low by then is not performed again,
+so a host that keeps ``reg_req`` high until it sees ``reg_ack`` has its
+access performed, and one that dropped it before ``rst_n`` rose does not.
 
 A coefficient write is acknowledged when its message is handed to the
 beam's configuration link, and its SRAM write follows up to 27 ``clk``
-cycles later. A core reset in between drops the message, so after a core
-reset the host reloads the coefficients it wrote in the last microsecond.
+cycles later. A core reset whose ``rst_n`` falls up to 23 ``clk`` cycles
+after the acknowledgement reaches the partition before that write and drops
+the message, so after a core reset the host reloads the coefficients it
+wrote in the last microsecond.
 
 A register-port reset alone forces ``reg_ack``, ``reg_rdata`` and
 ``reg_irq`` low. The core finishes an access that it had begun and then
@@ -402,7 +436,8 @@ register is clear, and the memories keep their contents.
 
 A request that the host raises in the first ``reg_clk`` cycle after either
 reset, or both, ends is served. After a register-port reset it may first
-wait for the core to finish an access that it had begun. The level of
+wait for the core to finish an access that it had begun. A request that is
+high while ``reg_rst_n`` is low is taken after the reset ends. The level of
 ``reg_irq`` through each reset is given under Interrupt, above.
 
 Partition interface

@@ -283,8 +283,9 @@ with its ``last`` bit set.
 
 Each partition's coefficient memory holds two banks of 128 words. The first
 dwell after a start uses bank 0. At every later dwell change the sequencer
-swaps to the other bank if the host has committed it (``CTRL.commit``) and
-clears the commit. If no commit is pending, the new dwell keeps the current
+swaps to the other bank if the host has committed it (``CTRL.commit``).
+The bank is decided at frame position 224 of the dwell's last frame, and the
+decision takes the commit. If no commit is pending, the new dwell keeps the current
 bank and ``STATUS.no_commit`` is set. The Doppler shifts always come from
 the new entry.
 
@@ -321,13 +322,12 @@ the acknowledgement therefore has its first sample taken as the first of the
 first dwell. Samples before arming are ignored.
 
 Writing ``CTRL.run = 0`` stops the block at once: samples in flight are
-dropped, ``out_valid`` falls in the next cycle, and the overlap, the slot
-valid bits and the sequencer return to their start state. Memory contents
+dropped, ``out_valid`` falls in the next cycle, and the overlap and the slot
+valid bits return to their start state. Memory contents
 are kept.
 
 A valid sample where the captured pattern has none, or a missing one where
-it has one, is a cadence error. It sets ``STATUS.cadence_err`` (and, from
-release 1.6, ``reg_irq``), clears ``CTRL.run`` and stops the block as
+it has one, is a cadence error. It sets ``STATUS.cadence_err`` (and ``reg_irq``), clears ``CTRL.run`` and stops the block as
 above. The egress stays silent until the host starts the block again,
 which begins again at entry 0 with the first valid sample after arming. A
 restart within a dwell would leave every later block misaligned with the
@@ -335,96 +335,30 @@ source's dwell edges, and nothing on the ingress marks a dwell, so the
 block never restarts by itself.
 
 A frame 0 that does not hold exactly 96 valid cycles is also a cadence
-error, even when every later frame repeats it (from release 1.4, an ECO on
-release 1.3's top). The count is complete in the
+error, even when every later frame repeats it. The count is complete in the
 first cycle of frame 1, and the block stops in that cycle, in the same way
 and with the same status bit as for a pattern error. No sample of that start
 reaches the egress, since ``L`` is longer than a frame, and ``out_valid``
 stays low. The host must correct its source and start the block again. The
 new start captures and counts a new frame 0.
 
-Cadence count ECO
-~~~~~~~~~~~~~~~~~
-
-Release 1.4 adds the frame 0 count as an ECO on release 1.3's routed top.
-The RTL, model and bench changes are patches under ``eco/``, applied to a
-copy of the sources, and the ECO script synthesizes the patched RTL, copies
-the changed registers' fan-in cones into the routed database with every
-release cell locked, routes only the nets whose pins changed, and has a
-sign-off configuration of its own (``signoff/talus_dpc_eco.toml``). A new
-clock gate's output that feeds only buffers is a clock trunk net and keeps
-the trunk rules of the release's trunk: double width, on Metal4 and above.
-The project's checks of the top run on the ECO's database too. The base
-top is built with the ECO in view: its route and resize stages repair the
-``in_valid`` check against an input delay of 3.55 ns instead of the
-interface's 3.0 ns, which keeps 0.55 ns of that path for the ECO's gate.
-Sign-off times the base against 3.0 ns. The partitions are release 1.3's. The ECO's targets are ceilings on the
-changes that sign-off's frozen check counts against release 1.3's top, and
-on the setup slack that the ECO may cost, which the project's own check
-(``make check-eco-setup``) measures on both tops with the same extraction:
-
-.. list-table:: ECO targets
-   :header-rows: 1
-
-   * - Figure
-     - Ceiling
-     - Reason
-   * - cells added
-     - 100
-     - the counter, its verdict, a clock gate with its buffers, the copied
-       cones, and repair and hold cells for them
-   * - cells of the release removed
-     - 0
-     - the new logic is added beside the release's, which stays whole
-   * - cells of the release resized
-     - 0
-     - every release cell is held while the new cells are placed and repaired
-   * - cells of the release moved
-     - 0
-     - new cells take free sites only
-   * - nets rerouted
-     - 115 on release 1.6's top
-     - the nets whose pins the ECO changes (114), and the held nets that
-       the router needs freed (1), each listed with its cause in the ECO's
-       ``reroutes.rpt``
-   * - setup and hold lost at any endpoint outside the change, every mode
-       and corner
-     - 0.02 ns
-     - the release's nets keep their wiring, and the new loads on its nets
-       sit behind buffers beside their drivers
-
 Interrupt on cadence error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 raises ``reg_irq`` on a cadence error as well as on a dwell
-change, as a metal-only change of the cadence ECO's routed top, rebuilt
-with spare cells in release 1.6. One register,
-``u_reg_access.irq_level``, takes the OR of ``STATUS.cadence_err`` and
-``STATUS.dwell`` on ``clk`` and is reset with the sticky bits by the core
-reset. It drives the existing two-stage synchronizer into ``reg_clk`` in
-place of ``STATUS.dwell``, and every other register keeps its logic and its
-name. The OR is registered because a gate in front of a synchronizer could
-pass a glitch across the crossing. The layout makes the change with spare
-cells, a NOR2 and an inverter for the OR and a scan flop on ``clk`` for the
-register, so only the metal and via layers change. The RTL and bench
-changes are a patch under ``eco/``, applied after the cadence count patch
-to a copy of the sources. The bench adds an interrupt test to its reset and
-cadence runs. The partitions do not change.
+``reg_irq`` is raised on a cadence error as well as on a dwell change. One
+register, ``u_reg_access.irq_level``, takes the OR of
+``STATUS.cadence_err`` and ``STATUS.dwell`` on ``clk`` and is reset with the
+sticky bits by the core reset. It drives the two-stage synchronizer into
+``reg_clk``. The OR is registered because a gate in front of a synchronizer
+could pass a glitch across the crossing.
 
-The change reconnects spares only, so no cell is added, removed, resized or
-moved, and the fill stays. The spares are the free NOR2, inverter and
-``clk`` flop of the group nearest the status register, chosen by query.
-Only the nets whose pins change are routed again, on Metal1 to Metal3 with
-every other wire held, and any wire that such a net had above Metal3 is
-kept. The masks that change are therefore Metal1, Via1, Metal2, Via2 and
-Metal3, and ``make compare-masks`` fails on any other layer that differs
-from the cadence ECO's GDS. Its own sign-off configuration
-(``signoff/talus_dpc_metal.toml``) freezes the ports, pins, outline,
-placement, base layers, clock tree and the layers from Via3 up, and its
-targets are no cell added, removed, resized or moved and at most the
-changed nets plus three freed ones rerouted. Against the cadence ECO's
-top, no endpoint outside the change may lose more than 0.02 ns of setup
-or hold in any mode and corner (``make check-metal-setup``).
+Releases 1.4 to 1.6 added the frame 0 count and this interrupt as ECOs on
+routed tops: the count as a functional ECO with its own sign-off
+configuration (``signoff/talus_dpc_eco.toml``), and the interrupt as a
+metal-only change with spare cells (``signoff/talus_dpc_metal.toml``). From
+release 1.7 both are part of the RTL and both levels are laid out with
+them. The ECO flows, their patches under ``eco/`` and their configurations
+stay in the tree outside the build, and run at e1070c9.
 
 Frame schedule and memories
 ---------------------------
@@ -1089,9 +1023,14 @@ width. The patches that fail either condition stay on the list.
 The only crossings between the clocks are the register port's request and
 completion levels, each through a two-stage synchronizer, and the address,
 data and read data that the handshake holds stable while they are sampled.
-Both resets assert asynchronously and release through two-stage
-synchronizers; each partition receives a registered copy of the core reset
-of equal depth, so the copies leave reset in the same cycle.
+The core reset passes a two-stage synchronizer on ``clk`` at both edges, so
+the core enters and leaves reset in step with ``clk``, and each partition
+receives a registered copy of equal depth, so the copies enter and leave
+reset in the same cycle. The SRAM wrappers clear their control registers
+with a synchronous reset, so no control input of a memory changes between
+``clk`` edges, in reset too. ``reg_rst_n`` and the register port's copy of
+the core reset on ``reg_clk`` assert at once and release through two-stage
+synchronizers.
 
 Scan
 ~~~~
@@ -1100,7 +1039,9 @@ Every flip-flop is a scan flop (``sg13g2_sdfrbpq``). Each partition has four
 chains on ``clk``. At the top, chain ``c`` (0 to 3) runs through the top's
 own ``clk`` flops and then through chain ``c`` of ``u_beam0`` to
 ``u_beam3`` in series, and chain 4 holds the ``reg_clk`` flops. In shift
-``test_mode`` is 1 and holds the resets inactive. ``scan_en`` is 1 while
+``test_mode`` is 1 and holds the synchronized resets inactive, and
+``rst_n`` and ``reg_rst_n`` are held high while the chains shift.
+``scan_en`` is 1 while
 the chains shift, which also opens the clock gates, and falls before the
 capture edge. No chain ends on a synchronizer's first stage.
 

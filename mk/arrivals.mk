@@ -27,19 +27,6 @@ input-arrivals-bad:
 	  || { echo "input_arrivals: the partly annotated driver is not reported"; exit 1; }
 	@echo "input_arrivals: the bad case failed as expected"
 
-# SETUP LOST BY THE ECO, BY ENDPOINT
-# Both tops extracted alike and timed in functional mode at the slow aged
-# corner. Every endpoint that loses more than the ECO's limit is listed,
-# those whose path passes no cell that the ECO added with the net that cost
-# them the most and what changed on it. A report, not a check.
-ECO_LOSS_ENDPOINTS ?= g_link[0].u_cfg_tx.payload[38]$$_DFF_P_/D
-
-.PHONY: eco-endpoint-loss
-eco-endpoint-loss:
-	$(PYTHON) scripts/eco_endpoint_loss.py --base-odb $(ECO_BASE)/final.odb --eco-odb $(ECO_TOP)/final.odb \
-	  --eco-dir $(ECO_TOP) --limit $(ECO_SETUP_LOSS) $(foreach pin,$(ECO_LOSS_ENDPOINTS),--endpoint '$(pin)') \
-	  --work $(CHECKS)/eco_loss --jobs $(CHECK_THREADS)
-
 # PORT BUDGET REFERENCE
 # The register that the top's port budgets count from, as the flow's
 # two-corner set-up picks it and as sign-off does with one corner loaded,

@@ -130,6 +130,9 @@ check-flat-timing:
 # in place of 0.05 ns. It turned the flat worst hold to -0.025 ns on
 # release 1.3's top and -0.030 ns on release
 # 1.4's ECO, on different paths, so its expected lines name no path.
+# The sixth wires one spare inverter's open output to a new buffer in a
+# copy of the top's netlist, so its driver, still without parasitics, must
+# fail although a pattern of open spares matches it.
 .PHONY: check-flat-timing-bad
 check-flat-timing-bad:
 	$(call expect_failure,check_flat_timing,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
@@ -147,6 +150,9 @@ check-flat-timing-bad:
 	  --top-spef $(CHECKS)/cases/flat_slow.spef --work $(CHECKS)/cases/flat_slow)
 	$(call expect_failure,check_flat_timing/hold_uncertainty,$(FLAT_TIMING) --modes func --corners fast_1p32V_m40C \
 	  --sdc func=$(CASES)/check_flat_timing/hold_uncertainty/uncertainty.sdc --work $(CHECKS)/cases/flat_hold)
+	$(PYTHON) $(CASES)/check_flat_timing/wire_spare.py $(TOP_FINAL_V) $(CHECKS)/cases/flat_wired_spare.v
+	$(call expect_failure,check_flat_timing/wired_spare,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
+	  --top-netlist $(CHECKS)/cases/flat_wired_spare.v --work $(CHECKS)/cases/flat_wired_spare)
 
 # FLOORPLAN OF THE FINAL DATABASES
 # The floorplan check on reports written from the final databases.

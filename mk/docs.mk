@@ -18,10 +18,9 @@ accuracy-bad:
 
 # INSTANCE COUNTS
 # Placed instances of each level's final database by kind, and of the whole
-# block with its four partitions. The top is the released one, the metal-only
-# ECO's.
+# block with its four partitions.
 .PHONY: instance-counts
 instance-counts:
 	openroad -python -exit -no_init scripts/instance_counts.py \
-	  --level $(BEAM)/final.odb $(BEAM)/synth.v 4 --level $(METAL_TOP)/final.odb $(METAL_TOP)/synth.v 1 \
+	  --level $(BEAM)/final.odb $(BEAM)/synth.v 4 --level $(TOP)/final.odb $(TOP)/synth.v 1 \
 	  --report $(BUILD)/checks/instances.txt

@@ -143,3 +143,16 @@ eco-checks: eco-gds
 
 signoff-eco: signoff-top eco-gds eco-check
 	signoff run signoff/talus_dpc_eco.toml --out $(BUILD)/signoff/talus_dpc_eco.full -j $(SIGNOFF_CORES)
+
+# SETUP LOST BY THE ECO, BY ENDPOINT
+# Both tops extracted alike and timed in functional mode at the slow aged
+# corner. Every endpoint that loses more than the ECO's limit is listed,
+# those whose path passes no cell that the ECO added with the net that cost
+# them the most and what changed on it. A report, not a check.
+ECO_LOSS_ENDPOINTS ?= g_link[0].u_cfg_tx.payload[38]$$_DFF_P_/D
+
+.PHONY: eco-endpoint-loss
+eco-endpoint-loss:
+	$(PYTHON) scripts/eco_endpoint_loss.py --base-odb $(ECO_BASE)/final.odb --eco-odb $(ECO_TOP)/final.odb \
+	  --eco-dir $(ECO_TOP) --limit $(ECO_SETUP_LOSS) $(foreach pin,$(ECO_LOSS_ENDPOINTS),--endpoint '$(pin)') \
+	  --work $(CHECKS)/eco_loss --jobs $(CHECK_THREADS)

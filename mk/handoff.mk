@@ -29,11 +29,9 @@ handoff_spef = $(HANDOFF)/$(1)/$(1)_$(RC_CORNER_$(2)).spef
 # $(call handoff_report,LEVEL,MODE,CORNER)
 handoff_report = $(HANDOFF)/$(1)/timing/$(1)_$(2)_$(LIBRARY_CORNER_$(3)).rpt
 
-# The database that each level's views are written from. The released top
-# is the metal-only ECO's: the cadence ECO's top with reg_irq raised on a
-# cadence error.
+# The database that each level's views are written from.
 HANDOFF_DB_dpc_beam = $(BEAM)
-HANDOFF_DB_talus_dpc = $(METAL_TOP)
+HANDOFF_DB_talus_dpc = $(TOP)
 
 HANDOFF_PARTITIONS_dpc_beam :=
 HANDOFF_PARTITIONS_talus_dpc := dpc_beam

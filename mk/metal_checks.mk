@@ -30,3 +30,25 @@ metal-checks: metal-gds
 
 signoff-metal: signoff-eco metal-synth metal-gds
 	signoff run signoff/talus_dpc_metal.toml --out $(BUILD)/signoff/talus_dpc_metal.full -j $(SIGNOFF_CORES)
+
+# MASKS OF THE METAL ECO
+# The metal ECO's GDS may differ from the cadence ECO's on these layers only.
+METAL_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
+PYTHON_EXE ?= $(PYTHON)
+COMPARE_MASKS = $(PYTHON_EXE) scripts/compare_masks.py
+
+.PHONY: compare-masks compare-masks-bad
+compare-masks:
+	@mkdir -p $(CHECKS)/masks
+	$(COMPARE_MASKS) --eco $(METAL_TOP)/final.gds --base $(ECO_TOP)/final.gds --allowed $(METAL_LAYERS) \
+	  | tee $(CHECKS)/masks/talus_dpc_metal.txt
+
+# The base as read and written again must pass, and the same with one filler
+# moved by one site must fail.
+compare-masks-bad:
+	@mkdir -p $(CHECKS)/cases
+	$(PYTHON_EXE) $(CASES)/compare_masks/move_filler.py $(ECO_TOP)/final.gds $(CHECKS)/cases/masks_copy.gds $(CHECKS)/cases/masks_moved.gds
+	$(COMPARE_MASKS) --eco $(CHECKS)/cases/masks_copy.gds --base $(ECO_TOP)/final.gds --allowed $(METAL_LAYERS)
+	$(call expect_failure,compare_masks,$(COMPARE_MASKS) --eco $(CHECKS)/cases/masks_moved.gds \
+	  --base $(ECO_TOP)/final.gds --allowed $(METAL_LAYERS))
+	rm -f $(CHECKS)/cases/masks_copy.gds $(CHECKS)/cases/masks_moved.gds

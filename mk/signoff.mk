@@ -1,19 +1,18 @@
 # SIGN-OFF
-# Both levels from synthesis to GDS and views, the cadence ECO on the routed
-# top and the metal-only ECO on the cadence ECO's top, the sign-off command on
-# each, and the project's own checks on the release's levels and on both ECO
-# tops. Stages that are current are not rebuilt.
+# Both levels from synthesis to GDS and views, the sign-off command on each,
+# and the project's own checks on both levels. Stages that are current are
+# not rebuilt.
 # Every project check runs even where an earlier one fails, and the target
 # then fails.
 # Each project check must exist: a missing script fails the target.
 
 SIGNOFF_CHECK_SCRIPTS := scripts/check_scan_flush.py scripts/check_clock_slew.py scripts/check_clock_trunks.py \
   scripts/check_flat_timing.py scripts/merge_spef.py scripts/check_tm2_spacing.py scripts/check_antenna_strict.py \
-  scripts/check_spares.py scripts/compare_masks.py scripts/check_eco_setup.py scripts/metal_reroutes.py
+  scripts/check_spares.py
 
 .PHONY: signoff signoff-beam signoff-top signoff-scripts
-signoff: signoff-beam signoff-top signoff-eco signoff-metal signoff-scripts
-	$(MAKE) -k project-checks eco-checks metal-checks check-spares check-spares-bad clock-report clock-report-bad
+signoff: signoff-beam signoff-top signoff-scripts
+	$(MAKE) -k project-checks check-spares check-spares-bad clock-report clock-report-bad
 
 signoff-scripts:
 	@for script in $(SIGNOFF_CHECK_SCRIPTS); do \

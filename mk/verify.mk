@@ -76,8 +76,8 @@ ci: kit ci-model
 
 # DOCUMENT PICTURES
 # The committed picture under doc/images is made by this target, from the
-# released top: the metal-only ECO's GDS.
+# top's GDS.
 .PHONY: pictures
-pictures: metal-gds
-	GDS=$(METAL_TOP)/final.gds PNG=doc/images/talus_dpc.png WIDTH=900 LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+pictures: top-gds
+	GDS=$(TOP)/final.gds PNG=doc/images/talus_dpc.png WIDTH=900 LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  klayout -zz -r scripts/layout_picture.py

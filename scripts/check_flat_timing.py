@@ -150,16 +150,65 @@ def session(args, mode, corner, spef):
 
 
 def unannotated_list(path):
-    """[(pattern, entry)] of the drivers that may go without parasitics."""
+    """[(pattern, entry, open)] of the drivers that may go without parasitics."""
     entries = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         pattern, _, reason = line.strip().partition(" ")
+        open_only = reason.startswith("open ")
+        if open_only:
+            reason = reason[len("open "):]
         if not reason.strip():
             raise RuntimeError(f"{path} line {number}: '{pattern}' has no reason")
-        entries.append((re.compile(".*".join(map(re.escape, pattern.split("*")))), pattern))
+        entries.append((re.compile(".*".join(map(re.escape, pattern.split("*")))), pattern, open_only))
     return entries
+
+
+def connections(netlist, module):
+    """(instances, {(instance, pin): net}, {net: count of instance pins, ports and assignments on it}) of one module."""
+    text = netlist.read_text()
+    start = re.search(rf"^module\s+{re.escape(module)}\b", text, re.M)
+    if start is None:
+        raise RuntimeError(f"{netlist}: no module {module}")
+    body = text[start.end():text.index("endmodule", start.end())]
+    pins, counts = {}, {}
+    header, _, body = body.partition(";")
+    for port in re.findall(r"[\w$]+|\\\S+", header):
+        counts[port] = counts.get(port, 0) + 1
+    for target, source in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", body, re.M):
+        for net in (target, source):
+            counts[net] = counts.get(net, 0) + 1
+    instances = set()
+    for instance, ports in re.findall(r"^\s*[\w$]+\s+(\\\S+|[\w$]+)\s*\((.*?)\);", body, re.M | re.S):
+        instances.add(instance.lstrip("\\"))
+        for pin, net in re.findall(r"\.([\w$]+)\s*\(\s*([^()]*?)\s*\)", ports):
+            if net:
+                pins[(instance.lstrip("\\"), pin)] = net
+                counts[net] = counts.get(net, 0) + 1
+    return instances, pins, counts
+
+
+def open_drivers(args, drivers):
+    """{driver: pins and ports on its net other than itself} of drivers named as in the annotation report."""
+    tables = {}
+    result = {}
+    for driver in drivers:
+        path, _, pin = driver.rpartition("/")
+        level, _, instance = path.partition("/")
+        netlist, module = (args.partition_netlist, PARTITION) if level in args.instances and instance else \
+            (args.top_netlist, TOP)
+        if module == TOP:
+            instance = path
+        if module not in tables:
+            tables[module] = connections(netlist, module)
+        instances, pins, counts = tables[module]
+        name = instance.replace("\\", "")
+        if name not in instances:
+            raise RuntimeError(f"{driver}: no instance {name} in the {module} netlist")
+        net = pins.get((name, pin))
+        result[driver] = 0 if net is None else counts.get(net, 0) - 1
+    return result
 
 
 def main():
@@ -212,21 +261,35 @@ def main():
         return 2
 
     # SLACK AND ANNOTATION
+    try:
+        open_listed = {pin for _, (bare, _), _ in results for pin in bare
+                       if any(open_only and expression.fullmatch(pin) for expression, _, open_only in allowed)}
+        loads = open_drivers(args, sorted(open_listed))
+    except Exception as error:
+        print(f"{NAME}: cannot run: {error}")
+        return 2
     used = set()
     header = f"  {'mode':5} {'corner':20} {'setup WNS':>9} {'TNS':>8} {'hold WNS':>9} {'TNS':>8}  drivers without parasitics"
     rows.append(header + "\n" + "  " + "-" * (len(header) - 2))
     for (mode, corner), (slacks, (bare, partial), arrivals) in zip(runs, results):
-        unlisted = []
+        unlisted, wired = [], []
+        matches = {pin: next(((pattern, open_only) for expression, pattern, open_only in allowed
+                              if expression.fullmatch(pin)), (None, False)) for pin in bare}
         for pin in bare:
-            entry = next((pattern for expression, pattern in allowed if expression.fullmatch(pin)), None)
+            entry, open_only = matches[pin]
             if entry is None:
                 unlisted.append(pin)
+            elif open_only and loads[pin]:
+                wired.append((pin, entry))
+                entry = None
             used.add(entry)
-        listed = len(bare) - len(unlisted)
+        listed = len(bare) - len(unlisted) - len(wired)
         failures += [f"{mode} {corner} driver without parasitics, not on the list: {pin}" for pin in unlisted[:SHOWN]]
+        failures += [f"{mode} {corner} driver without parasitics, listed as open by {entry} but driving "
+                     f"{loads[pin]} pins: {pin}" for pin, entry in wired[:SHOWN]]
         failures += [f"{mode} {corner} driver partly annotated: {pin}, {len(loads)} loads outside its network"
                      + (f", first {loads[0]}" if loads else "") for pin, loads in list(partial.items())[:SHOWN]]
-        hidden = max(len(unlisted) - SHOWN, 0) + max(len(partial) - SHOWN, 0)
+        hidden = max(len(unlisted) - SHOWN, 0) + max(len(wired) - SHOWN, 0) + max(len(partial) - SHOWN, 0)
         if hidden:
             failures.append(f"{mode} {corner} {hidden} more drivers without parasitics or partly annotated")
         setup, hold = slacks["setup"], slacks["hold"]
@@ -242,7 +305,7 @@ def main():
                                    for word in ("setup", "hold")},
                                 "unannotated": bare, "partly_annotated": partial})
         figures["clock_arrival"].setdefault(corner, {})[mode] = arrivals
-    for _, pattern in allowed:
+    for _, pattern, _ in allowed:
         if pattern not in used:
             failures.append(f"the list entry {pattern} matches no driver")
 

@@ -51,7 +51,7 @@ sdc = ["constraints/talus_dpc/shift.sdc"]
 scheme = "reset"
 modes = ["func", "shift"]
 from = ["rst_n", "reg_rst_n"]
-reason = "both resets assert asynchronously and are released through two-stage synchronizers"
+reason = "both resets are asynchronous pins: rst_n passes two-stage synchronizers on clk at both edges and on reg_clk at its release, and reg_rst_n asserts at once and is released through a two-stage synchronizer on reg_clk"
 
 # The partitions' scan inputs are tied low in the RTL and joined to the
 # chains in the layout. Each partition ignores them while its scan_en is

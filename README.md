@@ -127,14 +127,12 @@ holds every result and is rebuilt by `make` from the committed files.
 | `make accuracy` | The datapath's error against a double-precision reference, with a clipping case that must fail |
 | `make mutant-proofs` | The tests and proofs for the surviving mutants |
 | `make synth` | Netlists of both levels |
-| `make signoff` | Every level from a clean checkout to GDS, the cadence ECO on the routed top and the metal-only ECO on its top, the sign-off command on each, the project's own checks on the levels and on both ECO tops, the spare and mask checks, and the clock report; hours, outside CI |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, the project's own checks on both levels, the spare check and the clock report; hours, outside CI |
 | `make project-checks` | Scan flush, clock-path slew, clock trunks, TopMetal2 spacing, flat timing and strict antennas on the final databases, each with a bad case that must fail |
 | `make clock-report` | Insertion (late and midway), depth, clock cells and hold cells of each level at three corners, the clock power of the flat block with four partitions on the workload, and a verdict on the insertion, balance and power targets, with a bad case for each |
-| `make eco-route`, `make eco-checks` | The cadence-count ECO on the routed top from the patched copy of the sources, and the project's checks on its database, with every endpoint compared against the base |
-| `make metal-route`, `make metal-checks` | The metal-only ECO on the cadence ECO's top, with the interrupt patch applied after the cadence count patch, and the project's checks on its database, the endpoint comparison and the mask comparison |
-| `make check-spares`, `make compare-masks` | Spare groups and their reach at each level, and the metal-only ECO's GDS against its base layer by layer, each with a bad case |
+| `make check-spares` | Spare groups and their reach at each level, with a bad case |
 | `make input-arrivals` | The earliest data arrival at each partition input and the arrival of `scan_en` in shift, flat |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, pin file, timing and trunk reports of both levels in `build/handoff/`, from the partition's final database and the metal-only ECO's top |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, pin file, timing and trunk reports of both levels in `build/handoff/`, from each level's final database |
 | `make handoff-checks` | Every hand-off view read back and the committed pin order files against each level's LEF, each with its bad case |
 | `make instance-counts` | Placed instances of each level and of the whole block by kind |
 | `make help` | The flow's other targets |
