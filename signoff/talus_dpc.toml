@@ -92,11 +92,11 @@ load_ff = 20
 
 # The register port's levels cross between clk and reg_clk through two-stage
 # synchronizers: the request into clk, busy and done back into reg_clk, and
-# the dwell-change status bit into reg_clk for reg_irq.
+# the interrupt level into reg_clk for reg_irq.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_access.busy", "u_reg_access.done", "u_reg_access.sticky[4]", "u_reg_port.request"]
-reason = "register port request, busy and done levels and the interrupt status bit, each into a two-stage synchronizer"
+from = ["u_reg_access.busy", "u_reg_access.done", "u_reg_access.irq_level", "u_reg_port.request"]
+reason = "register port request, busy and done levels and the registered interrupt level, each into a two-stage synchronizer"
 
 # Address, write data and direction are held by the host while the request
 # is high and taken after the request's synchronizer; read data is held

@@ -26,7 +26,10 @@ source $flow_dir/talus_dpc/balance.tcl
 # Sinks of a clock port by region, and each partition's clock pin. A spare
 # flop joins a region only within 150 um of the box of that region's other
 # sinks, so that the groups in the channels and margins do not stretch its
-# tree; the others hang on a branch of their own.
+# tree. The others hang on the spare branch whose junction lies nearer, the
+# west trunk's crossing or the far trunk's junction, since a flop far from
+# its branch got a cloned repeater on the branch's root net, ahead of the
+# delay chain.
 proc clock_sinks {port} {
   set sinks {}
   set spares {}
@@ -66,7 +69,7 @@ proc clock_sinks {port} {
   }
   foreach iterm $spares {
     lassign [point_of $iterm] x y
-    set home [expr {$x >= $::b2x1 - 50.0 ? "spare_east" : "spare"}]
+    set home [expr {$x >= ($::b0x1 + $::b2x1) / 2.0 + 20.0 ? "spare_east" : "spare"}]
     dict for {region box} $boxes {
       lassign $box x0 y0 x1 y1
       if {$region ni {u_beam0 u_beam1 u_beam2 u_beam3 egress} && $x >= $x0 - 150.0 && $x <= $x1 + 150.0 \
