@@ -77,7 +77,7 @@
       "+test=dwell +case=reload +pattern=sixteen:0,2,4,6,9,13 +reg_period_ns=10.3",
       "+test=dwell +case=saturation +pattern=burst:30 +late_commit +reg_period_ns=10.3",
       "+test=register +case=port +reg_period_ns=40",
-      "+test=reset,interrupt +case=unity +reg_period_ns=40 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset,interrupt,held_access,sram_steps +case=unity +reg_period_ns=40 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=cadence,frame_short,frame_long,frame_break,frame_exact,interrupt +case=unity +reg_period_ns=10.3",
       "+test=saturation +case=saturation_clear +reg_period_ns=10.3",
       "+test=sweep +case=unity +reg_period_ns=10.3",

@@ -3,7 +3,7 @@
 SIGNOFF_CORES ?= 8
 LEVELS := dpc_beam talus_dpc
 
-.PHONY: model-check run-lists schedule-check bench bench-misses unit-tests four-state four-state-bad function-signoff early-signoff ci ci-model ci-parallel
+.PHONY: model-check run-lists schedule-check bench bench-misses unit-tests four-state four-state-bad sram-steps sram-steps-bad function-signoff early-signoff ci ci-model ci-parallel
 
 model-check:
 	$(PYTHON) model/test_dpc_model.py
@@ -53,6 +53,25 @@ four-state-bad:
 	@grep -m1 "^X at" $(BUILD)/four_state/run_inject_x.log || { echo "four-state-bad: the run failed for another reason"; exit 1; }
 	@echo "four-state-bad: the injected X failed the run as expected"
 
+# Every SRAM control input may change only at a rising edge of its clock,
+# under core resets at random points of the cycle in mid-traffic. The
+# checker is bound into the kit's macros, which sign-off's bench may not do,
+# so it is built beside the bench here.
+sram-steps:
+	bash tb/sram_steps/run.sh
+
+# The core reset asserting at once and the single-port wrappers' controls
+# cleared by it, as before release 1.7, must fail.
+sram-steps-bad:
+	@mkdir -p $(BUILD)/sram_steps_bad
+	rtl="$$($(PYTHON) tb/sram_steps/async_reset.py $(BUILD)/sram_steps_bad/rtl)" && \
+	  BENCH_RTL="$$rtl" SRAM_STEPS_BUILD=$(BUILD)/sram_steps_bad bash tb/sram_steps/run.sh > $(BUILD)/sram_steps_bad.txt 2>&1; \
+	  status=$$?; tail -n 5 $(BUILD)/sram_steps_bad.txt; \
+	  if [ $$status -ne 1 ]; then echo "sram-steps-bad: exited $$status, expected 1"; exit 1; fi
+	@grep -q "u_twiddle_ram.*changed to .* after the rising edge of A_CLK" $(BUILD)/sram_steps_bad.txt || \
+	  { echo "sram-steps-bad: the run failed for another reason"; exit 1; }
+	@echo "sram-steps-bad: the controls that change between edges failed the run as expected"
+
 # Each sign-off run gets its own folder, since a run empties its folder first.
 function-signoff:
 	for level in $(LEVELS); do \
@@ -68,7 +87,7 @@ early-signoff: $(BEAM)/placed.odb $(TOP)/synth.v
 
 ci-model: model-check schedule-check run-lists
 
-ci-parallel: function-signoff ci-flow four-state
+ci-parallel: function-signoff ci-flow four-state sram-steps sram-steps-bad
 
 ci: kit ci-model
 	$(MAKE) -j2 ci-parallel

@@ -11,6 +11,7 @@ module talus_dpc_tb;
   localparam int DECISION_POSITION = 224;
   localparam int SATURATION_FRAMES = 5;         // block start to its status bit, with margin
   localparam int CADENCE_STOP = 1;              // deviant in_valid to the first silent out_valid
+  localparam int CORE_RESET_EDGES = 2;          // rst_n falling to the top's clk registers cleared
   localparam int MAX_SAMPLES = 32768;
   localparam int MAX_BLOCKS = 1024;
   localparam int MAX_DWELLS = 1024;
@@ -678,6 +679,7 @@ module talus_dpc_tb;
   bit block_running = 1'b0;
   longint core_reset_from = NEVER;
   longint core_reset_to = NEVER;
+  realtime core_reset_time = -1.0;
   int access_count = 0;
   longint access_edges_total = 0;
   bit bound_check = 1'b1;
@@ -811,8 +813,15 @@ module talus_dpc_tb;
   logic [31:0] held_rdata = '0;
   bit port_checking = 1'b0;
   realtime reg_edge_time = 0.0;
+  realtime previous_edge_time = 0.0;
+
+  // reg_ack falls as soon as rst_n falls, even while the host holds reg_req.
+  function automatic bit ack_cleared_by_core_reset(realtime since);
+    return core_reset_time > since;
+  endfunction
 
   always @(posedge reg_clk) begin : port_monitor
+    previous_edge_time = reg_edge_time;
     reg_edge_time = $realtime;
     if (!reg_rst_n)
       reg_edges_since_reset = 0;
@@ -825,7 +834,7 @@ module talus_dpc_tb;
       end else if (reg_edges_since_reset > 1) begin
         if (reg_ack && !previous_ack && !previous_req)
           fail("reg_ack rose without a request");
-        if (!reg_ack && previous_ack && previous_req)
+        if (!reg_ack && previous_ack && previous_req && !ack_cleared_by_core_reset(previous_edge_time))
           fail("reg_ack fell while reg_req was still high");
         if (reg_ack && !previous_ack && !rst_n && now - core_reset_from > irq_settle_cycles())
           fail("reg_ack rose while the core was in reset");
@@ -922,21 +931,24 @@ module talus_dpc_tb;
     core_reset_end();
   endtask
 
+  // rst_n passes two clk stages, so the block runs on for CORE_RESET_EDGES edges after it falls.
   task automatic core_reset_begin();
+    longint cleared = now + CORE_RESET_EDGES;
     rst_n = 1'b0;
     core_reset_from = now;
     core_reset_to = NEVER;
+    core_reset_time = $realtime;
     if (epoch_live || hard_at == NEVER) begin
-      soft_from = now - 1;
-      hard_at = now + 1;
+      soft_from = cleared;
+      hard_at = cleared + 1;
       epoch_live = 1'b0;
       infer_start = 1'b0;
-      truncate_events(now, now);
+      truncate_events(cleared, cleared);
     end
     block_running = 1'b0;
     running_known = 1'b0;
     irq_unknown = 1'b1;
-    clear_req = now;
+    clear_req = cleared;
     clear_ack = NEVER;
   endtask
 
@@ -2315,6 +2327,282 @@ module talus_dpc_tb;
     end
   endtask
 
+  // ACCESS HELD THROUGH A CORE RESET
+  // The port's copy of the core reset clears reg_ack as soon as rst_n falls, and releases at the
+  // second reg_clk edge after rst_n rises. An access whose reg_req the host still holds is then
+  // performed and acknowledged again, and one whose reg_req has already fallen is not.
+  localparam int PORT_RESET_EDGES = 2;
+  localparam int HOLD_EDGES = 20;
+  localparam int HELD_REPEATS = 6;
+  localparam realtime ACK_PROBE = 0.01;
+
+  task automatic host_request(bit write, logic [11:0] addr, logic [31:0] wdata, string what,
+                              output bit acknowledged);
+    int edges = 0;
+    int limit = bound_edges(extra_clk_cycles(write, addr));
+    port_acquire(1'b0);
+    @(posedge reg_clk);
+    host_edge_time = $realtime;
+    host_write_current = write;
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= write ? wdata : $urandom;
+    do begin
+      @(posedge reg_clk);
+      host_edge_time = $realtime;
+      edges++;
+    end while (!reg_ack && edges <= limit);
+    acknowledged = reg_ack;
+    if (!acknowledged)
+      fail($sformatf("%s: no reg_ack within %0d reg_clk cycles", what, limit));
+  endtask
+
+  task automatic host_release(string what);
+    int edges = 0;
+    reg_req <= 1'b0;
+    host_fields_free();
+    while (reg_ack && edges <= 400) begin
+      @(posedge reg_clk);
+      host_edge_time = $realtime;
+      edges++;
+    end
+    if (reg_ack)
+      fail({what, ": reg_ack stays high after reg_req fell"});
+    port_lock = 1'b0;
+  endtask
+
+  // reg_ack must be low a moment after rst_n falls and stay low until the port's copy releases.
+  task automatic expect_ack_low_in_reset(string what);
+    int released = 0;
+    #(ACK_PROBE);
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("%s: reg_ack %b %0.2f ns after rst_n fell", what, reg_ack, ACK_PROBE));
+      return;
+    end
+    while (released < PORT_RESET_EDGES) begin
+      @(posedge reg_clk or posedge reg_ack);
+      if (reg_ack !== 1'b0) begin
+        fail($sformatf("%s: reg_ack high %0.2f ns after rst_n fell, before the port's copy of the reset released",
+                       what, $realtime - core_reset_time));
+        return;
+      end
+      if (rst_n)
+        released++;
+    end
+  endtask
+
+  // rst_n falls 1 to 3 reg_clk cycles after the first acknowledgement, at a random point of the clk
+  // cycle, and lasts four clk cycles. The host holds its fields for HOLD_EDGES reg_clk cycles.
+  task automatic held_access(bit write, logic [11:0] addr, logic [31:0] wdata, logic [31:0] expected,
+                             string what);
+    int delay = $urandom_range(1, 3);
+    realtime offset = real'($urandom_range(1, int'(clk_period * 1000.0) - 1)) / 1000.0;
+    int acks = 0;
+    bit fallen = 1'b0;
+    bit ack_before = 1'b1;
+    bit acknowledged;
+    host_request(write, addr, wdata, what, acknowledged);
+    if (!acknowledged) begin
+      host_release(what);
+      return;
+    end
+    if (!write && reg_rdata != expected)
+      fail($sformatf("%s: first acknowledgement reads %08h, expected %08h", what, reg_rdata, expected));
+    fork
+      begin
+        for (int i = 0; i < HOLD_EDGES; i++) begin
+          @(posedge reg_clk);
+          host_edge_time = $realtime;
+          if (reg_ack && !ack_before && fallen) begin
+            acks++;
+            if (!write && reg_rdata != expected)
+              fail($sformatf("%s: acknowledgement after the core reset reads %08h, expected %08h",
+                             what, reg_rdata, expected));
+          end
+          ack_before = reg_ack;
+        end
+      end
+      begin
+        repeat (delay) @(posedge reg_clk);
+        @(posedge clk);
+        #(offset);
+        core_reset_begin();
+        fallen = 1'b1;
+        fork
+          begin
+            #(4.0 * clk_period);
+            core_reset_end();
+          end
+          expect_ack_low_in_reset(what);
+        join
+      end
+    join
+    if (acks != 1)
+      fail($sformatf("%s: %0d acknowledgements after a core reset %0d reg_clk cycles and %0.3f ns into the hold, expected one",
+                     what, acks, delay, offset));
+    host_release(what);
+  endtask
+
+  // The host drops reg_req between reg_clk edges, not at the edge where it sees reg_ack. In this
+  // simulation the port samples a drop made at that edge in the same edge, which would clear reg_ack
+  // before the reset. rst_n falls later in the same reg_clk cycle.
+  task automatic dropped_access(bit write, logic [11:0] addr, logic [31:0] wdata, string what);
+    realtime delay = real'($urandom_range(300, int'(reg_period * 1000.0) - 100)) / 1000.0;
+    realtime drop = real'($urandom_range(100, int'(delay * 1000.0) - 100)) / 1000.0;
+    bit acknowledged;
+    host_request(write, addr, wdata, what, acknowledged);
+    #(drop);
+    reg_req <= 1'b0;
+    host_fields_free();
+    #(delay - drop);
+    core_reset_begin();
+    fork
+      begin
+        #(4.0 * clk_period);
+        core_reset_end();
+      end
+      expect_ack_low_in_reset(what);
+    join
+    repeat (HOLD_EDGES) begin
+      @(posedge reg_clk);
+      host_edge_time = $realtime;
+      if (reg_ack) begin
+        fail($sformatf("%s: reg_ack high at a reg_clk edge after a core reset %0.3f ns past the acknowledgement, with reg_req low",
+                       what, delay));
+        break;
+      end
+    end
+    port_lock = 1'b0;
+  endtask
+
+  task automatic test_held_access();
+    logic [31:0] word;
+    power_on_reset();
+    load_case(case_name);
+    load_memories();
+
+    for (int i = 0; i < HELD_REPEATS; i++) begin
+      int index = $urandom_range(0, 255);
+      string what;
+
+      // START HELD THROUGH THE RESET
+      what = $sformatf("CTRL.run written and held through a core reset (%0d)", i);
+      held_access(1'b1, CTRL, 32'h1, '0, what);
+      expect_read(CTRL, 32'h1, what);
+      reg_read_word(STATUS, word);
+      if (!word[RUNNING])
+        fail($sformatf("%s: STATUS %08h, the block is not armed", what, word));
+      reg_write_word(CTRL, 32'h0);
+      running_known = 1'b1;
+      running_expected = 1'b0;
+
+      // TWIDDLE READ HELD THROUGH THE RESET
+      what = $sformatf("twiddle word %0d read and held through a core reset (%0d)", index, i);
+      held_access(1'b0, TWIDDLE + 12'(index), '0, twiddle_mem[index], what);
+
+      // STATUS READ DROPPED BEFORE THE RESET
+      what = $sformatf("STATUS read dropped before a core reset (%0d)", i);
+      dropped_access(1'b0, STATUS, '0, what);
+
+      // START DROPPED BEFORE THE RESET
+      what = $sformatf("CTRL.run written and dropped before a core reset (%0d)", i);
+      dropped_access(1'b1, CTRL, 32'h1, what);
+      expect_read(CTRL, 32'h0, what);
+      reg_read_word(STATUS, word);
+      if (word != 32'h0)
+        fail($sformatf("%s: STATUS %08h, expected its reset value", what, word));
+    end
+  endtask
+
+  // CORE RESETS UNDER TRAFFIC
+  // Core resets fall at random points of the clk cycle while all four beams stream, with the
+  // twiddle broadcast and the coefficient reads busy. Then every beam clips under a high-gain bank,
+  // core resets fall while a clipping block is in the FFT, and each is followed by a start with
+  // zeros, which must give zero outputs and no saturation bit.
+  localparam int TRAFFIC_RESETS = 8;
+  localparam logic [31:0] HIGH_GAIN = 32'h7fff_7fff;
+  localparam int CLIP_RESETS = 8;
+
+  task automatic clip_then_reset(int offset, real reset_ns);
+    start_block(1'b0);
+    stream_begin(strobe_pattern(8, 0, 3, 5), 0);
+    while (!t0_seen)
+      @(posedge clk);
+    wait_cycle(t0 + 2 * FRAME + offset);
+    core_reset_pulse(reset_ns);
+    stream_end();
+  endtask
+
+  task automatic zero_start(string what);
+    logic [31:0] word;
+    int nonzero = 0;
+    constant_data = 1'b1;
+    constant_word = '0;
+    start_block(1'b0);
+    stream_begin(strobe_pattern(8, 0, 3, 5), 0);
+    repeat (LATENCY + 2 * FRAME) begin
+      @(posedge clk);
+      if (out_valid && out_data != '0)
+        nonzero++;
+    end
+    if (nonzero > 0)
+      fail($sformatf("%s: %0d nonzero output samples from zero input", what, nonzero));
+    if (out_count < KEPT)
+      fail($sformatf("%s: only %0d samples came out", what, out_count));
+    reg_read_word(STATUS, word);
+    if (word[SATURATION +: 4] != 0)
+      fail($sformatf("%s: saturation bits %04b", what, word[SATURATION +: 4]));
+    stop_block();
+    stream_end();
+    constant_data = 1'b0;
+    reg_write_word(STATUS, 32'h0000_0fff);
+  endtask
+
+  task automatic test_sram_steps();
+    logic [31:0] word;
+    power_on_reset();
+    load_case(case_name);
+    load_memories();
+    for (int i = 0; i < TRAFFIC_RESETS; i++) begin
+      realtime offset = i == 0 ? 0.2 : real'($urandom_range(1, int'(clk_period * 1000.0) - 1)) / 1000.0;
+      restart_case(KEPT + $urandom_range(0, 2 * KEPT));
+      trace_note($sformatf("core reset %0.3f ns after a clk edge", offset));
+      core_reset_pulse(offset);
+    end
+    restart_case(expected_count);
+    stop_block();
+    stream_end();
+
+    // CORE RESETS WITH EVERY BEAM CLIPPING
+    irq_checking = 1'b0;
+    for (int bin = 0; bin < 128; bin++)
+      for (int beam = 0; beam < 4; beam++) begin
+        coef_mem[256 * beam + bin] = HIGH_GAIN;
+        reg_write_word(COEF + 12'(256 * beam + bin), HIGH_GAIN);
+      end
+    reg_write_word(STATUS, 32'h0000_0fff);
+    start_block(1'b0);
+    stream_begin(strobe_pattern(8, 0, 3, 5), 0);
+    while (!t0_seen)
+      @(posedge clk);
+    wait_cycle(t0 + 6 * FRAME);
+    reg_read_word(STATUS, word);
+    if (word[SATURATION +: 4] != 4'b1111)
+      fail($sformatf("saturation bits %04b under the high-gain bank, every beam should clip", word[SATURATION +: 4]));
+    stop_block();
+    stream_end();
+    wait_cycles(32);
+    reg_write_word(STATUS, 32'h0000_0fff);
+    zero_start("start with zeros after a stop");
+    for (int i = 0; i < CLIP_RESETS; i++) begin
+      int offset = (FRAME * i) / CLIP_RESETS + $urandom_range(0, FRAME / CLIP_RESETS - 1);
+      real reset_ns = real'($urandom_range(1, int'(clk_period * 1000.0) - 1)) / 1000.0;
+      clip_then_reset(offset, reset_ns);
+      zero_start($sformatf("start with zeros after a core reset %0d cycles into frame 2", offset));
+    end
+  endtask
+
   // SATURATION WITH A CLEAR BETWEEN TWO EVENTS
   task automatic test_saturation();
     int set_runs = 0;
@@ -2656,10 +2944,16 @@ module talus_dpc_tb;
 
   // CORE RESET DURING A COEFFICIENT MESSAGE
   // With the link free, a coefficient write lands in its beam's memory 29 clk edges after the first
-  // clk edge that follows the reg_clk edge accepting the request. A core reset after the host has
-  // dropped reg_req and before that edge must drop the word. The word is not written again, so
-  // the first block after the reset shows whether it landed.
+  // clk edge that follows the reg_clk edge accepting the request. The partition's RAM controls are
+  // cleared at the fifth clk edge after rst_n falls, and a write at that edge or an earlier one still
+  // lands. A core reset after the host has dropped reg_req must drop a word that lands later. The
+  // word is not written again, so the first block after the reset shows whether it landed.
   localparam int COEF_LANDING = 29;
+  localparam int BEAM_RAM_RESET_EDGE = 5;
+
+  function automatic bit coef_write_lands(int offset, bit held);
+    return held || offset + BEAM_RAM_RESET_EDGE >= COEF_LANDING;
+  endfunction
 
   // Each lane carries only its beam's bin 0 product of a constant input.
   task automatic lane_zero_block(output bit [3:0] seen);
@@ -2731,7 +3025,7 @@ module talus_dpc_tb;
           end
         join
         offset[beam] = int'(core_reset_from - entry);
-        landed[beam] = again[beam] || offset[beam] >= COEF_LANDING;
+        landed[beam] = coef_write_lands(offset[beam], again[beam]);
         trace_note($sformatf("core reset %0d clk edges into a coefficient write to beam %0d, reg_req %0b",
                              offset[beam], beam, again[beam]));
         wait_cycles(8);
@@ -2925,6 +3219,8 @@ module talus_dpc_tb;
         "handover": test_handover();
         "restart": test_restart();
         "link_reset": test_link_reset();
+        "held_access": test_held_access();
+        "sram_steps": test_sram_steps();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
     end
