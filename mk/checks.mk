@@ -104,7 +104,7 @@ FLAT_TIMING = $(PYTHON) scripts/check_flat_timing.py --top-netlist $(TOP_FINAL_V
   --top-odb $(TOP_FINAL_ODB) --partition-odb $(BEAM_FINAL_ODB) --jobs $(CHECK_THREADS) --extracted
 FLAT_CASE_PIN := u_beam1:tw_data[7]
 FLAT_CASE = --odb $(TOP_FINAL_ODB) --corner typ_1p20V_25C --extracted --pin '$(FLAT_CASE_PIN)'
-FLAT_SLOW_CASE_PIN := u_beam3:scan_out[1]
+FLAT_SLOW_CASE_PIN := u_beam3:scan_out[2]
 FLAT_SLOW_CASE = --odb $(TOP_FINAL_ODB) --corner slow_1p08V_125C_aged --extracted --pin '$(FLAT_SLOW_CASE_PIN)'
 
 check-flat-timing:
@@ -120,19 +120,18 @@ check-flat-timing:
 # input, where 1 Mohm (about 3 ns) stopped failing once the top buffered
 # that net. A defect of some kohm cannot fail that path (its README). The
 # fourth runs at the slow aged corner and puts 25 kohm at u_beam3's
-# scan_out[1], on the flat worst setup path of aeeee88 (u_beam3's chain out
-# to scan_out[1], +0.295 ns), which it turns to -0.208 ns. At scan_out[0],
-# the flat worst path of e89ef8d, where it turned +0.254 ns to -0.195 ns,
-# the top of aeeee88 read +0.069 ns with it, since that top's repair sized
-# the exit's buffers up; on release 1.4's top the case sat at u_beam3's
-# scan_in[2], whose path the rebuilt clock left with too much slack to
-# fail. The fifth runs at the fast corner with 0.15 ns of hold uncertainty
+# scan_out[2], on the flat worst setup path of release 1.7's top (u_beam3's
+# chain out to scan_out[2], +0.331 ns). The pin follows that path from
+# release to release, since a rebuilt top leaves the old one too much
+# slack to fail. The fifth runs at the fast corner with 0.15 ns of hold uncertainty
 # in place of 0.05 ns. It turned the flat worst hold to -0.025 ns on
 # release 1.3's top and -0.030 ns on release
 # 1.4's ECO, on different paths, so its expected lines name no path.
 # The sixth wires one spare inverter's open output to a new buffer in a
 # copy of the top's netlist, so its driver, still without parasitics, must
-# fail although a pattern of open spares matches it.
+# fail although a pattern of open spares matches it. The seventh wires it
+# to one bit of a new macro's address bus alone, written as a concatenation
+# as the netlist writer writes bus pins, and must fail the same way.
 .PHONY: check-flat-timing-bad
 check-flat-timing-bad:
 	$(call expect_failure,check_flat_timing,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
@@ -153,6 +152,9 @@ check-flat-timing-bad:
 	$(PYTHON) $(CASES)/check_flat_timing/wire_spare.py $(TOP_FINAL_V) $(CHECKS)/cases/flat_wired_spare.v
 	$(call expect_failure,check_flat_timing/wired_spare,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
 	  --top-netlist $(CHECKS)/cases/flat_wired_spare.v --work $(CHECKS)/cases/flat_wired_spare)
+	$(PYTHON) $(CASES)/check_flat_timing/wire_spare.py --bus $(TOP_FINAL_V) $(CHECKS)/cases/flat_bus_spare.v
+	$(call expect_failure,check_flat_timing/bus_spare,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
+	  --top-netlist $(CHECKS)/cases/flat_bus_spare.v --work $(CHECKS)/cases/flat_bus_spare)
 
 # FLOORPLAN OF THE FINAL DATABASES
 # The floorplan check on reports written from the final databases.

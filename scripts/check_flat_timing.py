@@ -165,27 +165,74 @@ def unannotated_list(path):
     return entries
 
 
+CONSTANT = re.compile(r"\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+")
+SELECT = re.compile(r"([A-Za-z_][\w$]*)\s*(?:\[(\d+)(?::(\d+))?\])?")
+
+
+def bits(name, msb, lsb):
+    step = -1 if msb >= lsb else 1
+    return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
+
+
+def expand(text, vectors, where):
+    """The nets of one connection: each net inside a concatenation, each bit of a part or whole vector, no constant."""
+    text = text.strip()
+    if text.startswith("{"):
+        if not text.endswith("}") or "{" in text[1:]:
+            raise RuntimeError(f"{where}: connection not understood: {text}")
+        return [net for element in text[1:-1].split(",") for net in expand(element, vectors, where)]
+    if text.startswith("\\"):
+        if len(text.split()) != 1:
+            raise RuntimeError(f"{where}: connection not understood: {text}")
+        return [text]
+    if CONSTANT.fullmatch(text):
+        return []
+    select = SELECT.fullmatch(text)
+    if select is None:
+        raise RuntimeError(f"{where}: connection not understood: {text}")
+    name, msb, lsb = select.groups()
+    if msb is not None:
+        return bits(name, int(msb), int(lsb if lsb is not None else msb))
+    return bits(name, *vectors[name]) if name in vectors else [name]
+
+
 def connections(netlist, module):
-    """(instances, {(instance, pin): net}, {net: count of instance pins, ports and assignments on it}) of one module."""
+    """(instances, {(instance, pin): [nets]}, {net: count of instance pins, ports and assignments on it}) of one module.
+
+    A net is one bit: a concatenation counts each of its nets, a vector each of its bits, and a port each of its
+    bits once, on the pin that it reaches."""
     text = netlist.read_text()
     start = re.search(rf"^module\s+{re.escape(module)}\b", text, re.M)
     if start is None:
         raise RuntimeError(f"{netlist}: no module {module}")
     body = text[start.end():text.index("endmodule", start.end())]
-    pins, counts = {}, {}
-    header, _, body = body.partition(";")
-    for port in re.findall(r"[\w$]+|\\\S+", header):
-        counts[port] = counts.get(port, 0) + 1
-    for target, source in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", body, re.M):
-        for net in (target, source):
+    body = body.partition(";")[2]
+    pins, counts, vectors = {}, {}, {}
+
+    def count(nets):
+        for net in nets:
             counts[net] = counts.get(net, 0) + 1
+
+    for kind, msb, lsb, names in re.findall(r"^\s*(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*([^;]*);",
+                                            body, re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if msb:
+                vectors[name] = (int(msb), int(lsb))
+            if kind != "wire":
+                count(bits(name, int(msb), int(lsb)) if msb else [name])
+    for target, source in re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", body, re.M):
+        for side in (target, source):
+            count(expand(side, vectors, f"{netlist}: assign"))
     instances = set()
     for instance, ports in re.findall(r"^\s*[\w$]+\s+(\\\S+|[\w$]+)\s*\((.*?)\);", body, re.M | re.S):
-        instances.add(instance.lstrip("\\"))
-        for pin, net in re.findall(r"\.([\w$]+)\s*\(\s*([^()]*?)\s*\)", ports):
-            if net:
-                pins[(instance.lstrip("\\"), pin)] = net
-                counts[net] = counts.get(net, 0) + 1
+        name = instance.lstrip("\\")
+        instances.add(name)
+        for pin, connection in re.findall(r"\.([\w$]+)\s*\(\s*([^()]*?)\s*\)", ports):
+            if connection:
+                nets = expand(connection, vectors, f"{netlist}: {name}/{pin}")
+                pins[(name, pin)] = nets
+                count(nets)
     return instances, pins, counts
 
 
@@ -206,8 +253,7 @@ def open_drivers(args, drivers):
         name = instance.replace("\\", "")
         if name not in instances:
             raise RuntimeError(f"{driver}: no instance {name} in the {module} netlist")
-        net = pins.get((name, pin))
-        result[driver] = 0 if net is None else counts.get(net, 0) - 1
+        result[driver] = sum(counts[net] - 1 for net in pins.get((name, pin), []))
     return result
 
 
