@@ -131,7 +131,9 @@ check-flat-timing:
 # copy of the top's netlist, so its driver, still without parasitics, must
 # fail although a pattern of open spares matches it. The seventh wires it
 # to one bit of a new macro's address bus alone, written as a concatenation
-# as the netlist writer writes bus pins, and must fail the same way.
+# as the netlist writer writes bus pins, and must fail the same way. Each
+# of the two reads the project's list with the outputs of the cell that it
+# adds, which drive nothing.
 .PHONY: check-flat-timing-bad
 check-flat-timing-bad:
 	$(call expect_failure,check_flat_timing,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
@@ -150,11 +152,17 @@ check-flat-timing-bad:
 	$(call expect_failure,check_flat_timing/hold_uncertainty,$(FLAT_TIMING) --modes func --corners fast_1p32V_m40C \
 	  --sdc func=$(CASES)/check_flat_timing/hold_uncertainty/uncertainty.sdc --work $(CHECKS)/cases/flat_hold)
 	$(PYTHON) $(CASES)/check_flat_timing/wire_spare.py $(TOP_FINAL_V) $(CHECKS)/cases/flat_wired_spare.v
+	cat constraints/talus_dpc/flat_unannotated.txt $(CASES)/check_flat_timing/wired_spare/unannotated.txt \
+	  > $(CHECKS)/cases/flat_wired_spare.txt
 	$(call expect_failure,check_flat_timing/wired_spare,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
-	  --top-netlist $(CHECKS)/cases/flat_wired_spare.v --work $(CHECKS)/cases/flat_wired_spare)
+	  --top-netlist $(CHECKS)/cases/flat_wired_spare.v --unannotated $(CHECKS)/cases/flat_wired_spare.txt \
+	  --work $(CHECKS)/cases/flat_wired_spare)
 	$(PYTHON) $(CASES)/check_flat_timing/wire_spare.py --bus $(TOP_FINAL_V) $(CHECKS)/cases/flat_bus_spare.v
+	cat constraints/talus_dpc/flat_unannotated.txt $(CASES)/check_flat_timing/bus_spare/unannotated.txt \
+	  > $(CHECKS)/cases/flat_bus_spare.txt
 	$(call expect_failure,check_flat_timing/bus_spare,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
-	  --top-netlist $(CHECKS)/cases/flat_bus_spare.v --work $(CHECKS)/cases/flat_bus_spare)
+	  --top-netlist $(CHECKS)/cases/flat_bus_spare.v --unannotated $(CHECKS)/cases/flat_bus_spare.txt \
+	  --work $(CHECKS)/cases/flat_bus_spare)
 
 # FLOORPLAN OF THE FINAL DATABASES
 # The floorplan check on reports written from the final databases.
