@@ -350,9 +350,18 @@ def main():
                                                    "merged": str(merged[corner][0])} for corner in corners}}
 
     # ANNOTATION
+    # An entry marked open accepts only a driver whose net reaches no other pin.
+    try:
+        open_listed = {pin for result in results for pin in result["annotation"][0]
+                       if any(open_only and expression.fullmatch(pin) for expression, _, open_only in allowed)}
+        loads = flat.open_drivers(args, sorted(open_listed))
+    except Exception as error:
+        print(f"{NAME}: cannot run: {error}")
+        return 2
     for (mode, corner), result in zip(runs, results):
         bare, partial = result.pop("annotation")
-        unlisted = [pin for pin in bare if not any(expression.fullmatch(pin) for expression, _ in allowed)]
+        unlisted = [pin for pin in bare if not any(expression.fullmatch(pin) and not (open_only and loads[pin])
+                                                   for expression, _, open_only in allowed)]
         failures += [f"{mode} {corner} driver without parasitics, not on the list: {pin}" for pin in unlisted[:10]]
         failures += [f"{mode} {corner} driver partly annotated: {pin}" for pin in list(partial)[:10]]
         figures["runs"].append({"mode": mode, "corner": corner, **result})
