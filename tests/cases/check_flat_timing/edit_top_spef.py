@@ -8,10 +8,12 @@ import parasitics  # noqa: E402
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy the top's SPEF with the net of one partition pin dropped or slowed.")
+    parser = argparse.ArgumentParser(description="Copy the top's SPEF with the net of one partition pin, or a net named, dropped or slowed.")
     parser.add_argument("--odb", type=Path, required=True)
     parser.add_argument("--corner", required=True)
-    parser.add_argument("--pin", required=True, help="a partition pin, e.g. u_beam1:tw_data[7]")
+    where = parser.add_mutually_exclusive_group(required=True)
+    where.add_argument("--pin", help="a partition pin, e.g. u_beam1:tw_data[7]")
+    where.add_argument("--net", help="a net of the top by name, only with --drop")
     parser.add_argument("--extracted", action="store_true")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--drop", action="store_true", help="leave the net out")
@@ -27,13 +29,21 @@ def main():
         words = line.split()
         if len(words) == 2 and words[0].startswith("*"):
             names[words[1]] = words[0]
-    instance, _, port = args.pin.partition(":")
-    node = f"{names.get(instance, instance)}:{port}"
-
     nets = body.split("\n*D_NET ")
-    hits = [index for index, net in enumerate(nets) if f"\n*I {node} " in net.partition("*CAP")[0]]
+    if args.net:
+        if not args.drop:
+            print("edit_top_spef: --net only drops a net")
+            return 1
+        key = names.get(args.net, args.net)
+        hits = [index for index, net in enumerate(nets) if net.split()[0] == key]
+        what = f"net {args.net}"
+    else:
+        instance, _, port = args.pin.partition(":")
+        node = f"{names.get(instance, instance)}:{port}"
+        hits = [index for index, net in enumerate(nets) if f"\n*I {node} " in net.partition("*CAP")[0]]
+        what = args.pin
     if len(hits) != 1:
-        print(f"edit_top_spef: {len(hits)} nets reach {args.pin} in {spef}")
+        print(f"edit_top_spef: {len(hits)} nets match {what} in {spef}")
         return 1
     net = nets[hits[0]]
     if args.drop:
@@ -54,7 +64,7 @@ def main():
             return 1
         nets[hits[0]] = "\n".join(lines)
     args.out.write_text(head + "\n*D_NET " + "\n*D_NET ".join(nets))
-    print(f"edit_top_spef: {args.out}: net {net.split()[0]} of {args.pin} " +
+    print(f"edit_top_spef: {args.out}: net {net.split()[0]} of {what} " +
           ("dropped" if args.drop else f"with {args.add_ohms:g} ohm more into the pin"))
     return 0
 
