@@ -4,7 +4,7 @@ Talus-DPC integration notes
 ``talus_dpc`` is delivered as a hard block for IHP SG13G2. It holds four
 hardened copies of the partition ``dpc_beam``, the top's own logic and two
 SRAMs, and it has one supply (``VDD``, ``VSS``), two clocks (``clk`` at
-7.5 ns and ``reg_clk`` at 40 ns) and two asynchronous resets. Signals are
+7.5 ns and ``reg_clk`` at 40 ns) and two active-low resets. Signals are
 routed up to TopMetal1, and the block's power straps use TopMetal2. Port
 and register behaviour is given in *Talus-DPC interface*, and the function
 in *Talus-DPC specification*.
@@ -12,14 +12,15 @@ in *Talus-DPC specification*.
 Measured figures are not repeated in the text. They are collected in the
 figures table at the end, each with the run and commit that produced it, so
 that they can be refreshed when the layouts are rebuilt. The figures are
-release 1.6's, whose layouts are built at the release 1.6 commit. The
-partition's come from its sign-off run, and the top's from the sign-off run
-of the released top (``talus_dpc_metal``), the metal-only change applied to
-the cadence-count ECO's top. A figure that the metal-only run lacks comes from the
-cadence-count ECO's run (``talus_dpc_eco``) and says so. A figure that was
-not measured again on release 1.6 names the release and the commit that it
-comes from. The ECO moves no cell and changes no port, pin or outline, and
-the floorplan of both levels is that of release 1.4.
+release 1.7's, in which the partition and the top are both rebuilt from the
+same RTL and no ECO is applied. The partition's come from its sign-off run
+(``dpc_beam.full``), the top's from the top's sign-off run
+(``talus_dpc.full``), and the flat figures from flat timing (``make
+check-flat-timing``). Release 1.6's value follows each figure in
+parentheses for comparison. The figures of release 1.6's cadence-count ECO
+and metal-only change are that release's own and are kept as such. A
+figure that no run of release 1.7 gives says so and keeps release 1.6's
+value. The floorplan of both levels is that of release 1.4.
 
 Outline
 -------
@@ -219,33 +220,40 @@ the budgets as they are, and any difference adds to or takes from them.
 
    * - Reset
      - Minimum length
-     - Release
+     - Assertion and release
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - two-stage synchronizer on ``clk``, then one registered copy per
-       partition, and a second synchronizer on ``reg_clk`` for the register
-       port's completion synchronizers
+     - two-stage synchronizer on ``clk`` for both edges, then one registered
+       copy per partition; a synchronizer on ``reg_clk`` that asserts at
+       once and releases through two stages, for the register port's
+       completion synchronizers and held acknowledgement
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - two-stage synchronizer on ``reg_clk``
+     - asserts at once, releases through a two-stage synchronizer on
+       ``reg_clk``
 
-Both resets assert asynchronously and are active low. Each pin has an input
-delay of 0 at the mean clock arrival of its clock, a 7.5 ns maximum delay to
-the first register and no hold check. The bound ignores clock latency, so it
-ends 7.5 ns after the clock edge at the pin, while the pin is launched at
-the mean arrival. Only the rest of the cycle after that arrival is left for
-the route. On the released top of release 1.6 at the slow aged corner,
-``clk`` reaches its registers 2.943 ns after the edge on average (F11),
-which leaves 4.557 ns. Sign-off launches ``rst_n`` at the late arrival of
-the register nearest the mean, and after the route to the synchronizer and
-its recovery time 3.141 ns remain (F6, from the timing reports of
-``talus_dpc_metal.full``; 3.293 ns on release 1.5's top). Release 1.4's ECO top, with its clock at 5.101 ns,
-left 0.897 ns. A chip reset that is released later than the block's mean
-clock arrival must stay within that margin. ``reg_rst_n`` keeps 5.008 ns in
-the same way after the mean arrival of ``reg_clk`` (F13). ``test_mode``
-holds both inactive. The only clock crossings are the register port's
-request and completion levels, each through a two-stage synchronizer, and
-the address, data and read data that the handshake holds stable.
+Both resets are active low. ``rst_n`` is sampled on ``clk``, which must
+run while it is low, and the core enters and leaves reset in step with
+``clk``: the top's registers clear at the second rising ``clk`` edge after
+``rst_n`` falls (the third where the fall comes too close to the first) and
+the partitions' two edges later, so no SRAM control
+input changes between clock edges (*Talus-DPC interface*, Resets).
+``reg_rst_n``, and the register port's ``reg_clk`` copy of ``rst_n``,
+assert at once. Either pin may change at any point of either clock's
+cycle. Each pin has an input delay of 0 at the mean clock arrival of its
+clock, a 7.5 ns maximum delay to the first register and no hold check. The
+bound ignores clock latency, so it ends 7.5 ns after the clock edge at the
+pin, while the pin is launched at the mean arrival, and only the rest of
+the cycle is left for the route. On ``clk`` the first register is the data
+pin of the synchronizer's first stage, and the margin that remains there on
+the top of release 1.7 is F6. ``test_mode`` holds the synchronized resets
+inactive, and ``rst_n`` and ``reg_rst_n`` are held high while the chains
+shift.
+
+The only clock crossings are the register port's request and completion
+levels and the interrupt level,
+each through a two-stage synchronizer, and the address, data and read data
+that the handshake holds stable.
 
 Constraints
 -----------
@@ -313,10 +321,10 @@ input 0.130 ns after that arrival (``u_beam3``'s ``smp_data[2]``, 0.041 ns
 after the mean), and the other copies 0.170 to 0.191 ns after it (``make
 input-arrivals``). Flat timing at the fast corner holds every crossing into
 a partition (F9). In shift the partition gives ``scan_en`` 15 ns, the top's
-10 ns and the top's route to the partition pin, and ``scan_en`` reaches the
-partitions' pins from 0.557 ns (fast) to 14.242 ns (slow aged) after their
-mean clock arrival, and the top's flops from 0.376 ns to 15.767 ns after
-theirs.
+10 ns and the top's route to the partition pin. On the cadence ECO's top of
+release 1.6, ``scan_en`` reaches the partitions' pins from 0.557 ns (fast)
+to 14.242 ns (slow aged) after their mean clock arrival, and the top's flops
+from 0.376 ns to 15.767 ns after theirs.
 
 In functional mode the scan ports take the budgets of the data ports beside
 them. A chip register on ``clk`` that drives ``scan_in`` keeps 3.0 ns for
@@ -333,7 +341,7 @@ low in that mode drops its setup and hold arcs from the views, and cutting
 every output (trial hand-off sessions on the ECO's top). Sign-off also
 times every port that a mode does not hold constant. In shift the same
 paths have 30 ns after the 10 ns budgets, so the functional budgets are the
-tighter check. The tightest is ``u_beam3`` to ``scan_out[0]`` (F19).
+tighter check. The tightest is a scan exit from ``u_beam3`` (F19).
 
 Scan and test
 -------------
@@ -381,12 +389,13 @@ spare cell is named ``spare_gN_KIND_M``, and the instance counts list them
 apart from the logic (F52, F53). Every placed standard cell of either level
 has each kind of spare within 200 um.
 
-Release 1.6 uses three of the top's spares for its own change: a NOR2, an
-inverter and a ``clk`` flop of the group nearest the status register now
-form the registered OR that raises ``reg_irq`` on a cadence error
-(*Talus-DPC interface*, interrupt). The released top is that change's
-database (``talus_dpc_metal``), which differs from the cadence ECO's top on
-Metal1 to Metal3 and Via1 and Via2 only (F34).
+Release 1.6 used three of the top's spares for its own change: a NOR2, an
+inverter and a ``clk`` flop of the group nearest the status register formed
+the registered OR that raises ``reg_irq`` on a cadence error (*Talus-DPC
+interface*, interrupt). Its released top was that change's database
+(``talus_dpc_metal``), which differed from the cadence ECO's top on Metal1
+to Metal3 and Via1 and Via2 only (F34). Release 1.7 carries the change in
+its RTL, and none of its spares is used (F35).
 
 Routing over the block
 ----------------------
@@ -583,9 +592,11 @@ handoff``; 0.58 ns on the top of a76cb12, at ``reg_rdata``, where the
 register read multiplexer joins short and long paths), so its setup at the
 fast corner reads that much optimistic. Setup is judged at the slow corner,
 whose views keep the late arcs and the load. The top's hand-off hold at the
-fast corner was +0.070 ns on release 1.4's top, as in its sign-off. These
-figures were not measured on release 1.5's hand-off views, which ``make
-handoff-checks`` reads back.
+fast corner was +0.070 ns on release 1.4's top, as in its sign-off. On
+release 1.7 the top's hand-off fast view moves its arcs by up to 0.631 ns,
+and its timing reports read +0.054 ns of hold at the fast corner, as in its
+sign-off (``make handoff`` and ``make handoff-checks``, 1a72421 on the
+layouts of 250ef4f).
 
 Corners and aging
 -----------------
@@ -641,11 +652,10 @@ Known limits
   because the RTL compares the pin in the cycle it arrives. The output
   registers are clocked about 0.25 ns after the others for it, and the top's
   repair keeps 0.55 ns more on that path, which the cadence ECO lengthens.
-- The partitions' registers are clocked 9 to 51 ps ahead of the top's own at
-  the finish stage of the rebuilt top (slow aged, midway), ``u_beam0`` the
-  earliest (F25). In flat timing by the latest arrival at the slow aged
-  corner they lie 5 to 50 ps ahead, at the edge of the 50 ps target
-  (*Talus-DPC specification*, clock tree depth).
+- The partitions' registers are clocked apart from the top's own, ``u_beam1``
+  the earliest and ``u_beam2`` the latest, at the finish stage and in flat
+  timing at the slow aged corner (F25). Both spreads are inside the 50 ps
+  target (*Talus-DPC specification*, clock tree depth).
 - Under the 5% derates every port path still pays part of the clock
   insertion delay, about 3 ns at the top's registers and 1.5 ns inside a
   partition at the slow aged corner (F11, F15).
@@ -674,8 +684,11 @@ Known limits
 - The memory arrays have no test access, as their BIST ports are tied off.
 - The crossing check is structural. Gray coding, pulse widths and the
   stability of held data are left to the bench.
-- Mutation check survivors: partition mutants 25, 95 and 104, top mutants 1
-  and 17 (F50, F51). SBY proves that the first four change no output. Top
+- Mutation check survivors: partition mutants 17, 25, 95 and 102, top
+  mutants 1 and 17 and top control mutant 95 (F50, F51). Partition mutant 17
+  and top mutant 95 hold a partition's reset register (``reset_q``) at 1.
+  The SBY proofs that a survivor changes no output were made on release
+  1.6's survivors (partition mutants 25, 95 and 104, top mutant 1). Top
   mutant 17 has neither a test nor a proof (*Surviving mutants*).
 - The partition is 1.8 times its planned size (F52), because the allowed
   datapath widths start at 12 bits, each of the three general multipliers is
@@ -691,15 +704,19 @@ Known limits
 Figures
 -------
 
-Every figure comes from a run at the commit shown. ``dpc_beam.full`` is the
-full sign-off run of the partition, ``talus_dpc.full`` that of the rebuilt
-top before the ECO, ``talus_dpc_eco.full`` that of the cadence-count ECO's
-top and ``talus_dpc_metal.full`` that of the released top (``report.json`` of
-each). The ``make`` rows are the project's checks on the same databases. A
-figure of an older release is marked with its release. The top's figures
-are given for the ECO's top or the released top, as named, followed by the
-top before the ECO. A figure that no run of release 1.6 gives reads "not
-measured on release 1.6" and gives release 1.5's value.
+Every figure comes from a run of release 1.7, in which both levels are
+rebuilt from the same RTL. The layouts are built at 219c728 to 250ef4f and
+signed off at eaa16f3. A fresh clone of 8a585ed rebuilt both levels with
+``make signoff`` and gave every figure of the two sign-off runs again,
+digit for digit (*Runs*, release-1.7). ``dpc_beam.full`` is the full sign-off run of the
+partition and ``talus_dpc.full`` that of the top (``report.json`` of each).
+The ``make`` rows are the project's checks on the same databases, and
+``make check-flat-timing`` times the top and its four partitions together.
+Release 1.6's figure of its released top (``talus_dpc_metal``) follows in
+parentheses. A figure that no run of release 1.7 gives reads "not measured
+on release 1.7" and keeps release 1.6's value. The cadence-count ECO and the
+metal-only change exist only in release 1.6 (ECO tops, e1070c9), and their
+own figures are kept as such.
 
 .. list-table:: Measured figures
    :header-rows: 1
@@ -711,156 +728,156 @@ measured on release 1.6" and gives release 1.5's value.
      - Run, commit
    * - F1
      - partition setup WNS, functional, slow aged
-     - +0.288 ns (``u_coef_ram/b_rdata[3]`` to ``u_ramp.u_cmul.im_sum_q[15]``; +0.445 ns at release 1.5)
-     - ``dpc_beam.full``, the release 1.6 commit
+     - +0.544 ns (``u_coef_ram/b_rdata[19]`` to ``u_ramp.u_cmul.im_sum_q[14]``) (release 1.6: +0.288 ns)
+     - ``dpc_beam.full``, eaa16f3
    * - F2
      - top setup WNS, functional, slow aged
-     - +0.316 ns on the released top (``u_beam3/scan_out[2]`` to ``scan_out[2]``, worst register path +0.406 ns; +0.210 ns at release 1.5); +0.316 ns on the top before the ECO (``u_beam3/scan_out[2]`` to ``scan_out[2]``, worst register path +0.422 ns; +0.209 ns at release 1.5)
-     - ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - +0.251 ns (``u_beam3/scan_out[2]`` to ``scan_out[2]``, worst register path +0.336 ns from ``u_framer.position[3]`` to ``g_link[3].u_cfg_tx.payload[7]``) (release 1.6: +0.316 ns)
+     - ``talus_dpc.full``, eaa16f3
    * - F3
      - partition hold WNS, fast
-     - +0.054 ns in shift and functional (``scan_in[1]`` to ``u_reorder.buffer[23][23]``; +0.060 and +0.073 ns at release 1.5)
-     - ``dpc_beam.full``, the release 1.6 commit
+     - +0.073 ns in shift and functional (``u_reorder.res_data[16]`` to ``u_reorder.buffer[29][19]``) (release 1.6: +0.054 ns)
+     - ``dpc_beam.full``, eaa16f3
    * - F4
      - top hold WNS, fast, typical, slow aged
-     - +0.079, +0.135, +0.243 ns on the released top (+0.059, +0.123, +0.202 ns at release 1.5); +0.079, +0.135, +0.243 ns on the top before the ECO
-     - ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - +0.054, +0.116, +0.205 ns in both modes (release 1.6: +0.079, +0.135, +0.243 ns)
+     - ``talus_dpc.full``, eaa16f3
    * - F5
      - top setup WNS, shift, slow aged and fast
-     - +3.141 ns slow aged (the bound of ``rst_n`` to ``u_core_port_reset.release_q``) and +5.639 ns fast on the released top (+3.293 and +5.713 ns at release 1.5); +3.141 and +5.638 ns on the top before the ECO
-     - ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - +2.974 ns slow aged (the bound of ``rst_n`` to ``u_core_reset.release_stage``) and +5.590 ns fast (release 1.6: +3.141 and +5.639 ns)
+     - ``talus_dpc.full``, eaa16f3
    * - F6
-     - top bound of ``rst_n`` to its synchronizer, slow aged
-     - +3.141 ns on the released top (+3.293 ns at release 1.5); +3.141 ns on the top before the ECO
-     - ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - top bound of ``rst_n`` to the data pin of its synchronizer's first stage on ``clk``, slow aged
+     - +2.974 ns to ``u_core_reset.release_stage`` (release 1.6: +3.141 ns)
+     - ``talus_dpc.full``, eaa16f3
    * - F7
      - top removal, fast (from the ``reg_rst_n`` synchronizer)
-     - +0.176 ns on the released top (+0.192 ns at release 1.5); +0.176 ns on the top before the ECO
-     - ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - +0.236 ns (``u_port_reset.release_q`` to ``u_reg_port.read_data[30]``) (release 1.6: +0.176 ns)
+     - ``talus_dpc.full``, eaa16f3
    * - F8
      - worst transition, slow aged, partition and top
-     - partition 0.762 ns (``_66000_/GATE``, limit 0.8 ns; 0.701 ns at release 1.5); 0.729 ns at ``wire11444/A`` on the released top (the pin worst against its limit 0.424 ns against 0.595 ns at release 1.5); 0.729 ns at ``wire11444/A`` on the top before the ECO
-     - ``dpc_beam.full``, ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - partition 0.696 ns (``_66224_/GATE``, limit 0.8 ns); top 0.661 ns at ``partition_diode_127/A`` (release 1.6: partition 0.762 ns, top 0.729 ns)
+     - ``dpc_beam.full`` and ``talus_dpc.full``, eaa16f3
    * - F9
      - flat timing, slow aged setup and fast hold
-     - +0.288 ns (inside ``u_beam3``, the path of F1) and +0.066 ns (inside ``u_beam1``) on the released top; the same figures on the ECO's top (+0.256 and +0.058 ns at release 1.5); +0.288 and +0.066 ns on the top before the ECO (+0.295 and +0.056 ns at release 1.5)
-     - ``make metal-checks``, ``make eco-checks`` and ``make project-checks``, the release 1.6 commit; release 1.5's ``make eco-checks``, aeeee88
+     - +0.331 ns (``u_beam3/u_reorder.res_data[2]`` to ``scan_out[2]``) and +0.054 ns (``u_ingress.lane_data[49]`` to ``u_branch2/data_q1[1]``, in the top) (release 1.6: +0.288 and +0.066 ns)
+     - ``make check-flat-timing``, 1a72421 on the layouts of 250ef4f
    * - F10
      - modelled transition at ``clk`` and ``reg_clk``, slow aged, typical, fast
-     - ``clk`` 0.084, 0.054, 0.037 ns and ``reg_clk`` 0.080, 0.051, 0.035 ns on the released top (``clk`` 0.083, 0.053, 0.036 ns and ``reg_clk`` 0.080, 0.051, 0.035 ns at release 1.5); the same on the top before the ECO
-     - timing reports of ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit, and of release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - ``clk`` 0.0839, 0.0533, 0.0365 ns and ``reg_clk`` 0.0801, 0.0512, 0.0353 ns (release 1.6: ``clk`` 0.084, 0.054, 0.037 ns and ``reg_clk`` 0.080, 0.051, 0.035 ns)
+     - timing reports of ``talus_dpc.full``, eaa16f3
    * - F11
      - ``clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 2.943, 1.822, 1.290 ns on the released top (2.992, 1.845, 1.306 ns at release 1.5); 2.942, 1.822, 1.290 ns on the top before the ECO (sign-off's mean, midway)
-     - ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - 3.039, 1.880, 1.331 ns (sign-off's mean, midway) (release 1.6: 2.943, 1.822, 1.290 ns)
+     - ``talus_dpc.full``, eaa16f3
    * - F12
      - ``clk`` port skew of the top, slow aged, typical, fast (limit 0.5)
-     - 0.208, 0.131, 0.093 ns on the released top (0.266, 0.158, 0.113 ns at release 1.5); the same on the top before the ECO
-     - ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - 0.202, 0.124, 0.085 ns (release 1.6: 0.208, 0.131, 0.093 ns)
+     - ``talus_dpc.full``, eaa16f3
    * - F13
      - ``reg_clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 1.438, 0.893, 0.626 ns on the released top (1.285, 0.798, 0.558 ns at release 1.5); the same on the top before the ECO
-     - ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - 1.427, 0.881, 0.614 ns (release 1.6: 1.438, 0.893, 0.626 ns)
+     - ``talus_dpc.full``, eaa16f3
    * - F14
      - ``reg_clk`` port skew, slow aged, typical, fast (limit 1.2)
-     - 0.339, 0.210, 0.143 ns on the released top (0.368, 0.226, 0.152 ns at release 1.5); the same on the top before the ECO
-     - ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - 0.312, 0.193, 0.131 ns (release 1.6: 0.339, 0.210, 0.143 ns)
+     - ``talus_dpc.full``, eaa16f3
    * - F15
      - partition ``clk`` mean arrival from its pin, slow aged, typical, fast
-     - 1.440, 0.892, 0.625 ns, midway (1.520, 0.938, 0.658 ns at release 1.5)
-     - ``dpc_beam.full``, the release 1.6 commit
+     - 1.515, 0.937, 0.657 ns, midway; 1.617 ns late at the slow aged corner, over the clock report's 1.6 ns target (release 1.6: 1.440, 0.892, 0.625 ns midway and 1.537 ns late)
+     - ``dpc_beam.full``, eaa16f3; ``make clock-report``, 1a72421 on the layouts of 250ef4f
    * - F16
      - partition port skew, slow aged, typical, fast (limit 0.5)
-     - 0.044, 0.032, 0.029 ns (functional; 0.159 ns in shift against 1.2, all scan flops on ``scan_en``; 0.163, 0.097, 0.058 and 0.259 ns at release 1.5)
-     - ``dpc_beam.full``, the release 1.6 commit
+     - 0.080, 0.046, 0.040 ns (functional; 0.180 ns in shift against 1.2) (release 1.6: 0.044, 0.032, 0.029 and 0.159 ns)
+     - ``dpc_beam.full``, eaa16f3
    * - F17
      - clock slew at the registers, typical, partition and top (limit 150 ps)
-     - partition 42 ps (44 ps at release 1.5); 122 ps at ``spare_g47_flop_0/CLK`` on the released top (118 ps at release 1.5); 117 ps on the top before the ECO
-     - ``dpc_beam.full``, ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - partition 44 ps; top 78 ps at ``spare_g64_flop_0/CLK`` (release 1.6: 42 ps and 122 ps)
+     - ``dpc_beam.full`` and ``talus_dpc.full``, eaa16f3
    * - F18
      - clock-path slew, slow aged, partition and top (limit 0.35 ns)
-     - partition 0.166 ns (``clkbuf_0__32690_/A``; 0.173 ns at release 1.5); 0.168 ns on the released top and on the ECO's top (``clkbuf_4_2__f_u_sched_ram/_04_/A``; 0.196 ns at release 1.5); 0.168 ns on the top before the ECO (``clkbuf_4_2__f_u_sched_ram/_04_/A``; 0.190 ns at release 1.5)
-     - ``make metal-checks``, ``make eco-checks`` and ``make project-checks``, the release 1.6 commit; release 1.5's ``make eco-checks``, aeeee88
+     - partition 0.174 ns (``clkbuf_0__32825_/A``); top 0.227 ns (``u_sched_ram/g_wide.u_macro/A_CLK``) (release 1.6: 0.166 and 0.168 ns)
+     - ``make project-checks``, eaa16f3 on the layouts of 250ef4f
    * - F19
      - top output setup slack at the scan exits from ``u_beam3``, functional, slow aged: the worst
-     - +0.316 ns at ``scan_out[2]`` on the released top (+0.210 ns at ``scan_out[1]`` at release 1.5); +0.316 ns at ``scan_out[2]`` on the top before the ECO
-     - ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - +0.251 ns at ``scan_out[2]`` (release 1.6: +0.316 ns at ``scan_out[2]``)
+     - ``talus_dpc.full``, eaa16f3
    * - F20
      - top static IR drop, VDD and VSS
-     - 0.78% (9.41 mV) and 0.61% (7.37 mV) on the released top (0.67% and 0.59% at release 1.5); 0.78% (9.39 mV) and 0.61% (7.37 mV) on the top before the ECO
-     - ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - 0.67% (8.02 mV, at ``u_beam1``) and 0.61% (7.26 mV) (release 1.6: 0.78% (9.41 mV) and 0.61% (7.37 mV))
+     - ``talus_dpc.full``, eaa16f3
    * - F21
      - partition static IR drop, VDD and VSS, fed at ``u_beam3``'s crossings
-     - 0.0475% (0.57 mV), 0.042% (0.50 mV) (0.057% and 0.042% at release 1.5); at ``u_beam0``'s 0.049% and 0.048% at release 1.4
-     - ``dpc_beam.full``, the release 1.6 commit; ``make beam-ir-positions``, d349ef8
+     - 0.0465% (0.558 mV) and 0.064% (0.768 mV) (release 1.6: 0.0475% and 0.042%)
+     - ``dpc_beam.full``, eaa16f3
    * - F22
      - block IR drop, sum of F20 and F21 (budget 3%)
-     - 0.83% VDD and 0.66% VSS with the released top (0.72% VDD, 0.64% VSS at release 1.5); 0.83% VDD and 0.66% VSS with the top before the ECO
+     - 0.71% VDD (0.668% and 0.047%) and 0.67% VSS (0.605% and 0.064%), each the sum of the two runs' figures (release 1.6: 0.83% VDD and 0.66% VSS)
      - from F20 and F21
    * - F23
      - power on the workload, typical, top with four partitions and one partition
-     - 280.1 mW on the released top (269.8 mW at release 1.5); 280.1 mW (about 233 mA at 1.2 V) on the top before the ECO; partition 61.9 mW (60.0 mW at release 1.5)
-     - ``talus_dpc_metal.full``, ``talus_dpc.full`` and ``dpc_beam.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - 280.2 mW on the top (about 234 mA at 1.2 V) and 62.0 mW on the partition (release 1.6: 280.1 mW and 61.9 mW)
+     - ``talus_dpc.full`` and ``dpc_beam.full``, eaa16f3
    * - F24
      - clock power on the workload, typical: one partition, the top's own cells, the flat block with four partitions
-     - partition 16.66 mW (15.19 mW at release 1.5); the top's own cells 12.53 mW on the released top (10.81 mW at release 1.5) and 12.53 mW on the top before the ECO; the flat block 79.19 mW with the ECO's top, over its target of 72.94 mW, so the clock report fails on this one of its 6 targets (71.58 mW at release 1.5)
-     - ``dpc_beam.full``, ``talus_dpc_metal.full``, ``talus_dpc.full`` and ``make clock-report``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full`` and ``make clock-report``, aeeee88
+     - partition 16.69 mW; the top's own cells 12.55 mW; the flat block 79.31 mW, over its target of 72.94 mW, so the clock report fails on this target and on the partition's insertion (F15), 2 of its 4 targets (release 1.6: 16.66 mW, 12.53 mW, and 79.19 mW with the ECO's top)
+     - ``dpc_beam.full`` and ``talus_dpc.full``, eaa16f3; ``make clock-report``, 1a72421 on the layouts of 250ef4f
    * - F25
      - partitions' registers against the top's own, mean arrival, slow aged
-     - -2 to +21 ps at the finish stage of the top before the ECO, midway (-10 to +8 ps at release 1.5); +6.5 to +29.4 ps in flat timing by the latest arrival on the top before the ECO, ``u_beam3`` the latest (-4.7 to +13.1 ps at release 1.5); +5.5 to +28.4 ps in flat timing on the released top and on the ECO's top, ``u_beam3`` the latest (-4.4 to +12.2 ps at release 1.5)
-     - ``finish.log``, ``make project-checks``, ``make eco-checks`` and ``make metal-checks``, the release 1.6 commit; release 1.5's ``make eco-checks``, aeeee88
+     - -42 to +8 ps at the finish stage of the top, midway, ``u_beam1`` the earliest and ``u_beam2`` the latest; -35.6 to +17.9 ps in flat timing by the latest arrival (each partition's mean less the top's), the same order; -35.8 to +18.2 ps late by the clock report, within its 50 ps target (release 1.6: -2 to +21 ps at the finish stage and +5.5 to +28.4 ps in flat timing)
+     - ``finish.log`` of the top, 250ef4f; ``make check-flat-timing`` and ``make clock-report``, 1a72421 on the layouts of 250ef4f
    * - F30
      - partition scan chains
-     - 4 chains of 1276 and 1277 flops, spare flops included (1255 and 1256 at release 1.5)
-     - ``make project-checks``, the release 1.6 commit
+     - 4 chains of 1276 and 1277 flops, all flushed (release 1.6: the same)
+     - ``make project-checks``, eaa16f3 on the layouts of 250ef4f
    * - F31
      - top scan chains
-     - 4 chains of 5643, 5648, 5654 and 5648 flops and 1 chain of 94 flops on ``reg_clk`` on the released top and on the ECO's top, spare flops included, all flushed (5539, 5547, 5544 and 5543 flops and 1 chain of 90 at release 1.5); 4 chains of 5643, 5648, 5644 and 5648 flops and 1 chain of 94 flops on the top before the ECO
-     - ``make metal-checks``, ``make eco-checks`` and ``make project-checks``, the release 1.6 commit; release 1.5's ``make eco-checks``, aeeee88
+     - 4 chains of 5646, 5651, 5646 and 5651 flops and 1 chain of 95 flops on ``reg_clk``, all flushed (release 1.6: 5643, 5648, 5654 and 5648 flops and 1 chain of 94)
+     - ``make project-checks``, eaa16f3 on the layouts of 250ef4f
    * - F32
      - DRC and LVS, both levels
-     - clean on the partition, on the top before the ECO, on the ECO's top and on the released top (clean at release 1.5)
-     - ``dpc_beam.full``, ``talus_dpc.full``, ``talus_dpc_eco.full`` and ``talus_dpc_metal.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - clean at both levels (release 1.6: clean at both levels)
+     - ``dpc_beam.full`` and ``talus_dpc.full``, eaa16f3
    * - F33
      - antennas, both levels: sign-off's check, the kit's deck, the kit's deck made strict about diodes
-     - 0 nets by sign-off's check on the partition, on the top before the ECO and on the released top; the strict deck 0 gates in the partition and 2 gates at about (2488, 2258) um on the top before the ECO (12 items, rule Ant.b on Metal2 to TopMetal2), and the same 2 gates on the ECO's top and on the released top (0 nets and 0 gates at release 1.5); the kit's deck by hand 0 items on the partition's GDS and on the ECO's top at release 1.5
-     - ``dpc_beam.full``, ``talus_dpc.full`` and ``talus_dpc_metal.full``, the release 1.6 commit; ``make project-checks``, ``make eco-checks`` and ``make metal-checks``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full`` and ``make eco-checks``, aeeee88; the kit's deck by hand on the GDS of b9358b6 and aeeee88
+     - 0 nets by sign-off's check at both levels; the strict deck 0 gates in the partition and 0 gates on the top; the kit's deck by hand not measured on release 1.7 (release 1.6: 0 nets by sign-off's check at both levels, and 0 gates in the partition and 2 gates at about (2488, 2258) um on the top by the strict deck; the kit's deck by hand 0 items at release 1.5)
+     - ``dpc_beam.full`` and ``talus_dpc.full``, eaa16f3; ``make project-checks``, eaa16f3 on the layouts of 250ef4f
    * - F34
      - masks that the metal-only change alters
-     - Metal1, Via1, Metal2, Via2 and Metal3, every one allowed (155 shapes and 54 instances differ in ``talus_dpc`` against the ECO's top); no other mask differs (no metal-only change at release 1.5)
-     - ``make metal-checks``, the release 1.6 commit
+     - release 1.6 only (ECO tops, e1070c9): Metal1, Via1, Metal2, Via2 and Metal3, every one allowed (155 shapes and 54 instances differ in ``talus_dpc`` against the ECO's top); no other mask differs
+     - ``make metal-checks``, release 1.6 only (ECO tops, e1070c9)
    * - F35
      - spare groups and spare cells, area and share, both levels, worst distance
-     - partition 42 groups, 588 spare cells of 11,202 um2, 1.58% of its standard-cell area without fill, worst distance 159.7 um (rule 200 um, met); top 84 groups, 676 spare cells of 12,149 um2, 4.55% of its standard-cell area without fill (4.58% before the ECO), 3 of them used by the metal-only change; the top fails its 200 um rule on 238 cells, worst 323.2 um (``wire11002`` to ``spare_g20_flop_0``), before the ECO, on the ECO's top and on the released top alike (no spare cells at release 1.5)
-     - ``make check-spares``, the release 1.6 commit
+     - partition 42 groups, 588 spare cells of 11,202 um2, 1.58% of its standard-cell area without fill, worst distance 159.6 um (rule 200 um, met); top 84 groups, 677 spare cells of 12,214.5 um2, 4.62% of its standard-cell area without fill, none used, and the top fails its 200 um rule on 237 cells, worst 324.2 um (``partition_diode_113`` to ``spare_g20_flop_0``) (release 1.6: partition the same with worst distance 159.7 um; top 84 groups, 676 spare cells of 12,149 um2, 4.55% of its standard-cell area without fill, 3 of them used by the metal-only change, 238 cells farther than 200 um, worst 323.2 um)
+     - ``make check-spares``, eaa16f3 on the layouts of 250ef4f
    * - F40
      - channel width between partitions (limit 40 um)
-     - 39.84 um
-     - top floorplan of eba28e8, which ``make check-floorplan-final`` passes at aeeee88
+     - 39.84 um (the mouth of ``u_beam0``, x 1500.00 to 1539.84) (release 1.6: the same)
+     - ``make check-floorplan-final``, eaa16f3 on the layouts of 250ef4f
    * - F41
      - channel mouth use (limit 60% of tracks)
-     - 11% to 55%
-     - ``make check-floorplan-final``, e89ef8d (same floorplan at aeeee88)
+     - 11% (``u_beam3``) to 55% (``u_beam0`` and ``u_beam1``) (release 1.6: the same)
+     - ``make check-floorplan-final``, eaa16f3 on the layouts of 250ef4f
    * - F42
      - utilization, partition routed and top with partitions and SRAMs
-     - partition 59.6% (58.8% at release 1.5); 65.8% on the released top (65.6% at release 1.5); 65.7% on the top before the ECO
-     - ``dpc_beam.full``, ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - partition 59.6%, top 65.7% (release 1.6: 59.6% and 65.8%)
+     - ``dpc_beam.full`` and ``talus_dpc.full``, eaa16f3
    * - F50
      - partition mutants caught, all and control
-     - 96.7% (survivors 25, 95, 104, each proved to change no output), 90.0%
-     - ``dpc_beam.full``, the release 1.6 commit
+     - 93.3% (survivors 17 and 25), 90.0% (survivors 95 and 102) (release 1.6: 96.7% and 90.0%)
+     - ``dpc_beam.full``, eaa16f3
    * - F51
      - top mutants caught, all and control
-     - 93.3% (survivors 1 and 17, 23 set aside by rule) and 100% on the released top's RTL (93.3% and 100% on the patched RTL at release 1.5); 93.3% (survivors 1 and 17, 23 set aside by rule) and 100% on the RTL before the ECO
-     - ``talus_dpc_metal.full`` and ``talus_dpc.full``, the release 1.6 commit; release 1.5's ``talus_dpc_eco.full``, aeeee88
+     - 93.3% (survivors 1 and 17, mutant 24 set aside by rule) and 95.0% (survivor 95, ``u_beam3.reset_q`` stuck at 1) (release 1.6: 93.3% and 100%)
+     - ``talus_dpc.full``, eaa16f3
    * - F52
      - partition logic cells (planned 17,500)
-     - 38,354 cells synthesized, 30,871 of them logic cells (buffers and ties aside); 43,061 placed without fill and taps, 588 of them spares, and 113,382 with fill (42,333 and 113,771 at release 1.5)
-     - ``dpc_beam.full`` and ``make instance-counts``, the release 1.6 commit
+     - 38,496 cells synthesized, 31,026 of them logic cells (buffers and ties aside); 43,198 placed without fill and taps, 588 of them spares, and 113,692 with fill (release 1.6: 38,354 synthesized, 30,871 logic cells, 43,061 placed without fill and taps, 113,382 with fill)
+     - ``dpc_beam.full``, eaa16f3; ``make instance-counts``, 1a72421 on the layouts of 250ef4f
    * - F53
      - top's own logic cells (estimate 10,000)
-     - 4,015 cells synthesized and 3,853 logic cells on the released top's RTL (4,019 and 3,861 on the patched RTL at release 1.5); 11,318 placed without fill and taps on the released top, 676 of them spares, and 153,729 with fill (9,991 and 152,775 at release 1.5); 3,944 cells synthesized and 3,783 logic cells before the ECO
-     - ``talus_dpc_metal.full`` and ``talus_dpc.full`` (``synth_cells``) and ``make instance-counts``, the release 1.6 commit
+     - 4,093 cells synthesized, 3,926 of them logic cells; 11,229 placed without fill and taps, 677 of them spares, and 153,654 with fill; the whole block with its four partitions 184,017 placed without fill and taps, 3,029 of them spares, and 608,418 with fill (release 1.6: 4,015 cells synthesized, 3,853 logic cells, 11,318 placed without fill and taps, 676 of them spares, and 153,729 with fill)
+     - ``talus_dpc.full``, eaa16f3; ``make instance-counts``, 1a72421 on the layouts of 250ef4f
    * - F54
      - datapath error at 12 bits, rms and worst
      - 5.74 LSB and 50.9 LSB (white), 5.68 and 50.5 LSB (QPSK)

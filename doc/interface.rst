@@ -402,7 +402,8 @@ A core reset alone stops the block as a write of ``run = 0`` does and
 clears every register on ``clk``, including ``CTRL``, ``STATUS`` and the
 schedule staging register. Until the core enters reset the block runs on:
 ``out_valid`` can be high at the first two rising ``clk`` edges after
-``rst_n`` falls and is low from the third, and samples taken before the
+``rst_n`` falls and is low from the third, or from the fourth where the
+reset is taken one edge late, and samples taken before the
 reset are lost with the rest of the core's state.
 
 On ``reg_clk`` the core reset clears the completion synchronizers and the

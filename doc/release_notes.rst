@@ -1,7 +1,69 @@
-Talus-DPC release 1.6
+Talus-DPC release 1.7
 =====================
 
 Commit: the commit that carries these notes. Its layouts are the partition
+built at 219c728 and the top built at 219c728 and again from its clock
+stage at 250ef4f, signed off at eaa16f3.
+
+Release 1.7 is the eighth hand-off of ``talus_dpc``, the four-beam delay
+and Doppler precompensator, as a hard block for IHP SG13G2 at 133 MHz
+(7.5 ns) at the slow corner with a 5% aging derate. It mends two faults of
+the core reset ``rst_n`` and lays both levels out again from the mended
+RTL. The frame 0 count and the interrupt on a cadence error, which
+releases 1.4 to 1.6 added as ECOs on routed tops, are now part of the RTL,
+so no ECO is applied. The partition and the top pass the sign-off command
+(``dpc_beam.full``, ``talus_dpc.full``). A fresh clone of 8a585ed rebuilt
+both levels with ``make signoff`` and gave the same figures, and its
+hand-off views passed their checks. Both levels pass the release bars
+(``dpc_beam.release``, ``talus_dpc.release``).
+
+Changes from release 1.6
+------------------------
+
+- **Held accesses through a core reset.** A core reset clears the register
+  port's held acknowledgement, so ``reg_ack`` falls as ``rst_n`` falls and
+  stays low through the reset. An access whose ``reg_req`` is still high
+  when the reset ends is performed again and acknowledged then, and one
+  already released is not (*Talus-DPC interface*, Resets). Up to release
+  1.6 a held ``CTRL.run = 1`` write was undone by the reset and lost.
+- **Core reset in step with clk.** The core reset's synchronizer on
+  ``clk`` passes both edges through two stages without an asynchronous
+  clear, and the branch and partition copies are registers, so the top's
+  registers enter reset after the second rising edge after ``rst_n``
+  falls and the partitions' two edges later. The SRAM wrappers clear their
+  control registers synchronously, so no control input of the 18 macros
+  changes between clock edges.
+- **Bench.** The reset run adds ``held_access`` and ``sram_steps``, and
+  ``make sram-steps`` binds a checker into each macro that fails on any
+  control change away from a rising edge of its clock. Both fail on the
+  RTL of release 1.6 (*Core reset in step with clk, release 1.7*).
+- **Flat timing.** A spare's output is accepted without parasitics only
+  where its net reaches no other pin, each net of a bus connection counted
+  on its own, with bad cases for a spare wired to a scalar pin and to one
+  bit of a bus pin.
+- **ECO flows.** The cadence-count ECO, the metal-only change, their
+  patches under ``eco/`` and their configurations stay in the tree outside
+  ``make signoff`` and CI, and run at e1070c9.
+
+Open in release 1.7
+-------------------
+
+- At the top, 237 standard cells lie farther than 200 um from a spare
+  flop (worst 324.2 um), in the narrow rows of the channels.
+- The partition's late mean clock insertion is 1.617 ns against 1.6 ns
+  (release 1.6: 1.537 ns), and the flat block's clock power is 79.31 mW
+  against its 72.94 mW ceiling.
+- New surviving mutants: ``u_beam3.reset_q`` stuck at 1 at the top and
+  ``reset_q`` stuck at 1 in the partition. A shadow comparison over the
+  bench's runs showed no output difference, which is not a proof.
+- Carried: no ATPG or fault coverage figure, no dynamic IR or
+  electromigration analysis, the partition over its size estimate, and
+  5.7 LSB rms at 12 bits.
+
+Release 1.6
+-----------
+
+Commit: e1070c9. Its layouts are the partition
 and the top rebuilt at 09b10fa and later commits of this release, the
 cadence-count ECO applied to that top, and the metal-only ECO on the
 cadence ECO's top, which is the released top.
@@ -16,7 +78,7 @@ bench of the base are release 1.5's; the new behaviour is a patch under
 ``eco/`` (``cadence_irq.patch``), applied after the cadence count patch.
 
 Changes from release 1.5
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - **Spare cells.** Groups of inverters, NAND2, NOR2, an AND-OR gate (and a
   mux in the partition), an XOR and scan flops with reset are placed after
@@ -57,7 +119,7 @@ Changes from release 1.5
   records (design review L8).
 
 Open in release 1.6
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 - At the top, 238 standard cells lie farther than 200 um from a spare
   flop (worst 323.2 um), in the narrow rows of the channels, where a spare

@@ -1,35 +1,17 @@
 Sign-off figures by level and mode
 ==================================
 
-Figures of release 1.6, whose layouts are built at the release 1.6 commit
-with spare cells at both levels. Four full sign-off runs are named here:
-``dpc_beam.full`` on the partition, ``talus_dpc.full`` on the rebuilt top,
-``talus_dpc_eco.full`` on the cadence-count ECO applied to that top, and
-``talus_dpc_metal.full`` on the metal-only change applied to the ECO's top,
-which is the released top (``report.json`` of each). Release 1.5's figures
-(``dpc_beam.full`` at b9358b6, ``talus_dpc.full`` and
-``talus_dpc_eco.full`` at aeeee88) are given beside them. Sign-off times
-each level against its own extraction, the top with the partitions' timing
-views. Flat timing (``make check-flat-timing``) times the top's and the
-four partitions' netlists together on one SPEF per corner, in which every
-net that crosses a partition's edge carries the top's wire and the
-partition's. Setup and hold are the worst of register and port endpoints.
-Every TNS is 0, since no endpoint fails.
-
-Sign-off on the cadence-count ECO's top binds on the same paths as on the
-top before the ECO, and its worst register path is +0.403 ns
-(``u_framer.position[3]`` to ``g_link[0].u_cfg_tx.payload[20]``). Flat
-timing on it gives the same worst paths. Flat timing on the released top
-gives the ECO's figures too, but its check fails, because the driver
-``u_reg_access.sticky[4]/Q`` is only partly annotated (one load outside its
-network) in both modes at every corner.
-
-The released top's sign-off run passes, and its worst register path is +0.406 ns on the same
-path. The project's setup check of the metal-only change against the ECO's
-top fails too: 257 endpoints lose more than 0.02 ns of setup slack (worst
-+0.390 ns at ``g_link[2].u_cfg_tx.remaining[2]/SCD``) and 3 lose more than
-0.02 ns of hold slack (worst +0.149 ns at ``u_reg_access.sticky[4]/D``, in
-shift at the slow aged corner).
+Figures of release 1.7, in which the partition and the top are rebuilt from
+the same RTL and there is no ECO top. The layouts are built at 219c728 to
+250ef4f. Three runs are named here: ``dpc_beam.full``, the full sign-off run
+of the partition, and ``talus_dpc.full``, that of the top, both at eaa16f3,
+and flat timing (``make check-flat-timing`` at 1a72421), which times the
+top's and the four partitions' netlists together on one SPEF per corner.
+Sign-off times each level against its own extraction, the top with the
+partitions' timing views. Setup and hold are the worst of register and port
+endpoints, and every TNS is 0, since no endpoint fails. Both sign-off runs
+pass. The last column gives release 1.6's figures, of the partition and of
+the released top (``talus_dpc_metal``).
 
 .. list-table::
    :header-rows: 1
@@ -39,88 +21,94 @@ shift at the slow aged corner).
      - Setup WNS, slow aged / fast (ns)
      - Hold WNS, slow aged / fast (ns)
      - Flat setup / hold WNS, slow aged and fast (ns)
-     - Release 1.5: setup slow aged / hold fast (ns)
+     - Release 1.6: setup slow aged / hold fast (ns)
    * - dpc_beam
      - func
-     - +0.288 / +2.104
-     - +0.287 / +0.054
+     - +0.544 / +2.087
+     - +0.320 / +0.073
      - (in the top's)
-     - +0.445 / +0.073
+     - +0.288 / +0.054
    * - dpc_beam
      - shift
-     - +15.879 / +21.526
-     - +0.287 / +0.054
+     - +15.863 / +21.604
+     - +0.320 / +0.073
      - (in the top's)
-     - +17.303 / +0.060
-   * - talus_dpc, before the ECO
+     - +15.879 / +0.054
+   * - talus_dpc
      - func
-     - +0.316 / +2.372
-     - +0.243 / +0.079
-     - +0.288 / +0.243; +2.340 / +0.066
-     - +0.209 / +0.056
-   * - talus_dpc, before the ECO
+     - +0.251 / +2.344
+     - +0.205 / +0.054
+     - +0.331 / +0.205; +2.313 / +0.054
+     - +0.316 / +0.079
+   * - talus_dpc
      - shift
-     - +3.141 / +5.638
-     - +0.243 / +0.079
-     - +3.129 / +0.243; +5.631 / +0.066
-     - +3.294 / +0.056
-   * - talus_dpc_eco
-     - func
-     - +0.316 / +2.371
-     - +0.243 / +0.079
-     - +0.288 / +0.243; +2.339 / +0.066
-     - +0.210 / +0.059; flat +0.256 / +0.058
-   * - talus_dpc_eco
-     - shift
-     - +3.141 / +5.639
-     - +0.243 / +0.079
-     - +3.130 / +0.243; +5.632 / +0.066
-     - +3.293 / +0.059; flat +3.297 / +0.058
-   * - talus_dpc_metal
-     - func
-     - +0.316 / +2.371
-     - +0.243 / +0.079
-     - +0.288 / +0.243; +2.339 / +0.066 (check fails)
-     - (no metal-only change)
-   * - talus_dpc_metal
-     - shift
-     - +3.141 / +5.639
-     - +0.243 / +0.079
-     - +3.130 / +0.243; +5.632 / +0.066 (check fails)
-     - (no metal-only change)
+     - +2.974 / +5.590
+     - +0.205 / +0.054
+     - +2.978 / +0.204; +5.589 / +0.054
+     - +3.141 / +0.079
 
-The partition's setup in functional mode binds on the same path as at
-release 1.5, from ``u_coef_ram/b_rdata[3]`` to
-``u_ramp.u_cmul.im_sum_q[15]`` (+0.288 ns). Its worst shift setup is
-``scan_en`` into ``u_fft.u_stage1.delay_write_address[3]``, and its worst
-hold is at the fast corner in both modes, ``scan_in[1]`` into
-``u_reorder.buffer[23][23]`` (+0.054 ns). The top before the ECO binds on
-the output path from ``u_beam3``'s chain 2 to ``scan_out[2]`` (+0.316 ns),
-and its worst register path is +0.422 ns (``u_framer.position[3]`` to
-``g_link[0].u_cfg_tx.payload[20]``). In shift it binds on the bound of
-``rst_n`` to ``u_core_port_reset.release_q`` (+3.141 ns), and its hold at
-the fast corner binds at +0.079 ns from ``u_framer.pattern[165]`` to
-``u_framer.pattern[166]``. Flat timing on it binds inside ``u_beam3`` for
-setup, on the partition's own worst path (+0.288 ns), and inside
-``u_beam1`` for hold at the fast corner, from ``u_delay_ram/b_rdata[23]``
-to ``u_fft.u_stage2.line[341]`` (+0.066 ns).
+The partition's setup in functional mode binds from
+``u_coef_ram/b_rdata[19]`` to ``u_ramp.u_cmul.im_sum_q[14]`` (+0.544 ns).
+Its worst shift setup is ``scan_en`` into a scan enable (``_66234_/SCE``),
+and its worst hold is at the fast corner in both modes, from
+``u_reorder.res_data[16]`` to ``u_reorder.buffer[29][19]`` (+0.073 ns). The
+top binds on the output path from ``u_beam3``'s chain 2 to ``scan_out[2]``
+(+0.251 ns), and its worst register path is +0.336 ns
+(``u_framer.position[3]`` to ``g_link[3].u_cfg_tx.payload[7]``). In shift it
+binds on the bound of ``rst_n`` to ``u_core_reset.release_stage``
+(+2.974 ns). Its hold binds at the fast corner from
+``u_ingress.lane_data[49]`` to ``u_branch2/data_q1[1]`` (+0.054 ns), and at
+the slow aged corner from ``u_sched_ram/wdata_q[18]`` into the SRAM's
+``A_DIN[18]`` (+0.205 ns).
 
-Both measured levels, both modes and every corner: no transition,
-capacitance or fanout miss (worst transition 0.762 ns in the partition at
-``_66000_/GATE`` and 0.729 ns at the top before the ECO at
-``wire11444/A``, limit 0.8 ns); no clock-path slew over 0.35 ns (worst
-0.166 ns in the partition and 0.168 ns at the top before the ECO, ``make
-project-checks``); DRC and LVS clean. Sign-off's antenna check finds 0 nets
-at both levels. Static IR drop: partition 0.0475% VDD and 0.042% VSS, fed
-at ``u_beam3``'s strap crossings; the top before the ECO 0.78% VDD and
-0.61% VSS, fed at the outline. Power on the workload: 61.9 mW a partition
-and 280.1 mW for the top before the ECO with four partitions.
-Utilization: partition 59.6%, top before the ECO 65.7%. Port skew at the
-slow aged corner: partition 0.044 ns in functional mode and 0.159 ns in
-shift (limit 1.2 ns); the top before the ECO 0.208 ns on ``clk`` and 0.339
-ns on ``reg_clk``. Scan flush: the partition's 4 chains of 1276 and 1277
-flops and the top's 4 chains of 5643 to 5648 flops through the partitions
-and one of 94 on ``reg_clk`` all shift, spare flops included. The
-partitions' registers lie +6.5 to +29.4 ps from the top's own by their mean
-late arrival in flat timing at the slow aged corner before the ECO (-4.7 to
-+13.1 ps at release 1.5).
+Flat timing binds on the same paths as the top's sign-off, the setup on
+``u_beam3``'s scan exit to ``scan_out[2]`` (+0.331 ns) and the hold at the
+fast corner in the top (+0.054 ns). It passes with 2316 drivers without
+parasitics, all of them listed, and none partly annotated. By the latest
+mean arrival at the slow aged corner, the partitions' registers lie -35.6 to
++17.9 ps from the top's own (each partition's mean less the top's,
+``u_beam1`` the earliest, ``u_beam2`` the latest).
+
+No transition, capacitance or fanout limit is missed at either level, in
+either mode or at any corner. The worst transition is 0.696 ns in the
+partition at ``_66224_/GATE`` and 0.661 ns in the top at
+``partition_diode_127/A`` (limit 0.8 ns). No clock-path slew exceeds
+0.35 ns, the worst being 0.174 ns in the partition and 0.227 ns in the top
+(``make project-checks`` at eaa16f3). Both levels are DRC and LVS clean, and
+sign-off's antenna check finds 0 nets in either. The table below gives
+further figures of the two sign-off runs and the scan flush of ``make
+project-checks`` at eaa16f3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - dpc_beam
+     - talus_dpc
+     - Release 1.6, partition
+     - Release 1.6, released top
+   * - static IR drop, VDD / VSS
+     - 0.0465% / 0.064%, fed at ``u_beam3``'s strap crossings
+     - 0.67% / 0.61%, fed at the outline
+     - 0.0475% / 0.042%
+     - 0.78% / 0.61%
+   * - power on the workload, typical
+     - 62.0 mW
+     - 280.2 mW with four partitions
+     - 61.9 mW
+     - 280.1 mW
+   * - utilization
+     - 59.6%
+     - 65.7%
+     - 59.6%
+     - 65.8%
+   * - port skew, slow aged (limit 0.5 ns, 1.2 ns in shift and on ``reg_clk``)
+     - 0.080 ns functional, 0.180 ns shift
+     - 0.202 ns on ``clk``, 0.312 ns on ``reg_clk``
+     - 0.044 and 0.159 ns
+     - 0.208 and 0.339 ns
+   * - scan chains, all flushed (``make project-checks``)
+     - 4 of 1276 and 1277 flops
+     - 4 of 5646 and 5651 flops through the partitions, 1 of 95 on ``reg_clk``
+     - the same
+     - 4 of 5643 to 5654 flops, 1 of 94

@@ -4,20 +4,26 @@ Status
 Sign-off
 --------
 
-Release 1.6 puts spare groups into both levels, rebuilds them, applies the
-cadence-count ECO to the rebuilt top and raises ``reg_irq`` on a cadence
-error by a metal-only change of that top (``talus_dpc_metal``). The
-partition and the rebuilt top pass the sign-off command and their release
-bars (``dpc_beam.full`` and ``.release``, ``talus_dpc.full`` and
-``.release``), and so do the cadence ECO's top (``talus_dpc_eco.full`` and
-``.release``) and the metal-only top (``talus_dpc_metal.full`` and
-``.release``). Open
-project targets: the top's spare coverage (238 cells farther than 200 um
-from a spare flop), the strict antenna deck's two gates at 201.2 on the
-tops, and the items listed with them in ``signoff/pending``. No fresh clone
-of release 1.6 was run. The records are *Spare cells, both levels*,
-*Rebuilt levels with spare cells, release 1.6* and *Metal-only ECO,
-talus_dpc*.
+Release 1.7 mends two faults of the core reset: the register port's held
+acknowledgement outlived a core reset and the held access was lost, and
+the reset's asynchronous assertion changed the SRAM macros' control inputs
+between clock edges. The core reset now asserts and releases in step with
+``clk``, the SRAM wrappers clear their controls synchronously, and the core
+reset clears the held acknowledgement. The frame 0 count and the interrupt
+on a cadence error are part of the RTL, so both levels are laid out from it
+and no ECO is applied. The partition and the top pass the sign-off command
+(``dpc_beam.full`` and ``talus_dpc.full``). A fresh clone of 8a585ed with
+an empty build folder and an empty HOME ran ``make signoff``, ``make
+handoff`` and ``make handoff-checks`` in 185 minutes and gave the same
+sign-off figures; ``make signoff`` failed only on the two items in
+``signoff/pending``, the top's spare reach and the clock report's
+partition insertion and clock power. In the same clone both levels pass
+the release bars (``dpc_beam.release``, ``talus_dpc.release``). The record is *Core
+reset in step with clk, release 1.7*.
+
+Release 1.6 put spare groups into both levels, applied the cadence-count
+ECO to the rebuilt top and raised ``reg_irq`` on a cadence error by a
+metal-only change of that top. Its levels and ECOs build at e1070c9.
 
 Release 1.5, below, remains buildable from e8f3dab.
 

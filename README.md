@@ -18,96 +18,113 @@ work in [Status](runs/status.rst) and the runs in [Runs](runs/runs.rst).
 
 ![Routed talus_dpc top](doc/images/talus_dpc.png)
 
-The routed top of release 1.6 (the metal-only ECO's top), drawn from its
-GDS by `make pictures`: `u_beam0` to `u_beam2` along the south edge,
-`u_beam3` in the north-west, the top's own logic and SRAMs in the
-north-middle cell, and the notch at the north-east corner.
+The routed top of release 1.7, drawn from its GDS by `make pictures`:
+`u_beam0` to `u_beam2` along the south edge, `u_beam3` in the north-west,
+the top's own logic and SRAMs in the north-middle cell, and the notch at
+the north-east corner.
 
 ## Results
 
-Release 1.6 puts groups of spare cells into both levels and rebuilds them,
-applies the cadence-count ECO to the rebuilt top, and raises `reg_irq` on a
-cadence error with a change made on Metal1 to Metal3 and Via1 and Via2 alone,
-from three of the top's spares (`talus_dpc_metal`, the released top). The
-partition passes the sign-off command and its release bars
-(`dpc_beam.full`, `dpc_beam.release`), and so does the rebuilt top before
-its ECOs (`talus_dpc.full`, `talus_dpc.release`). The cadence ECO's top passes the sign-off command and its release bars (`talus_dpc_eco.full`, `talus_dpc_eco.release`), and so does the metal-only top, the released one (`talus_dpc_metal.full`, `talus_dpc_metal.release`, 31 and 32 checks).
-Release 1.6 is not signed off as a whole: the items in `signoff/pending`
-are open, each with its figure and cause, and no fresh clone of release 1.6
-has run `make signoff` (see *Closed and open*). Release 1.5 remains
-buildable from e8f3dab. The runs are listed in [Runs](runs/runs.rst), and
-the figures of each level and mode in [Sign-off figures by level and
-mode](runs/figures.rst).
+Release 1.7 mends two faults of the core reset and lays both levels out
+again. A core reset now clears the register port's held acknowledgement,
+so `reg_ack` falls as `rst_n` falls, and an access whose `reg_req` the host
+still holds is performed again after the reset. The core reset asserts and
+releases in step with `clk`, and the SRAM wrappers clear their control
+registers synchronously, so no control input of the 18 macros changes
+between clock edges (*Talus-DPC interface*, Resets). The frame 0 count and
+the interrupt on a cadence error, which releases 1.4 to 1.6 added as ECOs,
+are part of the RTL, so both levels are built from it and no ECO is
+applied. The ECO flows, their patches and their sign-off configurations
+(`talus_dpc_eco`, `talus_dpc_metal`) stay in the tree outside the build and
+CI, and run at e1070c9, which also builds release 1.6.
+
+The partition and the top pass the sign-off command (`dpc_beam.full`,
+`talus_dpc.full`). The items in `signoff/pending` stay open, each with its
+figure and cause (see *Closed and open*). The runs are listed in
+[Runs](runs/runs.rst), the repair in [Core reset in step with clk, release
+1.7](runs/reset_1_7.rst), and the figures of each level and mode in
+[Sign-off figures by level and mode](runs/figures.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Samples per beam per 256 cycles | 96 | 96 | `talus_dpc_metal.full` (bench) |
-| Ingress-to-egress latency | constant, at most 900 cycles | 842 for every sample | `talus_dpc_metal.full` (bench) |
-| `reg_irq` on a cadence error | asserted while `STATUS.cadence_err` or `STATUS.dwell` is set | the bench's interrupt test passes on the patched RTL; mutants 93.3% | `talus_dpc_metal.full` (bench, mutants) |
-| Spare cells | each kind within 200 um of every placed standard cell; about 1 to 2% of a level's cells | partition 42 groups, 588 cells, 11,202 um2 (1.58% of its cells, 0.81% of its rows), worst 159.7 um; top 84 groups, 676 cells, 12,149 um2 (4.58% of its cells, 0.55% of its rows), worst 323.2 um, 238 cells over 200 um (open) | `make check-spares` |
-| Masks of the metal-only change | Metal1 to Metal3, Via1, Via2 | Metal1, Via1, Metal2, Via2, Metal3; 0 cells added, removed, resized or moved; 7 nets rerouted, 0 freed | `make compare-masks`, `talus_dpc_metal.full` (frozen, goals) |
-| Cadence ECO against its base top | cells added at most 100, removed, resized and moved 0; nets rerouted at most the changed ones and those freed; every endpoint loses at most 0.02 ns | 94 added, 0 removed, resized or moved; 115 nets rerouted (114 changed, 1 freed); 1,034 endpoints lose more than 0.02 ns of setup and 38 of hold, the worst 0.222 ns at `u_framer.elapsed[4]` (open; on release 1.5's ECO 522 and 266, worst 0.245 and 0.435 ns) | `talus_dpc_eco.full` (frozen, goals), `make check-eco-setup` |
-| Partition size | 17,500 instances planned | 38,354 cells synthesized; 43,061 placed without fill, 588 of them spares, 30,875 without spares and flow cells | `dpc_beam.full`, `make instance-counts` |
-| Top's own size | 10,000 instances planned | 3,736 cells synthesized; 11,318 placed without fill on the released top, 676 of them spares (3,028 spares in the whole block of 183,558) | `make instance-counts` |
+| Samples per beam per 256 cycles | 96 | 96 | `talus_dpc.full` (bench) |
+| Ingress-to-egress latency | constant, at most 900 cycles | 842 cycles for every sample in every run | `talus_dpc.full` (bench) |
+| `reg_ack` through a core reset | low at once and through the reset; a held access performed again | met in every repetition of `held_access`; 57 failures on the RTL of release 1.6 | `talus_dpc.full` (bench), `make bench` |
+| SRAM control inputs | change only in step with the macro's clock, at a reset's assertion too | no change away from a rising edge on any of the 18 macros under random core resets; 17 macros flagged on the RTL of release 1.6 | `make sram-steps` |
+| `reg_irq` on a cadence error | asserted while `STATUS.cadence_err` or `STATUS.dwell` is set | the bench's interrupt test passes; mutants 93.3% (28 of 30) | `talus_dpc.full` (bench, mutants) |
+| Spare cells | each kind within 200 um of every placed standard cell; about 1 to 2% of a level's cells | partition 42 groups, 588 cells, 11,202 um2 (1.58% of its cells), worst 159.6 um; top 84 groups, 677 cells, 12,214 um2 (4.62% of its cells), worst 324.2 um, 237 cells over 200 um (open) | `make check-spares` |
+| Partition size | 17,500 instances planned | 38,496 cells synthesized; 43,194 placed, 588 of them spares; 43,198 placed without fill and taps, 31,030 without flow cells | `dpc_beam.full`, `make instance-counts` |
+| Top's own size | 10,000 instances planned | 4,093 cells synthesized; 11,223 placed; 11,229 placed without fill and taps, 677 of them spares (3,029 spares in the whole block of 184,017) | `talus_dpc.full`, `make instance-counts` |
 | Partition die | at most 1,891,000 um2 | 1479.84 x 1277.64 um, 1,890,703 um2 | `dpc_beam.full` (goal) |
 | Top outline | at most 12,227,000 um2 (bounding box) | 4639.36 x 2635.34 um, 12,226,291 um2, less a 1579.84 x 1137.54 um notch | `talus_dpc.full` (goal) |
-| Partition clock insertion | late mean from its pin at most 1.6 ns, slow aged | 1.537 ns late, 1.440 ns midway (release 1.5: 1.622 and 1.520 ns); 7 to 10 buffers deep | `make clock-report` |
-| Top clock insertion | late mean at the top's port registers at most 3.2 ns, slow aged, egress registers apart | 3.063 ns late, 2.886 ns midway at 108 port registers (ECO top 3.068 and 2.891 ns); the 97 egress registers 3.314 ns late, 3.124 ns midway, clocked 0.2 ns late by design | `make clock-report` |
-| Clock balance | partitions' registers within 50 ps of the top's own, flat timing, slow aged | +6.8 to +29.7 ps late on the top, +5.9 to +28.8 ps on the cadence ECO's top, `u_beam3` the latest | `make clock-report` |
-| Clock power, workload | release 1.5's 71.58 mW plus the spare flops' share (1.9%), at most 72.94 mW | 79.19 mW, 10.6% over release 1.5 against the spare flops' 1.9% (open, cause not traced) | `make clock-report` |
-| Setup, slow aged corner, 7.5 ns | at least +0.2 ns at each level and flat | partition +0.288 ns (release 1.5: +0.445 ns); top +0.316 ns before the ECOs (+0.209 ns); cadence ECO top +0.316 ns; flat +0.288 ns on the top and on the cadence ECO's top (inside `u_beam3`); the metal-only top the same | `dpc_beam.full`, `talus_dpc.full`, `talus_dpc_eco.full`, `talus_dpc_metal.full`, flat timing |
-| Hold, every corner and mode | no negative slack | partition +0.054 ns (fast), top +0.079 ns (fast); cadence ECO top +0.079 ns; flat +0.066 ns | the same runs |
-| Scan enable in shift | no negative slack | partition setup +15.88 ns (slow aged); the cadence ECO's top setup +17.15 ns from `scan_en` (slow aged, shift reports); its hold paths were not among the reports' listed paths | `dpc_beam.full`, `talus_dpc_metal.full` |
-| Clock-path slew | 0.35 ns | 0.166 ns partition, 0.168 ns on each top | `make project-checks`, `make eco-checks`, `make metal-checks` |
-| Static IR drop | 1.5% per level, 3% for the block | partition 0.048% VDD, 0.042% VSS; the cadence ECO's top 0.78% VDD, 0.61% VSS; sum 0.83% VDD, 0.66% VSS | `dpc_beam.full`, `talus_dpc_metal.full` |
-| DRC, LVS | clean | clean on the partition, the rebuilt top, the cadence ECO's top and the metal-only top | `dpc_beam.full`, `talus_dpc.full`, `talus_dpc_eco.full`, `talus_dpc_metal.full` |
-| Antennas | clean | sign-off's check 0 nets at both levels; the strict deck 0 gates in the partition and 2 gates of `u_sched_ram/rdata[50]` at 201.2 against 200 on the tops (open) | `make project-checks` |
-| Clock trunks | none below Metal4 or at default width | none listed on the partition and on each top | `make project-checks`, `make eco-checks`, `make metal-checks` |
-| Scan flush | every chain shifts | partition 4 chains of 1276 and 1277 flops; the released top 4 chains of 5643 to 5654 flops and one of 94 on `reg_clk` | `make project-checks`, `make metal-checks` |
+| Partition clock insertion | late mean from its pin at most 1.6 ns, slow aged | 1.617 ns late, 1.515 ns midway (release 1.6: 1.537 and 1.440 ns), 7 to 11 buffers deep (open) | `make clock-report` |
+| Top clock insertion | late mean at the top's port registers at most 3.2 ns, slow aged, egress registers apart | 3.164 ns late, 2.982 ns midway at 109 port registers; the 97 egress registers 3.425 ns late, 3.229 ns midway, clocked 0.2 ns late by design | `make clock-report` |
+| Clock balance | partitions' registers within 50 ps of the top's own, flat timing, slow aged | -35.8 to +18.2 ps late, `u_beam1` the farthest | `make clock-report` |
+| Clock power, workload | release 1.5's 71.58 mW plus the spare flops' share (1.9%), at most 72.94 mW | 79.31 mW, 10.8% over release 1.5 against the spare flops' 1.9% (open, cause not traced) | `make clock-report` |
+| Setup, slow aged corner, 7.5 ns | at least +0.2 ns at each level and flat | partition +0.544 ns; top +0.251 ns (`u_beam3/scan_out[2]` to `scan_out[2]`); flat +0.331 ns | `dpc_beam.full`, `talus_dpc.full`, `make check-flat-timing` |
+| Hold, every corner and mode | no negative slack | partition +0.073 ns, top +0.054 ns, flat +0.054 ns (fast) | the same runs |
+| Scan enable in shift | no negative slack | partition setup +15.86 ns (slow aged); the top's worst shift setup is +2.974 ns, on `rst_n`, so every `scan_en` path has at least that | `dpc_beam.full`, `talus_dpc.full` |
+| Clock-path slew | 0.35 ns | partition 0.174 ns, top 0.227 ns | `make project-checks` |
+| Static IR drop | 1.5% per level, 3% for the block | partition 0.047% VDD, 0.064% VSS; top 0.67% VDD (8.0 mV), 0.61% VSS; sum 0.71% VDD, 0.67% VSS | `dpc_beam.full`, `talus_dpc.full` |
+| DRC, LVS | clean | clean at both levels | `dpc_beam.full`, `talus_dpc.full` |
+| Antennas | clean | sign-off's check passes at both levels; the strict deck 0 gates at both levels | `dpc_beam.full`, `talus_dpc.full`, `make project-checks` |
+| Clock trunks | none below Metal4 or at default width | none listed at either level | `make project-checks` |
+| Scan flush | every chain shifts | partition 4 chains of 1276 and 1277 flops; top 4 chains of 5646 and 5651 flops and one of 95 on `reg_clk` | `make project-checks` |
 | Datapath error at 12 bits | none | 5.7 LSB rms, 51 LSB worst | `make accuracy` (model at 7a4ab9b) |
 
 ## Closed and open
 
-Closed in release 1.6:
+Closed in release 1.7:
 
-- Spare groups in both levels, placed by a rule applied to the placed
-  database, their ties `dont_touch`, their flops in the trees and the scan
-  chains ([Spare cells, both levels](runs/spares.rst); design review S1 to
-  S4).
-- Both levels rebuilt with them, and the cadence ECO applied again to the
-  rebuilt top ([Rebuilt levels with spare cells](runs/rebuild_1_6.rst)).
-- `reg_irq` on a cadence error, as a metal-only change with its own
-  configuration, frozen layers and mask comparison ([Metal-only ECO,
-  talus_dpc](runs/eco_metal.rst); *Talus-DPC interface*, interrupt).
-- The review of release 1.5 (design review L1 to L9): clock figures read
-  late and midway with the egress registers apart, goals and clock report
-  verdicts that fail, the ECO compared at every endpoint, the base's
-  `resize` stage on sign-off's port-budget register, the partition's
-  minimum input delay measured again (`make input-arrivals`), and the ECO
-  scripts as plain commands.
+- A core reset clears the register port's held acknowledgement, so
+  `reg_ack` falls as `rst_n` falls, and an access whose `reg_req` is still
+  high when the reset ends is performed again and acknowledged then
+  (bench test `held_access`).
+- The core reset asserts and releases in step with `clk`, and the SRAM
+  wrappers clear their controls synchronously, so no control input of the
+  18 macros changes between clock edges (`make sram-steps`, with a bad
+  case that restores the asynchronous clears).
+- The frame 0 count and the interrupt on a cadence error are in the RTL,
+  and both levels are laid out from it.
+- Flat timing accepts a spare's output without parasitics only where its
+  net reaches no other pin, counting each net of a bus connection, with a
+  bad case for a spare wired to a scalar pin and one for a spare wired to
+  one bit of a bus pin.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- At the top, 238 cells lie farther than 200 um from a spare flop (worst
-  323.2 um), in the channels' narrow rows, where a flop does not fit.
-- The cadence ECO costs 1,034 endpoints more than 0.02 ns of setup and 38
-  of hold (worst 0.222 ns), and the metal-only change 257 and 3 (worst
-  0.390 ns, on endpoints with over 6 ns of slack behind the two status
-  nets that it joined). The new flop's own paths meet +0.2 ns of setup
-  (+5.975 ns) and hold (+0.211 ns).
-- The flat block's clock power is 79.19 mW against its 72.94 mW ceiling.
-- The strict antenna deck reads two gates at 201.2 against 200 on the tops.
-- The sign-off command's `[frozen]` check fails an exception that matches
-  no change, and the spares that the metal-only change wires change no
-  frozen item, so `talus_dpc_metal` lists none of them under `except`.
-- Carried from release 1.5: top mutant 17 survives, no ATPG or fault
-  coverage figure, no dynamic IR or electromigration analysis, the
-  partition over its size estimate, and 5.7 LSB rms at 12 bits.
+- At the top, 237 cells lie farther than 200 um from a spare flop (worst
+  324.2 um), in the channels' narrow rows, where a flop does not fit.
+- Two clock targets: the partition's late mean insertion is 1.617 ns
+  against 1.6 ns, and the flat block's clock power is 79.31 mW against its
+  72.94 mW ceiling.
+- Mutants that survive sign-off's bench: at the top 1 and 17 (carried) and
+  95, `u_beam3.reset_q` stuck at 1; in the partition 25, 95 and 102
+  (carried) and 17, `reset_q` stuck at 1. A shadow comparison over the
+  bench's twelve runs showed no output difference for the two new ones;
+  that is not a proof (*Core reset in step with clk, release 1.7*).
+- Carried: no ATPG or fault coverage figure, no dynamic IR or
+  electromigration analysis, the partition over its size estimate, and
+  5.7 LSB rms at 12 bits.
 
-Not run: `make signoff` from a fresh clone of release 1.6, which takes
-about three hours, did not fit in the time that remained after the levels
-were rebuilt. The figures above come from the build of this working copy,
-each named by its run.
+Not run at this commit: the ECO flows of release 1.6 (`talus_dpc_eco`,
+`talus_dpc_metal`), which build at e1070c9. The flat check of this commit,
+with its list, was run on release 1.6's released top rebuilt at e1070c9
+(`make metal-gds`): it passes, and fails as meant with the parasitics of a
+wired spare's net left out, where the check of e1070c9 passes (*Core reset
+in step with clk, release 1.7*).
+
+Release run: a fresh clone of 8a585ed with an empty build folder and an
+empty HOME ran `make signoff`, `make handoff` and `make handoff-checks` at
+eight threads (185 minutes). Both sign-off runs passed with the records'
+figures; `make signoff` failed only on the two items in `signoff/pending`
+(the top's spares and the clock report), with the same figures, and every
+other project check passed and every bad case failed as expected. The hand-off
+views and their checks passed. In the same clone both levels pass the
+release bars (`dpc_beam.release`, `talus_dpc.release`: SIGNOFF PASS, 29 and
+30 checks, their figures those of the records). The lock was compared in the
+working tree (`signoff lock`: LOCK PASS, 0 of 98 changed); the clone had
+no locked limits beside it, so its own `signoff lock` compared nothing.
 
 ## Building and testing
 
@@ -120,10 +137,11 @@ holds every result and is rebuilt by `make` from the committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, function sign-off (lock, design, bench, coverage, mutants) of both levels, the partition flow through global placement with its checks, and the early sign-off of both levels |
+| `make ci` | The test command: model checks, function sign-off (lock, design, bench, coverage, mutants) of both levels, the four-state reset simulation, the SRAM control step check and its bad case, the partition flow through global placement with its checks, and the early sign-off of both levels |
 | `make bench` | The top-level testbench runs of `tb/runs.txt` on the RTL with Verilator |
 | `make unit-tests` | The FFT and partition unit benches |
 | `make four-state` | The four-state reset simulation with X-filled SRAM models |
+| `make sram-steps` | The bench's reset run with a checker bound into each SRAM macro that fails on any control input change away from a rising edge of its clock, with a bad case |
 | `make accuracy` | The datapath's error against a double-precision reference, with a clipping case that must fail |
 | `make mutant-proofs` | The tests and proofs for the surviving mutants |
 | `make synth` | Netlists of both levels |
