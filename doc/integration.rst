@@ -695,9 +695,10 @@ Known limits
   about 4,300 cells and the two 32-entry holding buffers add 1,536
   flip-flops. Its die is 25% taller than the first plan. The top's own logic
   is well under its estimate (F53).
-- The 12-bit datapath has an rms error of about 5.7 LSB and a worst error of
-  about 51 LSB at a delay near the overlap (F54, *Talus-DPC specification*,
-  datapath accuracy).
+- The 12-bit datapath has an rms error of about 5.7 LSB up to a delay of
+  20.75 samples, and a worst error of 85 LSB at the largest delay that the
+  ramp serves, 32 samples, where the rms error is 9.0 LSB (F54,
+  *Talus-DPC specification*, datapath accuracy).
 - Sign-off simulates the netlists with zero delay, from three random starts
   and from all ones. No timing-annotated gate simulation was run.
 
@@ -880,5 +881,5 @@ own figures are kept as such.
      - ``talus_dpc.full``, eaa16f3; ``make instance-counts``, 1a72421 on the layouts of 250ef4f
    * - F54
      - datapath error at 12 bits, rms and worst
-     - 5.74 LSB and 50.9 LSB (white), 5.68 and 50.5 LSB (QPSK)
-     - ``make accuracy``, model at 7a4ab9b
+     - over the six settings of ``make accuracy``, 5.74 LSB and 50.9 LSB (white), 5.68 and 50.5 LSB (QPSK); with two settings at 32 samples added, 6.70 and 83.0 LSB (white), 6.65 and 85.0 LSB (QPSK), and 9.0 LSB rms at 32 samples
+     - ``model/accuracy.py`` with the eight settings of the specification's table, 4bdf6ca

@@ -161,10 +161,13 @@ coefficients as loaded (their Q2.14 values taken as exact), the block's
 quarter turn, the bin shift and the unscaled inverse DFT. The reference has
 the design's scaling and unity gain, so the difference is the rounding of
 the butterflies and multipliers and the quantization of the twiddles.
-``model/accuracy.py`` runs the reference model at the built width
-(``W = 12``, read from ``dpc_pkg``) on four beams for each of six delay and
-Doppler settings, 200 blocks a beam, and takes the error of I and of Q in
-LSB of the 12-bit output. Two inputs are used, both at 578 LSB rms per
+The ramp serves delays from 0 to 32 samples, the overlap. A larger delay
+wraps within the block: the first kept positions then take samples from the
+block's end. ``model/accuracy.py`` runs the reference model at the built
+width (``W = 12``, read from ``dpc_pkg``) on four beams for each delay and
+Doppler setting, 200 blocks a beam, and takes the error of I and of Q in
+LSB of the 12-bit output. ``make accuracy`` runs six settings; the table
+adds two at the largest delay, 32 samples. Two inputs are used, both at 578 LSB rms per
 component, 11 dB below the 2048 LSB full scale:
 
 - White: I and Q independent and uniform over the integers -1001 to 1000,
@@ -175,8 +178,10 @@ component, 11 dB below the 2048 LSB full scale:
   50 Msps), and its peak magnitude is 1437 LSB.
 
 The seeds are fixed, and the run fails if any block clips, because a clip
-is not quantization. The figures below come from ``make accuracy`` with the
-model at 7a4ab9b, which takes 17 s on one thread.
+is not quantization. The figures below come from one run of
+``model/accuracy.py`` with the eight settings of the table, each given by
+``--setting`` in the table's order, at 4bdf6ca, which takes 54 s on one
+thread. Its first six rows are those of ``make accuracy``.
 
 .. list-table:: Error at ``W = 12``, LSB of the 12-bit output
    :header-rows: 1
@@ -223,29 +228,46 @@ model at 7a4ab9b, which takes 17 s on one thread.
      - 6.79
      - 50.5
      - 6.72
+   * - 32
+     - 0
+     - 81.0
+     - 8.97
+     - 82.0
+     - 8.97
+   * - 32
+     - 2
+     - 83.0
+     - 8.99
+     - 85.0
+     - 8.97
    * - all
      - all
-     - 50.9
-     - 5.74
-     - 50.5
-     - 5.68
+     - 83.0
+     - 6.70
+     - 85.0
+     - 6.65
 
-The rms error of about 5.7 LSB is 40 dB below the signal at this level and
-does not depend on the input's spectrum. Without delay or shift it is
-lower, because a product with 1.0 in the ramp multiplier is exact. A delay
-close to the overlap doubles the worst error, because the rounding bias of
-the forward pass collects at time 0 of each block and the ramp moves it
-into the first kept positions. The mean error is +0.27 LSB without delay
-and below 0.07 LSB at the other settings. Over these 800 blocks the worst
-error without delay or shift is 26 LSB, above the 24 LSB that the model's
-unity test finds over 48 blocks.
+Up to a delay of 20.75 samples the rms error is about 5.7 LSB, 40 dB below
+the signal at this level, and the worst error 23 to 29 LSB, on either
+input. Without delay or shift the rms error is lower, because a product
+with 1.0 in the ramp multiplier is exact. Delays close to the overlap raise
+the error, because the rounding bias of the forward pass collects at time 0
+of each block and the ramp moves it into the first kept positions: at 30.9
+samples the worst error is 51 LSB, and at 32 samples, the largest delay, it
+is 85 LSB, with 9.0 LSB rms (36 dB below the signal). The mean error is
++0.27 LSB without delay, +2.4 LSB at 32 samples without shift, and below
+0.07 LSB at the other settings. Over these 800 blocks the worst error
+without delay or shift is 26 LSB, above the 24 LSB that the model's unity
+test finds over 48 blocks.
 
 Full-band white input at this level can exceed full scale after a
 half-sample delay. With ``--setting 20.5 127`` the white input clips in 9
 of 800 blocks and QPSK in none, so the six settings avoid half-sample
-delays. The same command at other widths, with ``--exclude-clipped``
-because one white block clips at 3.37 samples, gives 12.3 LSB worst and
-1.44 LSB rms at ``W = 14`` and 3.4 LSB and 0.44 LSB at ``W = 16``.
+delays. The same eight settings at other widths, with
+``--exclude-clipped`` because one white block clips at 3.37 samples, give
+a worst error of 21 LSB and 1.66 LSB rms at ``W = 14``, and 5 LSB and
+0.47 LSB rms at ``W = 16``, in each case at 32 samples; up to 30.9 samples
+the worst is 12.3 and 3.4 LSB.
 
 Saturation events
 ~~~~~~~~~~~~~~~~~

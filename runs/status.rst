@@ -197,6 +197,7 @@ Accuracy
 
 The 12-bit datapath's error against a double-precision reference of the
 same processing is about 5.7 LSB rms on white and on QPSK input at 11 dB
-below full scale, with a worst error of 51 LSB at a delay near the overlap
-(``make accuracy``, model at 7a4ab9b). The settings, inputs and table are
+below full scale up to a delay of 20.75 samples, and 9.0 LSB rms with a
+worst error of 85 LSB at the largest delay, 32 samples
+(``model/accuracy.py`` with eight settings, 4bdf6ca). The settings, inputs and table are
 in *Talus-DPC specification*, datapath accuracy.

@@ -70,7 +70,7 @@ figure and cause (see *Closed and open*). The runs are listed in
 | Antennas | clean | sign-off's check passes at both levels; the strict deck 0 gates at both levels | `dpc_beam.full`, `talus_dpc.full`, `make project-checks` |
 | Clock trunks | none below Metal4 or at default width | none listed at either level | `make project-checks` |
 | Scan flush | every chain shifts | partition 4 chains of 1276 and 1277 flops; top 4 chains of 5646 and 5651 flops and one of 95 on `reg_clk` | `make project-checks` |
-| Datapath error at 12 bits | none | 5.7 LSB rms, 51 LSB worst | `make accuracy` (model at 7a4ab9b) |
+| Datapath error at 12 bits | none | 5.7 LSB rms and 51 LSB worst at the six settings of `make accuracy`; 9.0 LSB rms and 85 LSB worst at the largest delay, 32 samples | `model/accuracy.py`, eight settings, 4bdf6ca |
 
 ## Closed and open
 
