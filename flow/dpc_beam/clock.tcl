@@ -28,13 +28,70 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
   -distance_between_buffers 350 -apply_ndr none -dont_use_dummy_load
 report_clock_fanout clk 8
 
+# LATENCY BALANCE
+# The builder brings each group of sinks to the latest group's mean arrival
+# with delay buffers (delaybuf_*). The latest groups are the SRAM wrappers'
+# read-data registers: 32 flops behind one clock gate, spread along the
+# macro's 630 um pin edge and two buffers below the gate. For them every
+# ungated register took two buffers in front of the register tree and each
+# SRAM six or seven, 0.26 ns of the partition's mean insertion (16%) on the
+# layout of 219c728. The buffers are removed. The gates keep their early
+# taps, which the builder chooses from the gated trees' own latency, so on
+# the placement estimate the gated registers come 0.19 ns after the ungated
+# ones and the SRAMs 0.3 to 0.45 ns before them, which the SRAMs' read
+# paths gain and their write paths lose. Timing repair below works on the
+# skew that remains.
+set block [ord::get_db_block]
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match *delaybuf_* [$inst getName]]} {
+    lappend delay_buffers [$inst getName]
+  }
+}
+# remove_buffers with no names would strip every buffer, the tree's too.
+if {[llength $delay_buffers] > 0} {
+  remove_buffers {*}$delay_buffers
+}
+puts "clock: [llength $delay_buffers] delay buffers of the builder removed"
+
+# A root of the builder that only drives one buffer beside it (the register
+# tree's top buffer in front of its H-tree root) is a stage without a load.
+set clk_net [[$block findBTerm clk] getNet]
+set single_roots {}
+foreach iterm [$clk_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set output [clock_through $inst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set load_master [[[[lindex $loads 0] getInst] getMaster] getName]
+  if {[string match sg13g2_buf_* $load_master]} {
+    lappend single_roots [$inst getName]
+  }
+}
+if {[llength $single_roots] > 0} {
+  remove_buffers {*}$single_roots
+}
+puts "clock: single-load roots removed: $single_roots"
+
 # PIN RUN
 # The register and macro trees' roots sit near the middle of the block, some
-# 700 um from the clk pin on the east edge. A buf_16 at the pin drives that
+# 1100 um from the clk pin on the east edge (Manhattan). A buf_16 at the pin drives that
 # run on the double-width trunk, with a repeater every 1000 um at most, as
 # on the top's trunk; the builder's own wire repair sized its repeaters for
 # the 0.8 ns data limit and put six stages there.
-set block [ord::get_db_block]
 set clk_net [[$block findBTerm clk] getNet]
 set roots {}
 foreach iterm [$clk_net getITerms] {
