@@ -12,14 +12,15 @@ in *Talus-DPC specification*.
 Measured figures are not repeated in the text. They are collected in the
 figures table at the end, each with the run and commit that produced it, so
 that they can be refreshed when the layouts are rebuilt. The figures are
-release 1.7's, in which the partition and the top are both rebuilt from the
-same RTL and no ECO is applied. The partition's come from its sign-off run
-(``dpc_beam.full``), the top's from the top's sign-off run
-(``talus_dpc.full``), and the flat figures from flat timing (``make
-check-flat-timing``). Release 1.6's value follows each figure in
-parentheses for comparison. The figures of release 1.6's cadence-count ECO
-and metal-only change are that release's own and are kept as such. A
-figure that no run of release 1.7 gives says so and keeps release 1.6's
+release 1.8's, in which the partition and the top are both rebuilt from
+release 1.7's RTL with the partition's clock tree built anew. The
+partition's come from its sign-off run (``dpc_beam.full``), the top's from
+the top's sign-off run (``talus_dpc.full``), and the flat figures from flat
+timing (``make check-flat-timing``). Release 1.7's value follows each
+figure in parentheses for comparison. The figures of release 1.6's
+cadence-count ECO and metal-only change are that release's own and are kept
+as such. A figure that no run of release 1.8 gives says so and keeps
+release 1.7's
 value. The floorplan of both levels is that of release 1.4.
 
 Outline
@@ -705,19 +706,17 @@ Known limits
 Figures
 -------
 
-Every figure comes from a run of release 1.7, in which both levels are
-rebuilt from the same RTL. The layouts are built at 219c728 to 250ef4f and
-signed off at eaa16f3. A fresh clone of 8a585ed rebuilt both levels with
-``make signoff`` and gave every figure of the two sign-off runs again,
-digit for digit (*Runs*, release-1.7). ``dpc_beam.full`` is the full sign-off run of the
-partition and ``talus_dpc.full`` that of the top (``report.json`` of each).
-The ``make`` rows are the project's checks on the same databases, and
-``make check-flat-timing`` times the top and its four partitions together.
-Release 1.6's figure of its released top (``talus_dpc_metal``) follows in
-parentheses. A figure that no run of release 1.7 gives reads "not measured
-on release 1.7" and keeps release 1.6's value. The cadence-count ECO and the
-metal-only change exist only in release 1.6 (ECO tops, e1070c9), and their
-own figures are kept as such.
+Every figure comes from a run of release 1.8. Both levels were built at
+3c5f157 in a fresh clone by ``make signoff`` at eight threads, and the
+sign-off runs and project checks were run on those databases.
+``dpc_beam.full`` is the full sign-off run of the partition and
+``talus_dpc.full`` that of the top (``report.json`` of each). The ``make``
+rows are the project's checks on the same databases, and ``make
+check-flat-timing`` times the top and its four partitions together.
+Release 1.7's figure follows in parentheses. A figure that no run of
+release 1.8 gives says so and keeps release 1.7's value, with its run. The
+cadence-count ECO and the metal-only change exist only in release 1.6 (ECO
+tops, e1070c9), and their own figures are kept as such.
 
 .. list-table:: Measured figures
    :header-rows: 1
@@ -729,112 +728,112 @@ own figures are kept as such.
      - Run, commit
    * - F1
      - partition setup WNS, functional, slow aged
-     - +0.544 ns (``u_coef_ram/b_rdata[19]`` to ``u_ramp.u_cmul.im_sum_q[14]``) (release 1.6: +0.288 ns)
-     - ``dpc_beam.full``, eaa16f3
+     - +0.408 ns (``u_coef_ram/b_rdata[21]`` to ``u_ramp.u_cmul.im_sum_q[14]``) (release 1.7: +0.544 ns)
+     - ``dpc_beam.full``, 3c5f157
    * - F2
      - top setup WNS, functional, slow aged
-     - +0.251 ns (``u_beam3/scan_out[2]`` to ``scan_out[2]``, worst register path +0.336 ns from ``u_framer.position[3]`` to ``g_link[3].u_cfg_tx.payload[7]``) (release 1.6: +0.316 ns)
-     - ``talus_dpc.full``, eaa16f3
+     - +0.264 ns (``u_beam3/scan_out[2]`` to ``scan_out[2]``, worst register path +0.377 ns from ``u_framer.position[3]`` to ``g_link[3].u_cfg_tx.payload[30]``) (release 1.7: +0.251 ns)
+     - ``talus_dpc.full``, 3c5f157
    * - F3
      - partition hold WNS, fast
-     - +0.073 ns in shift and functional (``u_reorder.res_data[16]`` to ``u_reorder.buffer[29][19]``) (release 1.6: +0.054 ns)
-     - ``dpc_beam.full``, eaa16f3
+     - +0.091 ns functional (``u_framer.buffer[0][20]`` to ``u_framer.buffer[8][23]``) and +0.077 ns in shift (``ctl_frame`` to ``u_block_control.frame_start``) (release 1.7: +0.073 ns)
+     - ``dpc_beam.full``, 3c5f157
    * - F4
      - top hold WNS, fast, typical, slow aged
-     - +0.054, +0.116, +0.205 ns in both modes (release 1.6: +0.079, +0.135, +0.243 ns)
-     - ``talus_dpc.full``, eaa16f3
+     - +0.079, +0.123, +0.221 ns in both modes (release 1.7: +0.054, +0.116, +0.205 ns)
+     - ``talus_dpc.full``, 3c5f157
    * - F5
      - top setup WNS, shift, slow aged and fast
-     - +2.974 ns slow aged (the bound of ``rst_n`` to ``u_core_reset.release_stage``) and +5.590 ns fast (release 1.6: +3.141 and +5.639 ns)
-     - ``talus_dpc.full``, eaa16f3
+     - +3.151 ns slow aged (the bound of ``rst_n`` to ``u_core_reset.release_stage``) and +5.667 ns fast (release 1.7: +2.974 and +5.590 ns)
+     - ``talus_dpc.full``, 3c5f157
    * - F6
      - top bound of ``rst_n`` to the data pin of its synchronizer's first stage on ``clk``, slow aged
-     - +2.974 ns to ``u_core_reset.release_stage`` (release 1.6: +3.141 ns)
-     - ``talus_dpc.full``, eaa16f3
+     - +3.151 ns to ``u_core_reset.release_stage`` (release 1.7: +2.974 ns)
+     - ``talus_dpc.full``, 3c5f157
    * - F7
      - top removal, fast (from the ``reg_rst_n`` synchronizer)
-     - +0.236 ns (``u_port_reset.release_q`` to ``u_reg_port.read_data[30]``) (release 1.6: +0.176 ns)
-     - ``talus_dpc.full``, eaa16f3
+     - +0.271 ns (``u_port_reset.release_q`` to ``u_reg_port.read_data[1]``) (release 1.7: +0.236 ns)
+     - ``talus_dpc.full``, 3c5f157
    * - F8
      - worst transition, slow aged, partition and top
-     - partition 0.696 ns (``_66224_/GATE``, limit 0.8 ns); top 0.661 ns at ``partition_diode_127/A`` (release 1.6: partition 0.762 ns, top 0.729 ns)
-     - ``dpc_beam.full`` and ``talus_dpc.full``, eaa16f3
+     - partition 0.754 ns (``_66266_/GATE``, limit 0.8 ns); top 0.412 ns at ``u_twiddle_ram/g_narrow.u_macro/A_DIN[2]`` against its limit of 0.595 ns, the nearest to its limit (release 1.7: partition 0.696 ns, top 0.661 ns)
+     - ``dpc_beam.full`` and ``talus_dpc.full``, 3c5f157
    * - F9
      - flat timing, slow aged setup and fast hold
-     - +0.331 ns (``u_beam3/u_reorder.res_data[2]`` to ``scan_out[2]``) and +0.054 ns (``u_ingress.lane_data[49]`` to ``u_branch2/data_q1[1]``, in the top) (release 1.6: +0.288 and +0.066 ns)
-     - ``make check-flat-timing``, 1a72421 on the layouts of 250ef4f
+     - +0.350 ns and +0.079 ns, both in the functional mode (release 1.7: +0.331 and +0.054 ns)
+     - ``make check-flat-timing``, 3c5f157
    * - F10
      - modelled transition at ``clk`` and ``reg_clk``, slow aged, typical, fast
      - ``clk`` 0.0839, 0.0533, 0.0365 ns and ``reg_clk`` 0.0801, 0.0512, 0.0353 ns (release 1.6: ``clk`` 0.084, 0.054, 0.037 ns and ``reg_clk`` 0.080, 0.051, 0.035 ns)
      - timing reports of ``talus_dpc.full``, eaa16f3
    * - F11
      - ``clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 3.039, 1.880, 1.331 ns (sign-off's mean, midway) (release 1.6: 2.943, 1.822, 1.290 ns)
-     - ``talus_dpc.full``, eaa16f3
+     - 2.836, 1.755, 1.242 ns (sign-off's mean, midway) (release 1.7: 3.039, 1.880, 1.331 ns)
+     - ``talus_dpc.full``, 3c5f157
    * - F12
      - ``clk`` port skew of the top, slow aged, typical, fast (limit 0.5)
-     - 0.202, 0.124, 0.085 ns (release 1.6: 0.208, 0.131, 0.093 ns)
-     - ``talus_dpc.full``, eaa16f3
+     - 0.226, 0.143, 0.101 ns (release 1.7: 0.202, 0.124, 0.085 ns)
+     - ``talus_dpc.full``, 3c5f157
    * - F13
      - ``reg_clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 1.427, 0.881, 0.614 ns (release 1.6: 1.438, 0.893, 0.626 ns)
-     - ``talus_dpc.full``, eaa16f3
+     - 1.409, 0.869, 0.606 ns (release 1.7: 1.427, 0.881, 0.614 ns)
+     - ``talus_dpc.full``, 3c5f157
    * - F14
      - ``reg_clk`` port skew, slow aged, typical, fast (limit 1.2)
-     - 0.312, 0.193, 0.131 ns (release 1.6: 0.339, 0.210, 0.143 ns)
-     - ``talus_dpc.full``, eaa16f3
+     - 0.309, 0.192, 0.131 ns (release 1.7: 0.312, 0.193, 0.131 ns)
+     - ``talus_dpc.full``, 3c5f157
    * - F15
      - partition ``clk`` mean arrival from its pin, slow aged, typical, fast
-     - 1.515, 0.937, 0.657 ns, midway; 1.617 ns late at the slow aged corner, over the clock report's 1.6 ns target (release 1.6: 1.440, 0.892, 0.625 ns midway and 1.537 ns late)
-     - ``dpc_beam.full``, eaa16f3; ``make clock-report``, 1a72421 on the layouts of 250ef4f
+     - 1.366, 0.842, 0.588 ns, midway; 1.460 ns late at the slow aged corner, within the clock report's 1.6 ns target (release 1.7: 1.515, 0.937, 0.657 ns midway and 1.617 ns late)
+     - ``dpc_beam.full``, 3c5f157; ``make clock-report``, 3c5f157
    * - F16
      - partition port skew, slow aged, typical, fast (limit 0.5)
-     - 0.080, 0.046, 0.040 ns (functional; 0.180 ns in shift against 1.2) (release 1.6: 0.044, 0.032, 0.029 and 0.159 ns)
-     - ``dpc_beam.full``, eaa16f3
+     - 0.157, 0.088, 0.065 ns (functional; 0.214 ns in shift against 1.2) (release 1.7: 0.080, 0.046, 0.040 and 0.180 ns)
+     - ``dpc_beam.full``, 3c5f157
    * - F17
      - clock slew at the registers, typical, partition and top (limit 150 ps)
-     - partition 44 ps; top 78 ps at ``spare_g64_flop_0/CLK`` (release 1.6: 42 ps and 122 ps)
-     - ``dpc_beam.full`` and ``talus_dpc.full``, eaa16f3
+     - partition 44 ps; top 70 ps at ``spare_g27_flop_0/CLK`` (release 1.7: 44 ps and 78 ps)
+     - ``dpc_beam.full`` and ``talus_dpc.full``, 3c5f157
    * - F18
      - clock-path slew, slow aged, partition and top (limit 0.35 ns)
-     - partition 0.174 ns (``clkbuf_0__32825_/A``); top 0.227 ns (``u_sched_ram/g_wide.u_macro/A_CLK``) (release 1.6: 0.166 and 0.168 ns)
-     - ``make project-checks``, eaa16f3 on the layouts of 250ef4f
+     - partition 0.171 ns (``clkbuf_0__32825_/A``); top 0.163 ns (``clkbuf_4_5__f_u_sched_ram/_05_/A``) (release 1.7: 0.174 and 0.227 ns)
+     - ``make project-checks``, 3c5f157
    * - F19
      - top output setup slack at the scan exits from ``u_beam3``, functional, slow aged: the worst
-     - +0.251 ns at ``scan_out[2]`` (release 1.6: +0.316 ns at ``scan_out[2]``)
-     - ``talus_dpc.full``, eaa16f3
+     - +0.264 ns at ``scan_out[2]`` (release 1.7: +0.251 ns at ``scan_out[2]``)
+     - ``talus_dpc.full``, 3c5f157
    * - F20
      - top static IR drop, VDD and VSS
-     - 0.67% (8.02 mV, at ``u_beam1``) and 0.61% (7.26 mV) (release 1.6: 0.78% (9.41 mV) and 0.61% (7.37 mV))
-     - ``talus_dpc.full``, eaa16f3
+     - 0.66% (7.88 mV, at ``u_beam1``) and 0.61% (7.27 mV) (release 1.7: 0.67% (8.02 mV) and 0.61% (7.26 mV))
+     - ``talus_dpc.full``, 3c5f157
    * - F21
      - partition static IR drop, VDD and VSS, fed at ``u_beam3``'s crossings
-     - 0.0465% (0.558 mV) and 0.064% (0.768 mV) (release 1.6: 0.0475% and 0.042%)
-     - ``dpc_beam.full``, eaa16f3
+     - 0.040% (0.483 mV) and 0.061% (0.734 mV) (release 1.7: 0.0465% and 0.064%)
+     - ``dpc_beam.full``, 3c5f157
    * - F22
      - block IR drop, sum of F20 and F21 (budget 3%)
-     - 0.71% VDD (0.668% and 0.047%) and 0.67% VSS (0.605% and 0.064%), each the sum of the two runs' figures (release 1.6: 0.83% VDD and 0.66% VSS)
+     - 0.70% VDD (0.656% and 0.040%) and 0.67% VSS (0.606% and 0.061%), each the sum of the two runs' figures (release 1.7: 0.71% VDD and 0.67% VSS)
      - from F20 and F21
    * - F23
      - power on the workload, typical, top with four partitions and one partition
-     - 280.2 mW on the top (about 234 mA at 1.2 V) and 62.0 mW on the partition (release 1.6: 280.1 mW and 61.9 mW)
-     - ``talus_dpc.full`` and ``dpc_beam.full``, eaa16f3
+     - 275.2 mW on the top (about 229 mA at 1.2 V) and 60.9 mW on the partition (release 1.7: 280.2 mW and 62.0 mW)
+     - ``dpc_beam.full`` and ``talus_dpc.full``, 3c5f157
    * - F24
      - clock power on the workload, typical: one partition, the top's own cells, the flat block with four partitions
-     - partition 16.69 mW; the top's own cells 12.55 mW; the flat block 79.31 mW, over its target of 72.94 mW, so the clock report fails on this target and on the partition's insertion (F15), 2 of its 4 targets (release 1.6: 16.66 mW, 12.53 mW, and 79.19 mW with the ECO's top)
-     - ``dpc_beam.full`` and ``talus_dpc.full``, eaa16f3; ``make clock-report``, 1a72421 on the layouts of 250ef4f
+     - partition 15.74 mW; the top's own cells 12.01 mW; the flat block 74.98 mW, over its target of 72.94 mW, so the clock report fails on this target alone, 1 of its 4 (release 1.7: 16.69 mW, 12.55 mW and 79.31 mW, and the partition's insertion missed too)
+     - ``dpc_beam.full`` and ``talus_dpc.full``, 3c5f157; ``make clock-report``, 3c5f157
    * - F25
      - partitions' registers against the top's own, mean arrival, slow aged
-     - -42 to +8 ps at the finish stage of the top, midway, ``u_beam1`` the earliest and ``u_beam2`` the latest; -35.6 to +17.9 ps in flat timing by the latest arrival (each partition's mean less the top's), the same order; -35.8 to +18.2 ps late by the clock report, within its 50 ps target (release 1.6: -2 to +21 ps at the finish stage and +5.5 to +28.4 ps in flat timing)
-     - ``finish.log`` of the top, 250ef4f; ``make check-flat-timing`` and ``make clock-report``, 1a72421 on the layouts of 250ef4f
+     - +0.8 to +12.9 ps midway and +5.1 to +18.5 ps late by the clock report, ``u_beam2`` the farthest; by the latest arrival in flat timing +5 to +18 ps (each partition's mean less the top's 3.010 ns), ``u_beam1`` the nearest and ``u_beam2`` the farthest; -3 to +9 ps at the finish stage of the top, midway (release 1.7: -35.8 to +18.2 ps late by the clock report)
+     - ``make clock-report`` and ``make check-flat-timing``, 3c5f157; ``finish.log`` of the top, 3c5f157
    * - F30
      - partition scan chains
-     - 4 chains of 1276 and 1277 flops, all flushed (release 1.6: the same)
-     - ``make project-checks``, eaa16f3 on the layouts of 250ef4f
+     - 4 chains of 1276 and 1277 flops, all flushed (release 1.7: the same)
+     - ``make project-checks``, 3c5f157
    * - F31
      - top scan chains
-     - 4 chains of 5646, 5651, 5646 and 5651 flops and 1 chain of 95 flops on ``reg_clk``, all flushed (release 1.6: 5643, 5648, 5654 and 5648 flops and 1 chain of 94)
-     - ``make project-checks``, eaa16f3 on the layouts of 250ef4f
+     - 4 chains of 5646, 5651, 5646 and 5651 flops and 1 chain of 97 flops on ``reg_clk``, all flushed (release 1.7: the same, with 95 on ``reg_clk``)
+     - ``make project-checks``, 3c5f157
    * - F32
      - DRC and LVS, both levels
      - clean at both levels (release 1.6: clean at both levels)
@@ -849,8 +848,8 @@ own figures are kept as such.
      - ``make metal-checks``, release 1.6 only (ECO tops, e1070c9)
    * - F35
      - spare groups and spare cells, area and share, both levels, worst distance
-     - partition 42 groups, 588 spare cells of 11,202 um2, 1.58% of its standard-cell area without fill, worst distance 159.6 um (rule 200 um, met); top 84 groups, 677 spare cells of 12,214.5 um2, 4.62% of its standard-cell area without fill, none used, and the top fails its 200 um rule on 237 cells, worst 324.2 um (``partition_diode_113`` to ``spare_g20_flop_0``) (release 1.6: partition the same with worst distance 159.7 um; top 84 groups, 676 spare cells of 12,149 um2, 4.55% of its standard-cell area without fill, 3 of them used by the metal-only change, 238 cells farther than 200 um, worst 323.2 um)
-     - ``make check-spares``, eaa16f3 on the layouts of 250ef4f
+     - partition 42 groups, 588 spare cells of 11,202 um2, 1.60% of its standard-cell area without fill, worst distance 159.6 um (rule 200 um, met); top 84 groups, 679 spare cells of 12,345.2 um2, 4.70% of its standard-cell area without fill, none used, and the worst distance 323.8 um with 239 cells over 200 um (rule missed; release 1.7: 677 cells, 324.2 um and 237 cells)
+     - ``make check-spares``, 3c5f157
    * - F40
      - channel width between partitions (limit 40 um)
      - 39.84 um (the mouth of ``u_beam0``, x 1500.00 to 1539.84) (release 1.6: the same)
@@ -861,24 +860,24 @@ own figures are kept as such.
      - ``make check-floorplan-final``, eaa16f3 on the layouts of 250ef4f
    * - F42
      - utilization, partition routed and top with partitions and SRAMs
-     - partition 59.6%, top 65.7% (release 1.6: 59.6% and 65.8%)
-     - ``dpc_beam.full`` and ``talus_dpc.full``, eaa16f3
+     - partition 59.2%, top 65.7% (release 1.7: 59.6% and 65.7%)
+     - ``dpc_beam.full`` and ``talus_dpc.full``, 3c5f157
    * - F50
      - partition mutants caught, all and control
-     - 93.3% (survivors 17 and 25), 90.0% (survivors 95 and 102) (release 1.6: 96.7% and 90.0%)
-     - ``dpc_beam.full``, eaa16f3
+     - 93.3% (survivors 17 and 25), 90.0% (survivors 95 and 102) (release 1.7: the same)
+     - ``dpc_beam.full``, 3c5f157
    * - F51
      - top mutants caught, all and control
-     - 93.3% (survivors 1 and 17, mutant 24 set aside by rule) and 95.0% (survivor 95, ``u_beam3.reset_q`` stuck at 1) (release 1.6: 93.3% and 100%)
-     - ``talus_dpc.full``, eaa16f3
+     - 93.3% (survivors 1 and 17, mutant 24 set aside by rule) and 95.0% (survivor 95, ``u_beam3.reset_q`` stuck at 1) (release 1.7: the same)
+     - ``talus_dpc.full``, 3c5f157
    * - F52
      - partition logic cells (planned 17,500)
-     - 38,496 cells synthesized, 31,026 of them logic cells (buffers and ties aside); 43,198 placed without fill and taps, 588 of them spares, and 113,692 with fill (release 1.6: 38,354 synthesized, 30,871 logic cells, 43,061 placed without fill and taps, 113,382 with fill)
-     - ``dpc_beam.full``, eaa16f3; ``make instance-counts``, 1a72421 on the layouts of 250ef4f
+     - 38,496 cells synthesized, 31,026 of them logic cells (buffers and ties aside); 42,802 placed by sign-off's count (release 1.7: 43,194); ``make instance-counts`` was not run on release 1.8
+     - ``dpc_beam.full``, 3c5f157
    * - F53
      - top's own logic cells (estimate 10,000)
-     - 4,093 cells synthesized, 3,926 of them logic cells; 11,229 placed without fill and taps, 677 of them spares, and 153,654 with fill; the whole block with its four partitions 184,017 placed without fill and taps, 3,029 of them spares, and 608,418 with fill (release 1.6: 4,015 cells synthesized, 3,853 logic cells, 11,318 placed without fill and taps, 676 of them spares, and 153,729 with fill)
-     - ``talus_dpc.full``, eaa16f3; ``make instance-counts``, 1a72421 on the layouts of 250ef4f
+     - 4,093 cells synthesized, 3,926 of them logic cells; 11,120 placed by sign-off's count (release 1.7: 11,223); ``make instance-counts`` was not run on release 1.8
+     - ``talus_dpc.full``, 3c5f157
    * - F54
      - datapath error at 12 bits, rms and worst
      - over the six settings of ``make accuracy``, 5.74 LSB and 50.9 LSB (white), 5.68 and 50.5 LSB (QPSK); with two settings at 32 samples added, 6.70 and 83.0 LSB (white), 6.65 and 85.0 LSB (QPSK), and 9.0 LSB rms at 32 samples

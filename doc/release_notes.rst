@@ -1,7 +1,71 @@
-Talus-DPC release 1.7
+Talus-DPC release 1.8
 =====================
 
 Commit: the commit that carries these notes. Its layouts are the partition
+and the top built at 3c5f157 in a fresh clone.
+
+Release 1.8 is the ninth hand-off of ``talus_dpc``, the four-beam delay and
+Doppler precompensator, as a hard block for IHP SG13G2 at 133 MHz (7.5 ns)
+at the slow corner with a 5% aging derate. It brings the partition's clock
+insertion back within its target and lays both levels out again from the
+RTL of release 1.7; the function, the pins and the bench are unchanged.
+The partition passes the sign-off command (``dpc_beam.full``) and the top
+passes every check of it but the comparison with the record of release
+1.7, which the new layout changes; both levels' figures are recorded again
+(see *Open in release 1.8*).
+
+Changes from release 1.7
+------------------------
+
+- **Partition clock tree.** The tree builder brought every group of the
+  partition's sinks to the latest group, the SRAM wrappers' gated
+  read-data registers, with delay buffers: two ahead of every ungated
+  register and six or seven ahead of each SRAM. The flow now removes them,
+  and the register tree's top buffer that drove only its H-tree root, and
+  then lays the pin run with a repeater. The late mean insertion from the
+  pin is 1.460 ns at the slow aged corner against at most 1.6 ns (release
+  1.7: 1.617 ns), 1.366, 0.842 and 0.588 ns midway at the slow aged,
+  typical and fast corners. The gated registers come about 0.2 ns after the
+  ungated ones and the SRAMs' clock pins about 0.5 ns before the registers
+  (*Partition clock insertion, release 1.8*).
+- **Timing.** Partition setup +0.408 ns (release 1.7: +0.544 ns), on a
+  path from a gated read-data register of ``u_coef_ram``; top setup
+  +0.264 ns at ``scan_out[2]`` (+0.251 ns); hold +0.077 ns in the
+  partition and +0.079 ns at the top. The top's port registers see
+  ``clk`` 2.836 ns after the port at the slow aged corner, midway
+  (3.039 ns).
+- **Power.** The partition's clock power on its workload is 15.74 mW
+  (16.69 mW) and the top with its four partitions takes 275.2 mW
+  (280.2 mW).
+- **Datapath accuracy.** The specification states the range of ramp
+  delays, 0 to 32 samples, and the error at 32 samples: 85 LSB worst and
+  9.0 LSB rms at 12 bits.
+
+Open in release 1.8
+-------------------
+
+- The flat block's clock power on the workload is 74.98 mW against its
+  72.94 mW ceiling (release 1.7: 79.31 mW), cause not traced.
+- At the top, 239 standard cells lie farther than 200 um from a spare flop
+  (worst 323.8 um), two more than release 1.7's 237 (worst 324.2 um).
+- Sign-off record: the fresh clone's ``make signoff`` at 3c5f157 stopped on
+  ``talus_dpc.full``'s comparison with release 1.7's record (2636 excepted
+  endpoints against 2634); the records were then written again from the
+  same databases. ``make signoff`` has not been run again from a fresh
+  clone with the new records.
+- Surviving mutants as in release 1.7: at the top 1, 17 and 95
+  (``u_beam3.reset_q`` stuck at 1), in the partition 17 (``reset_q`` stuck
+  at 1), 25, 95 and 102. A shadow comparison over the bench's runs showed
+  no output difference for the two ``reset_q`` mutants, which is not a
+  proof.
+- Carried: no ATPG or fault coverage figure, no dynamic IR or
+  electromigration analysis, the partition over its size estimate, and
+  5.7 LSB rms at 12 bits (85 LSB worst at a 32-sample delay).
+
+Release 1.7
+-----------
+
+Commit: 4bdf6ca. Its layouts are the partition
 built at 219c728 and the top built at 219c728 and again from its clock
 stage at 250ef4f, signed off at eaa16f3.
 

@@ -884,16 +884,12 @@ most 1000 um apart, on the top's trunk and in the partition's pin run.
 
 The partition keeps its clock pin where it was, on the east edge at
 1478.4, 1036.9 um, so the pin order and the top's floorplan do not change.
-The builder puts the roots of its register tree and macro tree at the
-sinks' centre of gravity, about 1037, 773 um, which lies 700 um from the
-pin along x and y (the block's own centre would be 1140 um away). A single
-``sg13g2_buf_16`` at the pin drives that run at double width (about
-0.15 pF with the two roots, 0.18 ns from the buffer and 0.02 ns from the
-wire, transition under 0.1 ns), where the builder's wire repair put six
-stages sized for the 0.8 ns data limit. A run longer than 1000 um gets a
-repeater at each 1000 um. Up to release 1.5 the limit was 700 um, and the
-spares of release 1.6 moved the roots so that the run came to just over
-700 um and took a second buffer, 0.13 ns on every register. The builder places a
+The builder puts the roots of its register tree and macro tree near the
+sinks' centre of gravity, about 780, 640 um, some 1100 um from the pin
+along x and y. Two ``sg13g2_buf_16`` drive that run at double width, one
+at the pin and one halfway, since a run longer than 1000 um gets a repeater
+at each 1000 um; the builder's own wire repair put six stages there, sized
+for the 0.8 ns data limit. The builder places a
 buffer every 350 um on the H-tree instead of every 100 um, which takes a
 register five to six buffers below the root. From release 1.6 the spacing
 is 350 um instead of 300 um, which put the registers' late mean 32 ps
@@ -903,12 +899,20 @@ diameter raised the leaves' transition without saving a level. Each leaf
 is an ``sg13g2_buf_8``, which drives its cluster 0.016 ns slower than an
 ``sg13g2_buf_16`` on the placement estimate for a sixth less clock power;
 the top's regions take the same leaves. Each clock
-gate's registers hang one or two levels below the gate, and the builder's
-delay buffers bring the two trees to the same latency. We expect a mean
-insertion from the pin of about 1.4 ns at the slow aged corner (pin buffer
-and run 0.2 ns, six levels at 0.17 ns, the gate or the delay buffers
-0.2 ns), and 0.6 and 0.42 of that at the typical and fast corners, the
-ratios of the release 1.4 tree.
+gate's registers hang one or two levels below the gate, and the builder
+taps each gate earlier by the latency of the gate's own tree. It then adds
+delay buffers that bring every group of sinks to the latest group's mean
+arrival. The latest are the SRAM wrappers' read-data registers, 32 flops
+behind one gate along a macro's 630 um pin edge, so those buffers put two
+stages ahead of every ungated register and six or seven ahead of each
+SRAM. The flow removes them, and with them the register tree's top buffer,
+which drives only the H-tree root beside it. The gated registers then come
+about 0.2 ns after the ungated ones, and the SRAMs' clock pins about
+0.5 ns before the registers, which their read paths gain and their write
+paths lose. We expect a mean insertion from the pin of about 1.45 ns late
+at the slow aged corner (port and pin run 0.4 ns, five or six levels at
+0.17 ns, the leaf 0.15 ns, and the gate 0.27 ns on a gated path), and 0.62
+and 0.43 of that at the typical and fast corners.
 
 The top's trunk follows the same route as before, along the west channel
 to the crossing west of the north-middle cell, then to each partition's

@@ -3,36 +3,36 @@ dpc_beam,bench_beam_samples_per_256,96
 dpc_beam,bench_cycles,79935
 dpc_beam,bench_latency_max_cycles,842
 dpc_beam,bench_latency_min_cycles,842
-dpc_beam,cell_area_um2,706801
+dpc_beam,cell_area_um2,699460
 dpc_beam,core_area_um2,1.83184e+06
 dpc_beam,die_area_um2,1.8907e+06
 dpc_beam,excepted_endpoints,0
 dpc_beam,exceptions,3
-dpc_beam,hold_slack_ns,0.072649
+dpc_beam,hold_slack_ns,0.076723
 dpc_beam,period_ns,7.5
-dpc_beam,power_mw,61.9926
-dpc_beam,setup_slack_ns,0.54423
+dpc_beam,power_mw,60.8679
+dpc_beam,setup_slack_ns,0.408439
 dpc_beam,synth_cells,38496
 dpc_beam,timed_endpoints,26672
-dpc_beam,wire_length_um,1.6503e+06
+dpc_beam,wire_length_um,1.63249e+06
 talus_dpc,bench_beam_samples_per_256,96
 talus_dpc,bench_cycles,79935
 talus_dpc,bench_latency_max_cycles,842
 talus_dpc,bench_latency_min_cycles,842
-talus_dpc,cell_area_um2,264525
+talus_dpc,cell_area_um2,262627
 talus_dpc,core_area_um2,1.21249e+07
 talus_dpc,die_area_um2,1.22263e+07
-talus_dpc,excepted_endpoints,2634
+talus_dpc,excepted_endpoints,2636
 talus_dpc,exceptions,17
-talus_dpc,hold_slack_ns,0.053712
+talus_dpc,hold_slack_ns,0.078836
 talus_dpc,latency_spread_cycles,0
 talus_dpc,max_delays_ns,7.5
 talus_dpc,period_ns,7.5
-talus_dpc,power_mw,280.231
-talus_dpc,setup_slack_ns,0.251254
+talus_dpc,power_mw,275.171
+talus_dpc,setup_slack_ns,0.263959
 talus_dpc,synth_cells,4093
-talus_dpc,timed_endpoints,13179
-talus_dpc,wire_length_um,2.00215e+06
+talus_dpc,timed_endpoints,13187
+talus_dpc,wire_length_um,1.96323e+06
 talus_dpc_eco,bench_beam_samples_per_256,96
 talus_dpc_eco,bench_cycles,79935
 talus_dpc_eco,bench_latency_max_cycles,842

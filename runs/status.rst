@@ -4,7 +4,28 @@ Status
 Sign-off
 --------
 
-Release 1.7 mends two faults of the core reset: the register port's held
+Release 1.8 brings the partition's clock insertion back within its
+1.6 ns target: the flow now removes the delay buffers by which the tree
+builder brought every group of sinks to its latest, and the register
+tree's top buffer that drove only its H-tree root, so the partition's late
+mean insertion from its pin is 1.460 ns at the slow aged corner (release
+1.7: 1.617 ns; *Partition clock insertion, release 1.8*). Both levels were
+built at 3c5f157 in a fresh clone with an empty build folder and an empty
+HOME by ``make signoff`` (216 minutes). ``dpc_beam.full`` passed. The
+top's run, ``talus_dpc.full``, passed every check but ``record``, whose
+figures were still release 1.7's (2636 excepted endpoints against 2634),
+and ``make signoff`` stopped there. The records were then written again from the same databases
+(``signoff run --record``: ``dpc_beam.record`` and ``talus_dpc.record``,
+SIGNOFF PASS), and ``dpc_beam.release`` passed the release bars against
+them. The project checks, the clock report, the spare check and the
+hand-off were run in the same clone: they pass but for the clock power
+(74.98 mW against 72.94 mW) and the top's spare reach (239 cells over
+200 um, two more than release 1.7's 237), both in ``signoff/pending``.
+``make signoff`` has not been run again from a fresh clone with the new
+records, and ``talus_dpc.release`` and the strict antenna deck on the top
+had not finished at this commit.
+
+Release 1.7 (4bdf6ca) mends two faults of the core reset: the register port's held
 acknowledgement outlived a core reset and the held access was lost, and
 the reset's asynchronous assertion changed the SRAM macros' control inputs
 between clock edges. The core reset now asserts and releases in step with
@@ -64,28 +85,20 @@ a minimum input delay of 0.1 ns from the top's earliest launch
 Clock trees
 -----------
 
-The partition's clock now reaches its registers 1.520 ns after its pin at
-the slow aged corner (0.938 ns typical, 0.658 ns fast), against 2.563 ns in
-release 1.4, through 7 to 12 buffers instead of 18 to 24. Its clock power on
-the workload fell from 24.55 to 15.19 mW and its setup rose from +0.336 to
-+0.445 ns (``dpc_beam.full``, b9358b6; *Clock tree, dpc_beam*). The top's
-trunk has repeaters at most 1000 um apart and no padding chains, and its
-registers come in at 2.991 ns at the slow aged corner, midway, against 5.099
-ns (finish stage of the top built at aeeee88; *Clock trees, talus_dpc*).
-Sign-off reads the top's own clock power at 10.80 mW before the ECO and
-10.81 mW with it, against 15.26 mW on release 1.4's ECO top, and the total
-power of the block at 269.8 mW against 312.0 mW. The clock power of the flat
-block with four partitions is 71.58 mW against 113.45 mW on release 1.4
-(``make clock-report``), 37% lower. Against the targets of the
-specification, the partition's 1.520 ns and the top's 2.992 ns are within
-1.6 and 3.2 ns, the worst clock-path transition is 0.196 ns, both trunk
-reports are empty, setup is +0.209 ns on the top and +0.210 ns on the ECO's
-top (``u_beam3`` to ``scan_out[1]``), and flat timing puts the partitions'
-registers -4.7 to +13.1 ps from the top's own. The top first built at
-e89ef8d had missed the setup target by 4 ps (+0.196 ns at ``scan_out[0]``)
-and the balance by 0.4 ps (``u_beam0`` 50.4 ps early on its ECO's top):
-its repair plan measured the clock edits on trunk nets whose wire OpenSTA
-had dropped (design review K8).
+On release 1.8 the partition's clock reaches its registers 1.460 ns after
+its pin at the slow aged corner, late mean (1.366, 0.842 and 0.588 ns
+midway at the slow aged, typical and fast corners), 7 to 8 buffers deep,
+within the 1.6 ns target; release 1.7's was 1.617 ns. The builder's latency
+balance had padded every group of sinks to the SRAM wrappers' gated
+read-data registers; its delay buffers are now removed (*Partition clock
+insertion, release 1.8*). The top's port registers see the clock 2.931 ns
+after the port, late mean, against 3.2 ns, and flat timing puts the
+partitions' registers +5.1 to +18.5 ps from the top's own (``make
+clock-report``, 3c5f157). The clock power of the flat block with four
+partitions on the workload is 74.98 mW, down from 79.31 mW on release 1.7
+but over its 72.94 mW ceiling, which stays open. The trees were rebuilt in
+release 1.5 for insertion as well as skew (*Clock tree, dpc_beam*; *Clock
+trees, talus_dpc*).
 
 Antennas
 --------
