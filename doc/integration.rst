@@ -840,8 +840,8 @@ tops, e1070c9), and their own figures are kept as such.
      - ``dpc_beam.full`` and ``talus_dpc.full``, eaa16f3
    * - F33
      - antennas, both levels: sign-off's check, the kit's deck, the kit's deck made strict about diodes
-     - 0 nets by sign-off's check at both levels; the strict deck 0 gates in the partition and 0 gates on the top; the kit's deck by hand not measured on release 1.7 (release 1.6: 0 nets by sign-off's check at both levels, and 0 gates in the partition and 2 gates at about (2488, 2258) um on the top by the strict deck; the kit's deck by hand 0 items at release 1.5)
-     - ``dpc_beam.full`` and ``talus_dpc.full``, eaa16f3; ``make project-checks``, eaa16f3 on the layouts of 250ef4f
+     - 0 nets by sign-off's check at both levels; the strict deck 0 gates in the partition and 6 gates on the top, worst ratio 246.8 against the 220 that may stand (not traced); the kit's deck by hand not measured on release 1.8 (release 1.7: 0 nets, and 0 gates at both levels)
+     - ``dpc_beam.full`` and ``talus_dpc.full``, 3c5f157; ``make project-checks``, 3c5f157
    * - F34
      - masks that the metal-only change alters
      - release 1.6 only (ECO tops, e1070c9): Metal1, Via1, Metal2, Via2 and Metal3, every one allowed (155 shapes and 54 instances differ in ``talus_dpc`` against the ECO's top); no other mask differs

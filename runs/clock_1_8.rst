@@ -222,6 +222,7 @@ runs side by side. The sign-off runs with
 ``--record`` then wrote this release's figures (``dpc_beam.record``,
 ``talus_dpc.record``), and ``dpc_beam.release`` passed the release bars
 against them (29 checks). ``make handoff`` and ``make handoff-checks``
-passed in the same clone. ``talus_dpc.release`` and the strict antenna
-deck on the top had not finished at this commit, and ``make signoff`` has
+passed in the same clone. The strict antenna deck reports 6 gates on the
+top (worst ratio 246.8 against 220; release 1.7: 0), not traced.
+``talus_dpc.release`` had not finished at this commit, and ``make signoff`` has
 not been run again from a fresh clone with the new records.

@@ -78,7 +78,7 @@ and open*).
 | Clock-path slew | 0.35 ns | partition 0.171 ns, top 0.163 ns | `make project-checks` |
 | Static IR drop | 1.5% per level, 3% for the block | partition 0.040% VDD, 0.061% VSS; top 0.66% VDD (7.9 mV), 0.61% VSS; sum 0.70% VDD, 0.67% VSS | `dpc_beam.full`, `talus_dpc.full` |
 | DRC, LVS | clean | clean at both levels | `dpc_beam.full`, `talus_dpc.full` |
-| Antennas | clean | sign-off's check passes at both levels; the strict deck 0 gates at both levels | `dpc_beam.full`, `talus_dpc.full`, `make project-checks` |
+| Antennas | clean | sign-off's check passes at both levels; the strict deck 0 gates in the partition and 6 on the top, worst ratio 246.8 (open) | `dpc_beam.full`, `talus_dpc.full`, `make project-checks` |
 | Clock trunks | none below Metal4 or at default width | none listed at either level | `make project-checks` |
 | Scan flush | every chain shifts | partition 4 chains of 1276 and 1277 flops; top 4 chains of 5646 and 5651 flops and one of 97 on `reg_clk` | `make project-checks` |
 | Datapath error at 12 bits | none | 5.7 LSB rms and 51 LSB worst at the six settings of `make accuracy`; 9.0 LSB rms and 85 LSB worst at the largest delay, 32 samples | `model/accuracy.py`, eight settings, 4bdf6ca |
@@ -105,6 +105,10 @@ Open, each in `signoff/pending` with its figure and cause:
 
 Open beside them:
 
+- The kit's antenna deck made strict about diodes reports 6 gates on the
+  top of release 1.8, worst ratio 246.8 against the 220 that may stand
+  (`make project-checks`; release 1.7: 0). Sign-off's antenna check passes.
+  Not traced or repaired.
 - `make signoff` from a fresh clone with this commit's sign-off records has
   not been run (see *Results*).
 - Mutants that survive sign-off's bench: at the top 1 and 17 and 95,
@@ -123,9 +127,10 @@ Release run: a fresh clone of 3c5f157 with an empty build folder and an
 empty HOME ran `make signoff` at eight threads (216 minutes), which
 stopped on `talus_dpc.full`'s record check as told in *Results*. In the
 same clone the project checks, the clock report and the spare check ran
-on the same databases (every project check passed and every bad case
-failed as expected, the strict antenna deck on the top aside, which had
-not finished), `make handoff` and `make handoff-checks` passed,
+on the same databases (every bad case failed as expected, and every
+project check passed but the strict antenna deck on the top, which
+reports 6 gates, worst ratio 246.8 against the 220 that may stand;
+release 1.7's top had none), `make handoff` and `make handoff-checks` passed,
 `dpc_beam.record` and `talus_dpc.record` passed, and `dpc_beam.release`
 passed against the new record. `talus_dpc.release` had not finished at
 this commit.
