@@ -224,5 +224,5 @@ runs side by side. The sign-off runs with
 against them (29 checks). ``make handoff`` and ``make handoff-checks``
 passed in the same clone. The strict antenna deck reports 6 gates on the
 top (worst ratio 246.8 against 220; release 1.7: 0), not traced.
-``talus_dpc.release`` had not finished at this commit, and ``make signoff`` has
+``talus_dpc.release`` passed (30 checks), and ``make signoff`` has
 not been run again from a fresh clone with the new records.

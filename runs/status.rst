@@ -22,7 +22,7 @@ hand-off were run in the same clone: they pass but for the clock power
 (74.98 mW against 72.94 mW) and the top's spare reach (239 cells over
 200 um, two more than release 1.7's 237), both in ``signoff/pending``.
 ``make signoff`` has not been run again from a fresh clone with the new
-records, and ``talus_dpc.release`` had not finished at this commit. The
+records; ``talus_dpc.release`` passed against them (30 checks). The
 strict antenna deck reports 6 gates on the top (worst ratio 246.8 against
 the 220 that may stand; release 1.7: 0), not traced.
 

@@ -132,8 +132,8 @@ project check passed but the strict antenna deck on the top, which
 reports 6 gates, worst ratio 246.8 against the 220 that may stand;
 release 1.7's top had none), `make handoff` and `make handoff-checks` passed,
 `dpc_beam.record` and `talus_dpc.record` passed, and `dpc_beam.release`
-passed against the new record. `talus_dpc.release` had not finished at
-this commit.
+passed against the new record; `talus_dpc.release` passed too (SIGNOFF
+PASS, 30 checks).
 
 ## Building and testing
 
