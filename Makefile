@@ -200,9 +200,14 @@ $(BEAM_VIEWS) $(BEAM_INSERTION): beam-abstract ;
 TOP_SETUP := flow/setup.tcl flow/wire_rc.tcl constraints/talus_dpc/func.sdc $(KIT_STAMP) $(BEAM_VIEWS)
 
 .PHONY: top-floorplan top-place top-repair top-clock top-route top-droute top-final top-gds
+TOP_SRAM_LEFS := $(foreach macro,$(BEAM_MACROS) $(TOP_MACROS),$(TOP)/sram_lef/$(macro).lef)
 top-floorplan: top-synth beam-abstract
+	$(call stage,$(TOP)/stamps/sram_lef.json,scripts/sram_antenna_lef.py $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  $(foreach macro,$(BEAM_MACROS) $(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef),$(TOP_SRAM_LEFS),$(TOP)/logs/sram_lef.log,\
+	  $(PYTHON) scripts/sram_antenna_lef.py --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --out $(TOP)/sram_lef \
+	  $(foreach macro,$(BEAM_MACROS) $(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef) > $(TOP)/logs/sram_lef.log 2>&1)
 	$(call openroad_stage,$(TOP),floorplan,flow/talus_dpc/floorplan.tcl,\
-	  $(TOP)/synth.v $(TOP_SETUP) flow/scan.tcl flow/pins.tcl constraints/talus_dpc/pins.csv flow/talus_dpc/pdn.tcl,\
+	  $(TOP)/synth.v $(TOP_SETUP) $(TOP_SRAM_LEFS) flow/scan.tcl flow/pins.tcl constraints/talus_dpc/pins.csv flow/talus_dpc/pdn.tcl,\
 	  $(TOP)/floorplan.odb)
 
 top-place: top-floorplan

@@ -12,8 +12,13 @@ if {[info exists odb]} {
 } else {
   read_lef $platform_dir/lef/sg13g2_tech.lef
   read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  # A level may read its SRAMs' LEFs from a run-time copy (sram_lef_dir),
+  # as the top does (scripts/sram_antenna_lef.py).
+  if {![info exists sram_lef_dir]} {
+    set sram_lef_dir $sram_dir/lef
+  }
   foreach macro $macros {
-    read_lef $sram_dir/lef/$macro.lef
+    read_lef $sram_lef_dir/$macro.lef
   }
   foreach partition $partitions {
     read_lef $::env(BUILD_DIR)/$partition/$partition.lef

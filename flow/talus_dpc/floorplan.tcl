@@ -3,6 +3,10 @@ set build_dir $::env(BUILD_DIR)/talus_dpc
 set design talus_dpc
 set netlist $build_dir/synth.v
 set partitions {dpc_beam}
+# The SRAMs' LEFs are read from run-time copies whose input gate areas leave
+# room for the metal inside each macro (scripts/sram_antenna_lef.py), so that
+# the antenna checks of the routes see the ratio that the layout reaches.
+set sram_lef_dir $build_dir/sram_lef
 source $flow_dir/setup.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/pins.tcl
