@@ -228,3 +228,38 @@ check-antenna-strict-bad:
 	  --top sram_case --work $(CHECKS)/antenna/cases/sram_wire)
 
 project-checks: check-antenna-strict check-antenna-strict-bad
+
+# SRAM LEF COPIES FOR THE TOP'S ANTENNA CHECKS
+# OpenROAD's check_antennas, reading the top's copy of an SRAM LEF
+# (scripts/sram_antenna_lef.py), must report 185 um of Metal2 on an SRAM
+# input whose only diode is joined through Metal3, or that has none, and
+# must pass the same wire with a diode joined on Metal2. The kit's LEF is
+# read too, for the record: there OpenROAD counts only the routed metal.
+SRAM_ANTENNA_CASE := $(CASES)/sram_antenna_lef/case.tcl
+SRAM_ANTENNA_DIR := $(CHECKS)/sram_antenna_lef
+SRAM_CASE_LEF := RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+.PHONY: check-sram-antenna-lef
+check-sram-antenna-lef:
+	@mkdir -p $(SRAM_ANTENNA_DIR)
+	$(PYTHON) scripts/sram_antenna_lef.py --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --out $(SRAM_ANTENNA_DIR)/lef \
+	  $(SRAM_DIR)/lef/$(SRAM_CASE_LEF)
+	@status=0; \
+	for lef in kit:$(SRAM_DIR)/lef/$(SRAM_CASE_LEF) copy:$(SRAM_ANTENNA_DIR)/lef/$(SRAM_CASE_LEF); do \
+	  for case in bare diode_m3 diode_m2; do \
+	    log=$(SRAM_ANTENNA_DIR)/$${lef%%:*}_$$case.log; \
+	    SRAM_LEF=$${lef#*:} CASE=$$case openroad -exit -no_init $(SRAM_ANTENNA_CASE) > $$log 2>&1; \
+	    line=$$(grep -a '^sram_antenna_lef: ' $$log); \
+	    if [ -z "$$line" ]; then echo "check_sram_antenna_lef: $${lef%%:*} $$case did not run, see $$log"; status=1; continue; fi; \
+	    echo "check_sram_antenna_lef: $${lef%%:*} LEF, $${line#sram_antenna_lef: }"; \
+	    if [ "$${lef%%:*}" = copy ]; then \
+	      expected=$$([ $$case = diode_m2 ] && echo 0 || echo 1); \
+	      [ "$$line" = "sram_antenna_lef: $$case $$expected net violations" ] || \
+	        { echo "check_sram_antenna_lef: copy $$case expected $$expected net violations"; status=1; }; \
+	    fi; \
+	  done; \
+	done; \
+	[ $$status -eq 0 ] && echo "check_sram_antenna_lef: PASS" || echo "check_sram_antenna_lef: FAIL"; \
+	exit $$status
+
+project-checks: check-sram-antenna-lef
