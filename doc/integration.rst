@@ -12,12 +12,15 @@ in *Talus-DPC specification*.
 Measured figures are not repeated in the text. They are collected in the
 figures table at the end, each with the run and commit that produced it, so
 that they can be refreshed when the layouts are rebuilt. The figures are
-release 1.8's, in which the partition and the top are both rebuilt from
-release 1.7's RTL with the partition's clock tree built anew. The
-partition's come from its sign-off run (``dpc_beam.full``), the top's from
-the top's sign-off run (``talus_dpc.full``), and the flat figures from flat
-timing (``make check-flat-timing``). Release 1.7's value follows each
-figure in parentheses for comparison. The figures of release 1.6's
+release 1.9's where their source names d4cfd53 and release 1.8's where it
+names 3c5f157. Release 1.9 lays the top out again with the antenna checks
+that count the SRAMs' own metal; its partition came out as release 1.8's
+to the figure. The partition's come from its sign-off run
+(``dpc_beam.full``), the top's from the top's sign-off runs
+(``talus_dpc.full`` on release 1.8, ``talus_dpc.record`` on release 1.9),
+and the flat figures from flat timing (``make check-flat-timing``). The
+previous release's value follows each figure in parentheses for
+comparison. The figures of release 1.6's
 cadence-count ECO and metal-only change are that release's own and are kept
 as such. A figure that no run of release 1.8 gives says so and keeps
 release 1.7's
@@ -706,9 +709,13 @@ Known limits
 Figures
 -------
 
-Every figure comes from a run of release 1.8. Both levels were built at
-3c5f157 in a fresh clone by ``make signoff`` at eight threads, and the
-sign-off runs and project checks were run on those databases.
+Every figure comes from a run of release 1.9 (d4cfd53) or of release 1.8
+(3c5f157), as its source says. Release 1.8's levels were built at 3c5f157
+in a fresh clone by ``make signoff`` at eight threads; release 1.9's were
+built at d4cfd53 in the working tree from an empty build folder at eight
+threads by the steps of ``make signoff`` run one by one, and the sign-off
+runs and project checks were run on those databases. A top figure that
+cites 3c5f157 was not measured again on release 1.9.
 ``dpc_beam.full`` is the full sign-off run of the partition and
 ``talus_dpc.full`` that of the top (``report.json`` of each). The ``make``
 rows are the project's checks on the same databases, and ``make
@@ -732,8 +739,8 @@ tops, e1070c9), and their own figures are kept as such.
      - ``dpc_beam.full``, 3c5f157
    * - F2
      - top setup WNS, functional, slow aged
-     - +0.264 ns (``u_beam3/scan_out[2]`` to ``scan_out[2]``, worst register path +0.377 ns from ``u_framer.position[3]`` to ``g_link[3].u_cfg_tx.payload[30]``) (release 1.7: +0.251 ns)
-     - ``talus_dpc.full``, 3c5f157
+     - +0.205 ns (``u_framer.position[3]`` to ``g_link[3].u_cfg_tx.payload[9]``; the output path ``u_beam3/scan_out[2]`` to ``scan_out[2]`` +0.355 ns) (release 1.8: +0.264 ns at ``scan_out[2]``, worst register path +0.377 ns)
+     - ``talus_dpc.record``, d4cfd53
    * - F3
      - partition hold WNS, fast
      - +0.091 ns functional (``u_framer.buffer[0][20]`` to ``u_framer.buffer[8][23]``) and +0.077 ns in shift (``ctl_frame`` to ``u_block_control.frame_start``) (release 1.7: +0.073 ns)
@@ -744,12 +751,12 @@ tops, e1070c9), and their own figures are kept as such.
      - ``talus_dpc.full``, 3c5f157
    * - F5
      - top setup WNS, shift, slow aged and fast
-     - +3.151 ns slow aged (the bound of ``rst_n`` to ``u_core_reset.release_stage``) and +5.667 ns fast (release 1.7: +2.974 and +5.590 ns)
-     - ``talus_dpc.full``, 3c5f157
+     - +3.161 ns slow aged (the bound of ``rst_n`` to ``u_core_reset.release_stage``) and +5.672 ns fast (release 1.8: +3.151 and +5.667 ns)
+     - ``talus_dpc.record``, d4cfd53
    * - F6
      - top bound of ``rst_n`` to the data pin of its synchronizer's first stage on ``clk``, slow aged
-     - +3.151 ns to ``u_core_reset.release_stage`` (release 1.7: +2.974 ns)
-     - ``talus_dpc.full``, 3c5f157
+     - +3.161 ns to ``u_core_reset.release_stage`` (release 1.8: +3.151 ns)
+     - ``talus_dpc.record``, d4cfd53
    * - F7
      - top removal, fast (from the ``reg_rst_n`` synchronizer)
      - +0.271 ns (``u_port_reset.release_q`` to ``u_reg_port.read_data[1]``) (release 1.7: +0.236 ns)
@@ -760,16 +767,16 @@ tops, e1070c9), and their own figures are kept as such.
      - ``dpc_beam.full`` and ``talus_dpc.full``, 3c5f157
    * - F9
      - flat timing, slow aged setup and fast hold
-     - +0.350 ns and +0.079 ns, both in the functional mode (release 1.7: +0.331 and +0.054 ns)
-     - ``make check-flat-timing``, 3c5f157
+     - +0.205 ns and +0.079 ns, both in the functional mode (release 1.8: +0.350 and +0.079 ns)
+     - ``make check-flat-timing``, d4cfd53
    * - F10
      - modelled transition at ``clk`` and ``reg_clk``, slow aged, typical, fast
      - ``clk`` 0.0839, 0.0533, 0.0365 ns and ``reg_clk`` 0.0801, 0.0512, 0.0353 ns (release 1.6: ``clk`` 0.084, 0.054, 0.037 ns and ``reg_clk`` 0.080, 0.051, 0.035 ns)
      - timing reports of ``talus_dpc.full``, eaa16f3
    * - F11
      - ``clk`` mean arrival at the top's port registers, slow aged, typical, fast
-     - 2.836, 1.755, 1.242 ns (sign-off's mean, midway) (release 1.7: 3.039, 1.880, 1.331 ns)
-     - ``talus_dpc.full``, 3c5f157
+     - 2.836, 1.756, 1.242 ns (the clock report's mean over the top's 2,170 ``clk`` registers, midway) (release 1.8: 2.836, 1.755, 1.242 ns)
+     - ``make clock-report``, d4cfd53
    * - F12
      - ``clk`` port skew of the top, slow aged, typical, fast (limit 0.5)
      - 0.226, 0.143, 0.101 ns (release 1.7: 0.202, 0.124, 0.085 ns)
@@ -800,8 +807,8 @@ tops, e1070c9), and their own figures are kept as such.
      - ``make project-checks``, 3c5f157
    * - F19
      - top output setup slack at the scan exits from ``u_beam3``, functional, slow aged: the worst
-     - +0.264 ns at ``scan_out[2]`` (release 1.7: +0.251 ns at ``scan_out[2]``)
-     - ``talus_dpc.full``, 3c5f157
+     - +0.355 ns at ``scan_out[2]`` (release 1.8: +0.264 ns at ``scan_out[2]``)
+     - ``talus_dpc.record``, d4cfd53
    * - F20
      - top static IR drop, VDD and VSS
      - 0.66% (7.88 mV, at ``u_beam1``) and 0.61% (7.27 mV) (release 1.7: 0.67% (8.02 mV) and 0.61% (7.26 mV))
@@ -816,16 +823,16 @@ tops, e1070c9), and their own figures are kept as such.
      - from F20 and F21
    * - F23
      - power on the workload, typical, top with four partitions and one partition
-     - 275.2 mW on the top (about 229 mA at 1.2 V) and 60.9 mW on the partition (release 1.7: 280.2 mW and 62.0 mW)
-     - ``dpc_beam.full`` and ``talus_dpc.full``, 3c5f157
+     - 275.2 mW on the top (about 229 mA at 1.2 V) and 60.9 mW on the partition (release 1.8: the same)
+     - ``dpc_beam.full`` and ``talus_dpc.record``, d4cfd53
    * - F24
      - clock power on the workload, typical: one partition, the top's own cells, the flat block with four partitions
-     - partition 15.74 mW; the top's own cells 12.01 mW; the flat block 74.98 mW, over its target of 72.94 mW, so the clock report fails on this target alone, 1 of its 4 (release 1.7: 16.69 mW, 12.55 mW and 79.31 mW, and the partition's insertion missed too)
-     - ``dpc_beam.full`` and ``talus_dpc.full``, 3c5f157; ``make clock-report``, 3c5f157
+     - partition 15.74 mW; the top's own cells 12.00 mW; the flat block 74.97 mW, over its target of 72.94 mW, so the clock report fails on this target alone, 1 of its 4 (release 1.8: 15.74 mW, 12.01 mW and 74.98 mW)
+     - ``dpc_beam.full``, d4cfd53; ``make clock-report`` on the activity of ``talus_dpc.record``, d4cfd53
    * - F25
      - partitions' registers against the top's own, mean arrival, slow aged
-     - +0.8 to +12.9 ps midway and +5.1 to +18.5 ps late by the clock report, ``u_beam2`` the farthest; by the latest arrival in flat timing +5 to +18 ps (each partition's mean less the top's 3.010 ns), ``u_beam1`` the nearest and ``u_beam2`` the farthest; -3 to +9 ps at the finish stage of the top, midway (release 1.7: -35.8 to +18.2 ps late by the clock report)
-     - ``make clock-report`` and ``make check-flat-timing``, 3c5f157; ``finish.log`` of the top, 3c5f157
+     - +1.5 to +13.2 ps midway and +5.7 to +18.9 ps late by the clock report, ``u_beam2`` the farthest; by the latest arrival in flat timing +6 to +19 ps (each partition's mean less the top's 3.010 ns), ``u_beam1`` the nearest and ``u_beam2`` the farthest (release 1.8: +5.1 to +18.5 ps late by the clock report)
+     - ``make clock-report`` and ``make check-flat-timing``, d4cfd53
    * - F30
      - partition scan chains
      - 4 chains of 1276 and 1277 flops, all flushed (release 1.7: the same)
@@ -840,8 +847,8 @@ tops, e1070c9), and their own figures are kept as such.
      - ``dpc_beam.full`` and ``talus_dpc.full``, eaa16f3
    * - F33
      - antennas, both levels: sign-off's check, the kit's deck, the kit's deck made strict about diodes
-     - 0 nets by sign-off's check at both levels; the strict deck 0 gates in the partition and 6 gates on the top, worst ratio 246.8 against the 220 that may stand (not traced); the kit's deck by hand not measured on release 1.8 (release 1.7: 0 nets, and 0 gates at both levels)
-     - ``dpc_beam.full`` and ``talus_dpc.full``, 3c5f157; ``make project-checks``, 3c5f157
+     - 0 nets by sign-off's check at both levels; the strict deck 0 gates at both levels (release 1.8: 6 gates on the top behind ``u_sched_ram/g_wide.u_macro/A_ADDR[4]``, worst ratio 246.8); the kit's deck by hand not measured on releases 1.8 and 1.9
+     - ``dpc_beam.full`` and ``talus_dpc.record``, d4cfd53; ``make project-checks``, d4cfd53
    * - F34
      - masks that the metal-only change alters
      - release 1.6 only (ECO tops, e1070c9): Metal1, Via1, Metal2, Via2 and Metal3, every one allowed (155 shapes and 54 instances differ in ``talus_dpc`` against the ECO's top); no other mask differs
@@ -876,8 +883,8 @@ tops, e1070c9), and their own figures are kept as such.
      - ``dpc_beam.full``, 3c5f157
    * - F53
      - top's own logic cells (estimate 10,000)
-     - 4,093 cells synthesized, 3,926 of them logic cells; 11,120 placed by sign-off's count (release 1.7: 11,223); ``make instance-counts`` was not run on release 1.8
-     - ``talus_dpc.full``, 3c5f157
+     - 4,093 cells synthesized, 3,926 of them logic cells; placed instances not counted on release 1.9 (release 1.8: 11,120 by sign-off's count); ``make instance-counts`` was not run on release 1.8 or 1.9
+     - ``talus_dpc.record``, d4cfd53
    * - F54
      - datapath error at 12 bits, rms and worst
      - over the six settings of ``make accuracy``, 5.74 LSB and 50.9 LSB (white), 5.68 and 50.5 LSB (QPSK); with two settings at 32 samples added, 6.70 and 83.0 LSB (white), 6.65 and 85.0 LSB (QPSK), and 9.0 LSB rms at 32 samples

@@ -1,3 +1,53 @@
+Talus-DPC release 1.9
+=====================
+
+Commit: the commit that carries these notes. Its partition is release
+1.8's layout, built again at d4cfd53 to the same figures; its top was laid
+out at d4cfd53.
+
+Release 1.9 is the tenth hand-off of ``talus_dpc``. It mends an antenna
+fault of release 1.8's top that sign-off does not see; the RTL, the
+function, the pins, the bench and the partition are unchanged. Both levels
+pass the sign-off command (``dpc_beam.full``; ``talus_dpc.record`` and
+``talus_dpc.release``, whose figures are recorded in ``runs/signoff.csv``).
+
+Changes from release 1.8
+------------------------
+
+- **SRAM input antennas at the top.** The kit's antenna deck made strict
+  about diodes read 247 on Metal2 at
+  ``u_sched_ram/g_wide.u_macro/A_ADDR[4]`` of release 1.8: its diode was
+  joined to the pin's Metal2 only through a higher metal, and the router's
+  antenna check, which divides only the routed metal by an SRAM's gate
+  area, passed it. The top's flow now reads copies of the SRAM LEFs whose
+  input gate areas are scaled by (200 - c) / 200, c being the ratio that
+  the metal inside the macro already reaches at the pin, so the antenna
+  rounds after each detailed route see and repair such a net (31 nets and
+  44 diodes in the final route). The strict deck reports no gate at either
+  level (*SRAM input antennas at the top, release 1.9*).
+- **Timing.** The top's worst setup path is now in its own logic,
+  ``u_framer.position[3]`` to ``g_link[3].u_cfg_tx.payload[9]``, at
+  +0.205 ns at the top and flat (release 1.8: +0.264 ns at
+  ``scan_out[2]``, +0.350 ns flat); hold +0.079 ns at the top. The
+  partition's figures are release 1.8's.
+- **Power.** The top with its four partitions takes 275.2 mW (275.2 mW);
+  the flat block's clock power on the workload is 74.97 mW (74.98 mW).
+
+Open in release 1.9
+-------------------
+
+- The flat block's clock power on the workload is 74.97 mW against its
+  72.94 mW ceiling, cause not traced.
+- At the top, 239 standard cells lie farther than 200 um from a spare flop
+  (worst 323.8 um), as in release 1.8.
+- The top's setup margin, +0.205 ns against the +0.2 ns asked, is thin;
+  its path was not traced.
+- ``make signoff`` was not run as one command or from a fresh clone; its
+  steps were run in the working tree from an empty build folder.
+- The hand-off excerpts and the picture are release 1.7's, and ``make
+  instance-counts`` was not run.
+- Surviving mutants as in release 1.8.
+
 Talus-DPC release 1.8
 =====================
 

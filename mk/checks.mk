@@ -119,11 +119,12 @@ check-flat-timing:
 # partition's flop sees the top's wire: about 30 ns into the partition's
 # input, where 1 Mohm (about 3 ns) stopped failing once the top buffered
 # that net. A defect of some kohm cannot fail that path (its README). The
-# fourth runs at the slow aged corner and puts 25 kohm at u_beam3's
-# scan_out[2], on the flat worst setup path of release 1.7's top (u_beam3's
-# chain out to scan_out[2], +0.331 ns). The pin follows that path from
-# release to release, since a rebuilt top leaves the old one too much
-# slack to fail. The fifth runs at the fast corner with 0.15 ns of hold uncertainty
+# fourth runs at the slow aged corner and puts 50 kohm at u_beam3's
+# scan_out[2], on the top's worst output path (u_beam3's chain out to
+# scan_out[2], +0.355 ns at the top of release 1.9), the worst path that
+# crosses a partition pin; the top's flat worst path of release 1.9 lies
+# in its own logic. 25 kohm served up to release 1.8 and no longer fails
+# (check-flat-timing-bad-25k). The fifth runs at the fast corner with 0.15 ns of hold uncertainty
 # in place of 0.05 ns. It turned the flat worst hold to -0.025 ns on
 # release 1.3's top and -0.030 ns on release
 # 1.4's ECO, on different paths, so its expected lines name no path.
@@ -146,9 +147,9 @@ check-flat-timing-bad:
 	$(PYTHON) $(CASES)/check_flat_timing/edit_top_spef.py $(FLAT_CASE) --add-ohms 1e7 $(CHECKS)/cases/flat_resistive.spef
 	$(call expect_failure,check_flat_timing/resistive_wire,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
 	  --top-spef $(CHECKS)/cases/flat_resistive.spef --work $(CHECKS)/cases/flat_resistive)
-	$(PYTHON) $(CASES)/check_flat_timing/edit_top_spef.py $(FLAT_SLOW_CASE) --add-ohms 25e3 $(CHECKS)/cases/flat_slow.spef
-	$(call expect_failure,check_flat_timing/slow_boundary,$(FLAT_TIMING) --modes func --corners slow_1p08V_125C_aged \
-	  --top-spef $(CHECKS)/cases/flat_slow.spef --work $(CHECKS)/cases/flat_slow)
+	$(PYTHON) $(CASES)/check_flat_timing/edit_top_spef.py $(FLAT_SLOW_CASE) --add-ohms 50e3 $(CHECKS)/cases/flat_slow_50k.spef
+	$(call expect_failure,check_flat_timing/slow_boundary_50k,$(FLAT_TIMING) --modes func --corners slow_1p08V_125C_aged \
+	  --top-spef $(CHECKS)/cases/flat_slow_50k.spef --work $(CHECKS)/cases/flat_slow_50k)
 	$(call expect_failure,check_flat_timing/hold_uncertainty,$(FLAT_TIMING) --modes func --corners fast_1p32V_m40C \
 	  --sdc func=$(CASES)/check_flat_timing/hold_uncertainty/uncertainty.sdc --work $(CHECKS)/cases/flat_hold)
 	$(PYTHON) $(CASES)/check_flat_timing/wire_spare.py $(TOP_FINAL_V) $(CHECKS)/cases/flat_wired_spare.v
@@ -163,6 +164,19 @@ check-flat-timing-bad:
 	$(call expect_failure,check_flat_timing/bus_spare,$(FLAT_TIMING) --modes func --corners typ_1p20V_25C \
 	  --top-netlist $(CHECKS)/cases/flat_bus_spare.v --unannotated $(CHECKS)/cases/flat_bus_spare.txt \
 	  --work $(CHECKS)/cases/flat_bus_spare)
+
+# The fourth case as it stood up to release 1.8, with 25 kohm at
+# u_beam3's scan_out[2]. On release 1.9's top that output path has
+# +0.355 ns, and the case leaves +0.007 ns flat, so the check passes it and
+# this target fails: a listed miss, kept beside the 50 kohm case above.
+.PHONY: check-flat-timing-bad-25k
+check-flat-timing-bad-25k:
+	@mkdir -p $(CHECKS)/cases/check_flat_timing
+	$(PYTHON) $(CASES)/check_flat_timing/edit_top_spef.py $(FLAT_SLOW_CASE) --add-ohms 25e3 $(CHECKS)/cases/flat_slow.spef
+	$(call expect_failure,check_flat_timing/slow_boundary,$(FLAT_TIMING) --modes func --corners slow_1p08V_125C_aged \
+	  --top-spef $(CHECKS)/cases/flat_slow.spef --work $(CHECKS)/cases/flat_slow)
+
+project-checks: check-flat-timing-bad-25k
 
 # FLOORPLAN OF THE FINAL DATABASES
 # The floorplan check on reports written from the final databases.

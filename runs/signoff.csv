@@ -19,20 +19,20 @@ talus_dpc,bench_beam_samples_per_256,96
 talus_dpc,bench_cycles,79935
 talus_dpc,bench_latency_max_cycles,842
 talus_dpc,bench_latency_min_cycles,842
-talus_dpc,cell_area_um2,262627
+talus_dpc,cell_area_um2,262622
 talus_dpc,core_area_um2,1.21249e+07
 talus_dpc,die_area_um2,1.22263e+07
 talus_dpc,excepted_endpoints,2636
 talus_dpc,exceptions,17
-talus_dpc,hold_slack_ns,0.078836
+talus_dpc,hold_slack_ns,0.078642
 talus_dpc,latency_spread_cycles,0
 talus_dpc,max_delays_ns,7.5
 talus_dpc,period_ns,7.5
-talus_dpc,power_mw,275.171
-talus_dpc,setup_slack_ns,0.263959
+talus_dpc,power_mw,275.166
+talus_dpc,setup_slack_ns,0.204813
 talus_dpc,synth_cells,4093
 talus_dpc,timed_endpoints,13187
-talus_dpc,wire_length_um,1.96323e+06
+talus_dpc,wire_length_um,1.96304e+06
 talus_dpc_eco,bench_beam_samples_per_256,96
 talus_dpc_eco,bench_cycles,79935
 talus_dpc_eco,bench_latency_max_cycles,842

@@ -4,6 +4,28 @@ Status
 Sign-off
 --------
 
+Release 1.9 mends the antenna fault of release 1.8's top: the strict
+antenna deck read 247 on Metal2 at ``u_sched_ram/g_wide.u_macro/A_ADDR[4]``,
+whose diode was joined to the pin only through a higher metal, while the
+router's check, blind to the metal inside the SRAM, passed. The top's flow
+now reads copies of the SRAM LEFs whose input gate areas leave room for
+that metal (*SRAM input antennas at the top, release 1.9*). Both levels
+were built at d4cfd53 in the working tree from an empty build folder at
+eight threads, by the steps of ``make signoff`` run one by one; no fresh
+clone was built. The partition came out as release 1.8's, and
+``dpc_beam.full`` passed against its record. The top passed sign-off with
+``--record`` (30 checks; ``runs/signoff.csv`` rewritten) and with
+``--release`` (31 checks). Every project check passes but the flat
+timing bad case with 25 kohm at ``u_beam3``'s ``scan_out[2]``, which
+leaves +0.007 ns on this top and so no longer fails (a listed miss; at
+50 kohm it fails at -0.427 ns), the strict antenna
+deck finding no gate at either level; the spare check and the clock
+report fail on the two items of ``signoff/pending`` (239 cells over 200 um
+at the top; clock power 74.97 mW against 72.94 mW), as on release 1.8.
+``make handoff`` and ``make handoff-checks`` pass. The top's setup margin
+is +0.205 ns, at the top and flat, on a path of its own logic (release
+1.8: +0.264 ns).
+
 Release 1.8 brings the partition's clock insertion back within its
 1.6 ns target: the flow now removes the delay buffers by which the tree
 builder brought every group of sinks to its latest, and the register
